@@ -1,0 +1,144 @@
+=========================
+Caribou-MTB design review
+=========================
+
+The plan was reviewed against the requirements alone, by working concrete cases through it
+and recomputing its budgets. Only faults shown with a failing case are listed. A second
+review of the fixed plan added S1 to S4. Every fix below is part of the
+*Caribou-MTB specification* and the *Caribou-MTB interface*. The last column names the testbench run or flow check that will
+cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight matrices of 256 columns, so 128-block leaves. A block issued in cycle *c*
+       left the loop at *c* + 40, but its h' could be used only at *c* + 41, so a chain
+       could not refill its own slot. Four chains gave 10.25 cycles per compression when
+       they hopped slots and 11.0 when bound to them, and a fifth chain would need 257
+       buffer blocks of 256.
+     - serious
+     - Finalization moved into S4 of round 10 with h read a cycle earlier, so a chain
+       re-enters its own slot at *c* + 40 and costs 40 cycles a block. The block buffer
+       frees chunks of at most 16 blocks as they are consumed.
+     - planned: workload, planned: oneblock
+   * - R2
+     - One matrix of 16 columns and 1,024 rows. Every leaf is a first block with h = IV,
+       so no port wrote its context entry and finalization read stale data on R3. Every
+       leaf and parent digest was wrong.
+     - serious
+     - A first-block bit in the job tag selects h0 at issue and at finalization.
+     - planned: kat, planned: oneblock
+   * - R3
+     - Leaf issue straight from the block buffer: 218 ps macro clock-to-output, about 35
+       ps of wire, 88 ps of selects and a 602 ps half-layer came to 943 ps against about
+       800 ps left after scan-flop overhead, uncertainty and derate. An issue from the
+       context file left 11 ps at best.
+     - serious
+     - An issue register loaded a cycle ahead, and two cycles ahead from the block buffer
+       through a staging register. The stage budget is about 800 ps for a half-layer of
+       600 to 680 ps, and the loop adders may use SLVT within the 28% share.
+     - planned: placed timing
+   * - R4
+     - Four level-queue macros of 33.25 x 46.8 um in a row need 153 um with channels,
+       but the east half of a 235 um core is 117.5 um, so the row ran under the clock pin
+       and into the APB area.
+     - serious
+     - A 2 x 2 block in the north-east corner, kept off the east edge by the output strip,
+       with the APB and scan pins west of it.
+     - planned: floorplan check
+   * - R5
+     - START completed at pclk edge *k*, but the pclk copy of busy rose only at *k* + 2.
+       A status poll at *k* + 1 read idle and the old root, and a second START got OKAY
+       and was lost or hung.
+     - serious
+     - START sets BUSY in pclk at once, and only that batch's done clears it. START and
+       descriptor writes while BUSY end with PSLVERR.
+     - planned: start_status
+   * - R6
+     - ``rst_n`` falls at *t*\ 0 with pclk running. The core cleared the root by *t*\ 0 +
+       3 ns, but the pclk copy of the core reset rose only by *t*\ 0 + 20 ns, so a root
+       read returned the cleared root with OKAY, and a START got OKAY and was dropped.
+     - serious
+     - Root and status are captured into pclk registers on the synchronized done. START
+       is a four-phase request that completes only on the core's acknowledge and ends
+       with PSLVERR on a core reset. The pclk copies reset to "core in reset".
+     - planned: core_reset
+   * - R7
+     - ``presetn`` alone in mid-batch. With a toggling done, the pclk receiver reset to 0
+       and saw a false done or missed the real one, depending on whether an odd or even
+       number of batches had finished. The first access after the reset also read a
+       stale busy.
+     - serious
+     - Busy and done cross as levels, and done holds until the next START. The pclk
+       copies reset to busy, and ``apb_pready`` stays 0 for three pclk cycles after
+       ``presetn``. The minimum reset length counts that refill.
+     - planned: apb_reset
+   * - R8
+     - Heights 4,096, 4,096 and 512 with 40, 8 and 100 columns. The 400-byte group row
+       could be hashed with t = 448 on its last block, because the message was defined as
+       padded. Model and RTL could agree with each other and not with the prover's
+       software.
+     - minor
+     - t on the final block is the exact unpadded length. The reference model checks
+       every message against an independent Blake2s.
+     - planned: kat
+   * - R9
+     - The 1,608 SRAM input pins each miss the macros' 50 ps hold time by 15 to 25 ps at
+       FF and need about 2,500 hold buffers (about 250 um2) that the synthesized count
+       does not show.
+     - minor
+     - The outline leaves room for them, and they are counted apart from the size figure.
+     - planned: placed timing, planned: floorplan check
+   * - S1
+     - A core reset during a batch. The core's done never rises for that batch, so BUSY,
+       which only done cleared, stayed 1 for ever and every later START ended with
+       PSLVERR.
+     - serious
+     - BUSY also clears when pclk sees the core in reset, and STATUS.LOST reports that a
+       batch was lost.
+     - planned: core_reset, planned: both_resets
+   * - S2
+     - A long injected group whose row digests finish well before their nodes. Parked in
+       the node queue of their level, they filled its 8 entries, the children of the
+       waiting nodes found no room, and the block deadlocked.
+     - serious
+     - Each shorter group has its own 8-entry row-digest queue (queues 25 to 31). With
+       the 25 node queues that makes 32 queues of 8, exactly the 256 words of the four
+       banks.
+     - planned: mixed, planned: backpressure
+   * - S3
+     - An error early in a batch. The core could raise done for the new batch before pclk
+       had seen done low after the previous one, so pclk saw no rising edge, captured
+       nothing and kept BUSY at 1.
+     - serious
+     - The core raises done only after the start request and acknowledge are both low,
+       so pclk always samples done low between two batches.
+     - planned: errors, planned: start_status
+   * - S4
+     - Beats of a batch left on the row stream after an error, an abort or a core reset.
+       The next batch took them as its first rows and failed its tag check, or hashed
+       them.
+     - minor
+     - ``row_tready`` is 0 outside a batch, and the source must restart its stream before
+       the next START.
+     - planned: errors, planned: abort, planned: core_reset
+
+Not reviewed
+============
+
+Neither review reached these points, so the specification and the testbench cover them
+without a review finding:
+
+* the 350 ps insertion cap against the clock pin position, the trunk and the clock gates,
+* the static IR drop with the stated macro power,
+* scan: chain balance, the separate pclk chain and the shift simulation,
+* context-entry allocation at CTX_ENTRIES = 6 with a long injected group,
+* the scheduler's priorities and their effect on the sustained rate,
+* the timing of an abort while the DMA holds ``dig_tready`` low.

@@ -1,0 +1,396 @@
+=======================
+Caribou-MTB interface
+=======================
+
+This is what the block shows at its ports and registers, written so that a testbench can be
+built from it alone. The hashing rules, the row order and the test data function are in
+the *Caribou-MTB specification*. The block has two clock domains: the core on ``clk`` (1.0 GHz) with
+both streams, and the APB side on ``pclk`` (100 MHz, asynchronous to ``clk``).
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 7 9 50
+
+   * - Port
+     - Dir
+     - Width
+     - Domain
+     - Notes
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized into ``clk`` by two flops
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, synchronized into ``pclk`` by two flops
+   * - ``row_tvalid``
+     - in
+     - 1
+     - clk
+     -
+   * - ``row_tready``
+     - out
+     - 1
+     - clk
+     -
+   * - ``row_tdata``
+     - in
+     - 256
+     - clk
+     - word *k* in bits [32 *k* + 31 : 32 *k*], bytes little-endian
+   * - ``row_tkeep``
+     - in
+     - 32
+     - clk
+     - byte enables
+   * - ``row_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of one matrix row
+   * - ``row_tuser``
+     - in
+     - 27
+     - clk
+     - {matrix[2:0], row[23:0]}, matrix in bits 26:24
+   * - ``dig_tvalid``
+     - out
+     - 1
+     - clk
+     -
+   * - ``dig_tready``
+     - in
+     - 1
+     - clk
+     -
+   * - ``dig_tdata``
+     - out
+     - 256
+     - clk
+     - the 32-byte digest, byte 0 in bits [7:0]
+   * - ``dig_tuser``
+     - out
+     - 29
+     - clk
+     - {level[4:0], index[23:0]}, level in bits 28:24
+   * - ``dig_tlast``
+     - out
+     - 1
+     - clk
+     - 1 only with the root digest
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     -
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 must be 0
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     -
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     -
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     -
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - scan chain inputs, chain 15 is the pclk chain
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - scan chain outputs, 0 in the RTL
+
+The block has one parameter, CTX_ENTRIES (default 8). Every output except ``scan_out``
+comes straight from a flop. Both streams follow the AXI4-Stream rules: once ``tvalid`` is
+1 it stays 1, with ``tdata``, ``tkeep``, ``tlast`` and ``tuser`` unchanged, until the cycle
+in which ``tready`` is also 1. The only exception is a core reset, which drops
+``dig_tvalid`` at once.
+
+
+Registers
+=========
+
+All registers are 32 bits wide at word addresses. Bits not listed read 0 and are ignored on
+write.
+
+=================== ============== ======== ===========================================================
+Address             Name           Access   Fields
+=================== ============== ======== ===========================================================
+0x000               CTRL           W        bit 0 START, bit 1 ABORT (reads 0)
+0x004               STATUS         R        bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bit 3 CORE_RESET,
+                                            bit 4 LOST, bits 9:8 ERROR_CODE
+0x008               NUM_MATRICES   RW       bits 3:0, legal 1 to 8
+0x00C               CYCLES         R        length of the rate window of the last batch, clk cycles
+0x010               COMPRESSIONS   R        compressions issued in that window
+0x020 + 4 *m*       MATRIX_m       RW       bits 4:0 LOG2_HEIGHT (legal 4 to 24),
+(*m* = 0 to 7)                              bits 24:16 COLUMNS (legal 1 to 256)
+0x040 + 4 *k*       ROOT_k         R        word *k* of the root, bytes 4 *k* to 4 *k* + 3
+(*k* = 0 to 7)                              little-endian
+=================== ============== ======== ===========================================================
+
+All other addresses are unmapped. Only matrices 0 to NUM_MATRICES - 1 are used, and the
+other MATRIX registers are not checked.
+
+STATUS fields:
+
+============= ==================================================================================
+Field         Meaning
+============= ==================================================================================
+BUSY          set by an accepted START, cleared when the batch's done is seen or the core is seen
+              in reset
+DONE          the core's done level, synchronized into pclk, held by the core until the next START
+ERROR         ERROR_CODE is not 0
+CORE_RESET    the core is in reset, as seen in pclk
+LOST          a batch was lost because the core entered reset while BUSY was 1
+ERROR_CODE    0 none, 1 tag error, 2 length error, 3 aborted
+============= ==================================================================================
+
+ROOT_k, CYCLES, COMPRESSIONS and ERROR_CODE are captured together on the pclk edge at which
+the synchronized done rises, and they hold until the next such edge. They therefore never
+change while DONE is 1, and a read while BUSY returns the previous batch's values. After a
+batch that ended with an error the root and the two counters have no defined value. When
+the four slots of the loop are never busy together in a batch (a very small tree), CYCLES
+and COMPRESSIONS read 0.
+
+
+APB transfers
+=============
+
+The block is an APB slave without ``pprot`` or ``pstrb``. A transfer has a setup cycle
+(``apb_psel`` = 1, ``apb_penable`` = 0) followed by access cycles (``apb_penable`` = 1)
+until ``apb_pready`` = 1. ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which
+``apb_pready`` is 1. Every transfer completes in its first access cycle, with these
+exceptions:
+
+* an accepted START waits until the core acknowledges it, which takes 3 to 6 pclk cycles
+  with both clocks at nominal frequency and never more than 10,
+* any transfer in the first 3 pclk cycles after ``presetn`` rises waits (see the section on
+  resets).
+
+=============================================================== ========== ==================================
+Transfer                                                        Response   Effect
+=============================================================== ========== ==================================
+read of a mapped register                                       OKAY       value as in the tables above
+read of CTRL                                                    OKAY       0
+read of an unmapped address                                     PSLVERR    returns 0
+write to an unmapped address                                    PSLVERR    none
+write to STATUS, CYCLES, COMPRESSIONS or ROOT_k                 PSLVERR    none
+write to NUM_MATRICES or MATRIX_m while BUSY is 0               OKAY       stored, legal or not
+write to NUM_MATRICES or MATRIX_m while BUSY is 1               PSLVERR    register unchanged
+CTRL write with START and ABORT both 1                          PSLVERR    none
+CTRL write with START while BUSY or CORE_RESET is 1             PSLVERR    none
+CTRL write with START and an illegal descriptor                 PSLVERR    none
+CTRL write with START, accepted                                 OKAY       see below
+CTRL write with START, core enters reset before acknowledging   PSLVERR    BUSY clears, LOST stays 0
+CTRL write with ABORT while BUSY is 1                           OKAY       the batch ends with ERROR_CODE 3
+CTRL write with ABORT while BUSY is 0                           OKAY       none
+CTRL write with neither bit                                     OKAY       none
+=============================================================== ========== ==================================
+
+A descriptor is illegal when NUM_MATRICES is outside 1 to 8, or a used MATRIX_m has
+LOG2_HEIGHT outside 4 to 24 or COLUMNS outside 1 to 256. The checks are made in the order
+of the table, so a START with both bits set reads as PSLVERR whatever else holds.
+
+An accepted START sets BUSY at once and clears DONE, ERROR, ERROR_CODE and LOST. A STATUS
+read in the next transfer already sees BUSY = 1, and a second START then ends with PSLVERR.
+Behind the write runs a four-phase handshake: pclk raises a request, the core samples the
+descriptors, clears its done, raises busy and acknowledges, pclk completes the write and
+drops the request, and the core drops the acknowledge. The descriptors stay unchanged in
+the pclk registers while the request is high.
+
+
+Row stream
+==========
+
+The rows of a batch arrive in the order given in the *Caribou-MTB specification*,
+section Row stream order. Each matrix row is one packet of *B* = ceil(*C* / 8) beats, where *C* is the
+matrix's COLUMNS. Beat *b* carries words 8 *b* to 8 *b* + 7 of the row, word *k* of the beat
+in ``row_tdata`` bits [32 *k* + 31 : 32 *k*].
+
+============= =========================================================================
+Signal        Value on every beat of the packet of row *j* of matrix *m*
+============= =========================================================================
+``row_tuser`` {*m*, *j*}
+``row_tlast`` 1 on beat *B* - 1 only
+``row_tkeep`` all ones, except on the last beat, where it is the low 4 *w* bits
+              with *w* = *C* - 8 (*B* - 1)
+============= =========================================================================
+
+For example, a row of 40 columns is 5 full beats, and a row of 100 columns is 13 beats with
+``row_tkeep`` = 0x0000FFFF on the last one. Unused words of a last beat are ignored.
+
+``row_tready`` is 0 outside a batch, while the core is in reset, after every row of the
+batch has been received, and after an error. Within a batch it is 1 whenever the block
+buffer can take the data, so the stream runs at one beat per cycle until the buffer is
+full. Every beat is checked against the expected sequence:
+
+============================================================ ===========
+Mismatch                                                     ERROR_CODE
+============================================================ ===========
+``row_tuser`` is not the expected matrix and row              1 (tag)
+``row_tlast`` on a beat that is not the last, or missing on   2 (length)
+the last
+``row_tkeep`` differs from the rule above                     2 (length)
+============================================================ ===========
+
+When one beat has both kinds of mismatch, the tag error is reported. After the failing
+beat the block may accept up to 4 more beats, which it discards, and then holds
+``row_tready`` at 0 until the end of the batch. The batch ends with DONE = 1 and the code.
+Beats left in the source after an error, an abort or a core reset belong to no batch, and
+the source must restart its stream from the first row before the next START, because the
+block checks the new batch from its first packet.
+
+
+Digest stream
+=============
+
+Every node (*L*, *i*) of the tree, 0 <= *L* <= *T* and 0 <= *i* < 2^(*T* - *L*), leaves
+exactly once on ``dig_tdata`` with ``dig_tuser`` = {*L*, *i*}. The digest's byte 0 is in
+bits [7:0], so h[0] of the final chaining value is in bits [31:0]. Group row digests never
+leave.
+
+Digests leave in the order in which their compressions finished. That order depends on
+the stream and on ``dig_tready``, and a testbench must not assume more than this:
+
+* a parent leaves after both of its children,
+* the root (*T*, 0) is the last digest of the batch, and it is the only beat with
+  ``dig_tlast`` = 1,
+* the batch's DONE rises only after the root beat has been accepted.
+
+``dig_tvalid`` is 0 outside a batch and while the core is in reset. The DMA may hold
+``dig_tready`` low for any time. The block then stops issuing once its queues are full,
+which in turn stops the row stream, and nothing is lost.
+
+
+Requests that meet
+==================
+
+Where two requests can meet on one register or resource, the outcome is as follows. Where
+the outcome is marked free, either result is correct, and a testbench must accept both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - START while BUSY is 1, including the transfer right after an accepted START
+     - PSLVERR, the running batch is not disturbed
+   * - STATUS read in the transfer right after an accepted START
+     - BUSY = 1, DONE = 0
+   * - START while CORE_RESET is 1
+     - PSLVERR, nothing starts
+   * - core reset while a START waits for its acknowledge
+     - the START ends with PSLVERR and BUSY clears. LOST stays 0, because the failed
+       write already reports that nothing ran. Free: if the acknowledge crossed first, the
+       START ends OKAY, and BUSY then clears with LOST set as in the next row
+   * - core reset while BUSY is 1
+     - when pclk sees the reset, BUSY clears, LOST is set and DONE reads 0. ROOT_k,
+       CYCLES, COMPRESSIONS and ERROR_CODE keep their last values. ``row_tready`` and
+       ``dig_tvalid`` are 0 from the first clk edge of the reset
+   * - START and ABORT in one write
+     - PSLVERR, nothing happens
+   * - ABORT while BUSY is 1
+     - OKAY at once. The batch ends with ERROR, code 3, and DONE rises within about 100
+       clk cycles plus the time the DMA takes to accept a digest already presented
+   * - ABORT while ``dig_tready`` is held low
+     - the beat already presented stays valid and unchanged until it is accepted, then no
+       more digests leave, and DONE rises only after that
+   * - ABORT while BUSY is 0
+     - OKAY, ignored
+   * - ABORT in the same few cycles as a stream error
+     - free: the batch ends with code 3 or with the error's code, never both
+   * - ABORT after the root beat was accepted, before DONE is seen
+     - free: the batch ends with code 0 (the abort is ignored) or with code 3
+   * - write to NUM_MATRICES or MATRIX_m while BUSY is 1
+     - PSLVERR, register unchanged, the running batch uses the sampled descriptors
+   * - ``presetn`` alone while a batch runs
+     - the batch runs on. After the refill, BUSY reads the core's busy level, and the
+       batch's DONE, ROOT_k and counters are seen after the reset as usual
+   * - ``presetn`` alone while the core is idle with DONE = 1
+     - after the refill DONE reads 1 again, BUSY 0, and ROOT_k, CYCLES, COMPRESSIONS and
+       ERROR_CODE are captured again from the core, which still holds them
+   * - ``presetn`` while a START waits
+     - the transfer is lost. Free: the batch starts and runs (BUSY = 1 after the refill) or
+       nothing starts (BUSY = 0)
+   * - both resets together
+     - everything is idle afterwards. STATUS reads CORE_RESET = 1 until the core's release
+       has crossed, then 0, and LOST, DONE and BUSY are 0
+   * - row beats presented outside a batch or during a core reset
+     - not accepted (``row_tready`` = 0), they stay with the source
+   * - reading ROOT_k one word at a time while DONE is 1
+     - all eight words belong to the same batch
+
+After an error, an abort or a core reset, some node digests of the batch may already have
+left. They are correct digests of that batch, but the set is incomplete and no beat has
+``dig_tlast`` = 1.
+
+
+Resets
+======
+
+=========== ================================================== ==============================
+Reset       Minimum length                                     Clocks
+=========== ================================================== ==============================
+``rst_n``   64 clk cycles and 4 pclk cycles                    clk running
+``presetn`` 4 pclk cycles                                      pclk running
+=========== ================================================== ==============================
+
+Shorter pulses are not supported. They are derived in the *Caribou-MTB specification*,
+section Minimum reset lengths.
+
+``rst_n`` alone resets the core. From the first clk edge of the reset ``row_tready`` and
+``dig_tvalid`` are 0, and they stay 0 until the next batch runs. The APB side keeps
+running: CORE_RESET reads 1 from at most 3 pclk edges after the core's reset took effect
+until at most 3 pclk edges after it ends, START ends with PSLVERR in that time, and STATUS
+reads are always answered. A batch that was running is lost and reported by LOST. The first
+START after CORE_RESET reads 0 is accepted as usual.
+
+``presetn`` alone resets the APB side. The descriptor registers read 0, LOST 0, and the
+captured values 0 until the core's done is seen again. ``apb_pready`` is 0 from the third
+pclk edge after ``presetn`` falls, and in each of the first 3 pclk cycles after it rises. A
+transfer started then completes by the 8th pclk cycle after ``presetn`` rises, and its
+STATUS already shows the core's busy, done and reset state. A transfer in progress when
+``presetn`` falls may complete in the first two pclk cycles or not at all, and the master
+must repeat it. The core is not disturbed.

@@ -1,0 +1,585 @@
+=========================
+Caribou-MTB specification
+=========================
+
+Caribou-MTB builds the Blake2s-256 Merkle tree of one batch of trace matrices and hands
+every node digest of that tree to the cluster's DMA. Rows arrive on a 256-bit AXI4-Stream,
+descriptors and the root are exchanged over APB, and digests leave on a second 256-bit
+AXI4-Stream tagged with level and index. The block is one hard macro on ASAP7 at 1.0 GHz,
+about 48,000 standard cells and eight SRAM macros, and it sustains one compression every
+10 core cycles.
+
+The design is flat. The only level is ``caribou_mtb``, with no hardened partition, because
+at this size a flat layout times the loop and its clock tree best and sign-off is one run.
+There is therefore no timing across a hierarchy to check and no flat-timing script.
+
+What is seen at the ports and registers, with every case where requests meet, is
+specified in the *Caribou-MTB interface*.
+
+
+Batches and the tree
+====================
+
+A batch has 1 to 8 matrices. Matrix *m* has 2^LOG2_HEIGHT rows (16 to 2^24) of COLUMNS
+32-bit words (1 to 256). Matrices of equal height form a group. The tallest height *H*
+gives the leaves, and the top level is *T* = log2(*H*), so a tree has 5 to 25 levels and
+2 *H* - 1 nodes. A shorter group of height *h* is injected at level *L* = log2(*H* / *h*),
+which lies between 1 and *T* - 4 because every height is at least 16. The shorter groups
+are numbered *g* = 0 to 6 in ascending *L*.
+
+Every node (*L*, *i*) with 0 <= *L* <= *T* and 0 <= *i* < 2^(*T* - *L*) leaves the block
+exactly once. The root (*T*, 0) leaves last, with ``dig_tlast`` set. Group row digests are
+internal and never leave.
+
+
+Hashing
+=======
+
+Blake2s is used unkeyed with a 32-byte digest and no salt or personalization, so the
+parameter block reduces to one word, 0x01010020 (digest length 32, key length 0, fanout 1,
+depth 1). The first chaining value is the IV with that word XORed into word 0, which makes
+h0[0] = 0x6A09E667 ^ 0x01010020 = 0x6B08E647. The other seven words are the IV.
+
+Messages are built from little-endian 32-bit words. A message of *n* bytes is zero-padded
+to a multiple of 64 bytes. Block *k* (counting from 0) is compressed with the byte counter
+t = min(64 (*k* + 1), *n*), so the padding is never counted, and the final flag is set on
+the last block only. The high word of t is always 0, because the longest message is
+8,192 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Node
+     - Message
+     - Compressions
+   * - leaf (0, *r*)
+     - row *r* of every tallest matrix, in ascending matrix number, *C* words each
+     - ceil(*n* / 64), chained
+   * - group row digest (*g*, *j*)
+     - row *j* of every matrix of group *g*, concatenated the same way
+     - ceil(*n* / 64), chained
+   * - parent (*L*, *i*)
+     - digest (*L* - 1, 2 *i*), then digest (*L* - 1, 2 *i* + 1)
+     - 1 (t = 64, final)
+   * - parent at group *g*'s level
+     - the same two children, then row digest (*g*, *i*)
+     - 2 chained (t = 64, then t = 96 and final)
+
+Every node is therefore the plain Blake2s-256 digest of a byte string: a leaf of its row
+bytes, a parent of 64 bytes, and a group-level parent of 96 bytes. With leaf messages of
+*n*\ :sub:`0` bytes and group *g* row messages of *n*\ :sub:`g` bytes, a batch costs
+*H* ceil(*n*\ :sub:`0` / 64) + (*H* - 1) compressions, plus *h* (ceil(*n*\ :sub:`g` / 64) + 1)
+for each shorter group of height *h*. The review's batch (heights 4,096, 4,096 and 512 with
+40, 8 and 100 columns) needs 4,096 x 3 + 4,095 + 512 x (7 + 1) = 20,479 compressions.
+
+Worked examples
+---------------
+
+The values below come from the reference model (``model/mtb_model.py``) with the test data
+of the section on verification. Words are written h[0] first, and v[12] and v[14] are the
+two working words that carry t and the final flag.
+
+A one-block leaf. One matrix of 16 columns and height 16 (seed 1) has 64-byte leaves. Leaf
+(0, 0) is a single compression with t = 64 and the final flag, so v[12] = 0x510E527F ^ 64
+= 0x510E523F and v[14] = ~0x1F83D9AB = 0xE07C2654. The chaining value in is h0, and the
+result is::
+
+    h out  e7ff0d01 073faffa 896ba18b 94aab841 6462f5c7 48a0dad7 6553b74b 4cf8e2aa
+
+A group row of 400 bytes. In the batch 7:40, 7:8, 4:100 (log2 height and columns, seed 3)
+the group of matrix 2 is injected at level 3 and its row is 100 words, so 400 bytes in
+seven blocks. Blocks 0 to 5 have t = 64 to 384 and no final flag. The seventh block holds
+16 message bytes and 48 bytes of padding, and it is compressed with t = 400 (v[12] =
+0x510E53EF) and the final flag::
+
+    block 6  t = 400  final = 1
+    h in   face7ca1 b7196c6a eb5714f2 3aea12e6 12ece26a b8bdd6fe 394257ba da090970
+    h out  61950ef1 39bbffeb dec2a997 20f2f92a 6eff510c 032882ac 3daab283 d62a134b
+
+Reading the last block as t = 448 gives a different digest that no software prover would
+reproduce.
+
+A group-level parent. In the same batch node (3, 0) hashes nodes (2, 0) and (2, 1) and then
+row digest (0, 0). The first compression takes the two children with t = 64 and no final
+flag (v[14] = 0x1F83D9AB). The second takes the row digest and 32 zero bytes with t = 96
+(v[12] = 0x510E521F) and the final flag::
+
+    block 0  t = 64  final = 0
+    h in   6b08e647 bb67ae85 3c6ef372 a54ff53a 510e527f 9b05688c 1f83d9ab 5be0cd19
+    h out  69b9228f b90afec2 3349305d 55c4f55b 66f6f7c8 45f4e347 c1a22c4a 29f3f4a3
+    block 1  t = 96  final = 1
+    h in   69b9228f b90afec2 3349305d 55c4f55b 66f6f7c8 45f4e347 c1a22c4a 29f3f4a3
+    h out  a6db1a0b 9934b92c d273ef0c 149a5791 e62f8978 a066f1fe 619b9ebc c59075ae
+
+The digest leaves with byte 0 at ``dig_tdata[7:0]``, so h out word 0 (0xA6DB1A0B) sits in
+``dig_tdata[31:0]``.
+
+
+Row stream order
+================
+
+Rows arrive in tree order, so that a parent's inputs are complete as early as possible and
+the block checks every tag against one expected sequence. For each leaf row *r* = 0 to
+*H* - 1 the stream carries:
+
+1. row *r* of every tallest matrix, in ascending matrix number,
+2. then, for each shorter group in ascending *L* with (*r* + 1) mod 2^\ *L* = 0, row
+   *r* >> *L* of every matrix of that group, in ascending matrix number.
+
+Each matrix row is one packet of ceil(*C* / 8) beats. For example, with matrices 0 and 3
+of height 64, matrix 1 of height 32 (level 1) and matrix 2 of height 16 (level 2), the
+stream begins:
+
+===== ==========================================================================
+*r*   Packets (matrix, row)
+===== ==========================================================================
+0     (0, 0) (3, 0)
+1     (0, 1) (3, 1) (1, 0)
+2     (0, 2) (3, 2)
+3     (0, 3) (3, 3) (1, 1) (2, 0)
+4     (0, 4) (3, 4)
+===== ==========================================================================
+
+Group row *j* of level *L* thus arrives right after the last leaf of the subtree under
+node (*L*, *j*). The beat format, the checks and the errors are specified in
+the *Caribou-MTB interface*, section Row stream.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Module
+     - Clock
+     - Role
+   * - ``caribou_mtb``
+     - both
+     - top level, wiring only
+   * - ``mtb_apb_regs``
+     - pclk
+     - APB slave: descriptors, control, status, root
+   * - ``mtb_cdc``
+     - both
+     - every synchronizer, start and abort into clk, status and root back into pclk
+   * - ``mtb_row_packer``
+     - clk
+     - descriptor decode, tag and length checks, packing of rows into 64-byte blocks,
+       chunk allocation
+   * - ``mtb_block_buffer``
+     - clk
+     - 256 blocks in four 256x128 macros, chunk free list and chunk links
+   * - ``mtb_scheduler``
+     - clk
+     - batch state machine, message and slot tables, issue decisions, context entries,
+       queue reservations, rate counters
+   * - ``mtb_ctx_file``
+     - clk
+     - CTX_ENTRIES x 256 bits of flops, 2 write and 4 read ports, bypass, one clock gate
+       per entry
+   * - ``mtb_compress_loop``
+     - clk
+     - issue register, staging register and the four-stage round loop with finalization
+   * - ``mtb_level_queue``
+     - clk
+     - 32 digest queues in four 64x256 macros
+   * - ``mtb_digest_out``
+     - clk
+     - digest stream register, order of completion
+   * - ``mtb_sram_256x128``, ``mtb_sram_64x256``
+     - clk
+     - macro wrappers (instance ``u_macro``)
+   * - ``mtb_clock_gate``, ``mtb_sync``, ``mtb_reset_sync``
+     - any
+     - ICG, two-flop synchronizer and reset synchronizer wrappers
+
+Data flows from west to east. The packer turns rows into blocks in the block buffer and
+announces each message to the scheduler. The scheduler feeds the loop from the block
+buffer and the context file, finished digests go back into the context file and into the
+level queues, and the digest output sends node digests from the level queues. The only
+sizing parameter is CTX_ENTRIES (8, legal 6 to 12), set once after the first synthesis and
+never by a testbench.
+
+
+The compression loop
+====================
+
+A Blake2s round is two layers of four G functions, and each G splits into two halves of
+two additions and two XOR-rotates. The loop has four stages, one half-layer each:
+
+===== ============================= =========================
+Stage Half-layer                    Message words
+===== ============================= =========================
+S1    column G, first halves        m[0], m[2], m[4], m[6]
+S2    column G, second halves       m[1], m[3], m[5], m[7]
+S3    diagonal G, first halves      m[8], m[10], m[12], m[14]
+S4    diagonal G, second halves     m[9], m[11], m[13], m[15]
+===== ============================= =========================
+
+Four slots circulate. Each slot does one round per pass and ten passes per compression,
+so a compression takes 40 cycles and a full loop completes one every 10 cycles. That is the
+required rate and also the ceiling, so the scheduler must refill a slot in the cycle that
+it empties. Running independent blocks interleaved in a round pipeline is the approach of
+the pipelined designs in the thesis on DES architectures on FPGAs (section 5.3) and in
+VLSI Implementations of the Triple-DES Block Cipher (section 3). The same thesis notes that
+a chained mode cannot fill such a pipeline alone (section 5.5), which is our case too: the
+blocks of one leaf are a chain, so we need four independent jobs in flight.
+
+The message is kept in the stage registers in the order sigma of the round in progress,
+and S4 permutes it to the next round's order beside its G logic. The re-entry mux at the
+S1 input is then a plain 2:1 select between the returning slot and the issue register.
+Its select is known a cycle early (round counter and grant are both registered), so it is
+a register replicated once per 64 bits rather than one flop driving more than 1,000 mux
+inputs.
+
+Finalization h' = h ^ v[0..7] ^ v[8..15] is done in S4 during round 10. The h it needs is
+read on context port R3 a cycle earlier (address from S2's tag) and held in a 256-bit
+register beside S3, or it is the constant h0 when the tag says first block. A first block
+therefore writes no context entry at issue and reads none at finalization.
+
+Cycle timing
+------------
+
+A compression that enters S1 in cycle *c* has h' in the S4 register in cycle *c* + 40.
+Three things use it in that cycle:
+
+* the next block of the same chain re-enters its own slot in cycle *c* + 40, with v[0..7]
+  taken straight from S4,
+* write port W0 stores it in the job's context entry at the end of the cycle,
+* any other issue can read it through the context file's bypass in cycle *c* + 40 and
+  enter S1 in cycle *c* + 41.
+
+A chain thus costs exactly 40 cycles a block, and four chains keep the loop full. A digest
+is back in the context file 41 cycles after issue, inside the 64 cycles allowed, and W0
+belongs to the loop alone, so no contention can delay it.
+
+The scheduler decides four cycles ahead. In cycle *D* it sees what enters S1 (valid and
+round). That slot position comes back to the S1 input in cycle *D* + 4, and it is free
+then if it is empty now or in round 10. The decision made in *D* is carried out as
+follows:
+
+========= =================================================================
+Cycle     Step
+========= =================================================================
+*D*       decision, a short pick among ready flags registered a cycle before
+*D* + 1   block buffer read address and request from a register
+*D* + 2   block on the macro outputs, staging register loads at the end
+*D* + 3   issue register inputs presented, context reads R0 to R2
+*D* + 4   the job enters S1
+========= =================================================================
+
+The block buffer data therefore passes two registers before S1, because the macro's
+clock-to-output alone is 218 ps (kit macro model, an estimate). A two-bit phase counter
+running from reset names the slot position, and a slot that enters S1 in a cycle of
+phase *p* finishes in a cycle of the same phase, so the loop carries no slot id.
+
+Stage budget
+------------
+
+At SS with 5% OCV the 1,000 ps period loses 30 ps of setup uncertainty, 50 ps of derate
+and about 125 ps of scan-flop clock-to-output and setup, which leaves about 795 ps per
+stage. A half-layer (a three-input 32-bit addition, an XOR-rotate, a two-input addition and
+an XOR-rotate) is estimated at 600 to 680 ps in LVT, and S1 adds the 2:1 mux. Finalization
+adds about 50 ps to S4, so the worst stage is near 730 ps and the margin about 65 ps. The
+loop adders may use SLVT within the 28% share. These figures are estimates until the first
+placed timing confirms or corrects them.
+
+
+Context file
+============
+
+The context file is CTX_ENTRIES entries of 256 bits built from standard-cell flops, with
+one clock gate per entry enabled by a write to that entry. Reads are combinational, and a
+read of an entry written in the same cycle returns the new value (W0 first, then W1). The
+two write ports never name the same entry in one cycle.
+
+==== =================================================================================
+Port Use
+==== =================================================================================
+W0   every h' leaving the loop, into the job's own entry
+W1   refill from the level queues: a parked child digest or a group row digest
+R0   chaining value of a resumed chain
+R1   left child, or the group row digest of a group-level parent's second block
+R2   right child
+R3   chaining value for finalization
+==== =================================================================================
+
+Each compression owns one entry from issue until its result is consumed. Four slots need
+four entries, chains keep theirs across blocks, and the rest hold digests that wait for a
+sibling or a node. With 8 entries, four can be running chains while four hold the children
+of the next two parents. Fewer entries mainly stall the narrow top of the tree, where
+parents form a serial chain.
+
+
+Memories
+========
+
+Both memories are single-port macros with a registered read (data in the next cycle).
+
+Block buffer
+------------
+
+Four ``fakeram_256x128`` share one address and hold 256 blocks of 512 bits (16 KiB),
+block = {m3, m2, m1, m0}. The blocks are grouped into 16 chunks of 16, and the block
+address is {chunk, offset}. A message takes chunks from a free list and links them, so its
+blocks need not be contiguous, and a chunk returns to the list as soon as its last block
+has been read. The packer writes at most one block every 2 cycles (32 bytes a beat) and the
+loop reads at most one every 10 cycles, so the single port is at most 60% busy. A read
+always wins the port, and the packer holds its block for a cycle when it loses.
+
+The widest rows set the size. Eight matrices of 256 columns make 8,192-byte leaves of 128
+blocks, each hashed in 128 x 40 = 5,120 cycles. Four such leaves must be in flight, one
+per slot, staggered by a quarter of a leaf. Because the stream delivers leaves in order,
+the youngest leaf can start only when the three older ones are in the buffer, which then
+holds 128 x (1/4 + 1/2 + 3/4) = 192 blocks plus the first block of the youngest, 193 in
+all. The older leaves sit at chunk boundaries at that moment, so the chunks in use are
+2 + 4 + 6 + 1 = 13 of 16. A fifth staggered chain would need 128 x (1/5 + 2/5 + 3/5 + 4/5)
++ 1 = 257 blocks, so the rate relies on each chain keeping its own slot. Freeing in
+arrival order instead of by chunk would hold every leaf whole and stall the stream. The
+packer holds ``row_tready`` low whenever it cannot get a chunk.
+
+Level queues
+------------
+
+Four ``fakeram7_64x256`` banks hold 32 queues of 8 entries, 256 words in all. Queue *L*
+(0 to 24) holds node digests of level *L*, and queue 25 + *g* holds the row digests of
+group *g*. Queue *q* lives in bank *q* mod 4 at word 8 (*q* div 4) + (index mod 8), so the
+last queue ends exactly at word 63 of bank 3. Spreading neighbouring levels over the four
+banks keeps a parent's refill, the output read and a write of a new digest mostly in
+different banks. A write has priority in its bank.
+
+A node digest keeps its entry until it has been sent and, except for the root, consumed
+by its parent's issue. A row digest keeps its entry until the second block of its parent
+has been issued. Because entries are indexed by index mod 8, both children of a parent
+always fall into one window of 8, so a level can never fill with digests that wait for a
+sibling that has no room. Row digests have queues of their own for the same reason: a
+row digest can finish long before its node, and parked in the node queue of its level it
+could take the entries that the node's own children need.
+
+
+Scheduler
+=========
+
+The scheduler owns the batch state machine, a message table of 16 entries (indexed by the
+message's first chunk), a slot table of 4 entries (indexed by phase), the context entries,
+the queue reservations and the output credits. It picks at most one job per cycle for the
+slot position that will be free four cycles later, in this order:
+
+1. the next block of the chain that just finished in that slot, if that block is written,
+2. the second block of a group-level parent that just finished its first block,
+3. a parent whose children (and row digest) are already staged in the context file,
+4. a parked chain whose next block is now written,
+5. the first block of the oldest new message whose first block is written,
+6. nothing.
+
+A chain keeps its slot whenever it can, which is what makes 40 cycles a block and the
+buffer argument above hold. A chain whose next block is not yet written gives its slot up
+and parks with its chaining value in its context entry. Parents come before new messages
+so that the top of the tree, which is a serial chain, proceeds while leaves are still
+arriving, and so that context entries and queue entries return early. Parked chains come
+before new messages because they hold buffer chunks. Parents at a level issue in index
+order, and a parent (*L*, *i*) is ready when (*L* - 1, 2 *i*), (*L* - 1, 2 *i* + 1) and,
+at group *g*'s level, row digest (*g*, *i*) are finished.
+
+Every job reserves at issue what its result will need: a context entry, a level-queue
+entry and, for a node digest, an output credit. A slot that leaves the loop therefore
+always has somewhere to write, and a full queue stops issue rather than the loop. Context
+entries are allocated only when a job is prepared or issued, and each one is freed by
+progress of the loop, so allocation cannot deadlock at any legal CTX_ENTRIES.
+
+Batch control
+-------------
+
+The scheduler samples the descriptors on the synchronized start request, clears its done,
+raises busy and acknowledges. A batch ends when the root has been accepted on the digest
+stream, or at once on a packer error or an abort. On an error or abort the scheduler stops
+issuing, lets the slots in flight finish (at most 40 cycles), lets the digest output
+complete a beat that it has presented, sends nothing more, clears the packer, the block
+buffer and its tables, and raises done with the error code. Done is raised only after the
+start request and acknowledge are both low, so the APB side always sees done low between
+two batches.
+
+Rate counters
+-------------
+
+CYCLES counts from the first cycle in which all four slots are busy to the cycle of the
+last issue of a leaf block, and COMPRESSIONS counts the compressions issued in that window,
+both ends included. Their ratio is the sustained rate, which must be at most 10.0 cycles
+per compression. The window leaves out the start, when the loop fills, and the narrow top
+of the tree, which no scheduler can keep busy.
+
+
+Clocks, resets and modes
+========================
+
+======= ====== ============================ ============
+Clock   Port   Functional                   Scan shift
+======= ====== ============================ ============
+clk     clk    1.0 ns                       10 ns
+pclk    pclk   10 ns, asynchronous to clk   10 ns
+======= ====== ============================ ============
+
+The modes are functional and scan shift. In shift, ``scan_en`` is 1 and both clocks run at
+100 MHz. Every flop is a scan flop, and every reset is synchronous. Each domain's reset
+input passes a two-flop reset synchronizer (``mtb_reset_sync``) that asserts and deasserts
+on its own clock, so the clock must run during reset. Every clock gate is an
+``ICGx2_ASAP7_75t_L`` behind ``mtb_clock_gate`` with its test enable on ``scan_en``. The
+pclk flops have their own scan chain (chain 15), so no chain crosses a clock. Sixteen chains
+of about 600 flops each shift in about 6 us.
+
+All crossings are two-flop synchronizers (``mtb_sync``) or data held stable and qualified
+by one. The start and abort requests cross into clk. The acknowledge, busy, done and the
+core's reset state cross into pclk as levels. The root, CYCLES, COMPRESSIONS and the error
+code are held by the core while its done is high and captured into pclk registers on the
+rising edge of the synchronized done, so no APB read touches a clk flop. The descriptors
+are pclk registers held stable while the start request is high. The pclk copies reset to
+"core in reset and busy, not done", and after its own reset the APB side holds
+``apb_pready`` low for three pclk cycles while they refill.
+
+Minimum reset lengths
+---------------------
+
+The minimum lengths are given in the *Caribou-MTB interface*, section Resets (64 clk cycles and 4 pclk cycles for
+``rst_n``, 4 pclk cycles for ``presetn``). They are derived here.
+
+The clk domain itself clears in three cycles: two for its reset synchronizer and one edge
+in reset, since every control flop resets synchronously and no data flop needs a reset.
+The length of ``rst_n`` is set by the APB side, which must see the core in reset before it
+can end a waiting START with PSLVERR, clear BUSY and set LOST. The synchronized core reset
+reaches pclk through a two-flop synchronizer within three pclk edges, and the APB block
+acts on it at the next edge, so the core must stay in reset for 4 pclk cycles after its
+own synchronizer asserts. At the nominal clocks 64 clk cycles are 6.4 pclk cycles, which
+covers the two clk cycles of the synchronizer, the four pclk cycles and about two pclk
+cycles for the unknown phase between the clocks and the settling of the synchronizer. The
+floor of 4 pclk cycles keeps this true when pclk runs slower than nominal.
+
+``presetn`` passes its own two-flop synchronizer, so the pclk domain enters reset two or
+three edges after ``presetn`` falls. Holding it for 4 pclk cycles gives every pclk flop at
+least one edge in reset. The three cycles of ``apb_pready`` = 0 after the release cover
+the refill of the copies of the core state, so no access after a reset reads a stale busy.
+
+
+Floorplan
+=========
+
+The die is a 3:2 rectangle, wider than tall, at 54% starting utilization, counted as
+standard-cell area after scan insertion plus macro area over the core area.
+
+================================ ============== ========= ==========
+Macro                            Size (um)      Count     Area (um2)
+================================ ============== ========= ==========
+``fakeram_256x128``              16.72 x 84.0   4         5,617.9
+``fakeram7_64x256``              33.25 x 46.8   4         6,224.4
+total                                           8         11,842.3
+================================ ============== ========= ==========
+
+With an estimated 8,000 um2 of cells the core is (8,000 + 11,842) / 0.54 = 36,745 um2,
+which at 3:2 is 235 x 157 um. The floorplan script computes the outline from the measured
+cell area after the scan swap, and the outline is fixed at RTL freeze. The 1,608 SRAM input
+pins (4 x 138 on the block buffer, 4 x 264 on the level queues) miss the macros' 50 ps hold
+time by 15 to 25 ps at FF, so about 2,500 hold buffers (about 250 um2) will be added in
+repair. They are not in the synthesized count, and the outline leaves room for them.
+
+Data flows from west to east through the middle of the die:
+
+* The row packer sits at the west edge, next to the row stream pins.
+* The four block-buffer macros stand in a row along the south edge of the west half. With
+  their channels the row is about 97 x 84 um, well inside the 117.5 um half width.
+* The four level-queue macros form a 2 x 2 block in the north-east corner, about 77 x 94
+  um with channels. A row of four would need 153 um and cross under the clock pin into
+  the APB area. The block is kept off the east edge by a strip for the digest output stage
+  and its pins.
+* The loop and the context file take the middle between the two macro groups, under the
+  clock pin.
+* The APB block sits on the north edge west of the level-queue block.
+
+Macros keep orientation R0 or MY, because their pins lie on one vertical edge with M4
+access. Each pin edge faces the logic that uses it, with a channel of at least 10 um and a
+placement blockage in front of the pins. Signals route on M2 to M7. The power grid uses M1
+rails, a mid-level mesh that also crosses the macros, and an M8 and M9 mesh whose M9 straps
+are the block's supply pins.
+
+============= ===================================================== ======= ======
+Edge          Pins                                                  Count   Pitch
+============= ===================================================== ======= ======
+west          row stream                                            318     0.49 um
+east          digest stream                                         288     0.55 um
+north         APB (83), scan (33), clk and rst_n in the middle (2)  118
+============= ===================================================== ======= ======
+
+Even the west edge leaves about ten M4 tracks per pin.
+
+
+Clock tree
+==========
+
+Every sink must see at most 350 ps of insertion delay at SS, and the registers crowd
+around the loop. The clock pin sits at the middle of the north edge, above the loop. A
+placed trunk on M6 and M7, with double-width and double-spaced wires, carries the clock to
+the centre of the loop, where the tree builder takes over. The SRAM clock pins hang on the
+register tree, not on a separate macro tree. The tree targets 300 ps, which leaves 50 ps
+for routing and extraction, and skew at the port registers is held to what sign-off
+allows. pclk drives only the APB block and the pclk side of the crossings, a few hundred
+flops near the north edge, and gets a small tree of its own.
+
+
+Budgets
+=======
+
+=============================================== ========================== ===============================
+Target                                          Figure                     Measured by
+=============================================== ========================== ===============================
+setup at SS with 5% OCV, hold at SS and FF      slack at least 0           sign-off
+clock insertion delay                           at most 350 ps at SS       own script on the final layout
+SLVT share                                      at most 28% of cells       own script
+utilization and aspect at the floorplan         54% and 3:2                own floorplan check in CI
+static IR drop                                  at most 3% per rail        sign-off (2.5 mW per 64x256,
+                                                                           2.0 mW per 256x128 macro)
+sustained rate                                  at most 10.0 cycles per    testbench figure
+                                                compression                cycles_per_compression
+digest back in the context file                 at most 64 cycles          41 cycles by construction
+=============================================== ========================== ===============================
+
+The workload run measures the sustained rate on the widest rows the loop must sustain
+(seven matrices of 256 columns at height 64 with one shorter matrix injected), because long
+chains are where a lost re-entry cycle shows. A second run repeats the check on one-block
+leaves. The workload also gives the switching activity for power.
+
+
+Verification
+============
+
+The reference model ``model/mtb_model.py`` (Python, standard library) computes every
+compression with its own Blake2s, so t and the final flag of every block are explicit, and
+checks each message against ``hashlib.blake2s`` hashed in one call. It gives the row
+stream order, the beats of each packet, every node and row digest, the root and the
+compression count::
+
+    python3 model/mtb_model.py --matrices 6:40,6:8,4:100 --seed 3 --root --summary
+
+``model/gen_cases.py`` writes the known-answer cases in ``tests/cases/`` (one-block leaves,
+the review's column counts at heights 128, 128 and 16, eight matrices of mixed heights, the
+widest rows, row lengths that are not a multiple of 64 bytes, and one column at the
+smallest height). Each file states its format in its first lines. ``gen_cases.py --check``
+fails when a committed case differs from the model.
+
+The model and the testbench use the same test data. The word at column *c* of row *r* of
+matrix *m*, for a 32-bit seed *s*, is computed modulo 2^32 as::
+
+    x = (s * 0x9E3779B9) ^ (m * 0x85EBCA6B) ^ (r * 0xC2B2AE35) ^ (c * 0x27D4EB2F)
+    x ^= x >> 16
+    x = x * 0x7FEB352D
+    x ^= x >> 15
+    x = x * 0x846CA68B
+    x ^= x >> 16
+
+For example, seed 1, matrix 0, row 0, column 0 gives 0x01FCE552.
+
+The self-checking testbench ``tb/caribou_mtb_tb.sv`` is written from this document and
+the *Caribou-MTB interface* by someone other than the RTL's authors. Its runs are workload,
+oneblock, mixed, extremes, backpressure, errors, abort, core_reset, apb_reset,
+both_resets, start_status and kat. The table of the *Caribou-MTB design review* names the run
+that covers each finding.
