@@ -1,0 +1,153 @@
+// Message block buffer: 256 blocks of 512 bits in 16 chunks, which the packer
+// takes and links per message and the scheduler frees once their last block has
+// been read. A message is named by its first chunk, so a chunk is not given out as
+// a first chunk again while any chunk of the message of that name is still held.
+// The four macros share one address and one port, and a read always wins it.
+module mtb_block_buffer (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         clear,
+
+    input  wire         alloc_req,
+    input  wire         alloc_first,
+    input  wire [3:0]   alloc_owner,
+    input  wire         writing_valid,
+    input  wire [3:0]   writing_id,
+    output wire         alloc_gnt,
+    output reg  [3:0]   alloc_chunk,
+
+    input  wire         link_we,
+    input  wire [3:0]   link_from,
+    input  wire [3:0]   link_to,
+    input  wire [3:0]   link_rd_chunk,
+    output wire [3:0]   link_rd_next,
+
+    input  wire         wr_req,
+    input  wire [7:0]   wr_addr,
+    input  wire [511:0] wr_data,
+    output wire         wr_gnt,
+
+    input  wire         rd_req,
+    input  wire [7:0]   rd_addr,
+    output wire [511:0] rd_data,
+
+    input  wire         free_req,
+    input  wire [3:0]   free_chunk
+);
+
+    reg [15:0] chunk_free;
+    reg [3:0]  next_chunk [0:15];
+    reg [3:0]  owner [0:15];
+    reg [15:0] name_held;
+
+    integer i;
+
+    // Names still in use, one cycle late, which only delays a reuse
+    reg [15:0] held;
+
+    always @(*) begin
+        held = 16'd0;
+        for (i = 0; i < 16; i = i + 1) begin
+            if (!chunk_free[i]) begin
+                held[owner[i]] = 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            name_held <= 16'd0;
+        end else begin
+            name_held <= held;
+        end
+    end
+
+    // Lowest free chunk that may be taken. A message continues preferably in a
+    // chunk whose name is held anyway, to keep the other free chunks for the
+    // first chunks of later messages.
+    wire [15:0] writing_name = writing_valid ? (16'd1 << writing_id) : 16'd0;
+    wire [15:0] nameless = chunk_free & ~name_held & ~writing_name;
+    wire [15:0] named = chunk_free & ~nameless;
+    wire [15:0] candidates = alloc_first ? nameless : ((named != 16'd0) ? named : chunk_free);
+
+    always @(*) begin
+        alloc_chunk = 4'd0;
+        for (i = 15; i >= 0; i = i - 1) begin
+            if (candidates[i]) begin
+                alloc_chunk = i[3:0];
+            end
+        end
+    end
+
+    assign alloc_gnt = |candidates;
+
+    wire take = alloc_req && alloc_gnt;
+
+    // Free bitmap
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            chunk_free <= 16'hFFFF;
+        end else begin
+            if (take) begin
+                chunk_free[alloc_chunk] <= 1'b0;
+                owner[alloc_chunk] <= alloc_first ? alloc_chunk : alloc_owner;
+            end
+            if (free_req) begin
+                chunk_free[free_chunk] <= 1'b1;
+            end
+        end
+    end
+
+    // Link table
+    always @(posedge clk) begin
+        if (link_we) begin
+            next_chunk[link_from] <= link_to;
+        end
+    end
+
+    assign link_rd_next = next_chunk[link_rd_chunk];
+
+    // Macro port
+    assign wr_gnt = wr_req && !rd_req;
+
+    wire       bank_ce = rd_req || wr_req;
+    wire       bank_we = !rd_req;
+    wire [7:0] bank_addr = rd_req ? rd_addr : wr_addr;
+
+    mtb_sram_256x128 u_bank0 (
+        .clk   (clk),
+        .ce    (bank_ce),
+        .we    (bank_we),
+        .addr  (bank_addr),
+        .wdata (wr_data[127:0]),
+        .rdata (rd_data[127:0])
+    );
+
+    mtb_sram_256x128 u_bank1 (
+        .clk   (clk),
+        .ce    (bank_ce),
+        .we    (bank_we),
+        .addr  (bank_addr),
+        .wdata (wr_data[255:128]),
+        .rdata (rd_data[255:128])
+    );
+
+    mtb_sram_256x128 u_bank2 (
+        .clk   (clk),
+        .ce    (bank_ce),
+        .we    (bank_we),
+        .addr  (bank_addr),
+        .wdata (wr_data[383:256]),
+        .rdata (rd_data[383:256])
+    );
+
+    mtb_sram_256x128 u_bank3 (
+        .clk   (clk),
+        .ce    (bank_ce),
+        .we    (bank_we),
+        .addr  (bank_addr),
+        .wdata (wr_data[511:384]),
+        .rdata (rd_data[511:384])
+    );
+
+endmodule
