@@ -363,32 +363,91 @@ could take the entries that the node's own children need.
 Scheduler
 =========
 
-The scheduler owns the batch state machine, a message table of 16 entries (indexed by the
-message's first chunk), a slot table of 4 entries (indexed by phase), the context entries,
-the queue reservations and the output credits. It picks at most one job per cycle for the
-slot position that will be free four cycles later, in this order:
+The scheduler owns the batch state machine, a message table of 16 entries, a slot table of
+4 entries (indexed by phase), the context entries, the queue reservations and the output
+credits. It picks at most one job per cycle for the slot position that will be free four
+cycles later, in this order:
 
-1. the next block of the chain that just finished in that slot, if that block is written,
-2. the second block of a group-level parent that just finished its first block,
-3. a parent whose children (and row digest) are already staged in the context file,
+1. the second block of a group-level parent that just finished its first block in that slot,
+2. the next block of the chain that just finished in that slot, if that block is written,
+3. a prepared parent, if the next new message is not due yet or waits for a level-queue
+   entry that the parent's children still hold,
 4. a parked chain whose next block is now written,
-5. the first block of the oldest new message whose first block is written,
-6. nothing.
+5. the first block of the oldest armed message, once that block is written and the message
+   is due,
+6. the first block of a held group row,
+7. a prepared parent,
+8. nothing.
 
 A chain keeps its slot whenever it can, which is what makes 40 cycles a block and the
 buffer argument above hold. A chain whose next block is not yet written gives its slot up
-and parks with its chaining value in its context entry. Parents come before new messages
-so that the top of the tree, which is a serial chain, proceeds while leaves are still
-arriving, and so that context entries and queue entries return early. Parked chains come
-before new messages because they hold buffer chunks. Parents at a level issue in index
-order, and a parent (*L*, *i*) is ready when (*L* - 1, 2 *i*), (*L* - 1, 2 *i* + 1) and,
-at group *g*'s level, row digest (*g*, *i*) are finished.
+and parks with its chaining value in its context entry. Parked chains come before new
+messages because they hold buffer chunks. Parents at a level issue in index order, and a
+parent (*L*, *i*) is ready when (*L* - 1, 2 *i*), (*L* - 1, 2 *i* + 1) and, at group *g*'s
+level, row digest (*g*, *i*) are finished. One parent at a time is prepared: its two
+children are read from the level queues into context entries through W1.
 
 Every job reserves at issue what its result will need: a context entry, a level-queue
 entry and, for a node digest, an output credit. A slot that leaves the loop therefore
 always has somewhere to write, and a full queue stops issue rather than the loop. Context
-entries are allocated only when a job is prepared or issued, and each one is freed by
+entries are allocated only when a job is prepared or armed, and each one is freed by
 progress of the loop, so allocation cannot deadlock at any legal CTX_ENTRIES.
+
+New messages and parents
+------------------------
+
+While the loop fills, a new message is due 10 cycles per block after the longest message
+started before it, so 1,120 cycles after a leaf of 112 blocks. Four long chains started
+this way end a quarter of a chain apart. Chains that end together stall, because the buffer
+cannot hold the next message of each (see Block buffer).
+
+Once all four slots have been busy, a message of more than one chunk (16 blocks) is always
+due. A long chain that ends therefore hands its slot to the next leaf whenever that leaf is
+in the buffer, and the chains keep about the stagger they had. Parents take only the slot
+positions for which no leaf is ready, which happens when the buffer cannot yet take the
+next leaf. They are about 1% of the work on the widest rows, and a parent prepared ahead
+fills such a gap at once. A prepared parent still goes first when the next message to arm
+needs a level-queue entry that the parent's children hold. Leaves *i* and *i* + 8 share an
+entry of queue 0, for example, so leaf 8 cannot be armed before the parent of leaves 0 and
+1 has read them.
+
+A shorter message (a one-block leaf or a group row) is due 10 cycles per block after the
+previous message started. A prepared parent goes first while the message is not due, so
+on one-block trees parents and leaves alternate and the parents keep up with the leaves.
+After the loop has filled such a message never waits for a slot that nothing else takes.
+
+A group row of more than three blocks that comes next in stream order, with a long leaf
+right behind it, is passed by that leaf once the loop has filled. The row is held aside
+(one at a time) and takes the next slot position that finds no leaf ready, as a parent
+would. Taken in order, a row of up to 16 blocks would hold back the next leaf by up to
+640 cycles, and rows that come every few leaves would pull the chains together until the
+buffer stalls. Rows of up to three blocks cost at most 120 cycles and stay in order.
+
+Message table and arming
+------------------------
+
+A message enters the table when the packer announces it, in any free entry. The table is
+not indexed by the message's first chunk, because that chunk is freed once it has been
+read while the message goes on, and the packer can then give the same number to a later
+message. An order list keeps the stream order with four pointers: announced, receiving
+blocks, armed and picked. The packer writes messages in order, so written blocks are
+counted for the message at the receiving pointer.
+
+Up to two messages ahead of the picks are armed, a held row included. Arming takes a level-queue entry (queue 0
+for a leaf, the group's row queue for a group row), an output credit for a leaf and a
+context entry for a message of more than one block. A ready parent that lacks context
+entries holds back the arming of chains, except of the next message while none is armed,
+so that the next slot a chain leaves does not wait for the parent.
+
+The last context entry is a scratch entry that no job owns. One-block messages and plain
+parents finish into it, because their results go to the level queues and are never read
+back from the context file. The other CTX_ENTRIES - 1 entries form the pool. A chain of
+more than one block owns an entry from arming to the end of its last block, and a prepared
+parent holds two (its children) until its issue. A group-level parent keeps its left entry
+as its chaining value. Its row digest is refilled into the right child's entry once the
+first compression has read that child, ahead of any other refill, so a group-level parent
+never holds more than two entries. Four long chains, one armed message and one prepared
+parent hold 4 + 1 + 2 = 7 entries, which is the pool at the default CTX_ENTRIES of 8.
 
 Batch control
 -------------
@@ -405,11 +464,20 @@ two batches.
 Rate counters
 -------------
 
-CYCLES counts from the first cycle in which all four slots are busy to the cycle of the
-last issue of a leaf block, and COMPRESSIONS counts the compressions issued in that window,
-both ends included. Their ratio is the sustained rate, which must be at most 10.0 cycles
-per compression. The window leaves out the start, when the loop fills, and the narrow top
-of the tree, which no scheduler can keep busy.
+CYCLES counts from the first cycle in which all four slots are busy to the cycle in which
+the last leaf is issued, and COMPRESSIONS counts the compressions issued in that window,
+both ends included. A leaf is issued once, with its first block, and its later blocks are
+continuations in its own slot, so the window ends when the first block of the last leaf
+enters stage 1. A slot counts as busy when its last pass through the stage-1 input carried
+a job, and a compression counts in the cycle it enters stage 1. The ratio is the sustained
+rate, which must be at most 10.0 cycles per compression. The window leaves out the start,
+when the loop fills, and the narrow top of the tree, which no scheduler can keep busy.
+
+A slot position starts at most one compression every 40 cycles, so a window of *N* cycles
+holds at most 4 ceil(*N* / 40) compressions. Even with no slot position ever empty the
+ratio is thus 10.0 less a boundary term of a few compressions. For the workload run
+(about 68,000 cycles and 6,800 compressions) it cannot go below 9.994, in practice it is
+about 9.999, and each pass of a slot position that carries no job adds about 0.00015.
 
 
 Clocks, resets and modes

@@ -121,6 +121,7 @@ module mtb_scheduler #(
     localparam [2:0] PICK_PARENT = 3'd3;
     localparam [2:0] PICK_RESUME = 3'd4;
     localparam [2:0] PICK_NEW = 3'd5;
+    localparam [2:0] PICK_HELD = 3'd6;
 
     // -------------------------------------------------------------------------
     // Batch state
@@ -274,14 +275,12 @@ module mtb_scheduler #(
 
     reg [3:0] alloc0;
     reg [3:0] alloc1;
-    reg [3:0] alloc2;
     reg [1:0] free_seen;
 
     always @(*) begin : find_free
         integer i;
         alloc0 = 4'd0;
         alloc1 = 4'd0;
-        alloc2 = 4'd0;
         free_seen = 2'd0;
         for (i = 0; i < POOL; i = i + 1) begin
             if (ctx_free[i]) begin
@@ -289,10 +288,8 @@ module mtb_scheduler #(
                     alloc0 = i[3:0];
                 end else if (free_seen == 2'd1) begin
                     alloc1 = i[3:0];
-                end else if (free_seen == 2'd2) begin
-                    alloc2 = i[3:0];
                 end
-                if (free_seen != 2'd3) begin
+                if (free_seen != 2'd2) begin
                     free_seen = free_seen + 2'd1;
                 end
             end
@@ -307,14 +304,14 @@ module mtb_scheduler #(
 
     reg        prep_busy;
     reg        parent_valid;
-    reg [1:0]  prep_step;
+    reg        prep_step;
     reg [4:0]  prep_level;
     reg [23:0] prep_index;
     reg        prep_group;
     reg [2:0]  prep_g;
     reg [3:0]  prep_left;
     reg [3:0]  prep_right;
-    reg [3:0]  prep_row;
+    reg        row_wait;
 
     reg [4:0] ready_level;
     reg       any_ready;
@@ -353,8 +350,8 @@ module mtb_scheduler #(
     end
 
     wire        prep_idle = !prep_busy && !parent_valid;
-    wire        prep_entries = next_group ? (free_seen == 2'd3) : (free_seen >= 2'd2);
-    wire        prep_start = run && prep_idle && next_ready && credit_ok && prep_entries;
+    wire        prep_entries = free_seen >= 2'd2;
+    wire        prep_start = run && prep_idle && !row_wait && next_ready && credit_ok && prep_entries;
 
     // A ready parent short of entries holds back new chains, which would
     // otherwise take every entry that the loop returns.
@@ -393,14 +390,25 @@ module mtb_scheduler #(
     endgenerate
 
     // Refill of children and row digest into the context file
-    wire       fill_row = prep_step == 2'd2;
-    wire [4:0] fill_queue = fill_row ? 5'd25 + {2'd0, prep_g} : prep_level - 5'd1;
-    wire [2:0] fill_slot = fill_row ? prep_index[2:0] : {prep_index[1:0], prep_step[0]};
-    wire [3:0] fill_entry = fill_row ? prep_row : (prep_step[0] ? prep_right : prep_left);
-    wire       fill_take = prep_busy && lq_fill_gnt;
-    wire       fill_last = fill_row || (prep_step[0] && !prep_group);
+    // A group parent's row digest goes into the entry of its right child once
+    // the first compression has read that child, so a group parent never holds
+    // more than two entries. The row refill waits for the issue of the first
+    // compression and goes ahead of any preparation, and it ends long before the
+    // second compression is issued 40 cycles later. No preparation starts
+    // between the pick and the refill, so the row registers hold one parent.
+    reg        row_fill;
+    reg [2:0]  row_g;
+    reg [2:0]  row_slot;
+    reg [3:0]  row_entry;
 
-    assign lq_fill_req = prep_busy;
+    wire       fill_request = row_fill || prep_busy;
+    wire [4:0] fill_queue = row_fill ? 5'd25 + {2'd0, row_g} : prep_level - 5'd1;
+    wire [2:0] fill_slot = row_fill ? row_slot : {prep_index[1:0], prep_step};
+    wire [3:0] fill_entry = row_fill ? row_entry : (prep_step ? prep_right : prep_left);
+    wire       fill_take = fill_request && lq_fill_gnt;
+    wire       prep_take = fill_take && !row_fill;
+
+    assign lq_fill_req = fill_request;
     assign lq_fill_queue = fill_queue;
     assign lq_fill_slot = fill_slot;
 
@@ -421,6 +429,19 @@ module mtb_scheduler #(
     // Next block of the chain in the slot that decides next cycle
     wire [1:0] next_slot = phase + 2'd1;
     wire [3:0] next_msg = slot_msg[next_slot];
+
+    // The slot record is copied a cycle early. The copy misses only a record
+    // written at the same edge, and the slot then holds a job in its first
+    // round or no job, so it is not finishing and the copy is not used.
+    reg [2:0] slot_kind_now;
+    reg       slot_last_now;
+    reg [3:0] slot_msg_now;
+
+    always @(posedge clk) begin
+        slot_kind_now <= slot_kind[next_slot];
+        slot_last_now <= slot_last[next_slot];
+        slot_msg_now <= next_msg;
+    end
 
     reg       cont_ok;
     reg [7:0] cont_addr;
@@ -473,9 +494,12 @@ module mtb_scheduler #(
     reg       new0_ok;
     reg [3:0] new0_msg;
     reg       new0_last;
+    reg       new0_long;
+    reg       new0_heavy;
     reg       new1_ok;
     reg [3:0] new1_msg;
     reg       new1_last;
+    reg       new1_long;
 
     always @(posedge clk) begin
         if (table_clear) begin
@@ -487,8 +511,11 @@ module mtb_scheduler #(
         end
         new0_msg <= head0;
         new0_last <= msg_count[head0] == 8'd1;
+        new0_long <= msg_count[head0] > 8'd16;
+        new0_heavy <= msg_count[head0] > 8'd3;
         new1_msg <= head1;
         new1_last <= msg_count[head1] == 8'd1;
+        new1_long <= msg_count[head1] > 8'd16;
     end
 
     // Chain at a chunk boundary whose next chunk is linked
@@ -552,17 +579,31 @@ module mtb_scheduler #(
     // -------------------------------------------------------------------------
 
     reg [2:0]  pick_prev;
+    reg        pass_prev;
+    reg        held_valid;
+    reg [3:0]  held_msg;
+    reg        held_last;
     reg [10:0] pace_count;
+    reg        parent_urgent;
     reg        window_on;
 
     wire       finishing = s1_in_valid && (s1_in_round == 4'd10);
     wire       slot_open = !s1_in_valid || finishing;
-    wire       chain_more = finishing && (slot_kind[phase] == JOB_CHAIN) && !slot_last[phase];
-    wire       group_more = finishing && (slot_kind[phase] == JOB_GROUP_FIRST);
+    wire       chain_more = finishing && (slot_kind_now == JOB_CHAIN) && !slot_last_now;
+    wire       group_more = finishing && (slot_kind_now == JOB_GROUP_FIRST);
     wire       resume_ok = resume_valid && (pick_prev != PICK_RESUME);
     wire       new_popped = pick_prev == PICK_NEW;
-    wire       new_due = !new_popped && (pace_count == 11'd0);
-    wire       new_ok = (new_popped ? new1_ok : new0_ok) && (window_on || new_due);
+    // Group row passed by a leaf
+    // Once the loop is full, a group row of more than three blocks that is
+    // next in stream order is set aside for the leaf behind it. The held row
+    // then takes a slot that finds no leaf, like a parent, instead of delaying
+    // the next leaf by up to 640 cycles and with it the stagger of the chains.
+    // The pick pointer moves past both messages, and the cycle after a pass
+    // picks no new message, because the head registers are two messages late.
+    wire       new_pass = window_on && !new_popped && !pass_prev && !held_valid
+                       && new0_ok && new1_ok && !new0_long && new0_heavy && new1_long;
+    wire       new_due = !new_popped && ((pace_count == 11'd0) || (window_on && new0_ok && (new0_long || new_pass)));
+    wire       new_ok = (new_popped ? new1_ok : new0_ok) && !pass_prev && (window_on || new_due);
 
     reg [2:0] pick;
 
@@ -573,12 +614,14 @@ module mtb_scheduler #(
             pick = PICK_GROUP;
         end else if (chain_more && cont_ok) begin
             pick = PICK_CONT;
-        end else if (parent_valid && !new_due) begin
+        end else if (parent_valid && (!new_due || parent_urgent)) begin
             pick = PICK_PARENT;
         end else if (resume_ok) begin
             pick = PICK_RESUME;
         end else if (new_ok) begin
             pick = PICK_NEW;
+        end else if (held_valid) begin
+            pick = PICK_HELD;
         end else if (parent_valid) begin
             pick = PICK_PARENT;
         end else begin
@@ -587,7 +630,7 @@ module mtb_scheduler #(
     end
 
     wire park = run && chain_more && !cont_ok;
-    wire pick_message = (pick == PICK_CONT) || (pick == PICK_RESUME) || (pick == PICK_NEW);
+    wire pick_message = (pick == PICK_CONT) || (pick == PICK_RESUME) || (pick == PICK_NEW) || (pick == PICK_HELD);
 
     reg [3:0] pick_msg;
     reg [7:0] pick_addr;
@@ -596,7 +639,7 @@ module mtb_scheduler #(
     always @(*) begin
         case (pick)
             PICK_CONT: begin
-                pick_msg = slot_msg[phase];
+                pick_msg = slot_msg_now;
                 pick_addr = cont_addr;
                 pick_last = cont_last;
             end
@@ -605,10 +648,15 @@ module mtb_scheduler #(
                 pick_addr = resume_addr;
                 pick_last = resume_last;
             end
+            PICK_HELD: begin
+                pick_msg = held_msg;
+                pick_addr = {msg_chunk[held_msg], 4'd0};
+                pick_last = held_last;
+            end
             default: begin
-                pick_msg = new_popped ? new1_msg : new0_msg;
+                pick_msg = (new_popped || new_pass) ? new1_msg : new0_msg;
                 pick_addr = {msg_chunk[pick_msg], 4'd0};
-                pick_last = new_popped ? new1_last : new0_last;
+                pick_last = (new_popped || new_pass) ? new1_last : new0_last;
             end
         endcase
     end
@@ -618,8 +666,11 @@ module mtb_scheduler #(
     // started before it, so that four long chains end a quarter of a chain
     // apart. Chains that end together stall, because the buffer cannot hold
     // the next message of each. Until all four slots have been busy a
-    // message waits until it is due. After that it never waits, but a parent
-    // takes the slot first while the message would be early.
+    // message waits until it is due. After that a message of more than one
+    // chunk is always due, so a chain that ends hands its slot straight to
+    // the next leaf and the stagger is kept, and parents fill only the slots
+    // that find no leaf in the buffer. A shorter message never waits either,
+    // but a parent takes the slot first while the message would be early.
     wire [10:0] pace_message = {msg_count[d1_msg], 3'd0} + {2'd0, msg_count[d1_msg], 1'b0};
     wire [10:0] pace_left = (pace_count != 11'd0) ? pace_count - 11'd1 : 11'd0;
 
@@ -648,16 +699,28 @@ module mtb_scheduler #(
     always @(posedge clk) begin
         if (table_clear) begin
             pick_prev <= PICK_NONE;
+            pass_prev <= 1'b0;
+            held_valid <= 1'b0;
             d1_write <= 1'b0;
             d1_pick <= PICK_NONE;
             rd_req <= 1'b0;
             issue_free <= 1'b0;
         end else begin
             pick_prev <= pick;
+            pass_prev <= (pick == PICK_NEW) && new_pass;
+            if ((pick == PICK_NEW) && new_pass) begin
+                held_valid <= 1'b1;
+            end else if (pick == PICK_HELD) begin
+                held_valid <= 1'b0;
+            end
             d1_write <= run && slot_open;
-            d1_pick <= pick;
+            d1_pick <= (pick == PICK_HELD) ? PICK_NEW : pick;
             rd_req <= pick_message;
             issue_free <= pick_message && pick_last;
+        end
+        if ((pick == PICK_NEW) && new_pass) begin
+            held_msg <= new0_msg;
+            held_last <= new0_last;
         end
         rd_addr <= pick_addr;
         issue_free_chunk <= pick_addr[7:4];
@@ -674,7 +737,7 @@ module mtb_scheduler #(
             d1_group <= prep_group;
             d1_left <= prep_left;
             d1_right <= prep_right;
-            d1_row <= prep_row;
+            d1_row <= prep_right;
             d1_queue <= prep_level;
             d1_index <= prep_index;
         end
@@ -759,7 +822,7 @@ module mtb_scheduler #(
                 b_final = !d1_group;
                 b_entry = d1_group ? d1_left : SCRATCH;
                 b_release1 = !d1_group;
-                b_release2 = 1'b1;
+                b_release2 = !d1_group;
                 b_kind = d1_group ? JOB_GROUP_FIRST : JOB_PARENT;
                 b_last = !d1_group;
             end
@@ -940,38 +1003,46 @@ module mtb_scheduler #(
     // -------------------------------------------------------------------------
 
     // The candidate is registered, and not armed again in the cycle after an
-    // arm, when the register still holds the message just armed.
+    // arm, when the register still holds the message just armed. Its queue
+    // entry is checked in the same register stage, so the check can be a cycle
+    // old. That only holds an arm back: no one else reserves the entry, since
+    // parents use other queues and consecutive messages other entries.
     wire [3:0] arm_next = order[order_arm[3:0]];
     wire [4:0] arm_next_queue = msg_row[arm_next] ? 5'd25 + {2'd0, msg_grp[arm_next]} : 5'd0;
+    wire [7:0] arm_next_bit = {arm_next_queue, msg_idx[arm_next][2:0]};
 
     reg       arm_valid;
     reg       arm_fired;
     reg [3:0] arm_msg;
     reg       arm_leaf;
     reg [7:0] arm_bit;
+    reg       arm_queue_free;
     reg       arm_chain;
 
     always @(posedge clk) begin
         if (table_clear) begin
             arm_valid <= 1'b0;
             arm_fired <= 1'b0;
+            parent_urgent <= 1'b0;
         end else begin
-            arm_valid <= (order_arm != order_tail) && (armed_count < 5'd2);
+            arm_valid <= (order_arm != order_tail) && (armed_count + {4'd0, held_valid} < 5'd2);
             arm_fired <= arm_fire;
+            // The next message waits for a queue entry that a parent frees
+            parent_urgent <= arm_valid && !arm_queue_free;
         end
         arm_msg <= arm_next;
         arm_leaf <= !msg_row[arm_next];
-        arm_bit <= {arm_next_queue, msg_idx[arm_next][2:0]};
+        arm_bit <= arm_next_bit;
+        arm_queue_free <= !lq_unsent[arm_next_bit] && !lq_unread[arm_next_bit];
         arm_chain <= msg_count[arm_next] != 8'd1;
     end
 
-    wire       arm_entry_ok = !arm_chain || ((free_seen != 2'd0) && !prep_waiting);
+    wire       arm_entry_ok = !arm_chain || ((free_seen != 2'd0) && (!prep_waiting || (armed_count == 5'd0)));
     wire       arm_fire = run
                        && !prep_start
                        && arm_valid
                        && !arm_fired
-                       && !lq_unsent[arm_bit]
-                       && !lq_unread[arm_bit]
+                       && arm_queue_free
                        && (!arm_leaf || credit_ok)
                        && arm_entry_ok;
 
@@ -979,17 +1050,11 @@ module mtb_scheduler #(
     // Message table updates
     // -------------------------------------------------------------------------
 
-    reg [3:0] new_entry;
-
-    always @(*) begin : find_entry
-        integer i;
-        new_entry = 4'd0;
-        for (i = 15; i >= 0; i = i - 1) begin
-            if (!msg_valid[i]) begin
-                new_entry = i[3:0];
-            end
-        end
-    end
+    // Lowest free table entry, one-hot for the table writes
+    wire [15:0] entry_free = ~msg_valid;
+    wire [15:0] new_onehot = entry_free & (~entry_free + 16'd1);
+    wire [3:0]  new_entry = {|(new_onehot & 16'hFF00), |(new_onehot & 16'hF0F0),
+                             |(new_onehot & 16'hCCCC), |(new_onehot & 16'hAAAA)};
 
     // The first block of a message is written in the cycle it is announced
     wire       recv_new = order_recv == order_tail;
@@ -1020,11 +1085,11 @@ module mtb_scheduler #(
                 order_arm <= order_arm + 5'd1;
             end
             if (pick == PICK_NEW) begin
-                order_pick <= order_pick + 5'd1;
+                order_pick <= order_pick + (new_pass ? 5'd2 : 5'd1);
             end
 
             for (i = 0; i < 16; i = i + 1) begin
-                if (msg_start && new_entry == i[3:0]) begin
+                if (msg_start && new_onehot[i]) begin
                     msg_valid[i] <= 1'b1;
                     msg_row[i] <= msg_group_row;
                     msg_grp[i] <= msg_group;
@@ -1055,7 +1120,7 @@ module mtb_scheduler #(
                         msg_offset[i] <= msg_offset[i] + 4'd1;
                     end
                 end
-                if (park && slot_msg[phase] == i[3:0]) begin
+                if (park && slot_msg_now == i[3:0]) begin
                     msg_parked[i] <= 1'b1;
                 end
                 if (link_fire && link_msg == i[3:0]) begin
@@ -1091,7 +1156,9 @@ module mtb_scheduler #(
             credit_count <= 5'd0;
             prep_busy <= 1'b0;
             parent_valid <= 1'b0;
-            prep_step <= 2'd0;
+            prep_step <= 1'b0;
+            row_wait <= 1'b0;
+            row_fill <= 1'b0;
             for (level = 1; level <= 24; level = level + 1) begin
                 level_next[level] <= 24'd0;
             end
@@ -1099,9 +1166,6 @@ module mtb_scheduler #(
             // Context entries
             for (i = 0; i < POOL; i = i + 1) begin
                 if (prep_start && (alloc0 == i[3:0] || alloc1 == i[3:0])) begin
-                    ctx_free[i] <= 1'b0;
-                end
-                if (prep_start && next_group && alloc2 == i[3:0]) begin
                     ctx_free[i] <= 1'b0;
                 end
                 if (arm_fire && arm_chain && alloc0 == i[3:0]) begin
@@ -1141,24 +1205,38 @@ module mtb_scheduler #(
             if (prep_start) begin
                 level_next[next_level] <= next_index + 24'd1;
                 prep_busy <= 1'b1;
-                prep_step <= 2'd0;
+                prep_step <= 1'b0;
                 prep_level <= next_level;
                 prep_index <= next_index;
                 prep_group <= next_group;
                 prep_g <= next_g;
                 prep_left <= alloc0;
                 prep_right <= alloc1;
-                prep_row <= alloc2;
-            end else if (fill_take) begin
-                if (fill_last) begin
+            end else if (prep_take) begin
+                if (prep_step) begin
                     prep_busy <= 1'b0;
                     parent_valid <= 1'b1;
                 end else begin
-                    prep_step <= prep_step + 2'd1;
+                    prep_step <= 1'b1;
                 end
             end
             if (pick == PICK_PARENT) begin
                 parent_valid <= 1'b0;
+            end
+
+            // Row digest of a group parent
+            if (pick == PICK_PARENT && prep_group) begin
+                row_wait <= 1'b1;
+                row_g <= prep_g;
+                row_slot <= prep_index[2:0];
+                row_entry <= prep_right;
+            end else if (fill_take && row_fill) begin
+                row_wait <= 1'b0;
+            end
+            if (issue_load && d3_kind == JOB_GROUP_FIRST) begin
+                row_fill <= 1'b1;
+            end else if (fill_take && row_fill) begin
+                row_fill <= 1'b0;
             end
         end
     end
@@ -1195,7 +1273,7 @@ module mtb_scheduler #(
         end else begin
             entered_history <= {entered_history[1:0], s1_in_valid};
             entered <= issue_load;
-            entered_leaf <= issue_load && d3_leaf;
+            entered_leaf <= issue_load && issue_first && d3_leaf;
             if (window_now && run) begin
                 window_on <= 1'b1;
                 window_cycles <= cycles_now;
