@@ -380,17 +380,21 @@ Reset       Minimum length                                     Clocks
 Shorter pulses are not supported. They are derived in the *Caribou-MTB specification*,
 section Minimum reset lengths.
 
-``rst_n`` alone resets the core. From the first clk edge of the reset ``row_tready`` and
-``dig_tvalid`` are 0, and they stay 0 until the next batch runs. The APB side keeps
+``rst_n`` alone resets the core. Its two-flop synchronizer makes the reset take effect at
+the third clk edge after ``rst_n`` falls. ``row_tready`` and ``dig_tvalid`` are 0 after that
+edge (a beat may still be transferred at the first three edges), and they stay 0 until the
+next batch runs. The APB side keeps
 running: CORE_RESET reads 1 from at most 3 pclk edges after the core's reset took effect
 until at most 3 pclk edges after it ends, START ends with PSLVERR in that time, and STATUS
 reads are always answered. A batch that was running is lost and reported by LOST. The first
 START after CORE_RESET reads 0 is accepted as usual.
 
 ``presetn`` alone resets the APB side. The descriptor registers read 0, LOST 0, and the
-captured values 0 until the core's done is seen again. ``apb_pready`` is 0 from the third
-pclk edge after ``presetn`` falls, and in each of the first 3 pclk cycles after it rises. A
+captured values 0 until the core's done is seen again. The reset takes effect at the third pclk
+edge after ``presetn`` falls, so ``apb_pready`` is 0 after that edge (it is sampled 0 from
+the fourth edge on), and in each of the first 3 pclk cycles after the synchronized reset
+ends. A
 transfer started then completes by the 8th pclk cycle after ``presetn`` rises, and its
 STATUS already shows the core's busy, done and reset state. A transfer in progress when
-``presetn`` falls may complete in the first two pclk cycles or not at all, and the master
+``presetn`` falls may complete in the first three pclk cycles or not at all, and the master
 must repeat it. The core is not disturbed.

@@ -198,7 +198,6 @@ module mtb_apb_regs (
             abort_req <= 1'b0;
         end else if (start_failed) begin
             busy <= 1'b0;
-            lost <= 1'b1;
         end else if (done_rise && state == IDLE) begin
             busy <= 1'b0;
             done <= 1'b1;
