@@ -1,6 +1,6 @@
 // Caribou-MTB top level: Blake2s-256 Merkle tree builder
 module caribou_mtb #(
-    parameter CTX_ENTRIES = 8
+    parameter CTX_ENTRIES = 7
 ) (
     input  wire         clk,
     input  wire         rst_n,
