@@ -1844,7 +1844,8 @@ module caribou_mtb_tb;
 
     source_halt();
     clk_cycles(50);
-    $display("BENCH PASS %s", test_name);
+    $display("run %s passed", test_name);
+    $display("BENCH PASS");
     $finish;
   end
 
