@@ -94,7 +94,17 @@ module mtb_apb_regs (
     wire [1:0] status_code = done ? error_code : 2'd0;
 
     // Read data
-    reg [31:0] read_word;
+    wire [31:0] matrix_word [0:7];
+    wire [31:0] root_word [0:7];
+    reg  [31:0] read_word;
+
+    genvar k;
+    generate
+        for (k = 0; k < 8; k = k + 1) begin : words
+            assign matrix_word[k] = {7'd0, columns[9*k +: 9], 11'd0, log2_height[5*k +: 5]};
+            assign root_word[k] = root[32*k +: 32];
+        end
+    endgenerate
 
     always @(*) begin
         read_word = 32'd0;
@@ -111,10 +121,10 @@ module mtb_apb_regs (
             read_word = compressions;
         end
         if (sel_matrix) begin
-            read_word = {7'd0, columns[9*index +: 9], 11'd0, log2_height[5*index +: 5]};
+            read_word = matrix_word[index];
         end
         if (sel_root) begin
-            read_word = root[32*index +: 32];
+            read_word = root_word[index];
         end
     end
 
@@ -218,17 +228,24 @@ module mtb_apb_regs (
     always @(posedge pclk) begin
         if (!presetn) begin
             num_matrices <= 4'd0;
-            log2_height <= 40'd0;
-            columns <= 72'd0;
-        end else if (write_desc) begin
-            if (sel_count) begin
-                num_matrices <= pwdata[3:0];
-            end
-            if (sel_matrix) begin
-                log2_height[5*index +: 5] <= pwdata[4:0];
-                columns[9*index +: 9] <= pwdata[24:16];
-            end
+        end else if (write_desc && sel_count) begin
+            num_matrices <= pwdata[3:0];
         end
     end
+
+    genvar d;
+    generate
+        for (d = 0; d < 8; d = d + 1) begin : descriptors
+            always @(posedge pclk) begin
+                if (!presetn) begin
+                    log2_height[5*d +: 5] <= 5'd0;
+                    columns[9*d +: 9] <= 9'd0;
+                end else if (write_desc && sel_matrix && index == d) begin
+                    log2_height[5*d +: 5] <= pwdata[4:0];
+                    columns[9*d +: 9] <= pwdata[24:16];
+                end
+            end
+        end
+    endgenerate
 
 endmodule
