@@ -5,8 +5,8 @@ Caribou-MTB design review
 The plan was reviewed against the requirements alone, by working concrete cases through it
 and recomputing its budgets. Only faults shown with a failing case are listed. A second
 review of the fixed plan added S1 to S4. Every fix below is part of the
-*Caribou-MTB specification* and the *Caribou-MTB interface*. The last column names the testbench run or flow check that will
-cover each row.
+*Caribou-MTB specification* and the *Caribou-MTB interface*. The last column names the testbench run or flow check that covers each row, and
+the result it gave on the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +27,14 @@ cover each row.
      - Finalization moved into S4 of round 10 with h read a cycle earlier, so a chain
        re-enters its own slot at *c* + 40 and costs 40 cycles a block. The block buffer
        frees chunks of at most 16 blocks as they are consumed.
-     - planned: workload, planned: oneblock
+     - bench run workload (passes), bench run oneblock (passes)
    * - R2
      - One matrix of 16 columns and 1,024 rows. Every leaf is a first block with h = IV,
        so no port wrote its context entry and finalization read stale data on R3. Every
        leaf and parent digest was wrong.
      - serious
      - A first-block bit in the job tag selects h0 at issue and at finalization.
-     - planned: kat, planned: oneblock
+     - bench run kat (passes), bench run oneblock (passes)
    * - R3
      - Leaf issue straight from the block buffer: 218 ps macro clock-to-output, about 35
        ps of wire, 88 ps of selects and a 602 ps half-layer came to 943 ps against about
@@ -44,7 +44,7 @@ cover each row.
      - An issue register loaded a cycle ahead, and two cycles ahead from the block buffer
        through a staging register. The stage budget is about 800 ps for a half-layer of
        600 to 680 ps, and the loop adders may use SLVT within the 28% share.
-     - planned: placed timing
+     - placed timing at SS (runs: placement of CTX_ENTRIES = 7, +34.7 ps)
    * - R4
      - Four level-queue macros of 33.25 x 46.8 um in a row need 153 um with channels,
        but the east half of a 235 um core is 117.5 um, so the row ran under the clock pin
@@ -52,7 +52,7 @@ cover each row.
      - serious
      - A 2 x 2 block in the north-east corner, kept off the east edge by the output strip,
        with the APB and scan pins west of it.
-     - planned: floorplan check
+     - floorplan check (passes)
    * - R5
      - START completed at pclk edge *k*, but the pclk copy of busy rose only at *k* + 2.
        A status poll at *k* + 1 read idle and the old root, and a second START got OKAY
@@ -60,7 +60,7 @@ cover each row.
      - serious
      - START sets BUSY in pclk at once, and only that batch's done clears it. START and
        descriptor writes while BUSY end with PSLVERR.
-     - planned: start_status
+     - bench run start_status (passes)
    * - R6
      - ``rst_n`` falls at *t*\ 0 with pclk running. The core cleared the root by *t*\ 0 +
        3 ns, but the pclk copy of the core reset rose only by *t*\ 0 + 20 ns, so a root
@@ -69,7 +69,7 @@ cover each row.
      - Root and status are captured into pclk registers on the synchronized done. START
        is a four-phase request that completes only on the core's acknowledge and ends
        with PSLVERR on a core reset. The pclk copies reset to "core in reset".
-     - planned: core_reset
+     - bench run core_reset (passes)
    * - R7
      - ``presetn`` alone in mid-batch. With a toggling done, the pclk receiver reset to 0
        and saw a false done or missed the real one, depending on whether an odd or even
@@ -79,7 +79,7 @@ cover each row.
      - Busy and done cross as levels, and done holds until the next START. The pclk
        copies reset to busy, and ``apb_pready`` stays 0 for three pclk cycles after
        ``presetn``. The minimum reset length counts that refill.
-     - planned: apb_reset
+     - bench run apb_reset (passes)
    * - R8
      - Heights 4,096, 4,096 and 512 with 40, 8 and 100 columns. The 400-byte group row
        could be hashed with t = 448 on its last block, because the message was defined as
@@ -88,14 +88,14 @@ cover each row.
      - minor
      - t on the final block is the exact unpadded length. The reference model checks
        every message against an independent Blake2s.
-     - planned: kat
+     - bench run kat (passes)
    * - R9
      - The 1,608 SRAM input pins each miss the macros' 50 ps hold time by 15 to 25 ps at
        FF and need about 2,500 hold buffers (about 250 um2) that the synthesized count
        does not show.
      - minor
      - The outline leaves room for them, and they are counted apart from the size figure.
-     - planned: placed timing, planned: floorplan check
+     - placed timing at SS (runs: placement of CTX_ENTRIES = 7, +34.7 ps), floorplan check (passes)
    * - S1
      - A core reset during a batch. The core's done never rises for that batch, so BUSY,
        which only done cleared, stayed 1 for ever and every later START ended with
@@ -103,7 +103,7 @@ cover each row.
      - serious
      - BUSY also clears when pclk sees the core in reset, and STATUS.LOST reports that a
        batch was lost.
-     - planned: core_reset, planned: both_resets
+     - bench run core_reset (passes), bench run both_resets (passes)
    * - S2
      - A long injected group whose row digests finish well before their nodes. Parked in
        the node queue of their level, they filled its 8 entries, the children of the
@@ -112,7 +112,7 @@ cover each row.
      - Each shorter group has its own 8-entry row-digest queue (queues 25 to 31). With
        the 25 node queues that makes 32 queues of 8, exactly the 256 words of the four
        banks.
-     - planned: mixed, planned: backpressure
+     - bench run mixed (passes), bench run backpressure (passes)
    * - S3
      - An error early in a batch. The core could raise done for the new batch before pclk
        had seen done low after the previous one, so pclk saw no rising edge, captured
@@ -120,7 +120,7 @@ cover each row.
      - serious
      - The core raises done only after the start request and acknowledge are both low,
        so pclk always samples done low between two batches.
-     - planned: errors, planned: start_status
+     - bench run errors (passes), bench run start_status (passes)
    * - S4
      - Beats of a batch left on the row stream after an error, an abort or a core reset.
        The next batch took them as its first rows and failed its tag check, or hashed
@@ -128,7 +128,7 @@ cover each row.
      - minor
      - ``row_tready`` is 0 outside a batch, and the source must restart its stream before
        the next START.
-     - planned: errors, planned: abort, planned: core_reset
+     - bench run errors (passes), bench run abort (passes), bench run core_reset (passes)
 
 Not reviewed
 ============
@@ -139,6 +139,7 @@ without a review finding:
 * the 350 ps insertion cap against the clock pin position, the trunk and the clock gates,
 * the static IR drop with the stated macro power,
 * scan: chain balance, the separate pclk chain and the shift simulation,
-* context-entry allocation at CTX_ENTRIES = 6 with a long injected group,
+* context-entry allocation at CTX_ENTRIES = 6 with a long injected group (the bench passes
+  at 6 but misses the rate there; the size chosen is 7),
 * the scheduler's priorities and their effect on the sustained rate,
 * the timing of an abort while the DMA holds ``dig_tready`` low.

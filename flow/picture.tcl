@@ -15,4 +15,4 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend hidden -display_option [list "Layers/[$layer getName]" false]
     }
 }
-save_image {*}$hidden -width 1600 [env_or PICTURE_FILE [file join $result_dir placed.png]]
+save_image {*}$hidden -width [env_or PICTURE_WIDTH 1600] [env_or PICTURE_FILE [file join $result_dir placed.png]]

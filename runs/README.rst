@@ -1,0 +1,45 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the SS corner with
+5% derates and 30 ps setup uncertainty; placed figures use ideal clocks (before the
+tree), so hold is not repaired there. Area is standard-cell area in the database. The
+records beside this file give the cause and the fix for each deciding run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - ab58946 plus scheduler work in progress (CTX_ENTRIES 8)
+     - placement and repair
+     - +33.4
+     - 0
+     - -10.8 (unrepaired)
+     - not routed
+     - not routed
+     - 12,345 after scan swap
+     - `01_trial_netlist.rst`
+   * - 02
+     - 472bbf8 (CTX_ENTRIES 7)
+     - placement and repair
+     - +34.7
+     - 0
+     - -10.4 (unrepaired)
+     - not routed
+     - not routed
+     - 12,835 after repair (24,677 with macros)
+     - `02_context_entries.rst`
+
+The sustained-rate figures come from the bench and are recorded in
+`03_sustained_rate.rst`.
