@@ -1,0 +1,114 @@
+# Team tool command lines, included by the Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Versions, part of every content stamp
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $(EQCHECK) --version
+
+# Synthesis
+# A constraint that synthesis cannot apply is only a warning (SDC-002), so the log
+# is searched for it.
+SYNTH_SETTINGS = top=$(TOP) threads=$(THREADS) sdc=$(SDC_FUNC) platform=$(PLATFORM_DIR)
+define synthesize
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/$(TOP).v
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC="$(SDC_FUNC)" \
+	SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+	! grep -h 'SDC-002' $(SYNTH_DIR)/synth.log
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/counts.txt
+endef
+
+# Layout: $(1) is the stage script in flow/, run in a fresh session
+LAYOUT_SETTINGS = threads=$(THREADS) sdc=$(SDC_FUNC) platform=$(PLATFORM_DIR)
+define layout_stage
+	mkdir -p $(LAYOUT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	FLOW_SDC=$(SDC_FUNC) FLOW_THREADS=$(THREADS) \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null \
+		|| { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
+endef
+
+# Checks on a layout database: $(1) database, $(2) SDC, $(3) log, $(4) 1 to judge the
+# timing gaps too. A constraint that names nothing shows only as a warning of the
+# timer, so its log is searched.
+define layout_check
+	CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_TIMING=$(4) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(3) scripts/check_layout.tcl > /dev/null \
+		|| { grep -h -E "check_layout|ERROR" $(3); exit 1; }
+	! grep -h -E '^\[(ERROR|WARNING) (STA|ORD|ODB)-[0-9]+\].*(not found|no matches|matches nothing|does nothing)' $(3)
+	! grep -h '^\[ERROR' $(3)
+endef
+
+# Clock tree of a routed database: $(1) database, $(2) SDC, $(3) log, $(4) 1 to fail
+# on sinks that see no clock
+define clock_tree_check
+	CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_UNCLOCKED=$(4) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(3) scripts/check_clock_tree.tcl > /dev/null \
+		|| { grep -h -E "check_clock_tree|ERROR" $(3); exit 1; }
+	grep -h 'check_clock_tree:' $(3)
+endef
+
+# Netlist of a layout database for equivalence, without the taps and fillers and,
+# with $(3) set, without the scan outputs that the stitched chains drive
+define layout_netlist
+	NETLIST_DB=$(1) NETLIST_OUT=$(2) DROP_PORTS="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2).log tools/layout_netlist.tcl > /dev/null
+endef
+
+# Equivalence
+# Every threshold voltage's sequential cells are listed, since layout repair may
+# resize a scan flop into another one.
+EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+EQUIV_BUDGET ?= 900
+comma := ,
+
+# Job from a template: $(1) folder, $(2) template, $(3) held inputs. The checker
+# refuses symbolic links in its paths and inputs in its own folder, so it runs in
+# the resolved folder with its inputs one level down. Only exit 0 passes.
+define equiv_run
+	@sed -e "s|@TOP@|$(TOP)|g" \
+		-e "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBERTY),'$(lib)'))|" \
+		-e "s|@CONSTANTS@|$(3)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+		$(2) > $(1)/job.yaml
+	cd "$$(realpath $(1))" && status=0 && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+		grep -h 'Verdict' $(1)/run.log || tail -5 $(1)/run.log; exit $$status
+endef
+
+# Synthesized netlist against the RTL: $(1) folder, $(2) reference of the
+# synthesis run, $(3) netlist, $(4) its inner stages as hints
+define equiv_rtl
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/reference.v
+	cp $(2).boxes $(1)/in/reference.v.boxes
+	cp $(3) $(1)/in/netlist.v
+	cp -r $(4) $(1)/in/stages
+	$(call equiv_run,$(1),tools/eqcheck_rtl.yaml.in,)
+endef
+
+# Layout netlist against the synthesized one, register by register, with scan
+# held off: $(1) folder, $(2) synthesized netlist, $(3) layout netlist without
+# scan_out. The synthesized netlist ties scan_out low, so its copy turns that
+# port into a wire, and the check stops if the header did not take the edit.
+define equiv_layout
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	sed -e '1,/);/ s/, *scan_out\b//' -e 's/^\( *\)output \(\[[0-9:]*\] \)\?scan_out;/\1wire \2scan_out;/' \
+		$(2) > $(1)/in/golden.v
+	! grep -q -E '^ *output .*scan_out;' $(1)/in/golden.v
+	! sed -n '1,/);/p' $(1)/in/golden.v | grep -q -w scan_out
+	cp $(3) $(1)/in/netlist.v
+	$(call equiv_run,$(1),tools/eqcheck_layout.yaml.in,scan_en: 0)
+endef
+
+# Simulation of the testbench on the RTL: $(1) plusargs
+define simulate
+	$(POPPY) sim $(BENCH_FILES) $(RTL_FILES) $(addprefix -I ,$(BENCH_INCLUDES)) --top $(BENCH_TOP) --seed 1 $(1)
+endef
