@@ -1,0 +1,151 @@
+# Caribou-MTB build and CI targets (tool command lines: tools/tools.mk)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD ?= build
+THREADS ?= 4
+TOP := caribou_mtb
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+SIGNOFF_CONFIG ?= signoff/caribou_mtb.toml
+
+# Sources, as the design description lists them
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(map(str, $(1))))')
+RTL_FILES := $(call design_field,d["files"])
+BENCH_TOP := $(call design_field,[d["bench"]["top"]])
+BENCH_FILES := $(call design_field,d["bench"]["files"]) $(wildcard tb/models/*.v)
+BENCH_INCLUDES := $(call design_field,d["bench"]["inc"])
+
+SDC_FUNC := constraints/caribou_mtb_func.sdc
+SDC_SHIFT := constraints/caribou_mtb_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/caribou_mtb_common.sdc
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_DIR := $(BUILD)/layout
+PLACED := $(LAYOUT_DIR)/5_repair
+STAMPS := $(BUILD)/stamps
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place eqcheck-synth eqcheck-place check-place picture ci-flow early signoff-ci ci signoff sim clean FORCE
+all: place
+
+# Content stamps
+# A stamp holds the tool versions, the settings and a checksum of every input, and
+# is rewritten only when one of these changes. Stages depend on stamps, so they
+# rerun on a change of content and never on a file date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	$(synthesize)
+
+synth: $(SYNTH_NETLIST)
+
+# Layout stages
+# $(1) database, $(2) the database or netlist it starts from, $(3) script in flow/,
+# $(4) further scripts that the stage sources
+define layout_rule
+$(STAMPS)/$(1): $(2) FORCE
+	$$(call stamp,$(2) flow/common.tcl flow/$(3).tcl $(4) $(SDC_FILES) tools/tools.mk,$$(LAYOUT_SETTINGS))
+
+$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1)
+	$$(call layout_stage,$(3))
+endef
+
+$(eval $(call layout_rule,1_floorplan,$(SYNTH_NETLIST),floorplan,flow/scan_swap.tcl))
+$(eval $(call layout_rule,2_pdn,$(LAYOUT_DIR)/1_floorplan.odb,pdn,))
+$(eval $(call layout_rule,3_place,$(LAYOUT_DIR)/2_pdn.odb,place,))
+$(eval $(call layout_rule,4_stitch,$(LAYOUT_DIR)/3_place.odb,scan_stitch,))
+$(eval $(call layout_rule,5_repair,$(LAYOUT_DIR)/4_stitch.odb,repair,))
+
+floorplan: $(LAYOUT_DIR)/2_pdn.odb
+place: $(PLACED).odb
+
+# Clock tree, routing and the final layout
+include flow/route.mk
+
+# Checks of the placed database
+# Functional mode is checked whole. Shift is read for constraints that name
+# nothing, since the timer leaves registers behind held-open clock gates unclocked.
+$(STAMPS)/check_place: $(PLACED).odb FORCE
+	$(call stamp,$(PLACED).odb $(SDC_FILES) scripts/check_layout.tcl flow/common.tcl scripts/check_floorplan.py,)
+
+$(PLACED).checked: $(STAMPS)/check_place
+	$(call layout_check,$(PLACED).odb,$(SDC_FUNC),$(PLACED).check_func.log,1)
+	$(call layout_check,$(PLACED).odb,$(SDC_SHIFT),$(PLACED).check_shift.log,0)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+		--placed $(PLACED).def --chains $(LAYOUT_DIR)/scan_chains.txt
+	touch $@
+
+check-place: $(PLACED).checked
+
+# Picture of the placed layout
+$(LAYOUT_DIR)/placed.png: $(PLACED).odb flow/picture.tcl flow/common.tcl
+	LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACED).def PICTURE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	test -s $@
+
+picture: $(LAYOUT_DIR)/placed.png
+
+# Equivalence of the synthesized netlist with the RTL
+$(STAMPS)/eqcheck_synth: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_rtl.yaml.in tools/tools.mk,$(THREADS))
+
+$(BUILD)/eqcheck_synth/passed: $(STAMPS)/eqcheck_synth
+	$(call equiv_rtl,$(BUILD)/eqcheck_synth,$(SYNTH_DIR)/reference.v,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+eqcheck-synth: $(BUILD)/eqcheck_synth/passed
+
+# Equivalence of the placed netlist, chains stitched, with the synthesized one.
+# Together with eqcheck-synth this carries the proof from the RTL to the layout.
+$(PLACED).v: $(PLACED).odb tools/layout_netlist.tcl
+	$(call layout_netlist,$(PLACED).odb,$@,scan_out*)
+
+$(STAMPS)/eqcheck_place: $(PLACED).v FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(PLACED).v tools/eqcheck_layout.yaml.in tools/tools.mk,$(THREADS))
+
+$(BUILD)/eqcheck_place/passed: $(STAMPS)/eqcheck_place
+	$(call equiv_layout,$(BUILD)/eqcheck_place,$(SYNTH_NETLIST),$(PLACED).v)
+	touch $@
+
+eqcheck-place: eqcheck-synth $(BUILD)/eqcheck_place/passed
+
+# Continuous integration
+ci-flow: check-place eqcheck-synth eqcheck-place
+
+early: $(PLACED).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/early --early $(PLACED).def
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/ci --only $(SIGNOFF_CI_CHECKS)
+
+# Every part runs even when an earlier one fails, and any failure fails the target
+ci:
+	$(MAKE) -k signoff-ci ci-flow early
+
+# Whole sign-off of the final layout; the configuration names the files under build/
+signoff: $(FINAL).gds $(FINAL).checked
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+
+# One testbench run on the RTL, as in: make sim TEST='+test=kat +seed=12'
+TEST ?= +test=workload +seed=1
+sim:
+	$(call simulate,$(TEST))
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/eqcheck_synth $(BUILD)/eqcheck_place
