@@ -112,3 +112,23 @@ endef
 define simulate
 	$(POPPY) sim $(BENCH_FILES) $(RTL_FILES) $(addprefix -I ,$(BENCH_INCLUDES)) --top $(BENCH_TOP) --seed 1 $(1)
 endef
+
+# Scan shift of a routed netlist through every chain: $(1) folder, $(2) netlist,
+# $(3) chain list. The driver appends its file list to the simulator command.
+SCAN_SIMULATE = $(POPPY) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed 1 \
+	--threads $(OWN_THREADS) --build-threads $(OWN_THREADS) -f
+define scan_shift_check
+	python3 scripts/check_scan_shift.py --netlist $(2) --chains $(3) \
+		--liberty-dir $(PLATFORM_DIR)/lib/NLDM --build $(1) --simulate "$(SCAN_SIMULATE)"
+endef
+
+# Four-state run of the RTL from an all-X start, resets and one batch: $(1) folder,
+# $(2) RTL files. Registers start unknown by default in this simulator.
+define reset_x_simulation
+	mkdir -p $(1)
+	$(POPPY) sim --timescale 1ns/1ps $(2) $(wildcard tb/models/*.v) tests/own/reset_x_tb.sv \
+		--top reset_x_tb --seed 1 --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) \
+		> $(1)/reset_x.log 2>&1 || { grep -v -w warning $(1)/reset_x.log | tail -20; exit 1; }
+	grep -h -E '^(STATUS |ROOT_0: |rows |checked )' $(1)/reset_x.log
+	grep -q '^RESET X PASS' $(1)/reset_x.log
+endef
