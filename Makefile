@@ -76,6 +76,7 @@ place: $(PLACED).odb
 
 # Clock tree, routing and the final layout
 include flow/route.mk
+include flow/own_checks.mk
 
 # Checks of the placed database
 # Functional mode is checked whole. Shift is read for constraints that name
@@ -130,17 +131,28 @@ ci-flow: check-place eqcheck-synth eqcheck-place
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/early --early $(PLACED).def
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/ci --only $(SIGNOFF_CI_CHECKS)
 
 # Every part runs even when an earlier one fails, and any failure fails the target
+CI_PARTS ?= signoff-ci ci-flow early
 ci:
-	$(MAKE) -k signoff-ci ci-flow early
+	passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+		if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Whole sign-off of the final layout; the configuration names the files under build/
-signoff: $(FINAL).gds $(FINAL).checked
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+# The command's run and the project's own checks all run, and any failure fails it.
+signoff: $(FINAL).gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory -k $(FINAL).checked own-checks || status=1; \
+	exit $$status
 
 # One testbench run on the RTL, as in: make sim TEST='+test=kat +seed=12'
 TEST ?= +test=workload +seed=1

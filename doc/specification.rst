@@ -544,9 +544,12 @@ Macro                            Size (um)      Count     Area (um2)
 total                                           8         11,842.3
 ================================ ============== ========= ==========
 
-With an estimated 8,000 um2 of cells the core is (8,000 + 11,842) / 0.54 = 36,745 um2,
-which at 3:2 is 235 x 157 um. The floorplan script computes the outline from the measured
-cell area after the scan swap, and the outline is fixed at RTL freeze. The 1,608 SRAM input
+The plan's estimate of 8,000 um2 of cells gave (8,000 + 11,842) / 0.54 = 36,745 um2, or
+235 x 157 um at 3:2. The synthesized design is larger (about 74,700 cells), and the
+floorplan script computes the outline from the measured cell area after the scan swap:
+12,103.6 um2 of cells and 11,842.3 um2 of macros give (12,103.6 + 11,842.3) / 0.54 =
+44,344 um2, and the rows and sites snap it to a core of 257.58 x 171.72 um (44,231.6 um2,
+54.14%) inside a die of 264.06 x 176.04 um. This outline is the one fixed at RTL freeze. The 1,608 SRAM input
 pins (4 x 138 on the block buffer, 4 x 264 on the level queues) miss the macros' 50 ps hold
 time by 15 to 25 ps at FF, so about 2,500 hold buffers (about 250 um2) will be added in
 repair. They are not in the synthesized count, and the outline leaves room for them.
