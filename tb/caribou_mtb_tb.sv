@@ -392,6 +392,7 @@ module caribou_mtb_tb;
         if (!rst_n) begin
           core_in_reset = 1'b1;
           outputs_defined = 1'b1;
+          ready_must_be_low = 1'b1;
         end
       end
     join_none
@@ -575,6 +576,17 @@ module caribou_mtb_tb;
   int source_fault_matrix = 0;
   longint source_fault_row = 0;
 
+  // Pause point of the source, ahead of one beat of one packet
+  int source_pause_matrix = -1;
+  longint source_pause_row = 0;
+  int source_pause_beat = 0;
+  bit source_paused = 1'b0;
+
+  // Beat of the packet on the stream, and whether it carries the fault
+  int source_position = 0;
+  bit source_beat_faulty = 1'b0;
+  int beats_after_fault = -1;
+
   // row_tready must be 0 while this is set (outside a batch and after its rows)
   bit ready_must_be_low = 1'b1;
 
@@ -608,6 +620,7 @@ module caribou_mtb_tb;
     bit last;
     bit [26:0] user;
     bit faulty;
+    bit [59:0] rule;
 
     columns = source_batch.columns[m];
     beats = (columns + 7) / 8;
@@ -626,6 +639,7 @@ module caribou_mtb_tb;
       keep = (words == 8) ? 32'hFFFF_FFFF : (32'h1 << (4 * words)) - 1;
       last = b == beats - 1;
       user = {3'(m), 24'(row)};
+      rule = {keep, last, user};
 
       if (faulty) begin
         case (source_fault)
@@ -639,12 +653,26 @@ module caribou_mtb_tb;
         endcase
       end
 
+      if (m == source_pause_matrix && row == source_pause_row && b == source_pause_beat) begin
+        row_tvalid = 1'b0;
+        source_paused = 1'b1;
+        while (source_paused && !source_stop) begin
+          @(posedge clk);
+          #(clk_hold);
+        end
+        if (source_stop) return;
+      end
+
+      source_position = b;
+      source_beat_faulty = {keep, last, user} != rule;
       source_beat(data, keep, last, user);
+      source_beat_faulty = 1'b0;
       if (source_stop) return;
     end
 
     // A late tlast comes one beat after the packet should have ended
     if (faulty && source_fault == FAULT_TLAST_LATE) begin
+      source_position = beats;
       source_beat(256'h0, 32'hF, 1'b1, {3'(m), 24'(row)});
       if (source_stop) return;
     end
@@ -706,6 +734,10 @@ module caribou_mtb_tb;
     row_tvalid = 1'b0;
     source_fault = FAULT_NONE;
     source_row_limit = 0;
+    source_pause_matrix = -1;
+    source_paused = 1'b0;
+    source_position = 0;
+    beats_after_fault = -1;
   endtask
 
   // Row stream checks (own source and row_tready)
@@ -732,7 +764,12 @@ module caribou_mtb_tb;
       row_pending_keep = row_tkeep;
       row_pending_last = row_tlast;
       row_pending_user = row_tuser;
-      if (row_tvalid && row_tready) row_beats++;
+      if (row_tvalid && row_tready) begin
+        row_beats++;
+        if (beats_after_fault >= 0) beats_after_fault++;
+        if (beats_after_fault > 4) fail("more than 4 row beats accepted after a faulty beat");
+        if (source_beat_faulty) beats_after_fault = 0;
+      end
     end
   endtask
 
@@ -945,8 +982,20 @@ module caribou_mtb_tb;
     batch_start_time = $time;
   endtask
 
+  // A batch that moves neither stream for 100,000 cycles has hung
   task automatic wait_done(output bit [31:0] status, input longint max_reads);
+    longint progress;
+    longint progress_time;
+    progress = sink_count + row_beats;
+    progress_time = $time;
     for (longint n = 0; n < max_reads; n++) begin
+      if (sink_count + row_beats != progress) begin
+        progress = sink_count + row_beats;
+        progress_time = $time;
+      end
+      if ($time - progress_time > 100000 * clk_period)
+        fail($sformatf("batch hung, %s, %0d digests, %0d rows sent", status_text(status),
+                       sink_count, source_rows_sent));
       read_status(status);
       if (status[ST_DONE]) begin
         if (status[ST_BUSY]) fail($sformatf("DONE with BUSY, %s", status_text(status)));
@@ -981,6 +1030,20 @@ module caribou_mtb_tb;
                    model.node_count()));
   endtask
 
+  // A slot position starts one compression in 40 cycles at most, and the window lies
+  // within the batch
+  task automatic check_window(longint batch_cycles);
+    bit [31:0] cycles;
+    bit [31:0] compressions;
+    apb_read(REG_CYCLES, cycles);
+    apb_read(REG_COMPRESSIONS, compressions);
+    if (cycles == 0 && compressions == 0) return;
+    if (64'(compressions) > 4 * ((64'(cycles) + 39) / 40) || 64'(cycles) > batch_cycles ||
+        64'(compressions) > model.compressions)
+      fail($sformatf("CYCLES %0d, COMPRESSIONS %0d for a batch of %0d cycles, %0d compressions",
+                     cycles, compressions, batch_cycles, model.compressions));
+  endtask
+
   task automatic finish_batch_body(longint max_reads);
     bit [31:0] status;
     wait_done(status, max_reads);
@@ -991,6 +1054,7 @@ module caribou_mtb_tb;
       fail($sformatf("%0d digests seen, expected %0d", sink_count, model.node_count()));
     if (!source_finished) fail("done before every row was accepted");
     check_root_registers_body();
+    check_window(($time - batch_start_time) / clk_period);
     $display("batch %0s seed 0x%08h: %0d digests, %0d compressions, %0.1f us",
              batch_text(model.batch), model.batch.seed, sink_count, model.compressions,
              real'($time - batch_start_time) / 1.0e6);
@@ -1005,8 +1069,10 @@ module caribou_mtb_tb;
     finish_batch_body(100000);
   endtask
 
-  // A batch that ends with ERROR
+  // A batch that ends with ERROR. The rest of its stream stays on the port, where
+  // row_tready must keep it, until the next batch restarts the source.
   longint seen_at_done;
+  bit mid_row_expected = 1'b0;
 
   task automatic finish_error_batch(int code);
     bit [31:0] status;
@@ -1015,12 +1081,15 @@ module caribou_mtb_tb;
       fail($sformatf("expected error code %0d, %s", code, status_text(status)));
     if (status[ST_LOST]) fail($sformatf("LOST after an error, %s", status_text(status)));
     ready_must_be_low = 1'b1;
-    clk_cycles(20);
+    source_paused = 1'b0;
+    clk_cycles(300);
     $display("batch %0s ended with error code %0d after %0d digests", batch_text(model.batch),
              code, sink_count);
     seen_at_done = sink_count;
     sink_expect(SINK_IDLE);
-    source_halt();
+    if (mid_row_expected && !(source_active && row_tvalid && source_position > 0))
+      fail($sformatf("the source is not in mid-row after the batch, beat %0d", source_position));
+    mid_row_expected = 1'b0;
   endtask
 
   function automatic real window_ratio(bit [31:0] cycles, bit [31:0] compressions);
@@ -1200,6 +1269,9 @@ module caribou_mtb_tb;
     run_batch(uniform_batch(1, 4, 1, seed));
     run_batch(uniform_batch(8, 4, 256, seed + 1));
 
+    // Deepest complete tree that the run can afford, 14 levels
+    run_batch(uniform_batch(1, 13, 1, seed + 4));
+
     // Tallest tree: a few hundred rows, then ABORT
     b = uniform_batch(1, 24, 1, seed + 2);
     write_descriptors(b);
@@ -1221,6 +1293,36 @@ module caribou_mtb_tb;
     apb_write(REG_CTRL, 32'h2);
     finish_error_batch(CODE_ABORTED);
     run_batch(uniform_batch(2, 5, 9, seed + 3));
+  endtask
+
+  // The digest stream is held off until the row stream has stood still for a long time
+  task automatic stall_batch(batch_t b, longint after_digests);
+    longint beats;
+    longint still;
+
+    write_descriptors(b);
+    wait_idle(200);
+    if (after_digests == 0) ready_mode = READY_HELD_LOW;
+    launch_batch(b, SINK_FULL);
+    for (int n = 0; n < 100000 && sink_count < after_digests; n++) @(posedge clk);
+    ready_mode = READY_HELD_LOW;
+    beats = row_beats;
+    still = 0;
+    for (int n = 0; n < 100000 && still < 5000; n++) begin
+      @(posedge clk);
+      if (row_beats != beats || !row_tvalid) begin
+        beats = row_beats;
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+    if (still < 5000)
+      fail(source_finished ? "every row was accepted with the digest stream stopped" :
+                             "the row stream never stood still");
+    $display("row stream stopped after %0d of %0d rows", source_rows_sent, 1 << model.top);
+    ready_mode = READY_ALWAYS;
+    finish_batch();
   endtask
 
   task automatic test_backpressure();
@@ -1267,6 +1369,19 @@ module caribou_mtb_tb;
     ready_mode = READY_RANDOM;
     finish_batch();
 
+    // One-block rows of a tallest matrix and one of half its height
+    source_gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+    b = make_batch(2, seed + 5);
+    b.log2_height = '{6, 5, 0, 0, 0, 0, 0, 0};
+    b.columns = '{16, 16, 0, 0, 0, 0, 0, 0};
+    stall_batch(b, 0);
+    b.seed = seed + 6;
+    b.log2_height = '{9, 8, 0, 0, 0, 0, 0, 0};
+    stall_batch(b, 0);
+    b.seed = seed + 7;
+    stall_batch(b, 100);
+
     for (int n = 0; n < 4; n++) begin
       source_gap_percent = rand_range(0, 70);
       ready_gap_percent = rand_range(1, 30);
@@ -1305,6 +1420,32 @@ module caribou_mtb_tb;
     run_batch(error_shape(seed + 100 + 32'(fault)));
   endtask
 
+  // A faulty first beat right after a batch that ended with DONE, so that the error is
+  // found a few cycles after START. The 13-beat first row leaves the source in mid-row.
+  task automatic first_beat_fault(int fault, int code);
+    batch_t b;
+    bit [31:0] status;
+
+    run_batch(error_shape(seed + 40 + 32'(fault)));
+    b = error_shape(seed + 50 + 32'(fault));
+    b.columns[0] = 100;
+    write_descriptors(b);
+    wait_idle(200);
+    read_status(status);
+    if (!status[ST_DONE] || status[ST_BUSY] || status[ST_ERROR])
+      fail($sformatf("before the faulty batch %s", status_text(status)));
+    model.setup(b);
+    sink_expect(SINK_PARTIAL);
+    source_start(b);
+    source_fault = fault;
+    source_fault_matrix = 0;
+    source_fault_row = 0;
+    start_expect(APB_OKAY);
+    mid_row_expected = 1'b1;
+    finish_error_batch(code);
+    run_batch(error_shape(seed + 60 + 32'(fault)));
+  endtask
+
   task automatic descriptor_error(batch_t b, string what);
     bit [31:0] previous;
     bit [31:0] current;
@@ -1334,6 +1475,8 @@ module caribou_mtb_tb;
     fault_batch(FAULT_TLAST_LATE, 1, 7, CODE_LENGTH);
     fault_batch(FAULT_KEEP_LAST, 2, 3, CODE_LENGTH);
     fault_batch(FAULT_KEEP_MIDDLE, 0, 11, CODE_LENGTH);
+    first_beat_fault(FAULT_TAG_ROW, CODE_TAG);
+    first_beat_fault(FAULT_KEEP_MIDDLE, CODE_LENGTH);
 
     // Descriptors
     b = error_shape(seed);
@@ -1448,6 +1591,92 @@ module caribou_mtb_tb;
       fail($sformatf("%0d digests left after ABORT with dig_tready low, expected 1",
                      seen_at_done - count));
     run_batch(uniform_batch(3, 5, 11, seed + 3));
+
+    // In mid-row: the source waits inside a 32-beat row, and the rest of the row stays
+    // on the port after DONE
+    b = uniform_batch(1, 6, 256, seed + 4);
+    write_descriptors(b);
+    wait_idle(200);
+    model.setup(b);
+    sink_expect(SINK_PARTIAL);
+    source_start(b);
+    source_pause_matrix = 0;
+    source_pause_row = 12;
+    source_pause_beat = 13;
+    start_expect(APB_OKAY);
+    for (int n = 0; n < 100000 && !source_paused; n++) @(posedge clk);
+    if (!source_paused) fail("the source never reached its pause in row 12");
+    clk_cycles(50);
+    apb_write(REG_CTRL, 32'h2);
+    mid_row_expected = 1'b1;
+    finish_error_batch(CODE_ABORTED);
+    run_batch(uniform_batch(2, 5, 20, seed + 5));
+  endtask
+
+  // START while the core is held in reset, from a running batch or from idle with DONE.
+  // The running batch is stopped in mid-row, and the rest of the row stays on the port
+  // through the reset.
+  task automatic start_in_core_reset(bit running);
+    batch_t b;
+    bit [31:0] status;
+    int reads;
+
+    b = uniform_batch(1, 6, 256, seed + (running ? 32'd500 : 32'd600));
+    if (running) begin
+      write_descriptors(b);
+      wait_idle(200);
+      model.setup(b);
+      sink_expect(SINK_PARTIAL);
+      source_start(b);
+      source_pause_matrix = 0;
+      source_pause_row = 3;
+      source_pause_beat = 11;
+      start_expect(APB_OKAY);
+      for (int n = 0; n < 100000 && !source_paused; n++) @(posedge clk);
+      if (!source_paused) fail("the source never reached its pause in row 3");
+      clk_cycles(100);
+    end else begin
+      source_start(b);
+    end
+    read_status(status);
+    if (status[ST_BUSY] != running || status[ST_DONE] == running || status[ST_LOST])
+      fail($sformatf("before the core reset %s", status_text(status)));
+
+    fork
+      core_reset_pulse(20 * PCLK_PERIOD);
+    join_none
+    #0;
+    reads = 0;
+    do begin
+      read_status(status);
+      reads++;
+    end while (!status[ST_CORE_RESET] && reads < 10);
+    if (!status[ST_CORE_RESET]) fail("CORE_RESET not read as 1 during a core reset");
+    sink_expect(SINK_IDLE);
+    read_status(status);
+    if (status[ST_BUSY] || status[ST_DONE] || status[ST_LOST] != running)
+      fail($sformatf("core in reset reads %s", status_text(status)));
+
+    // Refused at once, and LOST stays
+    apb_write(REG_CTRL, 32'h1, 1'b1);
+    read_status(status);
+    if (!status[ST_CORE_RESET] || status[ST_BUSY] || status[ST_LOST] != running)
+      fail($sformatf("after a START in reset %s", status_text(status)));
+    if (rst_n) fail("the core reset ended before the START in reset was checked");
+
+    wait (rst_n);
+    source_paused = 1'b0;
+    clk_cycles(200);
+    if (running && !(source_active && row_tvalid && source_position > 0))
+      fail($sformatf("the source is not in mid-row after the core reset, beat %0d",
+                     source_position));
+    wait_idle(200);
+    read_status(status);
+    if (status[ST_LOST] != running || status[ST_DONE])
+      fail($sformatf("after the core reset %s", status_text(status)));
+    run_batch(uniform_batch(2, 5, 12, seed + (running ? 32'd501 : 32'd601)));
+    read_status(status);
+    if (status[ST_LOST]) fail("LOST set after the batch that followed the core reset");
   endtask
 
   // Core reset in the middle of a batch with back-to-back APB accesses around it
@@ -1471,6 +1700,9 @@ module caribou_mtb_tb;
     launch_batch(b, SINK_PARTIAL);
     target = longint'(seed) % 40 + 30;
     for (int n = 0; n < 100000 && sink_count < target; n++) @(posedge clk);
+    read_status(status);
+    if (!status[ST_BUSY] || status[ST_DONE])
+      fail($sformatf("batch not running before the core reset, %s", status_text(status)));
 
     reset_seen = 1'b0;
     lost_seen = 1'b0;
@@ -1504,7 +1736,11 @@ module caribou_mtb_tb;
               fail($sformatf("BUSY still set after CORE_RESET was read, %s", status_text(status)));
             reset_seen = 1'b1;
           end
-          if (status[ST_LOST] && !accepted) lost_seen = 1'b1;
+          if (status[ST_LOST] && !accepted) begin
+            if (status[ST_BUSY] || status[ST_DONE])
+              fail($sformatf("lost batch reads %s", status_text(status)));
+            lost_seen = 1'b1;
+          end
           if (accepted && status[ST_LOST]) fail("LOST still set after an accepted START");
           if (!accepted) begin
             start_write(result);
@@ -1512,6 +1748,7 @@ module caribou_mtb_tb;
               if (!reset_done) fail("START accepted while the core was in reset");
               if (!lost_seen) fail("LOST not seen before the new START");
               accepted = 1'b1;
+              batch_start_time = $time;
             end
           end
         end
@@ -1525,11 +1762,14 @@ module caribou_mtb_tb;
       read_status(status);
       if (!status[ST_LOST]) fail($sformatf("LOST cleared before a START, %s", status_text(status)));
       start_expect(APB_OKAY);
+      batch_start_time = $time;
     end
-    batch_start_time = $time;
     finish_batch();
     read_status(status);
     if (status[ST_LOST]) fail("LOST set after the new batch");
+
+    start_in_core_reset(1'b1);
+    start_in_core_reset(1'b0);
 
     // Core reset alone over the cycles of a START handshake. A START that ends with PSLVERR
     // ran nothing and leaves LOST at 0, one that ends OKAY lost its batch.
