@@ -14,6 +14,14 @@ foreach liberty $liberty_files {
 define_scene ss -liberty $slow_liberty
 define_scene ff -liberty $fast_liberty
 
+# Extracted wires for the timer, through NAME.spef
+proc extract_wires {name} {
+    set spef [file join $::result_dir $name.spef]
+    extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+    write_spef $spef
+    read_spef $spef
+}
+
 # Timing, electrical limits and area of a stage, on screen and in NAME_timing.rpt
 proc stage_summary {name} {
     set report [file join $::result_dir ${name}_timing.rpt]

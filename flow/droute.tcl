@@ -16,7 +16,7 @@ set violations [detailed_route_num_drvs]
 # The database is written ahead of extraction, which drops the router's patches.
 save_stage 9_droute
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_wires 9_droute
 puts "9_droute: $violations router violations"
 stage_summary 9_droute
 report_clock_latency -digits 1

@@ -8,7 +8,7 @@ load_stage 9_droute
 set_routing_layers -signal $signal_layers -clock M6-M7
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_wires 10_eco_first
 stage_summary 10_eco_first
 
 # Cells and net pins before the edits
@@ -108,6 +108,6 @@ set violations [detailed_route_num_drvs]
 
 save_stage 10_eco
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_wires 10_eco
 puts "10_eco: $violations router violations"
 stage_summary 10_eco

@@ -21,15 +21,17 @@ check_placement -verbose
 
 # Router check of the filled layout
 set drc_report [file join $result_dir final_drc.rpt]
-detailed_route -check_only -output_drc $drc_report
-set violations [detailed_route_num_drvs]
+drt::check_drc -output_file $drc_report
+set stream [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
 
 # Hand-off views, written ahead of extraction
 write_db [file join $result_dir final.odb]
 write_def [file join $result_dir final.def]
 write_verilog -remove_cells [concat $filler_masters $tap_master] [file join $result_dir final.v]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_wires final
 puts "final: $violations router violations"
 stage_summary final
 report_clock_latency -digits 1

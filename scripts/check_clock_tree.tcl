@@ -16,7 +16,8 @@ read_sdc $::env(CHECK_SDC)
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set result_dir [file dirname [file normalize $::env(CHECK_DB)]]
+extract_wires [file rootname [file tail $::env(CHECK_DB)]]_clock_check
 
 # Sinks of the trees: register and memory clock pins
 # The insertion delay of a sink is the arrival of the clock edge that it uses,
