@@ -377,8 +377,9 @@ module caribou_mtb_tb;
 
   bit core_in_reset = 1'b1;
 
-  // Outputs are only checked once the first reset has reached them
+  // Outputs are only checked once the first reset of their own domain has reached them
   bit outputs_defined = 1'b0;
+  bit apb_outputs_defined = 1'b0;
   longint presetn_release_time = 0;
 
   // The core output checks start four clk edges after rst_n falls, once the synchronized
@@ -401,8 +402,15 @@ module caribou_mtb_tb;
     core_in_reset = 1'b0;
   endtask
 
+  // The APB output checks start four pclk edges after presetn falls, for the same reason
   task automatic apb_reset_pulse(longint length);
     presetn = 1'b0;
+    fork
+      begin
+        repeat (4) @(posedge pclk);
+        if (!presetn) apb_outputs_defined = 1'b1;
+      end
+    join_none
     #(length);
     presetn = 1'b1;
     presetn_release_time = $time;
@@ -913,7 +921,7 @@ module caribou_mtb_tb;
     bit [33:0] settled;
     forever begin
       @(posedge pclk);
-      if (outputs_defined && {apb_pready, apb_pslverr, apb_prdata} != settled)
+      if (apb_outputs_defined && {apb_pready, apb_pslverr, apb_prdata} != settled)
         fail("an APB output changed between clock edges");
       #1;
       settled = {apb_pready, apb_pslverr, apb_prdata};
