@@ -37,8 +37,13 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_rows [expr {2 * round(sqrt($core_target / $core_aspect) / $row_height / 2.0)}]
+set core_sites [expr {round($core_aspect * $core_rows * $row_height / $site_width)}]
+puts "floorplan: the cell area asks for $core_rows rows of $core_sites sites"
+
+# Outline frozen at RTL freeze, from 12,103.6 um2 of cells after the scan swap
+set core_rows 636
+set core_sites 4770
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {round($core_aspect * $core_height / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
 
 # Die margins in the same ratio
