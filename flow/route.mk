@@ -58,3 +58,12 @@ eco: $(LAYOUT_DIR)/10_eco.odb
 final: $(FINAL).odb
 gds: $(FINAL).gds
 check-final: $(FINAL).checked
+
+# Picture of the final GDS for the README (signal metals only)
+$(LAYOUT_DIR)/layout.png: $(FINAL).gds flow/picture_gds.py
+	klayout -zz -r flow/picture_gds.py -rd gds=$(FINAL).gds -rd png=$@ -rd width=1000 > $(LAYOUT_DIR)/layout_picture.log 2>&1
+	test -s $@
+
+layout-picture: $(LAYOUT_DIR)/layout.png
+	cp $< doc/images/layout.png
+.PHONY: layout-picture

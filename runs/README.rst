@@ -40,6 +40,16 @@ records beside this file give the cause and the fix for each deciding run.
      - not routed
      - 12,835 after repair (24,677 with macros)
      - `02_context_entries.rst`
+   * - 04
+     - e4e5fe5 (CTX_ENTRIES 7)
+     - final database, GDS, whole sign-off
+     - +35.6 (sign-off)
+     - 0
+     - +16.4 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,517 (58% of the core)
+     - `04_first_full_pass.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst`.
