@@ -552,7 +552,9 @@ floorplan script computes the outline from the measured cell area after the scan
 54.14%) inside a die of 264.06 x 176.04 um. This outline is the one fixed at RTL freeze. The 1,608 SRAM input
 pins (4 x 138 on the block buffer, 4 x 264 on the level queues) miss the macros' 50 ps hold
 time by 15 to 25 ps at FF, so about 2,500 hold buffers (about 250 um2) will be added in
-repair. They are not in the synthesized count, and the outline leaves room for them.
+repair. They are not in the synthesized count, and the outline leaves room for them. The
+first full pass added about 7,600 hold buffers in all, three times that estimate, and the
+utilization of the frozen core rose from 54% to 58%.
 
 Data flows from west to east through the middle of the die:
 
@@ -588,10 +590,14 @@ Clock tree
 ==========
 
 Every sink must see at most 350 ps of insertion delay at SS, and the registers crowd
-around the loop. The clock pin sits at the middle of the north edge, above the loop. A
-placed trunk on M6 and M7, with double-width and double-spaced wires, carries the clock to
-the centre of the loop, where the tree builder takes over. The SRAM clock pins hang on the
-register tree, not on a separate macro tree. The tree targets 300 ps, which leaves 50 ps
+around the loop. The clock pin sits at the middle of the north edge. Placement puts the
+loop in the south-east quarter, not under the pin, so the tree's tap stands at the middle
+of all clk sinks (about 129, 85 um) and a placed trunk of about 88 um on M7, with M6 jogs
+and double-width, double-spaced wires, carries the clock there from the pin. The tree
+builder takes over at the tap. The SRAM clock pins hang on the register tree, not on a
+separate macro tree: the tree builder gives each memory its own leaf inside the register
+tree (305 to 312 ps at SS, level with the registers), and the clock-tree stage stops with
+an error if a memory is clocked from anywhere else. The tree targets 300 ps, which leaves 50 ps
 for routing and extraction, and skew at the port registers is held to what sign-off
 allows. pclk drives only the APB block and the pclk side of the crossings, a few hundred
 flops near the north edge, and gets a small tree of its own.
