@@ -77,8 +77,9 @@ define equiv_run
 		-e "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBERTY),'$(lib)'))|" \
 		-e "s|@CONSTANTS@|$(3)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 		$(2) > $(1)/job.yaml
-	cd "$$(realpath $(1))" && status=0 && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
-		grep -h 'Verdict' $(1)/run.log || tail -5 $(1)/run.log; exit $$status
+	folder="$$(realpath $(1))"; status=0; \
+		cd "$$folder" && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+		grep -h 'Verdict' "$$folder/run.log" || tail -5 "$$folder/run.log"; exit $$status
 endef
 
 # Synthesized netlist against the RTL: $(1) folder, $(2) reference of the
