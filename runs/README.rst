@@ -50,6 +50,16 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 13,517 (58% of the core)
      - `04_first_full_pass.rst`
+   * - 05
+     - 4893180 (layout of e4e5fe5)
+     - whole sign-off, SIGNOFF PASS
+     - +35.6 (sign-off)
+     - 0
+     - +16.4 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,517 (58% of the core)
+     - `05_signoff_pass.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst`.
