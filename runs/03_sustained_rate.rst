@@ -29,5 +29,5 @@ pass. A window of N cycles holds at most 4 ceil(N / 40) compressions, so this wo
 floor is 9.994, and 9.999 is within 0.0001 of a perfect schedule.
 
 On 16 other widest-row shapes (heights 64 to 256, 248 to 256 columns, several short
-matrices) 8 pass at 8 entries and 9 at 7; the worst is 10.008. Those shapes are not bench
+matrices) 8 pass at 8 entries (worst 10.008) and 9 at 7 (worst 10.046). Those shapes are not bench
 runs; they are listed here as a known weakness.
