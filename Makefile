@@ -77,6 +77,7 @@ place: $(PLACED).odb
 # Clock tree, routing and the final layout
 include flow/route.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 # Checks of the placed database
 # Functional mode is checked whole. Shift is read for constraints that name

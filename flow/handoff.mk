@@ -1,0 +1,75 @@
+# Hand-off views of the final layout for the cluster, included by the Makefile after flow/route.mk
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef _ss.lib _ff.lib .sdc .spef .v .gds) \
+	$(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(SDC_FILES)))
+
+# Nominal supply of each corner's cell libraries, which the timing model must carry
+HANDOFF_VOLTAGE_ss := 0.63
+HANDOFF_VOLTAGE_ff := 0.77
+
+# Views written by the layout tool: $(1) view, $(2) file. Each runs in a session of
+# its own, in a folder of its own under the hand-off folder.
+define handoff_rule
+$(STAMPS)/handoff_$(1): $(FINAL).odb FORCE
+	$$(call stamp,$(FINAL).def $(FINAL).spef flow/handoff.tcl flow/common.tcl $(SDC_FILES) tools/tools.mk,$$(LAYOUT_SETTINGS) view=$(1))
+
+$(HANDOFF_DIR)/$(2): private LAYOUT_DIR := $(HANDOFF_DIR)/$(1)
+$(HANDOFF_DIR)/$(2): private export HANDOFF_VIEW := $(1)
+$(HANDOFF_DIR)/$(2): private export HANDOFF_OUT := $(HANDOFF_DIR)/$(2)
+$(HANDOFF_DIR)/$(2): private export HANDOFF_DB := $(FINAL).odb
+$(HANDOFF_DIR)/$(2): private export HANDOFF_SPEF := $(FINAL).spef
+$(HANDOFF_DIR)/$(2): $(STAMPS)/handoff_$(1)
+	rm -f $$@
+	$$(call layout_stage,handoff)
+	grep -h '^handoff: $(1) written' $$(LAYOUT_DIR)/handoff.log
+	test -s $$@
+endef
+
+$(eval $(call handoff_rule,lef,$(TOP).lef))
+$(eval $(call handoff_rule,sdc,$(TOP).sdc))
+$(eval $(call handoff_rule,ss,$(TOP)_ss.lib))
+$(eval $(call handoff_rule,ff,$(TOP)_ff.lib))
+
+# Checks of the written views
+# The abstract must carry both supplies, each model its own corner's supply, and
+# the constraints behind a model no driving cell.
+$(HANDOFF_DIR)/checked: $(filter %.lef %.lib,$(HANDOFF_VIEWS))
+	grep -q '^MACRO $(TOP)$$' $(HANDOFF_DIR)/$(TOP).lef
+	for pin in VDD VSS clk pclk rst_n presetn scan_en; do \
+		grep -q "^ *PIN $$pin$$" $(HANDOFF_DIR)/$(TOP).lef || { echo "$(TOP).lef: no pin $$pin"; exit 1; }; \
+	done
+	grep -A4 '^ *PIN VDD$$' $(HANDOFF_DIR)/$(TOP).lef | grep -q 'LAYER M9'
+	grep -A4 '^ *PIN VSS$$' $(HANDOFF_DIR)/$(TOP).lef | grep -q 'LAYER M9'
+	for corner in ss ff; do \
+		lib=$(HANDOFF_DIR)/$(TOP)_$$corner.lib; \
+		grep -q "^library ($(TOP)_$$corner)" $$lib; \
+		grep -q 'cell ("$(TOP)")' $$lib; \
+		voltage=$$(sed -n 's/^ *nom_voltage : \([0-9.]*\);/\1/p' $$lib); \
+		case $$corner in ss) want=$(HANDOFF_VOLTAGE_ss);; ff) want=$(HANDOFF_VOLTAGE_ff);; esac; \
+		test "$$voltage" = "$$want" || { echo "$$lib: nom_voltage $$voltage, expected $$want"; exit 1; }; \
+		ls $(HANDOFF_DIR)/$$corner/constraints/*.sdc > /dev/null; \
+		if grep -H set_driving_cell $(HANDOFF_DIR)/$$corner/constraints/*.sdc; then exit 1; fi; \
+	done
+	touch $@
+
+# Copies of the final layout and of the constraints
+# The extraction rules have one corner, so one SPEF serves both models.
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL).odb
+	@mkdir -p $(@D)
+	cp $(FINAL).v $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(FINAL).odb
+	@mkdir -p $(@D)
+	cp $(FINAL).spef $@
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checked
+.PHONY: handoff

@@ -1,0 +1,77 @@
+# Hand-off views of the final layout, one view or corner per session
+
+# A session holds one corner's cell libraries only, because with both loaded the
+# fast model can get the slow clock-to-output. The shared set-up therefore only
+# collects the slow list here, and the corner's own files are read below.
+rename read_liberty read_liberty_now
+proc read_liberty {file} {}
+source [file join [file dirname [info script]] common.tcl]
+rename read_liberty {}
+rename read_liberty_now read_liberty
+
+set view [env_or HANDOFF_VIEW ""]
+set output [env_or HANDOFF_OUT ""]
+set database [env_or HANDOFF_DB [file join $repo_dir build layout final.odb]]
+set spef [env_or HANDOFF_SPEF [file rootname $database].spef]
+if {$view ni {lef sdc ss ff} || $output eq ""} {
+    error "handoff: HANDOFF_VIEW must be lef, sdc, ss or ff, and HANDOFF_OUT must name the file"
+}
+
+# Libraries of the corner
+set corner_liberty {}
+foreach liberty $liberty_files {
+    if {$view eq "ff"} {
+        set liberty [string map {_SS_ _FF_} $liberty]
+    }
+    lappend corner_liberty $liberty
+}
+foreach liberty $corner_liberty {
+    read_liberty $liberty
+}
+
+read_db $database
+
+# Abstract
+# Every layer in use is blocked over the whole block, so the cluster routes nothing
+# across it and meets the block at its pins only.
+if {$view eq "lef"} {
+    write_abstract_lef -bloat_occupied_layers $output
+    puts "handoff: lef written to $output"
+    exit
+}
+
+# Constraints
+# The timing models are written from a copy without set_driving_cell, because the
+# model writer adds the port's driving cell into every arc, and the cluster times
+# its own driver anyway.
+set ::clock_tree_built 1
+set constraint_file $sdc_file
+if {$view ne "sdc"} {
+    set copy_dir [file join $result_dir constraints]
+    file mkdir $copy_dir
+    foreach source [glob [file join [file dirname $sdc_file] *.sdc]] {
+        set stream [open $source]
+        set lines [split [read $stream] \n]
+        close $stream
+        set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\y}]
+        set stream [open [file join $copy_dir [file tail $source]] w]
+        puts -nonewline $stream [join $kept \n]
+        close $stream
+    }
+    set constraint_file [file join $copy_dir [file tail $sdc_file]]
+}
+read_sdc $constraint_file
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+if {$view eq "sdc"} {
+    write_sdc -no_timestamp -digits 3 $output
+} else {
+    write_timing_model -library_name ${design_top}_$view -cell_name $design_top $output
+}
+
+# Summary for the log
+report_clock_latency -digits 1
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+puts "handoff: $view written to $output"
