@@ -43,5 +43,12 @@ outside this block. Memory power and timing rest on typical-only views and are e
 
 The project's own checks ran on the same layout in run 04 and passed: insertion delay at
 most 311.9 ps at SS, SLVT share 4.9%, scan shift through all 16 chains, and no unknown
-control output after reset. A confirmation ``make signoff`` from a clean clone was
-started after this run.
+control output after reset.
+
+A confirming ``make signoff`` ran from a clean clone of commit 4c1bcad (a fresh build
+folder: CI's flow through placement, then routing, the whole sign-off and the own checks,
+about 60 minutes). It gave ``SIGNOFF PASS caribou_mtb: 29 passed`` (record now compared
+and passing, 17 of 17 figures within 2%) with the same figures (setup 35.6 ps, hold 16.4
+ps, 74,647 cells), and every own check passed: insertion at most 311.9 ps at SS (335.5 ps
+late-derated), SLVT 4.9%, scan shift through all 16 chains, and 0 unknown samples over
+1,161 clk and 113 pclk edges after reset.
