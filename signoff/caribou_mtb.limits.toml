@@ -82,3 +82,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_compression"
 max = 10.0
+
+# Outline frozen at RTL freeze: 54% starting utilization, 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 46484
+max = 46487
