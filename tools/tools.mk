@@ -84,6 +84,10 @@ endef
 
 # Synthesized netlist against the RTL: $(1) folder, $(2) reference of the
 # synthesis run, $(3) netlist, $(4) its inner stages as hints
+# Inputs of each job besides the netlists, for the content stamps
+EQUIV_RTL_INPUTS = tools/eqcheck_rtl.yaml.in tools/tools.mk
+EQUIV_LAYOUT_INPUTS = tools/eqcheck_layout.yaml.in tools/tools.mk
+
 define equiv_rtl
 	rm -rf $(1)
 	mkdir -p $(1)/in
