@@ -11,6 +11,7 @@ TOP := caribou_mtb
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff
+export SIGNOFF_DIR
 SIGNOFF_CONFIG ?= signoff/caribou_mtb.toml
 
 # Sources, as the design description lists them
@@ -32,7 +33,7 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place eqcheck-synth eqcheck-place check-place picture ci-flow early signoff-ci ci signoff sim clean FORCE
+.PHONY: all synth floorplan place equivalence-synth equivalence-place check-place picture ci-flow early signoff-ci ci signoff sim clean FORCE
 all: place
 
 # Content stamps
@@ -103,31 +104,31 @@ $(LAYOUT_DIR)/placed.png: $(PLACED).odb flow/picture.tcl flow/common.tcl
 picture: $(LAYOUT_DIR)/placed.png
 
 # Equivalence of the synthesized netlist with the RTL
-$(STAMPS)/eqcheck_synth: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v tools/eqcheck_rtl.yaml.in tools/tools.mk,$(THREADS))
+$(STAMPS)/equivalence_synth: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(EQUIV_RTL_INPUTS),$(THREADS))
 
-$(BUILD)/eqcheck_synth/passed: $(STAMPS)/eqcheck_synth
-	$(call equiv_rtl,$(BUILD)/eqcheck_synth,$(SYNTH_DIR)/reference.v,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
+$(BUILD)/equivalence_synth/passed: $(STAMPS)/equivalence_synth
+	$(call equiv_rtl,$(BUILD)/equivalence_synth,$(SYNTH_DIR)/reference.v,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
 	touch $@
 
-eqcheck-synth: $(BUILD)/eqcheck_synth/passed
+equivalence-synth: $(BUILD)/equivalence_synth/passed
 
 # Equivalence of the placed netlist, chains stitched, with the synthesized one.
-# Together with eqcheck-synth this carries the proof from the RTL to the layout.
+# Together with equivalence-synth this carries the proof from the RTL to the layout.
 $(PLACED).v: $(PLACED).odb tools/layout_netlist.tcl
 	$(call layout_netlist,$(PLACED).odb,$@,scan_out*)
 
-$(STAMPS)/eqcheck_place: $(PLACED).v FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(PLACED).v tools/eqcheck_layout.yaml.in tools/tools.mk,$(THREADS))
+$(STAMPS)/equivalence_place: $(PLACED).v FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(PLACED).v $(EQUIV_LAYOUT_INPUTS),$(THREADS))
 
-$(BUILD)/eqcheck_place/passed: $(STAMPS)/eqcheck_place
-	$(call equiv_layout,$(BUILD)/eqcheck_place,$(SYNTH_NETLIST),$(PLACED).v)
+$(BUILD)/equivalence_place/passed: $(STAMPS)/equivalence_place
+	$(call equiv_layout,$(BUILD)/equivalence_place,$(SYNTH_NETLIST),$(PLACED).v)
 	touch $@
 
-eqcheck-place: eqcheck-synth $(BUILD)/eqcheck_place/passed
+equivalence-place: equivalence-synth $(BUILD)/equivalence_place/passed
 
 # Continuous integration
-ci-flow: check-place eqcheck-synth eqcheck-place
+ci-flow: check-place equivalence-synth equivalence-place
 
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/early --early $(PLACED).def
@@ -161,4 +162,4 @@ sim:
 	$(call simulate,$(TEST))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/eqcheck_synth $(BUILD)/eqcheck_place
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/equivalence_synth $(BUILD)/equivalence_place

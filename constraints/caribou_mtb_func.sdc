@@ -12,7 +12,11 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 source [file join [file dirname [info script]] caribou_mtb_common.sdc]
 
 # Port budgets count from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
+set signoff_dir /opt/signoff
+if {[info exists ::env(SIGNOFF_DIR)]} {
+    set signoff_dir $::env(SIGNOFF_DIR)
+}
+source [file join $signoff_dir sdc.tcl]
 set core_edge [at_mean_arrival clk]
 set apb_edge [at_mean_arrival pclk]
 

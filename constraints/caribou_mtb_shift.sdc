@@ -9,7 +9,11 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] caribou_mtb_common.sdc]
 
 # Every port gets 30% of the period, counted from the mean clock arrival
-source /opt/signoff/sdc.tcl
+set signoff_dir /opt/signoff
+if {[info exists ::env(SIGNOFF_DIR)]} {
+    set signoff_dir $::env(SIGNOFF_DIR)
+}
+source [file join $signoff_dir sdc.tcl]
 set core_edge [at_mean_arrival clk]
 set apb_edge [at_mean_arrival pclk]
 
