@@ -118,6 +118,11 @@ define simulate
 	$(POPPY) sim $(BENCH_FILES) $(RTL_FILES) $(addprefix -I ,$(BENCH_INCLUDES)) --top $(BENCH_TOP) --seed 1 $(1)
 endef
 
+# Stress runs of the testbench on the RTL; the driver appends the plusargs. With one
+# thread a run still takes 1.1 to 1.4 cores, as the simulator keeps a second thread busy.
+STRESS_SIMULATE = $(POPPY) sim $(BENCH_FILES) $(RTL_FILES) $(addprefix -I ,$(BENCH_INCLUDES)) --top $(BENCH_TOP) \
+	--seed 1 --threads 1 --build-threads 1
+
 # Scan shift of a routed netlist through every chain: $(1) folder, $(2) netlist,
 # $(3) chain list. The driver appends its file list to the simulator command.
 SCAN_SIMULATE = $(POPPY) sim -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed 1 \
