@@ -33,7 +33,7 @@ STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place equivalence-synth equivalence-place check-place picture ci-flow early signoff-ci ci signoff sim clean FORCE
+.PHONY: all synth floorplan place equivalence-synth equivalence-place check-place picture ci-flow early signoff-ci ci signoff release sim clean FORCE
 all: place
 
 # Content stamps
@@ -149,17 +149,33 @@ ci:
 	test $$failed -eq 0
 
 # Whole sign-off of the final layout; the configuration names the files under build/
-# The command's run and the project's own checks all run, and any failure fails it.
+# The command's run, the project's own checks and the hand-off views built from the
+# same layout all run, and any failure fails it.
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL).gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory -k $(FINAL).checked own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(FINAL).checked own-checks handoff || status=1; \
 	exit $$status
+
+# Release: the same with the release bars, its figures written to runs/signoff.csv
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record'
 
 # One testbench run on the RTL, as in: make sim TEST='+test=kat +seed=12'
 TEST ?= +test=workload +seed=1
 sim:
 	$(call simulate,$(TEST))
+
+# Seeded random stress of the scheduler, outside CI. Batch n has seed STRESS_SEED + n,
+# and the batches are shared out over STRESS_JOBS simulations with a log each.
+STRESS_SEED ?= 1
+STRESS_COUNT ?= 60
+STRESS_JOBS ?= 1
+.PHONY: stress
+stress:
+	python3 scripts/stress.py --simulate "$(STRESS_SIMULATE)" --seed $(STRESS_SEED) --count $(STRESS_COUNT) \
+		--jobs $(STRESS_JOBS) --out $(BUILD)/stress
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/equivalence_synth $(BUILD)/equivalence_place

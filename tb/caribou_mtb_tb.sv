@@ -2017,6 +2017,304 @@ module caribou_mtb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Seeded stress (make stress)
+
+  // Batch n of a run is drawn from seed + n alone, so a failing batch can be drawn again
+  // by itself. Its timing still follows the batches run before it in the same run.
+  localparam int STRESS_TOP = 16;
+
+  int stress_batch = -1;
+  int stress_row_gap;
+  int stress_row_stop_count;
+  longint stress_row_stop_cycles[4];
+  int stress_ready_gap;
+  int stress_ready_mode;
+  int stress_ready_stop_count;
+  longint stress_ready_stop_cycles[4];
+  longint stress_root_time;
+  int stress_passed = 0;
+  real stress_worst = 0.0;
+  string stress_worst_text = "none";
+  real stress_free_worst = 0.0;
+  string stress_free_worst_text = "none";
+
+  // Compressions of a batch as the specification counts them
+  function automatic longint spec_compressions(batch_t b);
+    int top;
+    bit [7:0] tall;
+    int groups;
+    int level[7];
+    bit [7:0] members[7];
+    longint bytes;
+    longint total;
+
+    caribou_mtb_reference::shape_of(b, top, tall, groups, level, members);
+    bytes = 0;
+    for (int m = 0; m < b.matrices; m++) if (tall[m]) bytes += 4 * b.columns[m];
+    total = (longint'(1) << top) * ((bytes + 63) / 64) + (longint'(1) << top) - 1;
+    for (int g = 0; g < groups; g++) begin
+      bytes = 0;
+      for (int m = 0; m < b.matrices; m++) if (members[g][m]) bytes += 4 * b.columns[m];
+      total += (longint'(1) << (top - level[g])) * ((bytes + 63) / 64 + 1);
+    end
+    return total;
+  endfunction
+
+  function automatic int stress_columns();
+    int pick;
+    int edges[6];
+    edges = '{1, 8, 16, 17, 255, 256};
+    pick = rand_range(0, 99);
+    if (pick < 10) return edges[rand_range(0, 5)];
+    if (pick < 50) return rand_range(1, 16);
+    if (pick < 75) return rand_range(17, 64);
+    return rand_range(65, 256);
+  endfunction
+
+  // One size class in compressions is drawn first, then shapes until one fits it, so
+  // that tall trees come with narrow rows. One batch in ten has eight matrices with the
+  // shorter ones on distinct levels, as far as the height allows.
+  function automatic batch_t stress_shape(bit [31:0] batch_seed);
+    batch_t b;
+    longint least;
+    longint budget;
+    longint cost;
+    int top;
+    int tallest;
+    int offset;
+    int count;
+    bit spread;
+    int pick;
+
+    pick = rand_range(0, 99);
+    if (pick < 40) begin
+      least = 0;
+      budget = 3000;
+    end else if (pick < 70) begin
+      least = 3000;
+      budget = 30000;
+    end else if (pick < 90) begin
+      least = 30000;
+      budget = 300000;
+    end else begin
+      least = 300000;
+      budget = 1000000;
+    end
+
+    do begin
+      spread = rand_range(0, 9) == 0;
+      b = make_batch(spread ? 8 : rand_range(1, 8), batch_seed);
+      top = rand_range(4, STRESS_TOP);
+      tallest = rand_range(0, b.matrices - 1);
+      offset = rand_range(0, 6);
+      count = 0;
+      for (int m = 0; m < b.matrices; m++) begin
+        b.log2_height[m] = top;
+        if (m != tallest && top > 4) begin
+          if (spread) b.log2_height[m] = top - 1 - (offset + count) % (top - 4);
+          else if (rand_range(0, 3) != 0) b.log2_height[m] = top - rand_range(1, top - 4);
+          count++;
+        end
+        b.columns[m] = stress_columns();
+      end
+      cost = spec_compressions(b);
+    end while (cost <= least || cost > budget);
+    return b;
+  endfunction
+
+  // A quarter of the batches run both streams without a gap
+  function automatic void stress_gaps();
+    int pick;
+    stress_row_gap = 0;
+    stress_row_stop_count = 0;
+    stress_ready_gap = 0;
+    stress_ready_stop_count = 0;
+    if (rand_range(0, 99) < 25) return;
+
+    pick = rand_range(0, 99);
+    if (pick >= 70) stress_row_gap = rand_range(30, 90);
+    else if (pick >= 35) stress_row_gap = rand_range(1, 20);
+    if (rand_range(0, 3) == 0) stress_row_stop_count = rand_range(1, 4);
+    for (int n = 0; n < stress_row_stop_count; n++)
+      stress_row_stop_cycles[n] = longint'(rand_range(200, 20000));
+
+    if (rand_range(0, 99) >= 35) stress_ready_gap = rand_range(1, 40);
+    if (rand_range(0, 3) == 0) stress_ready_stop_count = rand_range(1, 4);
+    for (int n = 0; n < stress_ready_stop_count; n++)
+      stress_ready_stop_cycles[n] = longint'(rand_range(200, 20000));
+  endfunction
+
+  // Long stops of the row stream, each at a beat of a leaf row ahead of the source
+  task automatic stress_row_stops(int number);
+    int tallest;
+    longint rows;
+    longint spacing;
+    int beats;
+
+    tallest = 0;
+    while (!model.tall[tallest]) tallest++;
+    beats = (source_batch.columns[tallest] + 7) / 8;
+    rows = longint'(1) << model.top;
+    spacing = rows / (longint'(stress_row_stop_count) + 1);
+    for (int n = 0; n < stress_row_stop_count; n++) begin
+      source_pause_row = source_rows_sent + 1 + longint'(rand_range(0, int'(spacing)));
+      if (source_pause_row >= rows) break;
+      source_pause_beat = rand_range(0, beats - 1);
+      source_pause_matrix = tallest;
+      wait (source_paused || stress_batch != number);
+      if (stress_batch != number) break;
+      #(stress_row_stop_cycles[n] * clk_period);
+      source_paused = 1'b0;
+    end
+  endtask
+
+  // Long stops of the digest stream
+  task automatic stress_ready_stops(int number, longint spacing);
+    for (int n = 0; n < stress_ready_stop_count; n++) begin
+      #(longint'(rand_range(0, int'(spacing))) * clk_period);
+      if (stress_batch != number) break;
+      ready_mode = READY_HELD_LOW;
+      #(stress_ready_stop_cycles[n] * clk_period);
+      ready_mode = stress_ready_mode;
+    end
+  endtask
+
+  task automatic stress_watchdog(int number, longint limit);
+    #(limit * clk_period);
+    if (stress_batch == number)
+      fail($sformatf("watchdog: not done after %0d cycles, %0d of %0d digests, %0d of %0d rows",
+                     limit, sink_count, model.node_count(), source_rows_sent,
+                     longint'(1) << model.top));
+  endtask
+
+  task automatic stress_root_clock(int number);
+    wait (sink_root_seen || stress_batch != number);
+    stress_root_time = $time;
+  endtask
+
+  // The window ends with the first block of a leaf, so that leaf's later blocks and one
+  // parent at every level (two compressions at a group's level) come after it. Three
+  // slots carried a job before the first cycle in which all four are busy.
+  task automatic stress_window_check(bit [31:0] cycles, bit [31:0] compressions);
+    longint bytes;
+    longint after;
+    if (cycles == 0 && compressions == 0) return;
+    if (compressions == 0) fail($sformatf("CYCLES %0d with COMPRESSIONS 0", cycles));
+    bytes = 0;
+    for (int m = 0; m < model.batch.matrices; m++)
+      if (model.tall[m]) bytes += 4 * model.batch.columns[m];
+    after = (bytes + 63) / 64 - 1;
+    for (int l = 1; l <= model.top; l++) after += (model.group_at_level[l] >= 0) ? 2 : 1;
+    if (64'(compressions) + 3 + after > model.compressions)
+      fail($sformatf("COMPRESSIONS %0d leaves fewer than %0d of %0d outside the window",
+                     compressions, 3 + after, model.compressions));
+  endtask
+
+  task automatic stress_run_batch(int number, bit [31:0] batch_seed, bit draw_only);
+    batch_t b;
+    string shape;
+    string gaps;
+    longint total;
+    longint beats;
+    longint nodes;
+    longint estimate;
+    longint limit;
+    longint cycles_taken;
+    bit [31:0] cycles;
+    bit [31:0] compressions;
+    real rate;
+    string rate_text;
+
+    rng_state = 32'h9E37_79B9 ^ (batch_seed * 32'h85EB_CA6B);
+    if (rng_state == 0) rng_state = 32'h1;
+    void'(rand32());
+    b = stress_shape(batch_seed);
+    stress_gaps();
+    shape = batch_text(b);
+    gaps = $sformatf("row_gap %0d row_stops %0d ready_gap %0d ready_stops %0d", stress_row_gap,
+                     stress_row_stop_count, stress_ready_gap, stress_ready_stop_count);
+    total = spec_compressions(b);
+
+    // Watchdog: twice the sum of loop, row and digest times, plus every stop
+    beats = 0;
+    nodes = 0;
+    for (int m = 0; m < b.matrices; m++) begin
+      beats += (longint'(1) << b.log2_height[m]) * ((longint'(b.columns[m]) + 7) / 8);
+      if ((longint'(2) << b.log2_height[m]) > nodes) nodes = longint'(2) << b.log2_height[m];
+    end
+    estimate = 10 * total + beats * 100 / (100 - longint'(stress_row_gap)) +
+               nodes * (100 + 12 * longint'(stress_ready_gap)) / (100 - longint'(stress_ready_gap));
+    limit = 2 * estimate + 50000;
+    for (int n = 0; n < stress_row_stop_count; n++) limit += stress_row_stop_cycles[n];
+    for (int n = 0; n < stress_ready_stop_count; n++) limit += stress_ready_stop_cycles[n];
+
+    $display("STRESS start batch %0d seed %0d shape %s compressions %0d %s limit %0d", number,
+             batch_seed, shape, total, gaps, limit);
+    if (draw_only) return;
+
+    // Every failure then names the batch
+    test_name = $sformatf("stress batch %0d seed %0d shape %s", number, batch_seed, shape);
+    write_descriptors(b);
+    wait_idle(200);
+    source_gap_percent = stress_row_gap;
+    ready_gap_percent = stress_ready_gap;
+    stress_ready_mode = (stress_ready_gap > 0) ? READY_RANDOM : READY_ALWAYS;
+    ready_mode = stress_ready_mode;
+    stress_batch = number;
+    stress_root_time = 0;
+    launch_batch(b, SINK_FULL);
+    if (model.compressions != total)
+      fail($sformatf("bench reference counts %0d compressions, the specification %0d",
+                     model.compressions, total));
+    fork
+      stress_watchdog(number, limit);
+      stress_root_clock(number);
+      stress_row_stops(number);
+      stress_ready_stops(number, estimate / (longint'(stress_ready_stop_count) + 1));
+    join_none
+    finish_batch(limit / 20 + 1000);
+    stress_batch = -1;
+    cycles_taken = (stress_root_time - batch_start_time) / clk_period;
+    source_gap_percent = 0;
+    ready_gap_percent = 0;
+    ready_mode = READY_ALWAYS;
+
+    apb_read(REG_CYCLES, cycles);
+    apb_read(REG_COMPRESSIONS, compressions);
+    stress_window_check(cycles, compressions);
+    rate = window_ratio(cycles, compressions);
+    rate_text = (compressions == 0) ? "-" : $sformatf("%0.3f", rate);
+    $display("STRESS batch %0d seed %0d shape %s compressions %0d %s result PASS %s", number,
+             batch_seed, shape, total, gaps,
+             $sformatf("cycles %0d window %0d %0d rate %s", cycles_taken, cycles, compressions,
+                       rate_text));
+    test_name = "stress";
+
+    stress_passed++;
+    if (compressions != 0 && rate > stress_worst) begin
+      stress_worst = rate;
+      stress_worst_text = $sformatf("seed %0d shape %s %s", batch_seed, shape, gaps);
+    end
+    if (compressions != 0 && rate > stress_free_worst && stress_row_gap == 0 &&
+        stress_row_stop_count == 0 && stress_ready_gap == 0 && stress_ready_stop_count == 0) begin
+      stress_free_worst = rate;
+      stress_free_worst_text = $sformatf("seed %0d shape %s", batch_seed, shape);
+    end
+  endtask
+
+  task automatic test_stress();
+    int stress_count;
+    bit draw_only;
+    if (!$value$plusargs("stress_count=%d", stress_count)) stress_count = 20;
+    draw_only = $test$plusargs("stress_draw");
+    for (int n = 0; n < stress_count; n++) stress_run_batch(n, 32'(seed) + 32'(n), draw_only);
+    if (draw_only) return;
+    $display("STRESS summary %0d of %0d batches passed", stress_passed, stress_count);
+    $display("STRESS worst rate %0.3f (%s), with free streams %0.3f (%s)", stress_worst,
+             stress_worst_text, stress_free_worst, stress_free_worst_text);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
 
   longint watchdog_ns;
@@ -2043,6 +2341,7 @@ module caribou_mtb_tb;
 
     case (test_name)
       "workload", "extremes", "backpressure", "mixed", "kat", "errors": watchdog_ns = 2_000_000;
+      "stress": watchdog_ns = 64'd1_000_000_000_000;
       default: watchdog_ns = 1_000_000;
     endcase
 
@@ -2087,6 +2386,7 @@ module caribou_mtb_tb;
       "both_resets": test_both_resets();
       "start_status": test_start_status();
       "kat": test_kat();
+      "stress": test_stress();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
