@@ -25,20 +25,13 @@ File                                 Corner       Contents
 ``caribou_mtb_ff.lib``               FF           timing model, 0.77 V, 0 C
 ``caribou_mtb.sdc``                  both         functional constraints after the clock tree
 ``constraints/*.sdc``                both         the block's own constraint files
+``caribou_mtb_clocks.txt``           both         insertion delay of the block's clock trees
+``model_check.txt``                  both         the models against the block's own timing
 ===================================  ===========  =============================================
 
 The SRAM macros have no layout in the kit, so they are empty cells in the GDS and must be
 filled from the memory views that the cluster uses. The extraction rules describe a single
 corner, so the one SPEF serves both timing models.
-
-Each timing model is written in a session that loads only its own corner's libraries.
-With both corners loaded, the fast model can get the slow clock-to-output, which would
-hide hold misses at the cluster. The models are also written from a copy of the
-constraints without ``set_driving_cell``, because the model writer otherwise adds the
-driving cell's delay into every arc. The cluster's own drivers take its place. Both models
-are for functional mode (``scan_en`` held at 0). The bounds between ``clk`` and ``pclk``
-are not in them, which does not matter at the ports because every port is timed against
-one clock.
 
 ``caribou_mtb.sdc`` is written by the layout tool with propagated clocks. Its port delays
 name a register's clock pin as reference, so it can be read without the sign-off
@@ -100,22 +93,125 @@ Clocks
 other. Every crossing between them is synchronized inside the block, so the cluster needs
 no relation between the two clocks.
 
-The block has its own clock trees. At the last sign-off the mean insertion delay of
-``clk`` was about 277 ps at SS (the latest sink 311.9 ps), and the latest sink at FF was
-185.2 ps. Each model gives the tree of ``clk`` and of ``pclk`` as minimum and maximum
-clock tree arcs at the clock pin, so a cluster tree builder that reads them can balance
-the pin against the cluster's own registers. Its arcs to and from the stream ports already
-count from the clock pin, so the insertion delay must not be added a second time.
+The block has its own clock trees. The insertion delay of a register is counted from the
+clock pin, midway between the early and late derates, and the mean is taken over the
+registers as for the port budgets. On the layout of the previous sign-off run the trees
+gave the figures below. ``make handoff`` writes those of the current layout, with the
+earliest and latest sink by name, to ``caribou_mtb_clocks.txt``.
+
+=======  ======  =========  ========  ========  ========
+Clock    Corner  Registers  Mean      Earliest  Latest
+=======  ======  =========  ========  ========  ========
+clk      SS      15,720     268.8 ps  258.7 ps  295.6 ps
+clk      FF      15,720     159.6 ps  152.1 ps  175.9 ps
+pclk     SS      492        218.2 ps  210.9 ps  227.0 ps
+pclk     FF      492        129.6 ps  125.0 ps  134.9 ps
+=======  ======  =========  ========  ========  ========
+
+The latest ``clk`` register at both corners was ``u_ctx_file.entry[5].value[109]``, and
+the earliest ones sat in the row packer. The eight memories, which the mean leaves out,
+took their clock between 263 and 283 ps at SS and between 155 and 172 ps at FF.
+
+A cluster tree builder should put the block's clock pins early by about the mean, so that
+the block's registers line up with the cluster's own. Each model also carries minimum and
+maximum clock tree arcs at the clock pin, without derates, but these were not compared
+with the figures above. The model's arcs to and from the ports already count from the
+clock pin, so the insertion delay must not be added to them a second time.
+
+
+Timing models
+=============
+
+Each timing model is written from the final layout with its parasitics, in a session that
+loads only its own corner's libraries. With both corners loaded, the fast model can get
+the slow clock-to-output, which would hide hold misses at the cluster. The models are
+written from a copy of the functional constraints without ``set_driving_cell``, because
+the model writer would otherwise add the driving cell's delay into every arc, and the
+cluster's own drivers take its place. Both models are for functional mode (``scan_en``
+held at 0). The bounds between ``clk`` and ``pclk`` are not in them, which does not matter
+at the ports because every port is timed against one clock.
+
+An input carries setup and hold constraints against its clock pin, and an output an early
+and a late clock-to-output arc (the early one is the group with an ``sdf_cond``). The
+tables run over the slew at the clock pin and over the slew at the input or the load on
+the output. A pin's capacitance is the block's own net behind it, which the cluster's timer
+adds to the load of the net it drives, so an output table is read at the whole net. No arc
+holds clock uncertainty, since the cluster applies its own to ``clk`` and ``pclk``.
+
+The model writer leaves the derates out of the delay arcs (clock-to-output and clock tree)
+and keeps them in the setup and hold constraints. The cluster's timer puts its own cell
+derate on every delay arc of the model, so the cluster must time the block with the 5%
+early and late cell derates that the block was closed with, which sign-off asks for at
+every level anyway. It must not add a ``-cell_check`` derate, since the constraints already
+hold the block's. Every output comes straight from a flop, so no interface path passes a
+memory, whose own 10% would otherwise be lost.
+
+Check against the block
+-----------------------
+
+``make handoff`` checks both models against the block itself and fails on a difference it
+cannot account for. For the worst path of each interface (row stream inputs,
+``row_tready``, digest stream outputs, ``dig_tready``, APB inputs, APB outputs), on the
+setup and on the hold side, it reads the model's arc at the block's own slews at the clock
+pin and the port and at the 5 fF load, as the cluster's timer would. It compares that with
+the block's own timing of the same path on the final layout, with the final SPEF, one
+corner per session and the block's own constraints, counted from the clock pin and without
+uncertainty. The table is written to ``model_check.txt``. A difference over 5 ps fails the
+check unless it is listed below, and then only outside the range given.
+
+On the layout of the previous sign-off run every figure was within 1 ps of the block's,
+except those of ``row_tvalid`` and ``row_tdata[24]``. The FF model, for example, gave
+376.0 ps of late clock-to-output on the digest stream against 375.9 ps in the block, and
+the SS model 682.8 ps against 682.3 ps, so the FF model does carry the fast clock-to-output.
+
+==========  =====  ======  ==========  ==========
+Interface   Check  Corner  Port        Range (ps)
+==========  =====  ======  ==========  ==========
+row_in      setup  SS      row_tvalid  0 to 8
+==========  =====  ======  ==========  ==========
+
+The setup constraint of ``row_tvalid`` was 5.1 ps over the block's own at SS (1.8 ps at
+FF). ``row_tvalid`` and the output of the ``row_tready`` flop meet in one AND gate, and the
+timer gives that gate's output the slew of the slower input. The model writer times the
+inputs with ``row_tready`` at its largest load (46 fF) rather than at 5 fF, which slows the
+``row_tready`` net and, through the gate, the paths of ``row_tvalid``. Timed with that load,
+the block gives the model's figure exactly. Neither ``set_load`` nor
+``set_max_capacitance`` in the model's constraints changes this. The difference is
+pessimistic, so the cluster only loses 5 ps of its 450 ps on ``row_tvalid``. The range ends
+at 8 ps so that a larger change is seen.
+
+The other exception was the hold of ``row_tdata[24]`` at SS, which the model gave 3.1 ps
+short of the block. That port has a long wire behind its pin (17 fF), and the cluster's
+hold margin at the stream inputs should cover a few ps.
 
 
 Scan
 ====
 
 There are 16 scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chains 0 to
-14 hold the ``clk`` registers and chain 15 the ``pclk`` registers, so chain 15 must be
-shifted on ``pclk``. ``scan_en`` switches every chain to shift and holds every clock gate
-open, and it must be 0 in functional mode. In shift both clocks run at 100 MHz, as
-``constraints/caribou_mtb_shift.sdc`` sets.
+14 hold the 15,720 ``clk`` registers, about 1,050 each, and chain 15 the 492 ``pclk``
+registers, so chain 15 is shifted on ``pclk`` and the others on ``clk``. No chain crosses
+between the clocks, so in shift the two need no relation either. Every scan flop passes
+the chain on from its inverted output, so a chain of odd length returns its bits inverted.
+The layout flow writes the order of every chain to ``build/layout/scan_chains.txt``.
+
+For shift the cluster must do the following:
+
+* Hold ``scan_en`` at 1, which switches every flop to its scan input and holds every clock
+  gate inside the block open. In functional mode it must be 0.
+* Run ``clk`` and ``pclk`` at 100 MHz at most, and keep open any clock gate of its own in
+  front of either pin, through that gate's test enable.
+* Give ``scan_in`` and ``scan_out`` the budgets of ``constraints/caribou_mtb_shift.sdc``,
+  which are 3000 ps outside the block (30% of the 10 ns period) from the mean clock arrival,
+  with a minimum of 0. Bits 0 to 14 are timed on ``clk`` and bit 15 on ``pclk``.
+* Change ``scan_en`` a whole shift cycle ahead of the next clock edge.
+
+Sign-off holds ``scan_en`` constant in both modes, so a change of it is never timed there.
+The layout was repaired with ``scan_en`` timed as a ``clk`` input with 300 ps outside the
+block, so a whole shift cycle leaves ample room. The models are written for functional mode,
+but their ``scan_in`` and ``scan_out`` arcs belong to the same flops and clock trees that
+shift uses, so the cluster can time shift with them. In functional mode every ``scan_out``
+bit follows the last flop of its chain and toggles, so the cluster must not read it there.
 
 
 Resets

@@ -8,11 +8,11 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef _ss.lib _ff.lib .sdc .sp
 HANDOFF_VOLTAGE_ss := 0.63
 HANDOFF_VOLTAGE_ff := 0.77
 
-# Views written by the layout tool: $(1) view, $(2) file. Each runs in a session of
-# its own, in a folder of its own under the hand-off folder.
+# Views written by the layout tool: $(1) view, $(2) file, $(3) further scripts. Each
+# runs in a session of its own, in a folder of its own under the hand-off folder.
 define handoff_rule
 $(STAMPS)/handoff_$(1): $(FINAL).odb FORCE
-	$$(call stamp,$(FINAL).def $(FINAL).spef flow/handoff.tcl flow/common.tcl $(SDC_FILES) tools/tools.mk,$$(LAYOUT_SETTINGS) view=$(1))
+	$$(call stamp,$(FINAL).def $(FINAL).spef flow/handoff.tcl flow/common.tcl $(3) $(SDC_FILES) tools/tools.mk,$$(LAYOUT_SETTINGS) view=$(1))
 
 $(HANDOFF_DIR)/$(2): private LAYOUT_DIR := $(HANDOFF_DIR)/$(1)
 $(HANDOFF_DIR)/$(2): private export HANDOFF_VIEW := $(1)
@@ -30,6 +30,29 @@ $(eval $(call handoff_rule,lef,$(TOP).lef))
 $(eval $(call handoff_rule,sdc,$(TOP).sdc))
 $(eval $(call handoff_rule,ss,$(TOP)_ss.lib))
 $(eval $(call handoff_rule,ff,$(TOP)_ff.lib))
+$(eval $(call handoff_rule,block_ss,block_ss/figures.txt,scripts/block_figures.tcl))
+$(eval $(call handoff_rule,block_ff,block_ff/figures.txt,scripts/block_figures.tcl))
+
+# Models against the block
+# Each model's arc for the worst path of every interface, read at the block's own
+# slews and loads, must be within 5 ps of the block's own timing of that path, or
+# within the range that the integration notes give for it.
+BLOCK_FIGURES := $(HANDOFF_DIR)/block_ss/figures.txt $(HANDOFF_DIR)/block_ff/figures.txt
+
+$(HANDOFF_DIR)/model_check.txt: $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_DIR)/$(TOP)_ff.lib $(BLOCK_FIGURES) \
+		scripts/handoff_figures.py $(SDC_FILES) doc/integration.rst
+	python3 scripts/handoff_figures.py model --ss-model $(HANDOFF_DIR)/$(TOP)_ss.lib --ff-model $(HANDOFF_DIR)/$(TOP)_ff.lib \
+		--ss-block $(HANDOFF_DIR)/block_ss/figures.txt --ff-block $(HANDOFF_DIR)/block_ff/figures.txt \
+		--sdc $(SDC_FILES) --explained doc/integration.rst --out $@
+
+# Insertion delay of the block's clock trees at both corners
+$(HANDOFF_DIR)/$(TOP)_clocks.txt: $(BLOCK_FIGURES) scripts/handoff_figures.py
+	python3 scripts/handoff_figures.py clocks \
+		--ss-block $(HANDOFF_DIR)/block_ss/figures.txt --ff-block $(HANDOFF_DIR)/block_ff/figures.txt --out $@
+
+model-check: $(HANDOFF_DIR)/model_check.txt
+clock-figures: $(HANDOFF_DIR)/$(TOP)_clocks.txt
+.PHONY: model-check clock-figures
 
 # Checks of the written views
 # The abstract must carry both supplies, each model its own corner's supply, and
@@ -71,5 +94,5 @@ $(HANDOFF_DIR)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checked
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/checked $(HANDOFF_DIR)/model_check.txt $(HANDOFF_DIR)/$(TOP)_clocks.txt
 .PHONY: handoff

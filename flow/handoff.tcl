@@ -13,14 +13,15 @@ set view [env_or HANDOFF_VIEW ""]
 set output [env_or HANDOFF_OUT ""]
 set database [env_or HANDOFF_DB [file join $repo_dir build layout final.odb]]
 set spef [env_or HANDOFF_SPEF [file rootname $database].spef]
-if {$view ni {lef sdc ss ff} || $output eq ""} {
-    error "handoff: HANDOFF_VIEW must be lef, sdc, ss or ff, and HANDOFF_OUT must name the file"
+if {$view ni {lef sdc ss ff block_ss block_ff} || $output eq ""} {
+    error "handoff: HANDOFF_VIEW must be lef, sdc, ss, ff, block_ss or block_ff, and HANDOFF_OUT must name the file"
 }
 
 # Libraries of the corner
+set corner [expr {$view in {ff block_ff} ? "ff" : "ss"}]
 set corner_liberty {}
 foreach liberty $liberty_files {
-    if {$view eq "ff"} {
+    if {$corner eq "ff"} {
         set liberty [string map {_SS_ _FF_} $liberty]
     }
     lappend corner_liberty $liberty
@@ -46,7 +47,7 @@ if {$view eq "lef"} {
 # its own driver anyway.
 set ::clock_tree_built 1
 set constraint_file $sdc_file
-if {$view ne "sdc"} {
+if {$view in {ss ff}} {
     set copy_dir [file join $result_dir constraints]
     file mkdir $copy_dir
     foreach source [glob [file join [file dirname $sdc_file] *.sdc]] {
@@ -66,8 +67,14 @@ read_spef $spef
 
 if {$view eq "sdc"} {
     write_sdc -no_timestamp -digits 3 $output
-} else {
+} elseif {$view in {ss ff}} {
+    # The writer keeps the derates in the setup and hold checks but leaves them out
+    # of the delay arcs, which the cluster's own cell derate then covers.
     write_timing_model -library_name ${design_top}_$view -cell_name $design_top $output
+} else {
+    # The block's own figures, with its original constraints, for the model check
+    set figures_file $output
+    source [file join $repo_dir scripts block_figures.tcl]
 }
 
 # Summary for the log
