@@ -66,9 +66,9 @@ clock_tree_synthesis -max_skew 50
 detailed_placement
 
 # Memories on the register tree
-# The builder gives each memory a leaf of its own within the register tree, so the
-# memories are clocked with the registers around them. A memory behind any other
-# driver would mean a tree of its own, which is stopped here.
+# The builder gives each memory a leaf of its own within the register tree. A memory
+# behind any other driver would mean a tree of its own, which is stopped here.
+set memories {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -76,14 +76,157 @@ foreach inst [$block getInsts] {
     set driver ""
     foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [[$iterm getInst] getName]
+            set driver [$iterm getInst]
         }
     }
-    if {![string match clkbuf_leaf_*_[$root_net getName] $driver]} {
-        error "[$inst getName] is clocked from $driver, not from a leaf of the register tree"
+    if {$driver eq "" || ![string match clkbuf_leaf_*_[$root_net getName] [$driver getName]]} {
+        error "[$inst getName] is not clocked from a leaf of the register tree"
     }
-    puts "memory clock: [$inst getName] on $driver"
+    lappend memories $inst
 }
+
+# Memory clock branches
+# A memory input needs 50 ps of hold at every corner. Behind a register on the same
+# leaf and a short wire it misses that by up to 45 ps at FF (specification, section
+# Clock tree), and hold repair would buffer every such input. A memory whose worst
+# input misses memory_hold_target on its leaf therefore takes its clock through a
+# buffer of its own from a point higher up the register tree, early enough for that
+# input and by at most memory_clock_lead. The target allows for these wires being
+# estimates: with 5 ps, two banks that stayed on their leaves took 320 hold buffers
+# once routed.
+source [file join $flow_dir corners.tcl]
+set memory_clock_lead 45.0
+set memory_hold_target 20.0
+set memory_clock_reach 50.0
+estimate_parasitics -placement
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc fast_arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_min_rise]
+}
+
+proc worst_hold {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set branch 0
+foreach inst $memories {
+    set name [$inst getName]
+    set clock_pin [$inst findITerm clk]
+    set leaf_net [$clock_pin getNet]
+    set leaf_master [[[net_driver $leaf_net] getInst] getMaster]
+    set inputs [get_pins -quiet [list $name/wd_in* $name/addr_in* $name/we_in $name/ce_in]]
+    set leaf_hold [worst_hold $inputs]
+    set lead [expr {min($memory_clock_lead, $memory_hold_target - $leaf_hold)}]
+    set leaf_arrival [fast_arrival $name/clk]
+    if {$lead <= 0} {
+        puts [format "memory clock: %s stays on its leaf, worst input hold %.1f ps" $name $leaf_hold]
+        continue
+    }
+
+    # Points above the leaf, lowest first, whose drivers stand near the memory
+    # The wire from a point to the memory's buffer loads the point's net, so a
+    # point farther than memory_clock_reach would slow its whole subtree against
+    # the rest of the tree.
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set points {}
+    set net $leaf_net
+    while {[$net getName] ne [$root_net getName]} {
+        set input [[[net_driver $net] getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+        lassign [[net_driver $net] getAvgXY] found driver_x driver_y
+        set reach [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+        if {$reach > $memory_clock_reach} {
+            break
+        }
+        lappend points $net
+    }
+
+    # Own buffer beside the clock pin, moved up point by point until the clock
+    # arrives early enough, then kept at the lowest point that gives the lead. A
+    # point that gives more than memory_clock_lead ends the search, and without a
+    # point that gives enough the largest lead below that bound is taken.
+    set chosen $leaf_net
+    set chosen_arrival $leaf_arrival
+    set best $leaf_net
+    set best_arrival $leaf_arrival
+    if {[llength $points]} {
+        $clock_pin disconnect
+        $clock_pin connect [lindex $points 0]
+        set buffer [insert_buffer -buffer_cell [$leaf_master getName] -net [[lindex $points 0] getName] \
+            -load_pins [get_pins $name/clk] -location [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]] \
+            -buffer_name memory_clock_buffer_$branch -net_name memory_clock_$branch]
+        set buffer_inst [$block findInst [get_full_name $buffer]]
+        set buffer_input [$buffer_inst findITerm A]
+        foreach point $points {
+            $buffer_input disconnect
+            $buffer_input connect $point
+            estimate_parasitics -placement
+            set arrival [fast_arrival $name/clk]
+            set given [expr {$leaf_arrival - $arrival}]
+            if {$given > $memory_clock_lead} {
+                break
+            }
+            if {$given >= $lead} {
+                set chosen $point
+                set chosen_arrival $arrival
+                break
+            }
+            if {$arrival < $best_arrival} {
+                set best $point
+                set best_arrival $arrival
+            }
+        }
+        if {$chosen eq $leaf_net} {
+            set chosen $best
+            set chosen_arrival $best_arrival
+        }
+        $buffer_input disconnect
+        if {$chosen eq $leaf_net} {
+            set branch_net [$clock_pin getNet]
+            $clock_pin disconnect
+            odb::dbInst_destroy $buffer_inst
+            odb::dbNet_destroy $branch_net
+            $clock_pin connect $leaf_net
+        } else {
+            $buffer_input connect $chosen
+            incr branch
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "memory clock: %s from %s, worst input hold %.1f ps on its leaf, lead %.1f ps wanted, %.1f ps given" \
+        $name [$chosen getName] $leaf_hold $lead [expr {$leaf_arrival - $chosen_arrival}]]
+}
+foreach inst $memories {
+    set name [$inst getName]
+    set inputs [get_pins -quiet [list $name/wd_in* $name/addr_in* $name/we_in $name/ce_in]]
+    puts [format "memory clock: %s worst input hold %.1f ps, FF arrival %.1f ps" $name [worst_hold $inputs] [fast_arrival $name/clk]]
+}
+if {$branch} {
+    set_dont_touch [get_cells memory_clock_buffer_*]
+}
+
+source [file join $flow_dir scan_reorder.tcl]
+detailed_placement
+global_connect
 
 # Tree report at SS
 estimate_parasitics -placement

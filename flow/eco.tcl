@@ -58,10 +58,13 @@ if {[llength $port_buffers] > 0} {
 
 # Repair on extracted wires
 # The hold margin is smaller than before routing, because these wires are the
-# extracted ones.
+# extracted ones. It covers the gap to the sign-off extraction, which was under
+# 1 ps of hold in run 05, and the rerouted nets. A scan shift path between two
+# registers of one leaf meets hold by about 7 ps at FF, so any margin above that
+# buffers most of the 16,000 shift paths.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 3 -verbose
 global_connect
 
 # Only new and resized cells are legalized. The others are locked around the

@@ -21,7 +21,7 @@ stage_summary 8_groute_first
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -6,7 +6,7 @@ OWN_THREADS ?= 3
 # Scan shift through every chain of the final netlist
 # SCAN_DEPENDS can be emptied to check a netlist made elsewhere.
 SCAN_NETLIST ?= $(FINAL).v
-SCAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(LAYOUT_DIR)/6_cts_scan_chains.txt
 SCAN_DEPENDS ?= $(FINAL).odb
 
 $(STAMPS)/scan_shift: $(SCAN_DEPENDS) FORCE
