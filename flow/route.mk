@@ -5,7 +5,7 @@ ROUTE_THREADS ?= 8
 FINAL := $(LAYOUT_DIR)/final
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(eval $(call layout_rule,6_cts,$(PLACED).odb,cts,))
+$(eval $(call layout_rule,6_cts,$(PLACED).odb,cts,flow/corners.tcl flow/scan_reorder.tcl))
 $(eval $(call layout_rule,7_cts_repair,$(LAYOUT_DIR)/6_cts.odb,cts_repair,flow/corners.tcl))
 $(eval $(call layout_rule,8_groute,$(LAYOUT_DIR)/7_cts_repair.odb,groute,flow/corners.tcl))
 $(eval $(call layout_rule,9_droute,$(LAYOUT_DIR)/8_groute.odb,droute,flow/corners.tcl))
@@ -59,9 +59,15 @@ final: $(FINAL).odb
 gds: $(FINAL).gds
 check-final: $(FINAL).checked
 
-# Picture of the final GDS for the README (signal metals only)
+# Picture of the final layout for the README
+# The GDS gives the shapes and its DEF the names of the macros, cells and clock nets.
 $(LAYOUT_DIR)/layout.png: $(FINAL).gds flow/picture_gds.py
-	klayout -zz -r flow/picture_gds.py -rd gds=$(FINAL).gds -rd png=$@ -rd width=1000 > $(LAYOUT_DIR)/layout_picture.log 2>&1
+	klayout -zz -r flow/picture_gds.py -rd gds=$(FINAL).gds -rd def_file=$(FINAL).def \
+		-rd lef="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef" \
+		-rd png=$@ -rd width=1000 > $(LAYOUT_DIR)/layout_picture.log 2>&1 \
+		|| { cat $(LAYOUT_DIR)/layout_picture.log; exit 1; }
+	cat $(LAYOUT_DIR)/layout_picture.log
 	test -s $@
 
 layout-picture: $(LAYOUT_DIR)/layout.png
