@@ -38,9 +38,9 @@
       "+test=backpressure +seed=5",
       "+test=errors +seed=6",
       "+test=abort +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=apb_reset +seed=9",
-      "+test=both_resets +seed=10",
+      "+test=core_reset +seed=8 +verilator+rand+reset+2",
+      "+test=apb_reset +seed=9 +verilator+rand+reset+2",
+      "+test=both_resets +seed=10 +verilator+rand+reset+2",
       "+test=start_status +seed=11",
       "+test=kat +seed=12"
     ]

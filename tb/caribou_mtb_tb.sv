@@ -381,15 +381,33 @@ module caribou_mtb_tb;
   bit outputs_defined = 1'b0;
   bit apb_outputs_defined = 1'b0;
   longint presetn_release_time = 0;
+  int apb_reset_count = 0;
+
+  // Last core reset: its edges, and the pclk edge count where it took effect
+  longint core_reset_fall_time = 0;
+  longint core_reset_effect_time = 0;
+  longint core_reset_effect_edges = 0;
+  bit core_reset_effective = 1'b0;
+
+  // pclk edges since time 0
+  longint pclk_edges = 0;
 
   // The core output checks start four clk edges after rst_n falls, once the synchronized
   // reset has reached every flop and its outputs.
   task automatic core_reset_pulse(longint length);
     if (verbose) $display("%0t ps rst_n falls for %0d ps", $time, length);
     rst_n = 1'b0;
+    core_reset_fall_time = $time;
+    core_reset_effective = 1'b0;
     fork
       begin
-        repeat (4) @(posedge clk);
+        repeat (3) @(posedge clk);
+        if (!rst_n) begin
+          core_reset_effect_time = $time;
+          core_reset_effect_edges = pclk_edges;
+          core_reset_effective = 1'b1;
+        end
+        @(posedge clk);
         if (!rst_n) begin
           core_in_reset = 1'b1;
           outputs_defined = 1'b1;
@@ -400,6 +418,7 @@ module caribou_mtb_tb;
     #(length);
     rst_n = 1'b1;
     core_in_reset = 1'b0;
+    core_reset_effective = 1'b0;
   endtask
 
   // The APB output checks start four pclk edges after presetn falls, for the same reason
@@ -412,8 +431,9 @@ module caribou_mtb_tb;
       end
     join_none
     #(length);
-    presetn = 1'b1;
     presetn_release_time = $time;
+    apb_reset_count++;
+    presetn = 1'b1;
   endtask
 
   // ------------------------------------------------------------------
@@ -577,6 +597,7 @@ module caribou_mtb_tb;
   bit source_stop = 1'b0;
   bit source_active = 1'b0;
   bit source_finished = 1'b0;
+  bit source_at_once = 1'b0;
   int source_gap_percent = 0;
   longint source_row_limit = 0;
   longint source_rows_sent = 0;
@@ -700,8 +721,12 @@ module caribou_mtb_tb;
     source_active = 1'b1;
     source_finished = 1'b0;
     source_rows_sent = 0;
-    @(posedge clk);
-    #(clk_hold);
+    if (source_at_once) begin
+      source_at_once = 1'b0;
+    end else begin
+      @(posedge clk);
+      #(clk_hold);
+    end
 
     for (longint r = 0; r < rows && !source_stop; r++) begin
       for (int m = 0; m < matrix_count && !source_stop; m++)
@@ -892,6 +917,7 @@ module caribou_mtb_tb;
     after_release = 99;
     forever begin
       @(posedge pclk);
+      pclk_edges++;
       if (!presetn) begin
         low_edges++;
         after_release = 0;
@@ -1129,6 +1155,8 @@ module caribou_mtb_tb;
   localparam int STEP_CHECK_ROOT = 4;
   localparam int STEP_FINISH_BATCH = 5;
   localparam int STEP_RUN_BATCH = 6;
+  localparam int STEP_SOURCE_START = 7;
+  localparam int STEP_FINISH_ABORTED = 8;
 
   int step = STEP_NONE;
   batch_t step_batch;
@@ -1145,6 +1173,8 @@ module caribou_mtb_tb;
         STEP_CHECK_ROOT: check_root_registers_body();
         STEP_FINISH_BATCH: finish_batch_body(step_count);
         STEP_RUN_BATCH: run_batch_body(step_batch);
+        STEP_SOURCE_START: source_start(step_batch);
+        STEP_FINISH_ABORTED: finish_error_batch(CODE_ABORTED);
         default: fail($sformatf("unknown step %0d", step));
       endcase
       step = STEP_NONE;
@@ -1184,6 +1214,15 @@ module caribou_mtb_tb;
   task automatic run_batch(batch_t b);
     step_batch = b;
     run_step(STEP_RUN_BATCH);
+  endtask
+
+  task automatic source_restart(batch_t b);
+    step_batch = b;
+    run_step(STEP_SOURCE_START);
+  endtask
+
+  task automatic finish_aborted_batch();
+    run_step(STEP_FINISH_ABORTED);
   endtask
 
   function automatic batch_t uniform_batch(int matrices, int log2_height, int columns,
@@ -1687,6 +1726,289 @@ module caribou_mtb_tb;
     if (status[ST_LOST]) fail("LOST set after the batch that followed the core reset");
   endtask
 
+  // ------------------------------------------------------------------
+  // Core reset sweeps
+
+  // Results that a core reset must leave as they were
+  bit [255:0] held_root;
+  bit [31:0] held_cycles;
+  bit [31:0] held_compressions;
+
+  task automatic hold_results();
+    held_root = model.node[caribou_mtb_reference::key(model.top, 0)];
+    apb_read(REG_CYCLES, held_cycles);
+    apb_read(REG_COMPRESSIONS, held_compressions);
+  endtask
+
+  task automatic check_root_words(bit [255:0] root, string where);
+    bit [31:0] data;
+    for (int k = 0; k < word_count; k++) begin
+      apb_read(REG_ROOT + 12'(4 * k), data);
+      if (data != root[32*k +: 32])
+        fail($sformatf("%s: ROOT_%0d reads 0x%08h, expected 0x%08h", where, k, data,
+                       root[32*k +: 32]));
+    end
+  endtask
+
+  task automatic check_held_results(string where);
+    bit [31:0] cycles;
+    bit [31:0] compressions;
+    check_root_words(held_root, where);
+    apb_read(REG_CYCLES, cycles);
+    apb_read(REG_COMPRESSIONS, compressions);
+    if (cycles != held_cycles || compressions != held_compressions)
+      fail($sformatf("%s: CYCLES %0d, COMPRESSIONS %0d, the last batch left %0d, %0d", where,
+                     cycles, compressions, held_cycles, held_compressions));
+  endtask
+
+  // The access edge must come 4 or more pclk edges after the core reset took effect, one
+  // more than CORE_RESET needs to show it, and before rst_n rises
+  task automatic start_in_core_reset_window(string where);
+    int result;
+    longint edges;
+    wait (core_reset_effective);
+    if ($time < core_reset_effect_time + PCLK_PERIOD + PCLK_HOLD)
+      #(core_reset_effect_time + PCLK_PERIOD + PCLK_HOLD - $time);
+    start_write(result);
+    edges = pclk_edges - core_reset_effect_edges;
+    if (edges < 4 || apb_free_at - PCLK_HOLD >= core_reset_fall_time + core_reset_length())
+      fail($sformatf("%s: START in core reset ended at pclk edge %0d of the reset, outside it",
+                     where, edges));
+    if (result != APB_SLVERR)
+      fail($sformatf("%s: START in core reset ended with %s", where, apb_result_text(result)));
+  endtask
+
+  longint release_beats;
+  longint lost_digests;
+
+  // rst_n at its minimum length. The next batch's first beat is presented in the first clk
+  // cycle after the release, and must wait there until its START.
+  task automatic sweep_core_reset(batch_t next, string where);
+    fork
+      begin
+        wait (core_in_reset);
+        lost_digests = sink_count;
+        sink_expect(SINK_IDLE);
+        source_halt();
+      end
+    join_none
+    core_reset_pulse(core_reset_length());
+    source_at_once = 1'b1;
+    source_restart(next);
+    release_beats = row_beats;
+    @(posedge clk);
+    if (!row_tvalid || row_tready)
+      fail($sformatf("%s: first clk edge after the release has row_tvalid %0d, row_tready %0d",
+                     where, row_tvalid, row_tready));
+  endtask
+
+  // A batch that met the reset is lost while BUSY (LOST, results held), or ended with the
+  // given code when pclk saw its DONE first
+  task automatic check_core_reset_outcome(string where, int code, output string outcome);
+    bit [31:0] status;
+    wait_idle(400);
+    read_status(status);
+    if (status[ST_BUSY] || status[ST_DONE] || status[ST_CORE_RESET])
+      fail($sformatf("%s: after the reset %s", where, status_text(status)));
+    if (status[ST_LOST]) begin
+      if (status[ST_ERROR] || status[9:8] != 2'(CODE_NONE))
+        fail($sformatf("%s: lost batch reads %s", where, status_text(status)));
+      check_held_results(where);
+      outcome = "L";
+    end else begin
+      if (status[9:8] != 2'(code) || status[ST_ERROR] != (code != CODE_NONE))
+        fail($sformatf("%s: expected LOST or code %0d, %s", where, code, status_text(status)));
+      outcome = (code == CODE_NONE) ? "D" : "A";
+    end
+  endtask
+
+  // The beat presented at the release is still waiting, and its batch runs whole from there
+  task automatic next_after_core_reset(batch_t next, string where);
+    if (row_beats != release_beats || !row_tvalid || source_rows_sent != 0 || source_position != 0)
+      fail($sformatf("%s: row beat accepted after the release with no batch", where));
+    model.setup(next);
+    model.ensure(model.top, 0);
+    sink_expect(SINK_FULL);
+    start_expect(APB_OKAY);
+    batch_start_time = $time;
+    finish_batch();
+    hold_results();
+  endtask
+
+  // rst_n falls k clk cycles into an ABORT, counted from the write's setup cycle
+  task automatic core_reset_in_abort(int k, batch_t lost, batch_t next, output string outcome);
+    string where;
+    where = $sformatf("core reset %0d clk cycles into ABORT", k);
+    model.setup(lost);
+    sink_expect(SINK_PARTIAL);
+    source_restart(lost);
+    start_expect(APB_OKAY);
+    for (int n = 0; n < 20000 && sink_count < 4; n++) @(posedge clk);
+    if (sink_count < 4) fail($sformatf("%s: no digests before the ABORT", where));
+    pclk_cycles(1);
+    apb_free_at = $time;
+    fork
+      begin
+        apb_write(REG_CTRL, 32'h2);
+        start_in_core_reset_window(where);
+      end
+      begin
+        @(posedge clk);
+        #(clk_hold + k * clk_period);
+        sweep_core_reset(next, where);
+      end
+    join
+    check_core_reset_outcome(where, CODE_ABORTED, outcome);
+    next_after_core_reset(next, where);
+  endtask
+
+  // rst_n falls k clk cycles after the root beat was accepted
+  task automatic core_reset_in_capture(int k, batch_t b, batch_t next, output string outcome);
+    bit [31:0] status;
+    bit done_seen;
+    bit tried;
+    string where;
+    where = $sformatf("core reset %0d clk cycles after the root beat", k);
+    model.setup(b);
+    model.ensure(model.top, 0);
+    sink_expect(SINK_FULL);
+    source_restart(b);
+    start_expect(APB_OKAY);
+    batch_start_time = $time;
+    done_seen = 1'b0;
+    tried = 1'b0;
+    fork
+      while (!tried) begin
+        if (core_reset_effective) begin
+          start_in_core_reset_window(where);
+          tried = 1'b1;
+        end else begin
+          read_status(status);
+          if (status[ST_BUSY] && status[ST_DONE])
+            fail($sformatf("%s: %s", where, status_text(status)));
+          if (status[ST_DONE] && !status[ST_CORE_RESET]) done_seen = 1'b1;
+        end
+      end
+      begin
+        wait (sink_root_seen);
+        #(clk_hold + k * clk_period);
+        sweep_core_reset(next, where);
+      end
+    join
+    if (lost_digests != model.node_count())
+      fail($sformatf("%s: %0d digests before the reset, expected %0d", where, lost_digests,
+                     model.node_count()));
+    check_core_reset_outcome(where, CODE_NONE, outcome);
+    if (done_seen && outcome == "L") fail($sformatf("%s: LOST after DONE was read", where));
+    if (outcome == "D") begin
+      check_root_words(model.node[caribou_mtb_reference::key(model.top, 0)], where);
+      check_window(($time - batch_start_time) / clk_period);
+    end
+    next_after_core_reset(next, where);
+  endtask
+
+  // Time from the root beat to DONE and to the last ROOT word read, and from an ABORT's
+  // setup cycle to DONE, in a batch that meets no reset
+  longint root_to_done;
+  longint root_to_words;
+  longint abort_to_done;
+
+  task automatic measure_capture(batch_t b);
+    bit [31:0] status;
+    longint root_time;
+    int reads;
+    write_descriptors(b);
+    wait_idle(200);
+    launch_batch(b, SINK_FULL);
+    fork
+      begin
+        wait (sink_root_seen);
+        root_time = $time;
+      end
+    join_none
+    reads = 0;
+    do begin
+      read_status(status);
+      reads++;
+    end while (!status[ST_DONE] && reads < 2000);
+    if (!status[ST_DONE]) fail($sformatf("batch not done, %s", status_text(status)));
+    root_to_done = $time - root_time;
+    check_root_registers();
+    root_to_words = $time - root_time;
+    finish_batch();
+    hold_results();
+  endtask
+
+  task automatic measure_abort(batch_t b);
+    bit [31:0] status;
+    longint setup_time;
+    int reads;
+    write_descriptors(b);
+    wait_idle(200);
+    launch_batch(b, SINK_PARTIAL);
+    for (int n = 0; n < 20000 && sink_count < 4; n++) @(posedge clk);
+    if (sink_count < 4) fail("no digests before the ABORT");
+    pclk_cycles(1);
+    apb_free_at = $time;
+    setup_time = $time;
+    apb_write(REG_CTRL, 32'h2);
+    reads = 0;
+    do begin
+      read_status(status);
+      reads++;
+    end while (!status[ST_DONE] && reads < 200);
+    if (!status[ST_DONE]) fail($sformatf("aborted batch not done, %s", status_text(status)));
+    abort_to_done = $time - setup_time;
+    finish_aborted_batch();
+  endtask
+
+  // Core reset at its minimum length in each clk cycle of an ABORT and of the capture of
+  // DONE. Every batch shares one descriptor set, which a core reset leaves in place. Each
+  // offset prints a letter: L for a lost batch, A or D for one whose DONE pclk saw first.
+  task automatic core_reset_sweeps();
+    batch_t b;
+    batch_t next;
+    string outcome;
+    string outcomes;
+    int last;
+
+    // Each step runs in a process of its own, which keeps the simulator's build short
+    b = uniform_batch(1, 4, 12, seed + 700);
+    fork
+      measure_abort(b);
+    join
+    b.seed = seed + 701;
+    fork
+      measure_capture(b);
+    join
+
+    last = int'(abort_to_done / clk_period) + 2;
+    outcomes = "";
+    for (int k = 0; k <= last; k++) begin
+      b.seed = seed + 32'(800 + 2 * k);
+      next = b;
+      next.seed = b.seed + 1;
+      fork
+        core_reset_in_abort(k, b, next, outcome);
+      join
+      outcomes = {outcomes, outcome};
+    end
+    $display("core reset over ABORT, clk cycles 0 to %0d: %s", last, outcomes);
+
+    last = int'(root_to_done / clk_period) + 2;
+    outcomes = "";
+    for (int k = 0; k <= last; k++) begin
+      b.seed = seed + 32'(1000 + 2 * k);
+      next = b;
+      next.seed = b.seed + 1;
+      fork
+        core_reset_in_capture(k, b, next, outcome);
+      join
+      outcomes = {outcomes, outcome};
+    end
+    $display("core reset over the capture of DONE, clk cycles 0 to %0d: %s", last, outcomes);
+  endtask
+
   // Core reset in the middle of a batch with back-to-back APB accesses around it
   task automatic test_core_reset();
     batch_t b;
@@ -1732,7 +2054,7 @@ module caribou_mtb_tb;
         model.setup(next);
         model.ensure(model.top, 0);
         sink_expect(SINK_FULL);
-        source_start(next);
+        source_restart(next);
       end
       begin
         for (int n = 0; n < 400 && !(reset_done && after_release > 6); n++) begin
@@ -1787,7 +2109,7 @@ module caribou_mtb_tb;
       wait_idle(200);
       model.setup(b);
       sink_expect(SINK_PARTIAL);
-      source_start(b);
+      source_restart(b);
       fork
         start_write(result);
         begin
@@ -1809,6 +2131,291 @@ module caribou_mtb_tb;
       if (result == APB_RESET) fail("START cut by presetn");
       run_batch(uniform_batch(1, 4, 5, seed + 32'(400 + k)));
     end
+
+    core_reset_sweeps();
+  endtask
+
+  // ------------------------------------------------------------------
+  // APB reset sweeps
+
+  // The first access after presetn starts in the first pclk cycle after the release. It
+  // waits while the synchronized reset ends and must complete by the 8th pclk edge.
+  task automatic first_access_after_apb_reset(string where, output bit [31:0] status);
+    longint edges;
+    if ($time != presetn_release_time || !presetn)
+      fail($sformatf("%s: first access not started at the presetn release", where));
+    edges = pclk_edges;
+    apb_free_at = $time;
+    apb_transfer(1'b0, REG_STATUS, 32'h0, 20, EXPECT_ANY);
+    edges = pclk_edges - edges;
+    status = apb_rdata;
+    if (apb_result != APB_OKAY)
+      fail($sformatf("%s: first STATUS read after presetn ended with %s", where,
+                     apb_result_text(apb_result)));
+    if (edges > 8)
+      fail($sformatf("%s: first STATUS read after presetn completed at pclk edge %0d", where,
+                     edges));
+    if (status[ST_LOST] || (status[ST_BUSY] && status[ST_DONE]))
+      fail($sformatf("%s: first STATUS read after presetn, %s", where, status_text(status)));
+  endtask
+
+  // presetn falls k pclk cycles into a START, counted from the write's setup cycle. The
+  // core before it is idle with the DONE of the last batch.
+  task automatic apb_reset_in_start(int k, batch_t b, output string outcome);
+    bit [31:0] status;
+    bit [31:0] data;
+    bit [255:0] last_root;
+    int result;
+    longint beats;
+    string where;
+
+    where = $sformatf("presetn %0d pclk cycles into START", k);
+    last_root = model.node[caribou_mtb_reference::key(model.top, 0)];
+    write_descriptors(b);
+    wait_idle(200);
+    model.setup(b);
+    model.ensure(model.top, 0);
+    sink_expect(SINK_FULL);
+    source_restart(b);
+    beats = row_beats;
+    ready_must_be_low = 1'b0;
+    pclk_cycles(1);
+    apb_free_at = $time;
+    batch_start_time = $time;
+    fork
+      begin
+        apb_transfer(1'b1, REG_CTRL, 32'h1, 400, EXPECT_ANY);
+        result = apb_result;
+      end
+      begin
+        #(k * PCLK_PERIOD + PCLK_HOLD);
+        apb_reset_pulse(4 * PCLK_PERIOD);
+      end
+    join
+    first_access_after_apb_reset(where, status);
+    if (result == APB_SLVERR) fail($sformatf("%s: START ended with PSLVERR", where));
+    if (status[ST_CORE_RESET] || status[ST_ERROR] || status[ST_BUSY] == status[ST_DONE])
+      fail($sformatf("%s: after the refill %s", where, status_text(status)));
+    if (result == APB_OKAY && !status[ST_BUSY])
+      fail($sformatf("%s: START ended OKAY, yet after the refill %s", where, status_text(status)));
+    apb_read(REG_NUM_MATRICES, data);
+    if (data != 0) fail($sformatf("%s: NUM_MATRICES reads 0x%08h after presetn", where, data));
+
+    if (status[ST_BUSY]) begin
+      outcome = (result == APB_OKAY) ? "S" : "s";
+      finish_batch();
+      return;
+    end
+
+    // Nothing started: the last batch's results are captured again, and the master repeats
+    // the START
+    outcome = "-";
+    check_root_words(last_root, where);
+    ready_must_be_low = 1'b1;
+    clk_cycles(200);
+    read_status(status);
+    if (status[ST_BUSY] || !status[ST_DONE])
+      fail($sformatf("%s: nothing started, yet %s", where, status_text(status)));
+    if (row_beats != beats || sink_count != 0)
+      fail($sformatf("%s: nothing started, yet %0d row beats and %0d digests moved", where,
+                     row_beats - beats, sink_count));
+    run_batch(b);
+  endtask
+
+  // presetn falls k pclk cycles into an ABORT, counted from the write's setup cycle. An
+  // ABORT that ended OKAY must end the batch with code 3, and one cut by the reset is
+  // repeated while the batch runs.
+  task automatic apb_reset_in_abort(int k, batch_t b, batch_t next, output string outcome);
+    bit [31:0] status;
+    int result;
+    string where;
+
+    where = $sformatf("presetn %0d pclk cycles into ABORT", k);
+    write_descriptors(b);
+    wait_idle(200);
+    launch_batch(b, SINK_PARTIAL);
+    for (int n = 0; n < 20000 && sink_count < 4; n++) @(posedge clk);
+    if (sink_count < 4) fail($sformatf("%s: no digests before the ABORT", where));
+    pclk_cycles(1);
+    apb_free_at = $time;
+    fork
+      begin
+        apb_transfer(1'b1, REG_CTRL, 32'h2, 20, EXPECT_ANY);
+        result = apb_result;
+      end
+      begin
+        #(k * PCLK_PERIOD + PCLK_HOLD);
+        apb_reset_pulse(4 * PCLK_PERIOD);
+      end
+    join
+    first_access_after_apb_reset(where, status);
+    if (result == APB_SLVERR) fail($sformatf("%s: ABORT ended with PSLVERR", where));
+    if (status[ST_CORE_RESET] || status[ST_BUSY] == status[ST_DONE])
+      fail($sformatf("%s: after the refill %s", where, status_text(status)));
+    if (status[ST_DONE]) begin
+      outcome = "D";
+    end else if (result == APB_OKAY) begin
+      outcome = "a";
+    end else begin
+      outcome = "r";
+      apb_write(REG_CTRL, 32'h2);
+    end
+    finish_aborted_batch();
+    run_batch(next);
+  endtask
+
+  // presetn falls k pclk cycles after the root beat was accepted, while the master reads
+  // STATUS until DONE and then the root. A cut access is repeated after the reset.
+  task automatic apb_reset_in_capture(int k, batch_t b, output string outcome);
+    bit [31:0] status;
+    bit [255:0] root;
+    bit done_before;
+    bit root_before;
+    bit released;
+    bit cut;
+    int target;
+    int reads;
+    string where;
+
+    where = $sformatf("presetn %0d pclk cycles after the root beat", k);
+    write_descriptors(b);
+    wait_idle(200);
+    launch_batch(b, SINK_FULL);
+    root = model.node[caribou_mtb_reference::key(model.top, 0)];
+    target = apb_reset_count + 1;
+    fork
+      begin
+        wait (sink_root_seen);
+        @(posedge pclk);
+        #(2 * PCLK_HOLD + k * PCLK_PERIOD);
+        apb_reset_pulse(4 * PCLK_PERIOD);
+      end
+    join_none
+
+    done_before = 1'b0;
+    root_before = 1'b0;
+    released = 1'b0;
+    reads = 0;
+    forever begin
+      cut = 1'b0;
+      do begin
+        apb_transfer(1'b0, REG_STATUS, 32'h0, 20, EXPECT_ANY);
+        cut = apb_result == APB_RESET;
+        status = apb_rdata;
+        if (!cut && (apb_result != APB_OKAY || status[ST_CORE_RESET] || status[ST_LOST] ||
+                     status[ST_ERROR] || status[ST_BUSY] == status[ST_DONE]))
+          fail($sformatf("%s: STATUS read ended with %s, %s", where,
+                         apb_result_text(apb_result), status_text(status)));
+        if (!cut && status[ST_DONE] && !released) done_before = 1'b1;
+        reads++;
+        if (reads > 2000) fail($sformatf("%s: batch not done", where));
+      end while (!cut && !status[ST_DONE]);
+      for (int w = 0; w < word_count && !cut; w++) begin
+        apb_transfer(1'b0, REG_ROOT + 12'(4 * w), 32'h0, 20, EXPECT_ANY);
+        cut = apb_result == APB_RESET;
+        if (!cut && (apb_result != APB_OKAY || apb_rdata != root[32*w +: 32]))
+          fail($sformatf("%s: ROOT_%0d ended with %s, 0x%08h, expected 0x%08h", where, w,
+                         apb_result_text(apb_result), apb_rdata, root[32*w +: 32]));
+      end
+      if (released) begin
+        if (cut) fail($sformatf("%s: access cut with presetn high", where));
+        break;
+      end
+      if (!cut) root_before = 1'b1;
+
+      wait (apb_reset_count == target);
+      released = 1'b1;
+      first_access_after_apb_reset(where, status);
+      if (status[ST_CORE_RESET] || status[ST_ERROR] || status[ST_BUSY] == status[ST_DONE])
+        fail($sformatf("%s: after the refill %s", where, status_text(status)));
+      if (done_before && !status[ST_DONE])
+        fail($sformatf("%s: DONE was read before presetn, yet after the refill %s", where,
+                       status_text(status)));
+    end
+
+    check_window(($time - batch_start_time) / clk_period);
+    if (sink_count != model.node_count() || !source_finished)
+      fail($sformatf("%s: %0d digests, expected %0d", where, sink_count, model.node_count()));
+    sink_expect(SINK_IDLE);
+    ready_must_be_low = 1'b1;
+    outcome = root_before ? "R" : done_before ? "D" : "B";
+  endtask
+
+  // The first access after presetn with the core held in reset
+  task automatic apb_reset_in_core_reset();
+    bit [31:0] status;
+    fork
+      core_reset_pulse(30 * PCLK_PERIOD);
+    join_none
+    pclk_cycles(8);
+    #(PCLK_HOLD);
+    apb_reset_pulse(4 * PCLK_PERIOD);
+    first_access_after_apb_reset("presetn in a core reset", status);
+    if (rst_n) fail("presetn in a core reset: rst_n rose before the refill was read");
+    if (!status[ST_CORE_RESET] || status[ST_BUSY] || status[ST_DONE])
+      fail($sformatf("presetn in a core reset: after the refill %s", status_text(status)));
+    wait (rst_n);
+    wait_idle(200);
+  endtask
+
+  // presetn at its minimum length in each pclk cycle of a START, an ABORT and the capture
+  // of DONE and the root. Each offset prints a letter:
+  //   START    S ended OKAY, s was cut and the batch ran anyway, - was cut and nothing ran
+  //   ABORT    D done by the refill, a ended OKAY and still busy, r was cut and repeated
+  //   capture  B busy, D DONE read, R DONE and the root read before presetn
+  task automatic apb_reset_sweeps();
+    batch_t b;
+    string outcome;
+    string outcomes;
+    int last;
+    int handshake;
+
+    // Each step runs in a process of its own, which keeps the simulator's build short
+    b = uniform_batch(1, 5, 12, seed + 700);
+    fork
+      measure_abort(b);
+    join
+    handshake = start_waits + 2;
+    b.seed = seed + 701;
+    fork
+      measure_capture(b);
+    join
+
+    outcomes = "";
+    for (int k = 0; k <= handshake + 6; k++) begin
+      fork
+        apb_reset_in_start(k, uniform_batch(1, 5, 12, seed + 32'(1200 + k)), outcome);
+      join
+      outcomes = {outcomes, outcome};
+    end
+    $display("presetn over START, pclk cycles 0 to %0d: %s", handshake + 6, outcomes);
+
+    last = int'(abort_to_done / PCLK_PERIOD);
+    outcomes = "";
+    for (int k = 0; k <= last; k++) begin
+      b = uniform_batch(1, 5, 12, seed + 32'(1300 + 2 * k));
+      fork
+        apb_reset_in_abort(k, b, uniform_batch(1, 4, 5, seed + 32'(1301 + 2 * k)), outcome);
+      join
+      outcomes = {outcomes, outcome};
+    end
+    $display("presetn over ABORT, pclk cycles 0 to %0d: %s", last, outcomes);
+
+    last = int'(root_to_words / PCLK_PERIOD) + 1;
+    outcomes = "";
+    for (int k = 0; k <= last; k++) begin
+      fork
+        apb_reset_in_capture(k, uniform_batch(1, 5, 12, seed + 32'(1401 + k)), outcome);
+      join
+      outcomes = {outcomes, outcome};
+    end
+    $display("presetn over the capture, pclk cycles 0 to %0d: %s", last, outcomes);
+    run_batch(uniform_batch(1, 4, 5, seed + 1500));
+
+    fork
+      apb_reset_in_core_reset();
+    join
+    run_batch(uniform_batch(1, 4, 5, seed + 1501));
   endtask
 
   // presetn alone while a batch runs, after an odd and an even number of batches
@@ -1821,13 +2428,10 @@ module caribou_mtb_tb;
     launch_batch(b, SINK_FULL);
     pclk_cycles(rand_range(5, 40));
     apb_reset_pulse(4 * PCLK_PERIOD);
-    apb_free_at = $time;
-    apb_transfer(1'b0, REG_STATUS, 32'h0, 20);
-    $display("first access after presetn: %0d wait cycles, %s", apb_waits, status_text(apb_rdata));
-    if (apb_result != APB_OKAY) fail("STATUS read after presetn ended with PSLVERR");
+    first_access_after_apb_reset("presetn in a batch", status);
+    $display("first access after presetn: %0d wait cycles, %s", apb_waits, status_text(status));
     if (apb_waits < 2)
       fail($sformatf("access after presetn completed after %0d wait cycles", apb_waits));
-    status = apb_rdata;
     if (!status[ST_BUSY] || status[ST_DONE] || status[ST_ERROR] || status[ST_CORE_RESET])
       fail($sformatf("after presetn the running batch reads %s", status_text(status)));
 
@@ -1851,12 +2455,12 @@ module caribou_mtb_tb;
     // While idle with DONE, the refill captures the held results again
     pclk_cycles(3);
     apb_reset_pulse(4 * PCLK_PERIOD);
-    apb_free_at = $time;
-    apb_transfer(1'b0, REG_STATUS, 32'h0, 20);
-    status = apb_rdata;
-    if (apb_result != APB_OKAY || status[ST_BUSY] || !status[ST_DONE] || status[ST_ERROR])
+    first_access_after_apb_reset("presetn while idle with DONE", status);
+    if (status[ST_BUSY] || !status[ST_DONE] || status[ST_ERROR] || status[ST_CORE_RESET])
       fail($sformatf("idle after presetn reads %s", status_text(status)));
     check_root_registers();
+
+    apb_reset_sweeps();
   endtask
 
   // Both resets at their minimum lengths, started at time offset from the START write

@@ -113,9 +113,12 @@ define equiv_layout
 	$(call equiv_run,$(1),tools/eqcheck_layout.yaml.in,scan_en: 0)
 endef
 
-# Simulation of the testbench on the RTL: $(1) plusargs
+# Simulation of the testbench on the RTL: $(1) plusargs. With RANDOM_START=N the
+# design starts from random two-state values drawn with seed N instead of X.
+RANDOM_START ?=
 define simulate
-	$(POPPY) sim $(BENCH_FILES) $(RTL_FILES) $(addprefix -I ,$(BENCH_INCLUDES)) --top $(BENCH_TOP) --seed 1 $(1)
+	$(POPPY) sim $(BENCH_FILES) $(RTL_FILES) $(addprefix -I ,$(BENCH_INCLUDES)) --top $(BENCH_TOP) --seed 1 \
+		$(if $(RANDOM_START),--two-state=random:$(RANDOM_START) --two-state-module $(TOP)) $(1)
 endef
 
 # Stress runs of the testbench on the RTL; the driver appends the plusargs. With one
