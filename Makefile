@@ -163,6 +163,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record'
 
 # One testbench run on the RTL, as in: make sim TEST='+test=kat +seed=12'
+# RANDOM_START=N starts the design from random values instead of unknown ones.
 TEST ?= +test=workload +seed=1
 sim:
 	$(call simulate,$(TEST))
