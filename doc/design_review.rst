@@ -130,6 +130,37 @@ the result it gave on the commit that the README names.
        the next START.
      - bench run errors (passes), bench run abort (passes), bench run core_reset (passes)
 
+Two more faults were found after RTL freeze by the testbench's reset sweeps (rows T1 and
+T2). They were fixed in the RTL at their cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - An aborted batch ends with DONE, ERROR and code 3, and 500 clk cycles later
+       ``rst_n`` is pulsed at its minimum length. STATUS then read 0: the error code was
+       shown only while DONE was 1, and the core reset clears the core's done.
+     - minor
+     - ERROR_CODE shows from its capture until the next accepted START, whatever DONE
+       does.
+     - bench run core_reset (abort sweep)
+   * - T2
+     - ``rst_n`` falls 57 to 76 clk cycles after the root beat is accepted, after the
+       core raised done but before pclk captured it. The core's reset cleared the root,
+       the counters and the error code, and pclk then captured those zeros on the
+       synchronized done, with BUSY cleared and LOST 0. Software read a root of 0 with no
+       sign of a loss.
+     - serious
+     - The core's error code, counters and root register have no reset and change only in
+       a batch, so a capture always reads the batch's results.
+     - bench run core_reset (capture sweep)
+
 Not reviewed
 ============
 

@@ -180,6 +180,7 @@ Field         Meaning
 BUSY          set by an accepted START, cleared when the batch's done is seen or the core is seen
               in reset
 DONE          the core's done level, synchronized into pclk, held by the core until the next START
+              or a core reset
 ERROR         ERROR_CODE is not 0
 CORE_RESET    the core is in reset, as seen in pclk
 LOST          a batch was lost because the core entered reset while BUSY was 1
@@ -187,7 +188,8 @@ ERROR_CODE    0 none, 1 tag error, 2 length error, 3 aborted
 ============= ==================================================================================
 
 ROOT_k, CYCLES, COMPRESSIONS and ERROR_CODE are captured together on the pclk edge at which
-the synchronized done rises, and they hold until the next such edge. They therefore never
+the synchronized done rises, and they hold until the next such edge. An accepted START
+clears ERROR_CODE, and a core reset changes none of them. They therefore never
 change while DONE is 1, and a read while BUSY returns the previous batch's values. After a
 batch that ended with an error the root and the two counters have no defined value. When
 the four slots of the loop are never busy together in a batch (a very small tree), CYCLES
@@ -329,6 +331,16 @@ the outcome is marked free, either result is correct, and a testbench must accep
      - when pclk sees the reset, BUSY clears, LOST is set and DONE reads 0. ROOT_k,
        CYCLES, COMPRESSIONS and ERROR_CODE keep their last values. ``row_tready`` and
        ``dig_tvalid`` are 0 from the first clk edge of the reset
+   * - core reset while the core is idle, DONE = 1
+     - DONE reads 0 once pclk sees the reset, since the core's done is reset. ERROR,
+       ERROR_CODE, ROOT_k, CYCLES and COMPRESSIONS keep their values until the next START,
+       and LOST stays 0
+   * - core reset after the core raised done but before pclk captured it
+     - free: either pclk captures the batch's results (BUSY clears, LOST stays 0, and
+       ROOT_k, CYCLES, COMPRESSIONS and ERROR_CODE are the batch's), or it sees the reset
+       first (LOST is set and the previous values stay). The core keeps its results through
+       its reset, so a capture never reads values cleared by the reset. DONE reads 0 after
+       the reset in both cases
    * - START and ABORT in one write
      - PSLVERR, nothing happens
    * - ABORT while BUSY is 1

@@ -90,8 +90,10 @@ module mtb_apb_regs (
                || (pwrite && (sel_count || sel_matrix) && busy)
                || (want_start && !start_ok);
 
-    // The error code is captured with done, so it shows only while DONE is set
-    wire [1:0] status_code = done ? error_code : 2'd0;
+    // The error code shows from its capture until the next START, through a core
+    // reset too
+    reg        code_valid;
+    wire [1:0] status_code = code_valid ? error_code : 2'd0;
 
     // Read data
     wire [31:0] matrix_word [0:7];
@@ -221,6 +223,16 @@ module mtb_apb_regs (
             abort_req <= 1'b0;
         end else if (abort_ok) begin
             abort_req <= 1'b1;
+        end
+    end
+
+    always @(posedge pclk) begin
+        if (!presetn) begin
+            code_valid <= 1'b0;
+        end else if (start_ok) begin
+            code_valid <= 1'b0;
+        end else if (done_rise) begin
+            code_valid <= 1'b1;
         end
     end
 

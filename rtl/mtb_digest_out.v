@@ -105,13 +105,19 @@ module mtb_digest_out #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            dig_tdata <= 256'd0;
             dig_tuser <= 29'd0;
             dig_tlast <= 1'b0;
         end else if (reading && !stop) begin
-            dig_tdata <= out_data;
             dig_tuser <= read_tag;
             dig_tlast <= read_tag[28:24] == top_level;
+        end
+    end
+
+    // The data register holds the root after the batch, through a core reset too,
+    // so it has no reset.
+    always @(posedge clk) begin
+        if (rst_n && reading && !stop) begin
+            dig_tdata <= out_data;
         end
     end
 

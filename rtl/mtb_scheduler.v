@@ -149,7 +149,6 @@ module mtb_scheduler #(
             start_ack <= 1'b0;
             core_busy <= 1'b0;
             core_done <= 1'b0;
-            core_error_code <= 2'd0;
             batch_start <= 1'b0;
             batch_clear <= 1'b0;
         end else begin
@@ -167,7 +166,6 @@ module mtb_scheduler #(
                         start_ack <= 1'b1;
                         core_busy <= 1'b1;
                         core_done <= 1'b0;
-                        core_error_code <= 2'd0;
                         batch_state <= BATCH_RUN;
                     end
                 end
@@ -176,10 +174,8 @@ module mtb_scheduler #(
                     if (root_seen) begin
                         batch_state <= BATCH_DRAIN;
                     end else if (pk_error) begin
-                        core_error_code <= pk_error_code;
                         batch_state <= BATCH_DRAIN;
                     end else if (abort_req) begin
-                        core_error_code <= 2'd3;
                         batch_state <= BATCH_DRAIN;
                     end
                 end
@@ -199,6 +195,22 @@ module mtb_scheduler #(
                     end
                 end
             endcase
+        end
+    end
+
+    // Result of the batch
+    // The error code, the counters and the root in the digest output are not reset,
+    // because pclk may capture them on a done that it sees only after a core reset
+    // has followed it. They change only in a batch.
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (accept_start) begin
+                core_error_code <= 2'd0;
+            end else if (batch_state == BATCH_RUN && !root_seen && pk_error) begin
+                core_error_code <= pk_error_code;
+            end else if (batch_state == BATCH_RUN && !root_seen && abort_req) begin
+                core_error_code <= 2'd3;
+            end
         end
     end
 
@@ -1287,7 +1299,7 @@ module mtb_scheduler #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n || accept_start) begin
+        if (accept_start) begin
             perf_cycles <= 32'd0;
             perf_compressions <= 32'd0;
         end else if (drained) begin

@@ -34,6 +34,6 @@ loop-four-state: RTL_FILES = $(ROOT)/rtl/mtb_compress_loop.v $(ROOT)/rtl/mtb_ctx
 loop-four-state: BENCH_INCLUDES =
 loop-four-state: BENCH_TOP = loop_tb
 loop-four-state: $(LOOP_CASES)/loop_counts.hex
-	@test -n "$(value simulate)" || { echo "loop-four-state: no simulate macro in tools/tools.mk"; exit 1; }
+	$(if $(value simulate),,$(error loop-four-state: no simulate macro in tools/tools.mk))
 	mkdir -p $(BUILD)/loop_four_state
 	cd $(BUILD)/loop_four_state && $(call simulate,+cases=$(LOOP_CASES),$(SEED))

@@ -312,7 +312,7 @@ module periph_apb_tb;
     rst_n = 1'b1;
     wait_status(STATUS_MASK, LOST, 50);
 
-    // Core reset while START waits: PSLVERR and BUSY clears
+    // Core reset while START waits: PSLVERR, BUSY clears and LOST stays 0
     run_length = 300;
     fork
       begin
@@ -324,7 +324,7 @@ module periph_apb_tb;
     expect_read(12'h004, BUSY, 32'd0, 0);
     #(100 * 1000);
     rst_n = 1'b1;
-    wait_status(STATUS_MASK, LOST, 50);
+    wait_status(STATUS_MASK, 32'd0, 50);
 
     // The next accepted START clears LOST
     expect_write(12'h000, 32'h1, 0);

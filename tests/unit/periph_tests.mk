@@ -45,7 +45,7 @@ periph-four-state-packer: RTL_FILES = $(PACKER_RTL)
 periph-four-state-packer: BENCH_INCLUDES =
 periph-four-state-packer: BENCH_TOP = periph_packer_tb
 periph-four-state-packer:
-	@test -n "$(value simulate)" || { echo "periph-four-state: no simulate macro in tools/tools.mk"; exit 1; }
+	$(if $(value simulate),,$(error periph-four-state: no simulate macro in tools/tools.mk))
 	mkdir -p $(BUILD)/periph_packer_four_state
 	cd $(BUILD)/periph_packer_four_state && $(call simulate,,$(SEED))
 
@@ -54,6 +54,6 @@ periph-four-state-apb: RTL_FILES = $(APB_RTL)
 periph-four-state-apb: BENCH_INCLUDES =
 periph-four-state-apb: BENCH_TOP = periph_apb_tb
 periph-four-state-apb:
-	@test -n "$(value simulate)" || { echo "periph-four-state: no simulate macro in tools/tools.mk"; exit 1; }
+	$(if $(value simulate),,$(error periph-four-state: no simulate macro in tools/tools.mk))
 	mkdir -p $(BUILD)/periph_apb_four_state
 	cd $(BUILD)/periph_apb_four_state && $(call simulate,,$(SEED))
