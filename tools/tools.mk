@@ -33,6 +33,13 @@ define layout_stage
 		|| { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
 endef
 
+# Report script on a layout database: $(1) script, $(2) database, $(3) SPEF, $(4) log
+define layout_report
+	REPORT_DB=$(2) REPORT_SPEF=$(3) HOLD_DB=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(4) $(1) > /dev/null \
+		|| { tail -20 $(4); exit 1; }
+endef
+
 # Checks on a layout database: $(1) database, $(2) SDC, $(3) log, $(4) 1 to judge the
 # timing gaps too. A constraint that names nothing shows only as a warning of the
 # timer, so its log is searched.
