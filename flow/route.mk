@@ -44,6 +44,17 @@ $(FINAL).checked: $(STAMPS)/check_final
 	python3 scripts/slvt_share.py $(FINAL).def
 	touch $@
 
+# Hold buffers by endpoint class, and the memories' input and read timing, of the
+# final layout (run records)
+$(FINAL)_hold.rpt: $(FINAL).odb scripts/hold_buffers.tcl scripts/memory_timing.tcl flow/common.tcl flow/corners.tcl
+	$(call layout_report,scripts/hold_buffers.tcl,$(FINAL).odb,$(FINAL).spef,$(FINAL)_hold_buffers.log)
+	$(call layout_report,scripts/memory_timing.tcl,$(FINAL).odb,$(FINAL).spef,$(FINAL)_memory_timing.log)
+	grep -h -E '^(hold_buffers|memory_timing):' $(FINAL)_hold_buffers.log $(FINAL)_memory_timing.log > $@
+	cat $@
+
+hold-report: $(FINAL)_hold.rpt
+.PHONY: hold-report
+
 # Picture of the routed layout
 $(LAYOUT_DIR)/routed.png: $(FINAL).odb flow/picture.tcl flow/common.tcl
 	LAYOUT_DIR=$(LAYOUT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL).def PICTURE_FILE=$@ \
