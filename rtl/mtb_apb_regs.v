@@ -91,7 +91,8 @@ module mtb_apb_regs (
                || (want_start && !start_ok);
 
     // The error code shows from its capture until the next START, through a core
-    // reset too
+    // reset too. DONE reads 0 as soon as the core is seen in reset, one cycle before
+    // the done register clears.
     reg        code_valid;
     wire [1:0] status_code = code_valid ? error_code : 2'd0;
 
@@ -111,7 +112,7 @@ module mtb_apb_regs (
     always @(*) begin
         read_word = 32'd0;
         if (sel_status) begin
-            read_word = {22'd0, status_code, 3'd0, lost, core_in_reset, status_code != 2'd0, done, busy};
+            read_word = {22'd0, status_code, 3'd0, lost, core_in_reset, status_code != 2'd0, done && !core_in_reset, busy};
         end
         if (sel_count) begin
             read_word = {28'd0, num_matrices};
