@@ -161,6 +161,75 @@ T2). They were fixed in the RTL at their cause.
        a batch, so a capture always reads the batch's results.
      - bench run core_reset (capture sweep)
 
+The plan was changed after RTL freeze: memory clocks ahead of their registers, scan
+chains reordered by leaf, new hold margins, and the results kept through a core reset (T1
+and T2). A review of the changed plan against the requirements gave rows U1 to U8. It
+found nothing serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - ``rst_n`` falls 3 clk cycles after the core raised done, so done and the core's reset
+       reach pclk on the same edge for about 10% of phases. The plan did not say which
+       outcome that gives.
+     - minor
+     - None in the RTL: the capture has priority over the reset in pclk, so the batch's
+       results are captured, BUSY clears and LOST stays 0. The interface now says so.
+     - bench run core_reset (capture sweep)
+   * - U2
+     - An idle core with DONE = 1 is reset. For one pclk cycle STATUS could show
+       CORE_RESET = 1 and DONE = 1 together.
+     - minor
+     - STATUS.DONE is masked by CORE_RESET.
+     - bench run core_reset (abort sweep)
+   * - U3
+     - A read while BUSY: the plan gave ERROR_CODE both as the previous batch's value and
+       as cleared by START. The idle-reset row said ROOT_k and the counters hold "until the
+       next START" instead of the next capture.
+     - minor
+     - One rule in the interface: ERROR and ERROR_CODE read 0 from an accepted START to the
+       next capture, and ROOT_k and the counters hold until the next capture.
+     - bench run start_status, bench run core_reset
+   * - U4
+     - A START is taken and a core reset then ends it with PSLVERR. ERROR_CODE could read
+       the old code or 0.
+     - minor
+     - The interface states that DONE, ERROR and ERROR_CODE stay 0, cleared when the START
+       was taken.
+     - bench run core_reset (START sweep)
+   * - U5
+     - The plan blamed the input-port hold buffers on late registers. With a minimum input
+       delay of 450 ps none would be needed; the constraints in fact set 0 ps.
+     - minor
+     - The specification states the 0 ps minimum input delay of both streams and gives it
+       as the cause.
+     - hold report of run 08
+   * - U6
+     - The memory lead used three targets (20 ps trigger, 45 ps cap for 0 ps, 5 ps repair
+       margin) and did not say what happens when no point within 50 um is early enough.
+     - minor
+     - The specification derives the 20 ps target, keeps the 45 ps cap and states that the
+       earliest point is then taken and repair covers the rest.
+     - clock-tree log and hold report of run 08
+   * - U7
+     - The 118 ps of memory input setup slack rests on the memories' typical-only model and
+       was not marked as an estimate.
+     - minor
+     - Marked.
+     - none (document)
+   * - U8
+     - The scan chain length in the plan (about 600 flops, 6 us) was stale.
+     - minor
+     - Corrected to about 1,048 flops on the clk chains and 493 on the pclk chain, 10.5 us.
+     - scan shift check (passes, 16 chains)
+
 Not reviewed
 ============
 

@@ -188,9 +188,9 @@ ERROR_CODE    0 none, 1 tag error, 2 length error, 3 aborted
 ============= ==================================================================================
 
 ROOT_k, CYCLES, COMPRESSIONS and ERROR_CODE are captured together on the pclk edge at which
-the synchronized done rises, and they hold until the next such edge. An accepted START
-clears ERROR_CODE, and a core reset changes none of them. They therefore never
-change while DONE is 1, and a read while BUSY returns the previous batch's values. After a
+the synchronized done rises. ROOT_k, CYCLES and COMPRESSIONS hold until the next such edge,
+so a read while BUSY returns the previous batch's values. ERROR and ERROR_CODE read 0 from
+an accepted START until the next capture. A core reset changes none of them. After a
 batch that ended with an error the root and the two counters have no defined value. When
 the four slots of the loop are never busy together in a batch (a very small tree), CYCLES
 and COMPRESSIONS read 0.
@@ -325,22 +325,24 @@ the outcome is marked free, either result is correct, and a testbench must accep
      - PSLVERR, nothing starts
    * - core reset while a START waits for its acknowledge
      - the START ends with PSLVERR and BUSY clears. LOST stays 0, because the failed
-       write already reports that nothing ran. Free: if the acknowledge crossed first, the
+       write already reports that nothing ran. DONE, ERROR and ERROR_CODE stay 0, as the
+       START cleared them when it was taken. Free: if the acknowledge crossed first, the
        START ends OKAY, and BUSY then clears with LOST set as in the next row
    * - core reset while BUSY is 1
      - when pclk sees the reset, BUSY clears, LOST is set and DONE reads 0. ROOT_k,
        CYCLES, COMPRESSIONS and ERROR_CODE keep their last values. ``row_tready`` and
        ``dig_tvalid`` are 0 from the first clk edge of the reset
    * - core reset while the core is idle, DONE = 1
-     - DONE reads 0 once pclk sees the reset, since the core's done is reset. ERROR,
-       ERROR_CODE, ROOT_k, CYCLES and COMPRESSIONS keep their values until the next START,
-       and LOST stays 0
+     - DONE reads 0 from the first STATUS read with CORE_RESET = 1, since the core's done
+       is reset. ERROR, ERROR_CODE, ROOT_k, CYCLES and COMPRESSIONS keep their values, and
+       LOST stays 0
    * - core reset after the core raised done but before pclk captured it
      - free: either pclk captures the batch's results (BUSY clears, LOST stays 0, and
        ROOT_k, CYCLES, COMPRESSIONS and ERROR_CODE are the batch's), or it sees the reset
-       first (LOST is set and the previous values stay). The core keeps its results through
-       its reset, so a capture never reads values cleared by the reset. DONE reads 0 after
-       the reset in both cases
+       first (LOST is set and the previous values stay). When pclk sees both on the same
+       edge, the capture wins. The core keeps its results through its reset, so a capture
+       never reads values cleared by the reset. DONE reads 0 after the reset in both
+       cases
    * - START and ABORT in one write
      - PSLVERR, nothing happens
    * - ABORT while BUSY is 1

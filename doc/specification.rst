@@ -495,8 +495,8 @@ The modes are functional and scan shift. In shift, ``scan_en`` is 1 and both clo
 input passes a two-flop reset synchronizer (``mtb_reset_sync``) that asserts and deasserts
 on its own clock, so the clock must run during reset. Every clock gate is an
 ``ICGx2_ASAP7_75t_L`` behind ``mtb_clock_gate`` with its test enable on ``scan_en``. The
-pclk flops have their own scan chain (chain 15), so no chain crosses a clock. Sixteen chains
-of about 600 flops each shift in about 6 us.
+pclk flops have their own scan chain (chain 15), so no chain crosses a clock. Fifteen clk
+chains of about 1,048 flops and the pclk chain of 493 shift in about 10.5 us.
 
 All crossings are two-flop synchronizers (``mtb_sync``) or data held stable and qualified
 by one. The start and abort requests cross into clk. The acknowledge, busy, done and the
@@ -549,12 +549,16 @@ The plan's estimate of 8,000 um2 of cells gave (8,000 + 11,842) / 0.54 = 36,745 
 floorplan script computes the outline from the measured cell area after the scan swap:
 12,103.6 um2 of cells and 11,842.3 um2 of macros give (12,103.6 + 11,842.3) / 0.54 =
 44,344 um2, and the rows and sites snap it to a core of 257.58 x 171.72 um (44,231.6 um2,
-54.14%) inside a die of 264.06 x 176.04 um. This outline is the one fixed at RTL freeze. The 1,608 SRAM input
-pins (4 x 138 on the block buffer, 4 x 264 on the level queues) miss the macros' 50 ps hold
-time by 15 to 25 ps at FF, so about 2,500 hold buffers (about 250 um2) will be added in
-repair. They are not in the synthesized count, and the outline leaves room for them. The
-first full pass added about 7,600 hold buffers in all, three times that estimate, and the
-utilization of the frozen core rose from 54% to 58%.
+54.14%) inside a die of 264.06 x 176.04 um. This outline is the one fixed at RTL freeze. Hold buffers
+are not in the synthesized count, and the outline leaves room for them. The plan expected
+about 2,500, mostly on the 1,608 SRAM input pins. The first full pass added about 7,600,
+three quarters of them on scan shift paths, and the utilization of the frozen core rose
+from 54% to 58%. With the memory clocks, scan order and margins of the section Clock tree,
+run 08 needs about 1,800. Two thirds of them are behind the stream input ports, because
+the constraints give both streams a minimum input delay of 0 ps from the mean clock
+arrival (the port budgets bound only the late side). Even a register clocked at the mean
+then misses hold by the 10 ps uncertainty, the late derate and its library hold time, less
+the wire from the pin.
 
 Data flows from west to east through the middle of the die:
 
@@ -594,13 +598,59 @@ around the loop. The clock pin sits at the middle of the north edge. Placement p
 loop in the south-east quarter, not under the pin, so the tree's tap stands at the middle
 of all clk sinks (about 129, 85 um) and a placed trunk of about 88 um on M7, with M6 jogs
 and double-width, double-spaced wires, carries the clock there from the pin. The tree
-builder takes over at the tap. The SRAM clock pins hang on the register tree, not on a
-separate macro tree: the tree builder gives each memory its own leaf inside the register
-tree (305 to 312 ps at SS, level with the registers), and the clock-tree stage stops with
-an error if a memory is clocked from anywhere else. The tree targets 300 ps, which leaves 50 ps
-for routing and extraction, and skew at the port registers is held to what sign-off
-allows. pclk drives only the APB block and the pclk side of the crossings, a few hundred
-flops near the north edge, and gets a small tree of its own.
+builder takes over at the tap. The tree targets 300 ps, which leaves 50 ps for routing and
+extraction, and skew at the port registers is held to what sign-off allows. pclk drives
+only the APB block and the pclk side of the crossings, a few hundred flops near the north
+edge, and gets a small tree of its own.
+
+Memory clocks
+-------------
+
+The SRAM clock pins hang on the register tree, not on a separate macro tree, which would
+clock them 150 ps or more before the registers. The tree builder first gives each memory
+a leaf of its own (the clock-tree stage stops with an error if a memory is clocked from
+anywhere else), and a memory whose inputs need it is then moved ahead of its registers.
+
+A memory input needs 50 ps of hold at every corner (typical-only model, an estimate). A
+register on the same leaf launches with about 22 ps of clock-to-output at FF into a short
+wire. The check adds the 10 ps hold uncertainty, and the 5% derates cost about 7 ps on the
+roughly 70 ps of each clock path below the point they share. A direct register-to-memory
+path therefore misses hold by 50 + 10 + 7 - 22 - 1 = 44 ps, so no memory needs more than
+45 ps of lead at FF. The lead costs setup on the memory inputs: tree delays are about 1.7
+times longer at SS than at FF, so 45 ps at FF is about 76 ps at SS, against at least 118 ps
+of setup slack on every memory input at SS in run 05 (typical-only memory model, an
+estimate). The read paths gain the same time.
+
+Most memory inputs come through the write muxes and need far less. The clock-tree stage
+reads, for each memory on its leaf, the worst hold slack of its inputs at FF on estimated
+wires. If it is below 20 ps, the memory gets a buffer of its own beside its clock pin, fed
+from the lowest point of the tree above its leaf that brings the clock in early enough to
+reach 20 ps, but at most 45 ps early. The 20 ps allow for the long memory input wires
+moving between estimate and extraction: with a target of 5 ps, the 5 ps that repair keeps
+after the tree, two block buffer memories stayed on their leaves and took about 320 hold
+buffers once routed (run 08, attempt D). A memory at +10 ps thus gets about 10 ps of lead, which costs about
+17 ps of setup at SS. Only points whose driver stands within 50 um of the memory are used,
+and when none of them is early enough the earliest is taken and repair covers the rest. A farther point would load an upper
+net of the tree with the wire to the memory and slow its whole subtree: a first attempt
+that hung two memories on the root net and four on a level-1 net raised the hold buffers
+on other register paths from 153 to 3,421. In run 08 the four block buffer memories take
+their clock from level-3 nets, 26 to 29 ps ahead at FF. The level queues need no lead.
+
+Scan order and hold repair
+--------------------------
+
+The scan chains are stitched by location after the first placement, before the tree
+exists. After the tree, each chain is reordered so that it visits the registers of each
+leaf in one run, keeping its registers, its falling-edge registers in front and its last
+register. A shift hop within one leaf meets hold by 15 ps or more at FF, while a hop
+between two leaves sees their skew. Reordering cuts the hops between leaves from about
+8,500 to about 950.
+
+Hold repair keeps a margin of 5 ps on estimated wires after the tree and after global
+routing, and 3 ps on the extracted wires of the routed layout. From placement to the
+routed layout, hold slack moved by less than 6 ps on 99% of shift paths and by less than
+13 ps on 99% of other register paths, and each later stage repairs what the earlier one
+left. The extracted hold of the routed layout was within 1 ps of sign-off's in run 05.
 
 
 Budgets
