@@ -305,6 +305,32 @@ the stream and on ``dig_tready``, and a testbench must not assume more than this
 which in turn stops the row stream, and nothing is lost.
 
 
+Rate
+====
+
+CYCLES and COMPRESSIONS describe the rate window of a batch, which the *Caribou-MTB
+specification* defines in section Rate counters. Each of the four slots of the loop starts
+at most one compression every 40 cycles. When the block is fed well enough, every slot
+starts one in every 40 cycles of the window, and the two registers then satisfy::
+
+    COMPRESSIONS >= 4 x floor(CYCLES / 40)
+
+The block guarantees this bound for every batch that meets all of these conditions:
+
+* every used matrix has the same LOG2_HEIGHT, so the batch has no shorter group,
+* the COLUMNS of the used matrices add up to more than 256, so every leaf is longer than
+  16 blocks,
+* ``row_tvalid`` is 1 in every cycle from the START until the last beat of the batch has
+  been accepted,
+* ``dig_tready`` is 1 in every cycle from the START until the root has been accepted.
+
+For example, four matrices of 256 columns with LOG2_HEIGHT 7 give CYCLES = 80,441 and
+COMPRESSIONS = 8,045, one above the bound of 8,044. The bound does not depend on the data
+or on the phase of ``pclk``. Batches with a shorter group, with leaves of 16 blocks or
+fewer, with gaps in the row stream or with a stalled digest stream are not covered,
+because the loop can then wait for a row, a parent or a queue entry.
+
+
 Requests that meet
 ==================
 

@@ -479,6 +479,16 @@ ratio is thus 10.0 less a boundary term of a few compressions. For the workload 
 (about 68,000 cycles and 6,800 compressions) it cannot go below 9.994, in practice it is
 about 9.999, and each pass of a slot position that carries no job adds about 0.00015.
 
+With no slot position ever empty, each of them also starts a compression in every 40
+cycles of the window, so the window holds at least 4 floor(*N* / 40) compressions. We
+guarantee that for batches of one height whose leaves are longer than one chunk, fed
+without gaps and drained at once. The bound and its conditions are given in the
+*Caribou-MTB interface*, section Rate. In such a batch the stream writes a block every two
+cycles, five times as fast as the loop reads one, the buffer holds the four staggered
+chains (see Block buffer), a leaf of more than one chunk is always due once the loop has
+filled, and parents take only the slot positions that find no leaf ready. Shorter groups,
+leaves of one chunk or less and a stalled stream can leave a slot position empty.
+
 
 Clocks, resets and modes
 ========================
@@ -710,3 +720,50 @@ the *Caribou-MTB interface* by someone other than the RTL's authors. Its runs ar
 oneblock, mixed, extremes, backpressure, errors, abort, core_reset, apb_reset,
 both_resets, start_status and kat. The table of the *Caribou-MTB design review* names the run
 that covers each finding.
+
+The rate bound of the *Caribou-MTB interface* (section Rate) is best checked on leaves of
+64 blocks, such as four matrices of 256 columns at LOG2_HEIGHT 7, a batch of about 85,000
+cycles. Several times in such a batch a chain crosses into its next chunk in the cycle in
+which the last block of another message is issued, so two chunks are to be freed at once,
+and the chain's chunk goes back to the free list a cycle later. Had that free been lost,
+the buffer would stay a chunk short for the rest of the batch and the row stream would
+fall behind the chains. Every digest would still be correct, so only the rate shows it.
+
+Mutants that the ports cannot show
+----------------------------------
+
+The mutation check of sign-off leaves three mutants that no legal stimulus separates from
+the design at the ports, or separates only by making the block faster. Each is described
+here with the stimulus it would need.
+
+*Write flag of the issue pipeline cleared to 1.* In the scheduler, ``d2_write`` then reads
+1 two cycles after every table clear, that is after a core reset and at the end of every
+batch, and the slot entering stage 1 gets a new record. The record carries no job, so its
+kind is none and its last flag is 0, which is what the clear has just written there. The
+other fields of a slot record are read only while its kind names a job or its last flag
+is set, and the next issue into the slot writes the whole record again. No real decision
+can meet this write, because the batch is not running in those cycles (after a reset the
+core is idle, and after a clear it waits for the next START). The twelve runs give the same
+outputs at every clk and pclk edge with this mutant as with the design.
+
+*Row-queue address of level 24 with bit 6 inverted.* In the scheduler, the readiness of a
+parent at level 24 then reads the wrong row-digest entry, but only in the term for a group
+injected at level 24, and that term counts only when a group sits there. A group of height
+*h* sits at level *T* - log2(*h*), at most 24 - 4 = 20, and START refuses any LOG2_HEIGHT
+outside 4 to 24, so no batch has a group at level 24 and the term is always true. It would
+take a matrix of LOG2_HEIGHT 0 beside one of 24. A START with heights 24, 4 and 5 decodes to
+groups at levels 20 and 19, the deepest that legal descriptors give. The twelve runs give
+the same outputs with this mutant as with the design.
+
+*Row packer's writing flag stuck at 0.* A message is named after its first chunk, and a
+free chunk may start a new message only while no message of that name still holds a
+chunk. The writing flag adds one more exclusion, the name of the message written just
+before, and the mutant drops it. That name can be taken only after the earlier message
+has been read completely, and chunks are interchangeable, so taking it instead of another
+free chunk changes nothing at the ports. The two differ only when that name is the one
+chunk left that may start a message. The design then holds the new message's first block,
+and soon the row stream, until another chunk is freed, while the mutant takes the chunk at
+once. This happens with one-block leaves between long group rows, as in the mixed run's
+batch of one matrix of one column at LOG2_HEIGHT 8 and seven matrices of about 256 columns
+at LOG2_HEIGHT 4, where the mutant's root leaves 188 cycles earlier. A check could catch
+this mutant only by requiring the design's extra wait, which no requirement asks for.
