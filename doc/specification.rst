@@ -723,7 +723,8 @@ that covers each finding.
 
 The rate bound of the *Caribou-MTB interface* (section Rate) is best checked on leaves of
 64 blocks, such as four matrices of 256 columns at LOG2_HEIGHT 7, a batch of about 85,000
-cycles. Several times in such a batch a chain crosses into its next chunk in the cycle in
+cycles that the workload run adds after its measured batch. The bench checks the bound on
+every batch that meets its conditions. Several times in such a batch a chain crosses into its next chunk in the cycle in
 which the last block of another message is issued, so two chunks are to be freed at once,
 and the chain's chunk goes back to the free list a cycle later. Had that free been lost,
 the buffer would stay a chunk short for the rest of the batch and the row stream would

@@ -553,6 +553,7 @@ module caribou_mtb_tb;
 
   // START may wait for the core acknowledge
   int start_waits;
+  longint rate_start_time = -1;
 
   task automatic start_write(output int result);
     bit idle;
@@ -562,6 +563,10 @@ module caribou_mtb_tb;
     result = apb_result;
     start_waits = apb_waits;
     if (result != APB_OKAY) ready_must_be_low = idle;
+
+    // The core cannot see the request before the pclk edge that ends the setup cycle.
+    // A START cut by presetn may still have started its batch.
+    if (result != APB_SLVERR) rate_start_time = apb_started - PCLK_HOLD + PCLK_PERIOD;
   endtask
 
   task automatic start_expect(int expected);
@@ -1064,6 +1069,48 @@ module caribou_mtb_tb;
                    model.node_count()));
   endtask
 
+  // Rate bound of the interface. The monitor keeps the last clk edge at which the row
+  // stream had a gap before its last beat, or the digest stream was stalled before the
+  // root, so a batch qualifies when both lie before its START.
+  longint row_gap_time = 0;
+  longint ready_gap_time = 0;
+  int rate_bound_checks = 0;
+
+  task automatic rate_gap_monitor();
+    forever begin
+      @(posedge clk);
+      if (!row_tvalid && !source_finished) row_gap_time = $time;
+      if (!dig_tready && !sink_root_seen) ready_gap_time = $time;
+    end
+  endtask
+
+  function automatic bit rate_bound_shape(batch_t b);
+    int columns;
+    columns = 0;
+    for (int m = 0; m < b.matrices; m++) begin
+      if (b.log2_height[m] != b.log2_height[0]) return 1'b0;
+      columns += b.columns[m];
+    end
+    return columns > 256;
+  endfunction
+
+  function automatic bit rate_bound_applies();
+    return rate_bound_shape(model.batch) && rate_start_time >= 0 &&
+           row_gap_time < rate_start_time && ready_gap_time < rate_start_time;
+  endfunction
+
+  task automatic check_rate_bound(bit [31:0] cycles, bit [31:0] compressions);
+    longint bound;
+    if (!rate_bound_applies()) return;
+    bound = 4 * (longint'(cycles) / 40);
+    rate_bound_checks++;
+    $display("batch %0s seed 0x%08h: CYCLES %0d COMPRESSIONS %0d, rate bound %0d",
+             batch_text(model.batch), model.batch.seed, cycles, compressions, bound);
+    if (longint'(compressions) < bound)
+      fail($sformatf("batch %0s seed 0x%08h: COMPRESSIONS %0d with CYCLES %0d, bound %0d",
+                     batch_text(model.batch), model.batch.seed, compressions, cycles, bound));
+  endtask
+
   // A slot position starts one compression in 40 cycles at most, and the window lies
   // within the batch
   task automatic check_window(longint batch_cycles);
@@ -1071,6 +1118,7 @@ module caribou_mtb_tb;
     bit [31:0] compressions;
     apb_read(REG_CYCLES, cycles);
     apb_read(REG_COMPRESSIONS, compressions);
+    check_rate_bound(cycles, compressions);
     if (cycles == 0 && compressions == 0) return;
     if (64'(compressions) > 4 * ((64'(cycles) + 39) / 40) || 64'(cycles) > batch_cycles ||
         64'(compressions) > model.compressions)
@@ -1241,11 +1289,19 @@ module caribou_mtb_tb;
 
   task automatic test_workload();
     batch_t b;
+    int checks;
     b = uniform_batch(8, 6, 256, seed);
     b.log2_height[7] = 4;
     b.columns[7] = 40;
     run_batch(b);
     rate_figure("cycles_per_compression");
+
+    // Leaves of 64 blocks, fed and drained without a gap, under the rate bound
+    checks = rate_bound_checks;
+    run_batch(uniform_batch(4, 7, 256, seed + 1));
+    if (rate_bound_checks != checks + 1)
+      fail($sformatf("batch %0s did not meet the conditions of the rate bound",
+                     batch_text(model.batch)));
   endtask
 
   task automatic test_oneblock();
@@ -2956,6 +3012,7 @@ module caribou_mtb_tb;
       run_pclk();
       row_monitor();
       sink_run();
+      rate_gap_monitor();
       pready_monitor();
       apb_engine();
       step_server();
