@@ -644,7 +644,7 @@ and when none of them is early enough the earliest is taken and repair covers th
 net of the tree with the wire to the memory and slow its whole subtree: a first attempt
 that hung two memories on the root net and four on a level-1 net raised the hold buffers
 on other register paths from 153 to 3,421. In run 08 the four block buffer memories take
-their clock from level-3 nets, 26 to 29 ps ahead at FF. The level queues need no lead.
+their clock from level-3 nets, 28 to 31 ps ahead at FF. The level queues need no lead.
 
 Scan order and hold repair
 --------------------------
@@ -653,8 +653,8 @@ The scan chains are stitched by location after the first placement, before the t
 exists. After the tree, each chain is reordered so that it visits the registers of each
 leaf in one run, keeping its registers, its falling-edge registers in front and its last
 register. A shift hop within one leaf meets hold by 15 ps or more at FF, while a hop
-between two leaves sees their skew. Reordering cuts the hops between leaves from about
-8,500 to about 950.
+between two leaves sees their skew. Reordering cut the hops between leaves from 7,441 to
+747 in run 08.
 
 Hold repair keeps a margin of 5 ps on estimated wires after the tree and after global
 routing, and 3 ps on the extracted wires of the routed layout. From placement to the

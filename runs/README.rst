@@ -60,6 +60,36 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 13,517 (58% of the core)
      - `05_signoff_pass.rst`
+   * - 06
+     - f52f87d plus the stress test (ab3717d)
+     - RTL simulation, 300 random batches, all pass
+     - not a layout run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `06_stress.rst`
+   * - 07
+     - f52f87d, scratch copies of the RTL
+     - RTL simulation of 16 widest-row shapes, cause of the rate misses
+     - not a layout run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `07_rate_misses.rst`
+   * - 08
+     - 14ec880
+     - whole sign-off: 28 passed, record failed (figures moved from run 05)
+     - +37.6 (sign-off)
+     - 0
+     - +9.3 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,046 (57% of the core)
+     - `08_hold_repair.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst`.
