@@ -158,9 +158,11 @@ signoff: $(FINAL).gds
 	$(MAKE) --no-print-directory -k $(FINAL).checked own-checks handoff || status=1; \
 	exit $$status
 
-# Release: the same with the release bars, its figures written to runs/signoff.csv
+# Release: the same with the release bars, which also hold the figures to those that
+# runs/signoff.csv records. A run of its own writes that file first:
+# make signoff SIGNOFF_FLAGS=--record
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='--release --record'
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # One testbench run on the RTL, as in: make sim TEST='+test=kat +seed=12'
 # RANDOM_START=N starts the design from random values instead of unknown ones.
