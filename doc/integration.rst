@@ -49,7 +49,7 @@ lies 3.2 um to the left of each ``VDD`` strap. The cluster grid must land on the
 Every layer, M9 included, is an obstruction over the whole block in the abstract, so nothing
 of the cluster may be routed across it.
 
-The static drop inside the block was 0.46% (3.2 mV) with both rails fed at all of their M9
+The static drop inside the block was 0.38% (2.6 mV, run 08) with both rails fed at all of their M9
 pins, so the cluster's grid can take most of the 3% budget.
 
 
@@ -95,22 +95,26 @@ no relation between the two clocks.
 
 The block has its own clock trees. The insertion delay of a register is counted from the
 clock pin, midway between the early and late derates, and the mean is taken over the
-registers as for the port budgets. On the layout of the previous sign-off run the trees
-gave the figures below. ``make handoff`` writes those of the current layout, with the
-earliest and latest sink by name, to ``caribou_mtb_clocks.txt``.
+registers as for the port budgets. On the layout of run 08, which the release run 09
+rebuilt unchanged, the trees gave the figures below. ``make handoff`` writes those of the
+current layout, with the earliest and latest sink by name, to ``caribou_mtb_clocks.txt``.
 
 =======  ======  =========  ========  ========  ========
 Clock    Corner  Registers  Mean      Earliest  Latest
 =======  ======  =========  ========  ========  ========
-clk      SS      15,720     268.8 ps  258.7 ps  295.6 ps
-clk      FF      15,720     159.6 ps  152.1 ps  175.9 ps
-pclk     SS      492        218.2 ps  210.9 ps  227.0 ps
-pclk     FF      492        129.6 ps  125.0 ps  134.9 ps
+clk      SS      15,720     275.9 ps  216.5 ps  295.4 ps
+clk      FF      15,720     161.8 ps  130.5 ps  176.7 ps
+pclk     SS      493        221.2 ps  216.1 ps  224.6 ps
+pclk     FF      493        129.6 ps  122.3 ps  136.7 ps
 =======  ======  =========  ========  ========  ========
 
-The latest ``clk`` register at both corners was ``u_ctx_file.entry[5].value[109]``, and
-the earliest ones sat in the row packer. The eight memories, which the mean leaves out,
-took their clock between 263 and 283 ps at SS and between 155 and 172 ps at FF.
+The mean counts registers only, while the earliest and latest columns count every sink.
+The earliest ``clk`` sinks are the four block buffer memories, which are clocked ahead of
+their registers on purpose (216.5 to 218.2 ps at SS, 130.5 to 131.5 ps at FF), as the
+*Caribou-MTB specification* explains in section Clock tree. The level queues took their
+clock between 270.5 and 285.8 ps at SS and between 151.7 and 171.0 ps at FF. The latest
+``clk`` register was ``u_ctx_file.entry[0].value[212]`` at SS and ``u_digest_out.head[3]``
+at FF.
 
 A cluster tree builder should put the block's clock pins early by about the mean, so that
 the block's registers line up with the cluster's own. Each model also carries minimum and
@@ -159,10 +163,12 @@ corner per session and the block's own constraints, counted from the clock pin a
 uncertainty. The table is written to ``model_check.txt``. A difference over 5 ps fails the
 check unless it is listed below, and then only outside the range given.
 
-On the layout of the previous sign-off run every figure was within 1 ps of the block's,
-except those of ``row_tvalid`` and ``row_tdata[24]``. The FF model, for example, gave
-376.0 ps of late clock-to-output on the digest stream against 375.9 ps in the block, and
-the SS model 682.8 ps against 682.3 ps, so the FF model does carry the fast clock-to-output.
+On the layout of run 08, which the release run 09 rebuilt unchanged, every figure was
+within 2.6 ps of the block's. The largest difference was the hold of ``row_tdata[26]`` at
+SS, which the model gave 2.6 ps short of the block. The FF model gave 362.5 ps of late
+clock-to-output on the digest stream against 362.3 ps in the block, and the SS model
+707.0 ps against 707.0 ps, so the FF model does carry the fast clock-to-output.
+``model_check.txt`` in the hand-off folder holds the whole table.
 
 ==========  =====  ======  ==========  ==========
 Interface   Check  Corner  Port        Range (ps)
@@ -170,20 +176,20 @@ Interface   Check  Corner  Port        Range (ps)
 row_in      setup  SS      row_tvalid  0 to 8
 ==========  =====  ======  ==========  ==========
 
-The setup constraint of ``row_tvalid`` was 5.1 ps over the block's own at SS (1.8 ps at
-FF). ``row_tvalid`` and the output of the ``row_tready`` flop meet in one AND gate, and the
-timer gives that gate's output the slew of the slower input. The model writer times the
-inputs with ``row_tready`` at its largest load (46 fF) rather than at 5 fF, which slows the
-``row_tready`` net and, through the gate, the paths of ``row_tvalid``. Timed with that load,
-the block gives the model's figure exactly. Neither ``set_load`` nor
-``set_max_capacitance`` in the model's constraints changes this. The difference is
-pessimistic, so the cluster only loses 5 ps of its 450 ps on ``row_tvalid``. The range ends
-at 8 ps so that a larger change is seen.
+The table keeps one explained difference from the layout of run 05, where the setup
+constraint of ``row_tvalid`` was 5.1 ps over the block's own at SS (1.8 ps at FF). On run
+08's layout it was 0.0 ps. ``row_tvalid`` and the output of the ``row_tready`` flop meet
+in one AND gate, and the timer gives that gate's output the slew of the slower input. The
+model writer times the inputs with ``row_tready`` at its largest load (46 fF) rather than
+at 5 fF, which slows the ``row_tready`` net and, through the gate, the paths of
+``row_tvalid``. Timed with that load, the block gave the model's figure exactly. Neither
+``set_load`` nor ``set_max_capacitance`` in the model's constraints changes this. The
+difference is pessimistic, so the cluster loses at most a few ps of its 450 ps on
+``row_tvalid``. The range ends at 8 ps so that a larger change is seen.
 
-The other exception was the hold of ``row_tdata[24]`` at SS, which the model gave 3.1 ps
-short of the block. That port has a long wire behind its pin (17 fF), and the cluster's
+The hold figures at the stream inputs were up to 3.1 ps optimistic on run 05's layout
+and 2.6 ps on run 08's, where long wires sit behind the pins (17 fF), so the cluster's
 hold margin at the stream inputs should cover a few ps.
-
 
 Scan
 ====
