@@ -49,8 +49,8 @@ lies 3.2 um to the left of each ``VDD`` strap. The cluster grid must land on the
 Every layer, M9 included, is an obstruction over the whole block in the abstract, so nothing
 of the cluster may be routed across it.
 
-The static drop inside the block was 0.38% (2.6 mV, run 08) with both rails fed at all of their M9
-pins, so the cluster's grid can take most of the 3% budget.
+The static drop inside the block was 0.38% (2.6 mV, run 08) with both rails fed at all
+of their M9 pins, so the cluster's grid can take most of the 3% budget.
 
 
 Pins
