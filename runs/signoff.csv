@@ -1,16 +1,16 @@
 name,figure,value
 caribou_mtb,bench_cycles_per_compression,9.999
 caribou_mtb,bench_cycles_per_compression_oneblock,9.981
-caribou_mtb,cell_area_um2,13517.4
+caribou_mtb,cell_area_um2,13045.7
 caribou_mtb,core_area_um2,44231.6
 caribou_mtb,die_area_um2,46485.1
 caribou_mtb,excepted_endpoints,1800
 caribou_mtb,exceptions,8
-caribou_mtb,hold_slack_ns,0.016422
+caribou_mtb,hold_slack_ns,0.009309
 caribou_mtb,max_delays_ns,1
 caribou_mtb,period_ns,1
-caribou_mtb,power_mw,82.7342
-caribou_mtb,setup_slack_ns,0.035577
-caribou_mtb,synth_cells,74647
-caribou_mtb,timed_endpoints,68718
-caribou_mtb,wire_length_um,961030
+caribou_mtb,power_mw,81.5932
+caribou_mtb,setup_slack_ns,0.037577
+caribou_mtb,synth_cells,75027
+caribou_mtb,timed_endpoints,68722
+caribou_mtb,wire_length_um,896412
