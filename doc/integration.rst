@@ -95,7 +95,7 @@ no relation between the two clocks.
 
 The block has its own clock trees. The insertion delay of a register is counted from the
 clock pin, midway between the early and late derates, and the mean is taken over the
-registers as for the port budgets. On the layout of run 08, which the release run 09
+registers as for the port budgets. On the layout of run 08, which the release run 10
 rebuilt unchanged, the trees gave the figures below. ``make handoff`` writes those of the
 current layout, with the earliest and latest sink by name, to ``caribou_mtb_clocks.txt``.
 
@@ -163,7 +163,7 @@ corner per session and the block's own constraints, counted from the clock pin a
 uncertainty. The table is written to ``model_check.txt``. A difference over 5 ps fails the
 check unless it is listed below, and then only outside the range given.
 
-On the layout of run 08, which the release run 09 rebuilt unchanged, every figure was
+On the layout of run 08, which the release run 10 rebuilt unchanged, every figure was
 within 2.6 ps of the block's. The largest difference was the hold of ``row_tdata[26]`` at
 SS, which the model gave 2.6 ps short of the block. The FF model gave 362.5 ps of late
 clock-to-output on the digest stream against 362.3 ps in the block, and the SS model

@@ -90,6 +90,26 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 13,046 (57% of the core)
      - `08_hold_repair.rst`
+   * - 09
+     - layout of run 08, figures recorded at 10903af
+     - whole sign-off with --record, SIGNOFF PASS (28 passed)
+     - +37.6 (sign-off)
+     - 0
+     - +9.3 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,046 (57% of the core)
+     - `09_release.rst`
+   * - 10
+     - 10903af, fresh clone, empty build folder
+     - make release: SIGNOFF PASS with the release bars (29 passed), own checks and hand-off views pass
+     - +37.6 (sign-off)
+     - 0
+     - +9.3 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,046 (57% of the core)
+     - `09_release.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst`.
