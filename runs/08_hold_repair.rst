@@ -8,7 +8,7 @@ of endpoint that each one delays (``make hold-report``, ``scripts/hold_buffers.t
 buffer counts in a class when every endpoint behind it is of that class, and paths whose
 source is an input port count apart:
 
-=============================.. list-table::
+.. list-table::
    :header-rows: 1
 
    * - Attempt
