@@ -152,3 +152,37 @@ define reset_x_simulation
 	grep -h -E '^(STATUS |ROOT_0: |rows |checked )' $(1)/reset_x.log
 	grep -q '^RESET X PASS' $(1)/reset_x.log
 endef
+
+# Points that differ between two synthesized netlists, register by register with
+# scan held off: $(1) folder, $(2) golden netlist, $(3) the other, $(4) list of the
+# golden's point names written. A difference (exit 1) or registers without a partner
+# (exit 2) are expected here. The list is taken from the report's diagnosis, which
+# can name fewer failing points than it counts, so it is never taken as complete.
+EQUIV_DIFFERENCES_INPUTS = tools/eqcheck_differences.yaml.in tools/tools.mk
+define equiv_differences
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/golden.v
+	cp $(3) $(1)/in/netlist.v
+	@sed -e "s|@TOP@|$(TOP)|g" \
+		-e "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBERTY),'$(lib)'))|" \
+		-e "s|@CONSTANTS@|scan_en: 0|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
+		tools/eqcheck_differences.yaml.in > $(1)/job.yaml
+	folder="$$(realpath $(1))"; status=0; \
+		cd "$$folder" && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+		grep -h -E 'Verdict|points that differ|rest on registers' run.log || tail -5 run.log; \
+		test $$status -le 2
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		found = [] if report["verdict"] == "EQUIVALENT" else report["diagnosis"]["failing"]; \
+		print("\n".join(point["golden"] for point in found))' $(1)/report.json > $(4)
+	@echo "$$(grep -c . $(4)) points named in $(4)"
+endef
+
+# Failing points of an equivalence run that found a difference, added to a list:
+# $(1) folder of the run, $(2) list. A run that failed in any other way stops it.
+define equiv_failing_points
+python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	found = [point["golden"] for point in report["diagnosis"]["failing"]]; \
+	assert report["verdict"] == "NOT-EQUIVALENT" and found, "no difference to add"; \
+	print("\n".join(found))' $(1)/report.json >> $(2)
+endef
