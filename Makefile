@@ -39,11 +39,12 @@ all: place
 # Content stamps
 # A stamp holds the tool versions, the settings and a checksum of every input, and
 # is rewritten only when one of these changes. Stages depend on stamps, so they
-# rerun on a change of content and never on a file date alone.
+# rerun on a change of content and never on a file date alone. Each recipe writes its
+# own new copy, so that parts of CI that run side by side can share a stamp.
 define stamp
 	@mkdir -p $(@D)
-	@{ $(TOOL_VERSIONS); echo '$(2)'; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.$$$$.new; { $(TOOL_VERSIONS); echo '$(2)'; sha256sum $(1); } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Synthesis
@@ -78,6 +79,7 @@ place: $(PLACED).odb
 # Clock tree, routing and the final layout
 include flow/route.mk
 include flow/own_checks.mk
+include flow/functional_eco.mk
 include flow/handoff.mk
 
 # Checks of the placed database
@@ -128,34 +130,75 @@ $(BUILD)/equivalence_place/passed: $(STAMPS)/equivalence_place
 equivalence-place: equivalence-synth $(BUILD)/equivalence_place/passed
 
 # Continuous integration
+# Release 1.0's sources are frozen, so its sign-off part reads lock, design and bench,
+# while release 1.1's patched copy also gets coverage and mutants, with the shape runs as
+# an extra bench. The flow parts place release 1.0 and synthesize the patched copy, each
+# with its equivalence proof.
 ci-flow: check-place equivalence-synth equivalence-place
+
+eco-ci-flow: $(ECO_DIR)/equivalence_synth/passed
 
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/early --early $(PLACED).def
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+SIGNOFF_CI_CHECKS ?= lock,design,bench
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/ci --only $(SIGNOFF_CI_CHECKS)
 
-# Every part runs even when an earlier one fails, and any failure fails the target
-CI_PARTS ?= signoff-ci ci-flow early
-ci:
+ECO_SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+eco-signoff-ci: $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_ci --only $(ECO_SIGNOFF_CI_CHECKS)
+
+# The parts run in three lanes side by side, each with a log of its own, which is
+# printed when all have ended. Every part runs even when an earlier one fails, and any
+# failure fails the target.
+CI_LANES ?= "signoff-ci ci-flow early" "eco-signoff-ci" "eco-ci-flow"
+CI_LOGS := $(BUILD)/ci
+.PHONY: ci-flow eco-ci-flow eco-signoff-ci
+ci: $(ECO_DIR)/design.json
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	lane=0; for parts in $(CI_LANES); do \
+		lane=$$((lane + 1)); \
+		( for part in $$parts; do \
+			if $(MAKE) --no-print-directory $$part > $(CI_LOGS)/$$part.log 2>&1; then echo passed > $(CI_LOGS)/$$part.result; \
+			else echo failed > $(CI_LOGS)/$$part.result; fi; \
+		done ) & \
+	done; \
+	wait
 	passed=0; failed=0; \
-	for part in $(CI_PARTS); do \
-		if $(MAKE) --no-print-directory $$part; then passed=$$((passed + 1)); \
+	for part in $$(echo $(CI_LANES)); do \
+		echo "== $$part"; cat $(CI_LOGS)/$$part.log; \
+		if grep -q passed $(CI_LOGS)/$$part.result 2> /dev/null; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of the final layout; the configuration names the files under build/
-# The command's run, the project's own checks and the hand-off views built from the
-# same layout all run, and any failure fails it.
+# Whole sign-off of both releases; the configurations name the files under build/.
+# Release 1.0 is its own layout with its own checks. Release 1.1 is the functional ECO
+# on that layout, with its own checks, its equivalence proofs and the hand-off views.
+# Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL).gds
+ECO_SIGNOFF_CONFIG ?= signoff/caribou_mtb_eco.toml
+.PHONY: signoff-1.0 signoff-1.1
+signoff-1.0: $(FINAL).gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(FINAL).checked own-checks handoff || status=1; \
+	$(MAKE) --no-print-directory -k $(FINAL).checked own-checks || status=1; \
+	exit $$status
+
+signoff-1.1: functional-eco-signoff-inputs
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k functional-eco-equivalence functional-eco-check-final \
+		functional-eco-own-checks handoff || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	exit $$status
 
 # Release: the same with the release bars, which also hold the figures to those that

@@ -1,6 +1,9 @@
 # Hand-off views of the final layout for the cluster, included by the Makefile after flow/route.mk
 
 HANDOFF_DIR := $(BUILD)/handoff
+
+# Views of release 1.1, the ECO's final layout
+HANDOFF_FINAL ?= $(ECO_FINAL)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.lef _ss.lib _ff.lib .sdc .spef .v .gds) \
 	$(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(SDC_FILES)))
 
@@ -11,14 +14,14 @@ HANDOFF_VOLTAGE_ff := 0.77
 # Views written by the layout tool: $(1) view, $(2) file, $(3) further scripts. Each
 # runs in a session of its own, in a folder of its own under the hand-off folder.
 define handoff_rule
-$(STAMPS)/handoff_$(1): $(FINAL).odb FORCE
-	$$(call stamp,$(FINAL).def $(FINAL).spef flow/handoff.tcl flow/common.tcl $(3) $(SDC_FILES) tools/tools.mk,$$(LAYOUT_SETTINGS) view=$(1))
+$(STAMPS)/handoff_$(1): $(HANDOFF_FINAL).odb FORCE
+	$$(call stamp,$(HANDOFF_FINAL).def $(HANDOFF_FINAL).spef flow/handoff.tcl flow/common.tcl $(3) $(SDC_FILES) tools/tools.mk,$$(LAYOUT_SETTINGS) view=$(1))
 
 $(HANDOFF_DIR)/$(2): private LAYOUT_DIR := $(HANDOFF_DIR)/$(1)
 $(HANDOFF_DIR)/$(2): private export HANDOFF_VIEW := $(1)
 $(HANDOFF_DIR)/$(2): private export HANDOFF_OUT := $(HANDOFF_DIR)/$(2)
-$(HANDOFF_DIR)/$(2): private export HANDOFF_DB := $(FINAL).odb
-$(HANDOFF_DIR)/$(2): private export HANDOFF_SPEF := $(FINAL).spef
+$(HANDOFF_DIR)/$(2): private export HANDOFF_DB := $(HANDOFF_FINAL).odb
+$(HANDOFF_DIR)/$(2): private export HANDOFF_SPEF := $(HANDOFF_FINAL).spef
 $(HANDOFF_DIR)/$(2): $(STAMPS)/handoff_$(1)
 	rm -f $$@
 	$$(call layout_stage,handoff)
@@ -78,15 +81,15 @@ $(HANDOFF_DIR)/checked: $(filter %.lef %.lib,$(HANDOFF_VIEWS))
 
 # Copies of the final layout and of the constraints
 # The extraction rules have one corner, so one SPEF serves both models.
-$(HANDOFF_DIR)/$(TOP).v: $(FINAL).odb
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_FINAL).odb
 	@mkdir -p $(@D)
-	cp $(FINAL).v $@
+	cp $(HANDOFF_FINAL).v $@
 
-$(HANDOFF_DIR)/$(TOP).spef: $(FINAL).odb
+$(HANDOFF_DIR)/$(TOP).spef: $(HANDOFF_FINAL).odb
 	@mkdir -p $(@D)
-	cp $(FINAL).spef $@
+	cp $(HANDOFF_FINAL).spef $@
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL).gds
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -1,0 +1,174 @@
+# Sign-off configuration of release 1.1: the rate fix carried into release 1.0's routed
+# database as a functional ECO, under the same locked limits. make writes the design
+# description of the patched copy; eco/frozen_except.toml lists the cells that the ECO
+# removed or moved.
+include = ["signoff/caribou_mtb.limits.toml", "eco/frozen_except.toml"]
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/caribou_mtb.v"
+def = "build/eco/layout/final.def"
+gds = "build/eco/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/caribou_mtb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/caribou_mtb_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched into 16 chains by the layout flow"
+
+# Inputs that no register uses
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned, so the byte offset is unused; no register field sits in those write-data bits; the slave decodes from psel and answers in the access phase, which always follows the setup phase, so penable adds nothing"
+
+# Crossings between clk and pclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+reason = "the core reset pin enters its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage"]
+reason = "the APB reset pin enters its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_out_n"]
+reason = "the core's synchronized reset crosses to pclk through a two-flop synchronizer as the CORE_RESET status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.abort_req", "u_apb_regs.start_req", "u_scheduler.core_busy", "u_scheduler.core_done", "u_scheduler.start_ack"]
+reason = "the START request and acknowledge, the abort request and the core's busy and done levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.num_matrices", "u_apb_regs.log2_height", "u_apb_regs.columns"]
+reason = "descriptors are held stable by the APB side while start_req is high, and the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_digest_out.dig_tdata", "u_scheduler.core_error_code", "u_scheduler.perf_cycles", "u_scheduler.perf_compressions"]
+reason = "the root, error code and rate counters hold still while the core's done is high, and pclk captures them on the synchronized done's rising edge"
+
+# Start of the ECO: release 1.0's final layout
+[frozen]
+start = "build/layout/final.def"
+keep = ["placement", "pins", "pin_order", "outline", "ports"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a functional ECO on release 1.0's routed database keeps the macros, the pins, the power grid above M7 and every cell outside the change; the cells that it removed or moved are listed by make"
+
+# The 16 widest-row shapes of run 07, one a run, each failing on a miss of the rate bound
+# or on a figure over 10.0, then four batches from plusargs held to their bound alone:
+# review rows V1 and V2 and the two that showed a spare of two chunks to be too few
+[[extra_bench]]
+top = "caribou_mtb_tb"
+files = ["build/eco/source/tb/caribou_mtb_tb.sv"]
+inc = ["build/eco/source/tb"]
+plusargs = [
+  "+test=shape +seed=1 +shapes=6_256x8",
+  "+test=shape +seed=1 +shapes=6_248x7_4_40",
+  "+test=shape +seed=1 +shapes=6_255x7_4_40",
+  "+test=shape +seed=1 +shapes=6_256x7_4_40",
+  "+test=shape +seed=1 +shapes=6_256x7_4_128",
+  "+test=shape +seed=1 +shapes=6_256x7_4_200",
+  "+test=shape +seed=1 +shapes=6_250x7_4_255",
+  "+test=shape +seed=1 +shapes=6_256x7_5_3",
+  "+test=shape +seed=1 +shapes=6_256x7_5_256",
+  "+test=shape +seed=1 +shapes=7_256x8",
+  "+test=shape +seed=1 +shapes=7_256x7_4_40",
+  "+test=shape +seed=1 +shapes=7_256x7_4_100",
+  "+test=shape +seed=1 +shapes=7_256x7_5_9",
+  "+test=shape +seed=1 +shapes=7_256x7_6_64",
+  "+test=shape +seed=1 +shapes=8_256x8",
+  "+test=shape +seed=1 +shapes=8_256x7_4_40",
+  "+test=shape +seed=1 +tall_log2=6 +matrices=3 +m0=6 +c0=256 +m1=6 +c1=1 +m2=5 +c2=40",
+  "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256",
+  "+test=shape +seed=1 +tall_log2=8 +m7=6 +c7=256",
+  "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=176 +m7=6 +c7=256"
+]
+
+# Sustained rate of each shape
+[[goal]]
+figure = "bench_cycles_per_compression_6_256x8"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_6_248x7_4_40"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_6_255x7_4_40"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_6_256x7_4_40"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_6_256x7_4_128"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_6_256x7_4_200"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_6_250x7_4_255"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_6_256x7_5_3"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_6_256x7_5_256"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_7_256x8"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_7_256x7_4_40"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_7_256x7_4_100"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_7_256x7_5_9"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_7_256x7_6_64"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_8_256x8"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_8_256x7_4_40"
+max = 10.0
