@@ -230,6 +230,92 @@ found nothing serious.
      - Corrected to about 1,048 flops on the clk chains and 493 on the pclk chain, 10.5 us.
      - scan shift check (passes, 16 chains)
 
+Release 1.1 changed the scheduler to keep the rate on batches with shorter groups: chunks
+without names, per-position filler counts, held group rows that give their context entry
+back, and a rule for rows while the loop fills (specification, sections Block buffer,
+Filler balance and Rate bound). A review of that plan change against the requirements gave
+rows V1 to V9. The rate figures of a row come from the RTL with the testbench's shape test
+(seed 1) unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - One group at level 1 with rows of 3 blocks and 17-block leaves (matrices 6:256,
+       6:1 and 5:40). A held row is overtaken by later rows of its group, and is claimed
+       only once arming waits for its parent, so a slot position idles (28 empty passes
+       and 1,186 compressions against a bound of 1,188 in the review's own model).
+     - serious
+     - None needed in the design: a pass that finds nothing marks the row claimable, and
+       the RTL gives 11,601 cycles and 1,161 compressions against 1,160. The plan's text
+       now states the claim rules as built.
+     - extra bench shape run ``+tall_log2=6 +matrices=3 +m0=6 +c0=256 +m1=6 +c1=1 +m2=5
+       +c2=40``
+   * - V2
+     - Leaves of 104 blocks (six matrices of 256 columns and one of 128 at LOG2_HEIGHT 8)
+       and one group of 16-block rows at level 2. A whole row moves one position by 640
+       cycles, the buffer has one chunk to spare, leaf starts bunch and a position waits
+       for a chunk. The RTL gives 275,049 cycles and 27,500 compressions against 27,504.
+     - serious
+     - The guarantee was stated too wide. The spare *S* is now derived for every leaf
+       length, and one group with a spare under 3 chunks (leaves of 81 to 85 and 97 to
+       112 blocks) gets the deduction D_s.
+     - extra bench shape run ``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256`` (bound with
+       D_s)
+   * - V3
+     - A held row of more than one block picked when no pool entry is free, with four
+       chains (one in its last block) and a prepared parent holding all 6. Its chaining
+       value would overwrite another job's entry.
+     - serious
+     - The RTL already picks such a row only when a pool entry is free as the pick sees
+       it, and a chain owns its entry until its finalization. The plan's text now says so.
+     - every bench run and the stress run check each digest against the model
+   * - V4
+     - Pick rules 6 and 8 had no "first block written" condition, so a row held before its
+       first block was written could be read from a stale chunk.
+     - serious as written
+     - The RTL holds and picks only rows whose first block is written. Rules 6 and 8 now
+       say so.
+     - every bench run and the stress run (digests)
+   * - V5
+     - A group row before the fourth leaf that does not fit before the next due time was
+       "not due yet", with no time at which it becomes due.
+     - minor
+     - It is due at the pace like any message.
+     - none (document)
+   * - V6
+     - CYCLES overflows on covered batches: height 2^24 with leaves of 26 blocks or more.
+     - minor
+     - The interface states that both counters count modulo 2^32 and that the bound holds
+       for windows under 2^32 cycles.
+     - none (document)
+   * - V7
+     - The occupancy table gave 1,280 cycles as the shortest gap for 128-block leaves,
+       counting 14 chunks for the chains although no row is held there.
+     - minor
+     - Corrected to 1,067 cycles.
+     - none (document)
+   * - V8
+     - The change accepted figures just over 10.0 in some batches while rejecting a variant
+       for the same, so its acceptance rule was unclear.
+     - minor
+     - The guarantee is the bound of the interface. The figure of at most 10.0 is the
+       requirement on the workload and the 16 widest-row shapes, which the runs check.
+     - workload run and the 16 shape runs
+   * - V9
+     - The plan did not say what an abort, a packer error or a core reset does to the held
+       rows, their claim flags and the filler counts.
+     - minor
+     - A table clear empties the held rows and their flags, and the counts stay at zero
+       while the window is closed.
+     - bench runs abort, errors and core_reset
+
 Not reviewed
 ============
 

@@ -193,7 +193,8 @@ so a read while BUSY returns the previous batch's values. ERROR and ERROR_CODE r
 an accepted START until the next capture. A core reset changes none of them. After a
 batch that ended with an error the root and the two counters have no defined value. When
 the four slots of the loop are never busy together in a batch (a very small tree), CYCLES
-and COMPRESSIONS read 0.
+and COMPRESSIONS read 0. Both count modulo 2^32, which a window of more than 2^32 cycles
+(tallest height 2^24 with leaves of 26 blocks or more, for example) passes.
 
 
 APB transfers
@@ -315,20 +316,52 @@ starts one in every 40 cycles of the window, and the two registers then satisfy:
 
     COMPRESSIONS >= 4 x floor(CYCLES / 40)
 
-The block guarantees this bound for every batch that meets all of these conditions:
+The bound holds with a deduction *D* for every batch that meets all of these conditions:
 
-* every used matrix has the same LOG2_HEIGHT, so the batch has no shorter group,
-* the COLUMNS of the used matrices add up to more than 256, so every leaf is longer than
-  16 blocks,
+* the COLUMNS of the tallest matrices add up to more than 256, so every leaf is longer than
+  16 blocks (one chunk of the block buffer),
 * ``row_tvalid`` is 1 in every cycle from the START until the last beat of the batch has
   been accepted,
-* ``dig_tready`` is 1 in every cycle from the START until the root has been accepted.
+* ``dig_tready`` is 1 in every cycle from the START until the root has been accepted,
+* the window is shorter than 2^32 cycles.
 
-For example, four matrices of 256 columns with LOG2_HEIGHT 7 give CYCLES = 80,441 and
-COMPRESSIONS = 8,045, one above the bound of 8,044. The bound does not depend on the data
-or on the phase of ``pclk``. Batches with a shorter group, with leaves of 16 blocks or
-fewer, with gaps in the row stream or with a stalled digest stream are not covered,
-because the loop can then wait for a row, a parent or a queue entry.
+Such a batch gives::
+
+    COMPRESSIONS >= 4 x floor(CYCLES / 40) - D,    D = D_g + D_r + D_s
+
+Below, *B* is the leaf length in blocks (the tallest matrices' bytes over 64, rounded up)
+and *c* = ceil(*B* / 16) its chunks. A group is a set of shorter matrices of one height,
+with 2^LOG2_HEIGHT rows, and its row is the group's bytes over 64, rounded up, in blocks.
+
+* D_g is 0 with at most one shorter group. With two or more it is ceil(*N*\ :sub:`s` / 10),
+  where *N*\ :sub:`s` counts the rows of the groups whose rows are at most 16 blocks.
+* D_r is 16 ceil(*k* / 3) for every row of a group whose rows are longer than 16 blocks,
+  where *k* = 3 *c* - 15 + *h* and *h* is 1 if another group has rows of at most 16
+  blocks, else 0. It is 0 where *k* is 0 or less (leaves of up to 80 blocks with no other
+  group, for example).
+* D_s applies to one shorter group with rows of at most 16 blocks. It is 0 when the
+  spare *S* = 14 - *H* is at least 3, where *H* is the sum over *j* = 1, 2, 3 of
+  *c* - floor(floor(*j* *B* / 4) / 16). Otherwise (leaves of 81 to 85 and of 97 to 112
+  blocks) it is 16 ceil((3 - *S*) / 3) for every row of the group.
+
+D is 0 for a batch of one height and for one shorter group whose rows fit in a chunk with
+leaves of 17 to 80 or 86 to 96 blocks. The widest-row shapes with a group (leaves of 97 to
+112 blocks) get D_s, although all 16 that the specification lists (section Verification)
+meet the plain bound. The *Caribou-MTB specification* (section Rate bound) derives each
+term and gives the measured figures against it.
+
+For example, four matrices of 256 columns with LOG2_HEIGHT 7 give CYCLES = 80,521 and
+COMPRESSIONS = 8,053, one above the bound of 8,052, and the workload batch (seven matrices
+of 256 columns at LOG2_HEIGHT 6, one of 40 columns at 4) gives 68,361 and 6,837 against
+6,836. The bound does not depend on the data or on the phase of ``pclk``. It does not make
+the ratio 10.0 or less: with CYCLES just below a multiple of 40 a batch can meet it at
+about 10.005. Batches with leaves of 16 blocks or fewer, with gaps in the row stream or
+with a stalled digest stream are not covered, because the loop can then wait for a row, a
+parent or a queue entry.
+
+Release 1.0 guaranteed the bound only for batches of one height. Its scheduler misses it
+on 6 of the 16 widest-row shapes with a group that the specification lists (section
+Verification), by up to 31 compressions.
 
 
 Requests that meet

@@ -200,7 +200,7 @@ Data flows from west to east. The packer turns rows into blocks in the block buf
 announces each message to the scheduler. The scheduler feeds the loop from the block
 buffer and the context file, finished digests go back into the context file and into the
 level queues, and the digest output sends node digests from the level queues. The only
-sizing parameter is CTX_ENTRIES (8, legal 6 to 12), set once after the first synthesis and
+sizing parameter is CTX_ENTRIES (7, legal 6 to 12), set once after the first synthesis and
 never by a testbench.
 
 
@@ -326,7 +326,11 @@ Four ``fakeram_256x128`` share one address and hold 256 blocks of 512 bits (16 K
 block = {m3, m2, m1, m0}. The blocks are grouped into 16 chunks of 16, and the block
 address is {chunk, offset}. A message takes chunks from a free list and links them, so its
 blocks need not be contiguous, and a chunk returns to the list as soon as its last block
-has been read. The packer writes at most one block every 2 cycles (32 bytes a beat) and the
+has been read. Any free chunk can start a message or continue one, the lowest free number
+first. Chunks carry no owner, since the scheduler keeps each message's first chunk in its
+own message table entry. (Release 1.0 let a chunk start a message only while no held chunk
+carried its number as a message name. That rule kept freed chunks idle until a whole chain
+had ended, and it protected nothing.) The packer writes at most one block every 2 cycles (32 bytes a beat) and the
 loop reads at most one every 10 cycles, so the single port is at most 60% busy. A read
 always wins the port, and the packer holds its block for a cycle when it loses.
 
@@ -340,6 +344,29 @@ all. The older leaves sit at chunk boundaries at that moment, so the chunks in u
 + 1 = 257 blocks, so the rate relies on each chain keeping its own slot. Freeing in
 arrival order instead of by chunk would hold every leaf whole and stall the stream. The
 packer holds ``row_tready`` low whenever it cannot get a chunk.
+
+With a shorter group, the scheduler holds a group row of up to one chunk aside while the
+chains run (see Scheduler). We count the chunks in use when a leaf starts, that is when the
+oldest chain has just ended. The three chains still running have issued at least a
+quarter, a half and three quarters of their blocks:
+
+==============  ===============  =========================  ===========================
+Leaf blocks     Three chains at  With the next leaf's       Shortest gap between leaf
+                quarter stagger  first chunk and the held   starts that still fits in 16
+                                 row                        chunks (nominal gap)
+==============  ===============  =========================  ===========================
+64              6                8                          any
+96              10               12                         640 cycles (960)
+112             12               14                         860 cycles (1,120)
+128             12               13, no group possible      1,067 cycles (1,280)
+==============  ===============  =========================  ===========================
+
+A leaf of 128 blocks takes eight matrices of 256 columns, so that batch has no group and
+holds no row. With a group the leaf is at most 112 blocks, and the buffer holds the chains,
+the held row and the next leaf's first chunk with two chunks to spare. Those two chunks are
+the stagger error that the scheduler may make: for leaves of 112 blocks the gap between
+two leaf starts may shrink from 1,120 to 860 cycles before the next leaf waits for a
+chunk.
 
 Level queues
 ------------
@@ -375,9 +402,13 @@ cycles later, in this order:
 4. a parked chain whose next block is now written,
 5. the first block of the oldest armed message, once that block is written and the message
    is due,
-6. the first block of a held group row,
+6. the first block of the oldest held group row that may go: its first block is written,
+   and it has a context entry, or this slot position may claim one and no held row was
+   picked in the cycle before (see Filler balance),
 7. a prepared parent,
-8. nothing.
+8. once the window is open, the first block of the oldest armed message even if it is not
+   due, once that block is written,
+9. nothing.
 
 A chain keeps its slot whenever it can, which is what makes 40 cycles a block and the
 buffer argument above hold. A chain whose next block is not yet written gives its slot up
@@ -401,27 +432,79 @@ started before it, so 1,120 cycles after a leaf of 112 blocks. Four long chains 
 this way end a quarter of a chain apart. Chains that end together stall, because the buffer
 cannot hold the next message of each (see Block buffer).
 
-Once all four slots have been busy, a message of more than one chunk (16 blocks) is always
-due. A long chain that ends therefore hands its slot to the next leaf whenever that leaf is
-in the buffer, and the chains keep about the stagger they had. Parents take only the slot
-positions for which no leaf is ready, which happens when the buffer cannot yet take the
-next leaf. They are about 1% of the work on the widest rows, and a parent prepared ahead
-fills such a gap at once. A prepared parent still goes first when the next message to arm
-needs a level-queue entry that the parent's children hold. Leaves *i* and *i* + 8 share an
-entry of queue 0, for example, so leaf 8 cannot be armed before the parent of leaves 0 and
-1 has read them.
+A group row that comes while the loop fills still goes at once, before its pace, if it ends
+before the next message is due (40 cycles a block, less than what is left of the pace).
+Otherwise it is due at the pace like any message. The four slots then fill with four leaves, and the rate window opens with the
+fourth leaf. Without this rule the first row of a level-1 group takes the fourth slot
+position, the window opens a leaf early and that position waits for the buffer.
 
 A shorter message (a one-block leaf or a group row) is due 10 cycles per block after the
 previous message started. A prepared parent goes first while the message is not due, so
 on one-block trees parents and leaves alternate and the parents keep up with the leaves.
 After the loop has filled such a message never waits for a slot that nothing else takes.
 
-A group row of more than three blocks that comes next in stream order, with a long leaf
-right behind it, is passed by that leaf once the loop has filled. The row is held aside
-(one at a time) and takes the next slot position that finds no leaf ready, as a parent
-would. Taken in order, a row of up to 16 blocks would hold back the next leaf by up to
-640 cycles, and rows that come every few leaves would pull the chains together until the
-buffer stalls. Rows of up to three blocks cost at most 120 cycles and stay in order.
+Filler balance
+--------------
+
+Once the window is open, each slot position runs a long leaf, some filler and its next
+leaf. Filler is every compression that is not part of a chain of more than 16 blocks:
+parents, the second block of a group-level parent, group rows and leaves of up to one
+chunk. The leaf that a position starts in its *n*-th turn starts at
+
+    *s*\ (*n*) = *s*\ (0) + 40 *n* *B* + 40 *F*\ (*n*)
+
+where *B* is the leaf length in blocks and *F*\ (*n*) the filler compressions that the
+position took before. Consecutive leaves go to consecutive positions, so the gap between
+two leaf starts is the gap they had when the loop filled (10 *B* cycles, a quarter of a
+chain) plus 40 times the difference of the two positions' filler counts. The stagger holds
+when every position takes the same share of filler. Release 1.0 let the filler fall where
+it came. Parents are ready right after the second leaf of a pair ends, and a group row and
+its parent come every 2\ :sup:`L` leaves, so with four positions and a period of 2, 4 or 8
+leaves the same positions took the filler in every period. The gaps drifted until two
+chains ran together, and with the buffer full a position then stood empty until a chain
+freed a chunk (run 07).
+
+The scheduler therefore counts the filler compressions of each slot position from the
+start of the window, in four 6-bit counters. A count rises two cycles after its position's
+pick of a parent, a group-level parent's second block, or any block of a message of up to
+16 blocks. When all four counts are above 1 they drop by one together, and a count stops at
+63. A position is behind when four times its count is less than the sum of the four, and
+for a behind position a message of more than 16 blocks is not due. It takes a prepared
+parent or the held row first, and the leaf only when neither is there (rule 8). A position
+that is not behind takes the leaf whenever it is ready. The flag is registered one cycle
+ahead for the position that decides next, so the pick stays a choice among flags.
+
+Parents go only where they are ready, so most of the balance comes from the rows. Once the
+window is open, a group row of up to one chunk that reaches the head of the stream order,
+armed and with its first block written, is held aside at once while fewer than two rows
+are held, and the leaf behind it goes on. If that leaf is armed, written and due, it
+passes the row in the same pick. Otherwise the row is set aside in a cycle whose deciding
+position is not open, and the next cycle picks no new message. Held rows keep their order
+of arrival. A behind position takes the oldest held row that may go, and the row runs to
+its end there. With two shorter groups a row of each can wait, so neither group's rows
+fall on whichever position ends next. Left in stream order, a row would go there, 40 to
+640 cycles in one piece. Rows of a third group are held when a place is free and run in
+stream order otherwise.
+
+A held row of more than one block gives its context entry back while it waits (see Message
+table and arming). A position may claim an entry for any held row when the position is
+behind or when a pass of an open slot found nothing to do while the row waited (a flag
+per row that stays set until the row goes). While the next message to arm waits for a
+level-queue entry that only a parent can free, only the oldest held row is claimed,
+because that parent needs two free entries. A claim needs a free pool entry as the pick
+sees it, and a chain in its last block still owns its entry until its finalization. In a
+claim cycle and in the cycle after the pick, parent preparation and arming stand aside, and
+the row takes the lowest free pool entry in the cycle after its pick, which is why no
+second held row without an entry is picked in that cycle. A one-block row needs no entry
+of its own, as it finishes into the scratch entry. Arming counts one held row against its
+limit of two messages ahead of the picks.
+
+A table clear (abort, a packer error, a core reset and the end of every batch) empties
+the held rows with their claim flags, and the four filler counts stay at zero while the
+window is closed.
+
+These rules act only when the batch has a leaf of more than 16 blocks. On batches of
+short leaves the scheduler picks as in release 1.0.
 
 Message table and arming
 ------------------------
@@ -446,8 +529,13 @@ more than one block owns an entry from arming to the end of its last block, and 
 parent holds two (its children) until its issue. A group-level parent keeps its left entry
 as its chaining value. Its row digest is refilled into the right child's entry once the
 first compression has read that child, ahead of any other refill, so a group-level parent
-never holds more than two entries. Four long chains, one armed message and one prepared
-parent hold 4 + 1 + 2 = 7 entries, which is the pool at the default CTX_ENTRIES of 8.
+never holds more than two entries. At CTX_ENTRIES of 7 the pool has 6 entries. Four long
+chains, one armed message and one prepared parent would hold 4 + 1 + 2 = 7, so a prepared
+parent holds back the arming of the next leaf until the parent is issued. A held row that
+kept its entry while it waits would leave no room for a parent at all with four chains
+and an armed leaf running, so it gives the entry back when it is set aside and claims one
+again when it is picked (see Filler balance). With the held row keeping its entry, the 16
+shapes of run 07 lost 51 passes instead of none.
 
 Batch control
 -------------
@@ -474,20 +562,88 @@ rate, which must be at most 10.0 cycles per compression. The window leaves out t
 when the loop fills, and the narrow top of the tree, which no scheduler can keep busy.
 
 A slot position starts at most one compression every 40 cycles, so a window of *N* cycles
-holds at most 4 ceil(*N* / 40) compressions. Even with no slot position ever empty the
-ratio is thus 10.0 less a boundary term of a few compressions. For the workload run
-(about 68,000 cycles and 6,800 compressions) it cannot go below 9.994, in practice it is
-about 9.999, and each pass of a slot position that carries no job adds about 0.00015.
+holds at most 4 ceil(*N* / 40) compressions. With no slot position ever empty each position
+also starts one in every 40 cycles of the window, so the window holds at least
+4 floor(*N* / 40). The ratio is then 10.0 give or take a boundary term of a few
+compressions: for the workload run (about 68,000 cycles and 6,800 compressions) it lies
+between 9.994 and 10.006, in practice it is 9.999, and each pass of a slot position that
+carries no job adds about 0.00015.
 
-With no slot position ever empty, each of them also starts a compression in every 40
-cycles of the window, so the window holds at least 4 floor(*N* / 40) compressions. We
-guarantee that for batches of one height whose leaves are longer than one chunk, fed
-without gaps and drained at once. The bound and its conditions are given in the
-*Caribou-MTB interface*, section Rate. In such a batch the stream writes a block every two
-cycles, five times as fast as the loop reads one, the buffer holds the four staggered
-chains (see Block buffer), a leaf of more than one chunk is always due once the loop has
-filled, and parents take only the slot positions that find no leaf ready. Shorter groups,
-leaves of one chunk or less and a stalled stream can leave a slot position empty.
+Rate bound
+----------
+
+The *Caribou-MTB interface* (section Rate) guarantees COMPRESSIONS >= 4 floor(CYCLES / 40)
+less a deduction *D* for every batch with leaves longer than one chunk, fed without gaps
+and drained at once. Here we derive where *D* is 0 and what it is elsewhere. In such a
+batch the stream writes a block every two cycles, five times as fast as the loop reads one,
+so a leaf waits only for a free chunk, a context entry or a level-queue entry. A long leaf
+is due in the window unless its position is behind on filler, and parents and held rows
+take only positions that find no leaf due.
+
+*One height.* The four chains keep the quarter stagger of the loop fill, parents are the
+only filler (about 1% of the work) and the buffer holds the chains with two to four chunks
+to spare (see Block buffer). *D* is 0.
+
+*One shorter group with rows of up to one chunk.* The filler balance keeps every position's
+filler count within one held row of the mean, so one held row moves one position by at
+most 16 blocks, and the chain that it delays holds at most one chunk more when the next
+leaf starts. The next leaf's first chunk is then free when the three running chains at a
+quarter stagger, that chunk and the held row leave a spare *S* of at least 3 chunks: one
+for the row, one for the parents' share and one for the phase of a chain within its
+chunk. Counting as in the table of section Block buffer, *S* is 5 or more for leaves of 17
+to 80 blocks, 2 for 81 to 85, 3 or 4 for 86 to 96, 1 for 97 to 106 and 2 for 107 to 112
+blocks. A spare of 2 was our first estimate and is not enough: of 39 shapes with leaves of
+107 to 112 blocks and rows of 13 to 16 blocks, two miss the plain bound on the RTL: seven
+matrices of 256 columns at LOG2_HEIGHT 8 with one of 256 at 6 (16-block rows at level 2)
+by 1 compression, and six of 256 and one of 176 at 8 with the same group by 3. With *S* below 3 the
+next leaf can wait for a chunk. A chain frees a chunk every 640 cycles and three chains
+run, so one wait lasts at most 640 cycles, 16 compressions of one position, and a held
+row causes at most one wait before the wait itself restores the gap. This gives D_s = 16
+per row of the group for leaves of 81 to 85 and 97 to 112 blocks, and 0 otherwise. The
+deduction is loose. The 16 widest-row shapes of section Verification fall in this class
+and all meet the plain bound, and the worst case found, six matrices of 256 columns and
+one of 128 at LOG2_HEIGHT 8 (104-block leaves) with one of 256 columns at 6 (16-block rows),
+runs 275,049 cycles with 27,500 compressions, 4 under the plain bound and 1,020 over the
+deducted one.
+
+*Group rows longer than one chunk.* Such a row is not held, because it takes two or more
+chunks. It runs in one piece on the next position that ends and moves that position's next
+leaf by 40 *R* cycles, 1,280 for a row of 32 blocks, and the leaves after it start closer
+than a quarter of a chain. The next leaf's first block is written only when
+
+    floor(*a*\ :sub:`1` / 16) + floor(*a*\ :sub:`2` / 16) + floor(*a*\ :sub:`3` / 16) >= 3 *c* - 15 + *h*,
+
+where *a*\ :sub:`i` are the blocks the three running chains have issued, *c* the chunks of
+a leaf and *h* the held rows of another group. The sum grows by 3 every 640 cycles, so
+a wait lasts at most 640 ceil(*k* / 3) cycles with *k* = 3 *c* - 15 + *h*, that is 16
+ceil(*k* / 3) compressions, and each long row causes at most one wait. Splitting the row
+would park it with its chaining value in a context entry, and four leaf chains, the armed
+leaf and a parked row already fill the pool of 6, so no parent could be prepared. A long
+row needs two matrices of its group, so its batch has at most six tall matrices and leaves
+of at most 96 blocks. *k* is 3 for 81 to 96 blocks, 1 for 65 to 80 blocks with another
+group and 0 or less below. This is D_r. Measured, the waits are shorter: 13 waits for 16
+rows of 32 blocks in ``6:256 x 6, 4:256 x 2``, 29 for 32 in ``7:256 x 6, 5:256 x 2`` and 28
+for 32 rows of 25 blocks in ``8:256 x 6, 5:200 x 2``, each at most 344 cycles (8.6
+compressions) against the 640 allowed.
+
+*Two or more shorter groups.* Two held rows let a row of each of two groups wait, and the
+positions take equal shares of filler. What is left is the context pool. The rows of two
+groups and their group-level parents are then in the loop at once, and each row of more
+than one block holds an entry while it runs. A typical stall has two rows, a group-level
+parent and an ending leaf in the four slots with one of the 6 entries free. The parent of
+the last two leaves needs two entries to be prepared, so it waits, and the next leaf waits
+for the level-queue entry that this parent would free. At CTX_ENTRIES 8 the same scheduler
+met the plain bound on all 38 measured batches with two to seven groups, and at 7, 4 of
+them miss it by 1 to 5 compressions. We have not derived the length and number of these
+stalls. The deduction D_g = ceil(*N*\ :sub:`s` / 10), with *N*\ :sub:`s` the rows of the
+groups whose rows fit in a chunk, allows one pass per row. It rests on measured maxima: no
+stall lasted more than 4 passes, and there was at most one stall per six group rows (36 in
+the 224 rows of ``9:38,9:142,9:138,6:53,7:87,5:95``), so the allowance is 1.5 times the
+worst product measured.
+
+Release 1.0 held at most one row of more than three blocks, only when the leaf behind it
+was ready, kept its context entry, and let the filler fall on whichever position ended.
+Its chains drifted together on 7 of the 16 widest-row shapes with a group (run 07).
 
 
 Clocks, resets and modes
@@ -723,8 +879,21 @@ that covers each finding.
 
 The rate bound of the *Caribou-MTB interface* (section Rate) is best checked on leaves of
 64 blocks, such as four matrices of 256 columns at LOG2_HEIGHT 7, a batch of about 85,000
-cycles that the workload run adds after its measured batch. The bench checks the bound on
-every batch that meets its conditions. Several times in such a batch a chain crosses into its next chunk in the cycle in
+cycles that the workload run adds after its measured batch. The bench checks the bound,
+with its deduction, on every batch that meets its conditions, the workload's own batch
+and the kat run's included, and the stress run (``make stress``) on every random batch
+that qualifies.
+
+The shape runs are an extra bench of release 1.1's sign-off configuration, because the
+bench holds twelve runs and release 1.0's twelve stay as they are. Each runs one of the 16
+widest-row shapes of run 07 (``+test=shape +shapes=6_256x7_4_128``, seven matrices of 256
+columns at LOG2_HEIGHT 6 and one of 128 at 4), prints its figure and fails when the figure
+is over 10.0 or the bound is missed. Four more shape runs take the batch from
+plusargs (``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256``: eight matrices of 256 columns at
+LOG2_HEIGHT 8, matrix 6 with 128 columns and matrix 7 with 256 at LOG2_HEIGHT 6) and are
+held to their bound alone. They are the review's cases V1 and V2 of the *Caribou-MTB design
+review* and the two batches that showed a spare of 2 chunks to be too few (section Rate
+bound). Several times in such a batch a chain crosses into its next chunk in the cycle in
 which the last block of another message is issued, so two chunks are to be freed at once,
 and the chain's chunk goes back to the free list a cycle later. Had that free been lost,
 the buffer would stay a chunk short for the rest of the batch and the row stream would
@@ -756,15 +925,6 @@ take a matrix of LOG2_HEIGHT 0 beside one of 24. A START with heights 24, 4 and 
 groups at levels 20 and 19, the deepest that legal descriptors give. The twelve runs give
 the same outputs with this mutant as with the design.
 
-*Row packer's writing flag stuck at 0.* A message is named after its first chunk, and a
-free chunk may start a new message only while no message of that name still holds a
-chunk. The writing flag adds one more exclusion, the name of the message written just
-before, and the mutant drops it. That name can be taken only after the earlier message
-has been read completely, and chunks are interchangeable, so taking it instead of another
-free chunk changes nothing at the ports. The two differ only when that name is the one
-chunk left that may start a message. The design then holds the new message's first block,
-and soon the row stream, until another chunk is freed, while the mutant takes the chunk at
-once. This happens with one-block leaves between long group rows, as in the mixed run's
-batch of one matrix of one column at LOG2_HEIGHT 8 and seven matrices of about 256 columns
-at LOG2_HEIGHT 4, where the mutant's root leaves 188 cycles earlier. A check could catch
-this mutant only by requiring the design's extra wait, which no requirement asks for.
+*Row packer's writing flag stuck at 0 (release 1.0).* The flag excluded the name of the
+message written just before from the chunks that could start a new message. Release 1.1
+drops chunk names and the flag with them.
