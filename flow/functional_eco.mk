@@ -198,3 +198,18 @@ $(ECO_DIR)/frozen_except.checked: $(ECO_DIR)/frozen_except.toml eco/frozen_excep
 
 .PHONY: functional-eco-signoff-inputs functional-eco-except
 functional-eco-signoff-inputs: $(ECO_DIR)/design.json $(ECO_DIR)/frozen_except.checked $(ECO_FINAL).gds
+
+# Simulation and stress of the patched copy, as make sim and make stress do for the
+# release: make functional-eco-sim TEST='+test=shape +seed=1 +shapes=6_256x7_4_128'
+functional-eco-sim functional-eco-stress: private RTL_FILES := $(ECO_RTL_FILES)
+functional-eco-sim functional-eco-stress: private BENCH_FILES := $(ECO_SOURCE)/tb/caribou_mtb_tb.sv $(wildcard tb/models/*.v)
+functional-eco-sim functional-eco-stress: private BENCH_INCLUDES := $(ECO_SOURCE)/tb
+
+functional-eco-sim: $(ECO_SOURCE)/applied
+	$(call simulate,$(TEST))
+
+functional-eco-stress: $(ECO_SOURCE)/applied
+	python3 scripts/stress.py --simulate "$(STRESS_SIMULATE)" --seed $(STRESS_SEED) --count $(STRESS_COUNT) \
+		--jobs $(STRESS_JOBS) --out $(ECO_DIR)/stress
+
+.PHONY: functional-eco-sim functional-eco-stress

@@ -15,7 +15,8 @@ START = re.compile(r"^STRESS start batch (\d+) seed (\d+) shape (\S+) compressio
                    r"row_gap (\d+) row_stops (\d+) ready_gap (\d+) ready_stops (\d+) limit (\d+)")
 RESULT = re.compile(r"^STRESS batch (\d+) seed (\d+) shape (\S+) compressions (\d+) "
                     r"row_gap (\d+) row_stops (\d+) ready_gap (\d+) ready_stops (\d+) "
-                    r"result PASS cycles (\d+) window (\d+) (\d+) rate (\S+)")
+                    r"result PASS cycles (\d+) window (\d+) (\d+) rate (\S+)(?: bound (\S+))?")
+BOUND = re.compile(r"^batch \S+ seed 0x[0-9a-f]+: CYCLES (\d+) COMPRESSIONS (\d+), rate bound (\d+)")
 FAIL = re.compile(r"^BENCH FAIL (?:stress batch \d+ seed \d+ shape \S+|\S+): (.*)$")
 
 
@@ -32,6 +33,8 @@ class Run:
         self.read_to = 0
         self.partial = ""
         self.failure = None
+        self.bound = None
+        self.passed = False
         self.last_line_time = time.time()
         with open(self.log, "w") as out:
             self.process = subprocess.Popen(
@@ -74,13 +77,29 @@ def batch_record(match, result):
         "window_compressions": "",
         "rate": "",
         "reason": "",
+        "bound": "",
     }
     if result == "PASS":
         record["cycles"] = int(match.group(9))
         record["window_cycles"] = int(match.group(10))
         record["window_compressions"] = int(match.group(11))
         record["rate"] = "" if match.group(12) == "-" else float(match.group(12))
+        if match.group(13) not in (None, "-"):
+            record["bound"] = int(match.group(13))
     return record
+
+
+# The window of a batch that failed after the bench checked it against the rate bound
+def add_bound(record, match):
+    record["window_cycles"] = int(match.group(1))
+    record["window_compressions"] = int(match.group(2))
+    record["bound"] = int(match.group(3))
+    if record["window_compressions"]:
+        record["rate"] = round(record["window_cycles"] / record["window_compressions"], 3)
+
+
+def missed_bound(record):
+    return record["bound"] != "" and record["window_compressions"] < record["bound"]
 
 
 def gaps_text(record):
@@ -150,11 +169,14 @@ def main():
         time.sleep(1)
         for run in list(runs):
             ended = run.process.poll() is not None
-            passed = False
             for line in run.new_lines():
                 match = START.match(line)
                 if match:
                     run.started[int(match.group(2))] = match
+                    run.bound = None
+                match = BOUND.match(line)
+                if match:
+                    run.bound = match
                 match = RESULT.match(line)
                 if match:
                     run.finished.add(int(match.group(2)))
@@ -164,7 +186,7 @@ def main():
                 if match and run.failure is None:
                     run.failure = match.group(1)
                 if line.strip() == "BENCH PASS":
-                    passed = True
+                    run.passed = True
             if not ended and time.time() - run.last_line_time > args.quiet_seconds:
                 run.stop()
                 run.failure = f"no output for {args.quiet_seconds} s of wall time, simulation stopped"
@@ -172,7 +194,7 @@ def main():
             if not ended:
                 continue
             runs.remove(run)
-            if passed and run.process.returncode == 0 and len(run.finished) == run.count:
+            if run.passed and run.process.returncode == 0 and len(run.finished) == run.count:
                 continue
 
             # The batch that was running fails, and the rest of the range runs again
@@ -182,6 +204,8 @@ def main():
                 failed = open_seeds[0]
                 record = batch_record(run.started[failed], "FAIL")
                 record["reason"] = reason
+                if run.bound:
+                    add_bound(record, run.bound)
                 records.append(record)
                 print_record(record)
                 again = f"  log {run.log}; again: make stress STRESS_SEED={failed} STRESS_COUNT=1"
@@ -201,7 +225,8 @@ def main():
                         records.append({"seed": seed, "shape": "", "compressions": "", "row_gap": 0,
                                         "row_stops": 0, "ready_gap": 0, "ready_stops": 0,
                                         "result": "NOT RUN", "cycles": "", "window_cycles": "",
-                                        "window_compressions": "", "rate": "", "reason": reason})
+                                        "window_compressions": "", "rate": "", "reason": reason,
+                                        "bound": ""})
 
     # Batch table and summary
     records.sort(key=lambda record: record["seed"])
@@ -215,6 +240,8 @@ def main():
     not_run = [record for record in records if record["result"] == "NOT RUN"]
     rated = [record for record in passed if record["rate"] != ""]
     free = [record for record in rated if free_streams(record)]
+    bounded = [record for record in records if record["bound"] != ""]
+    missed = [record for record in bounded if missed_bound(record)]
     wall = time.time() - began
 
     lines = [f"stress: {len(records)} batches, {len(passed)} passed, {len(failed)} failed, "
@@ -228,6 +255,11 @@ def main():
         worst = max(free, key=lambda record: record["rate"])
         lines.append(f"worst rate with both streams free {worst['rate']:.3f}: seed {worst['seed']} "
                      f"shape {worst['shape']}")
+    lines.append(f"rate bound: {len(bounded)} batches under it, {len(missed)} missed it")
+    for record in missed:
+        lines.append(f"missed the rate bound: seed {record['seed']} shape {record['shape']}: "
+                     f"COMPRESSIONS {record['window_compressions']} with "
+                     f"CYCLES {record['window_cycles']}, bound {record['bound']}")
     for record in failed:
         lines.append(f"failed: seed {record['seed']} shape {record['shape']} ({gaps_text(record)}): "
                      f"{record['reason']}")
