@@ -742,10 +742,10 @@ index e957635..a7a090e 100644
                      ctx_free[i] <= 1'b1;
                  end
 diff --git a/tb/caribou_mtb_tb.sv b/tb/caribou_mtb_tb.sv
-index f9c660a..7c2fce0 100644
+index f9c660a..f17cfc5 100644
 --- a/tb/caribou_mtb_tb.sv
 +++ b/tb/caribou_mtb_tb.sv
-@@ -1084,31 +1084,111 @@ module caribou_mtb_tb;
+@@ -1084,31 +1084,112 @@ module caribou_mtb_tb;
      end
    endtask
  
@@ -758,9 +758,9 @@ index f9c660a..7c2fce0 100644
 +  // Rate bound: the least COMPRESSIONS for a window of CYCLES in a batch fed and drained
 +  // without a gap, or -1 for a batch whose leaves fit in one chunk (1,024 bytes). Three
 +  // deductions come off 4 floor(CYCLES / 40):
-+  //   D_g, stalls on the context pool, one pass per ten short rows with two or more groups
++  //   D_g, stalls on the context pool, one pass per ten group rows with two or more groups
 +  //   D_r, a wait for a free chunk after each group row longer than one chunk
-+  //   D_s, a wait after each held row when one group leaves fewer than three spare chunks
++  //   D_s, a wait after each held row when the held rows leave fewer than three spare chunks
 +  // The terms are kept in rate_terms for the check line.
 +  string rate_terms;
 +
@@ -812,18 +812,19 @@ index f9c660a..7c2fce0 100644
 -    return columns > 256;
 +    chunks = (leaf_blocks + 15) / 16;
 +
-+    deduct_groups = (groups >= 2) ? (short_rows + 9) / 10 : 0;
++    deduct_groups = (groups >= 2) ? (short_rows + long_rows + 9) / 10 : 0;
 +
-+    held = (short_groups > 0) ? 1 : 0;
++    // Up to two rows of up to one chunk can be held, of one group or of two
++    held = (short_groups > 0) ? 2 : 0;
 +    deficit = 3 * chunks - 15 + held;
 +    deduct_long = (deficit > 0) ? 16 * ((deficit + 2) / 3) * long_rows : 0;
 +
 +    // Chunks left over when a leaf starts: the three chains at a quarter stagger, the
-+    // next leaf's first chunk and the held row
-+    spare = 16 - 2;
++    // next leaf's first chunk and the held rows
++    spare = 16 - 1 - held;
 +    for (int j = 1; j <= 3; j++) spare -= chunks - (j * leaf_blocks / 4) / 16;
 +    deduct_spare = 0;
-+    if (groups == 1 && short_groups == 1 && spare < 3)
++    if (short_groups > 0 && spare < 3)
 +      deduct_spare = 16 * ((3 - spare + 2) / 3) * short_rows;
 +
 +    least = 4 * (longint'(cycles) / 40) - deduct_groups - deduct_long - deduct_spare;
@@ -875,7 +876,7 @@ index f9c660a..7c2fce0 100644
    endtask
  
    // A slot position starts one compression in 40 cycles at most, and the window lies
-@@ -1311,6 +1391,125 @@ module caribou_mtb_tb;
+@@ -1311,6 +1392,125 @@ module caribou_mtb_tb;
      rate_figure("cycles_per_compression_oneblock");
    endtask
  
@@ -1001,7 +1002,7 @@ index f9c660a..7c2fce0 100644
    // Seeded shuffle of the shapes over the matrix numbers
    function automatic batch_t shuffled_batch(int matrices, int heights[8], int columns[8],
                                              bit [31:0] data_seed);
-@@ -2946,8 +3145,9 @@ module caribou_mtb_tb;
+@@ -2946,8 +3146,9 @@ module caribou_mtb_tb;
      rate_text = (compressions == 0) ? "-" : $sformatf("%0.3f", rate);
      $display("STRESS batch %0d seed %0d shape %s compressions %0d %s result PASS %s", number,
               batch_seed, shape, total, gaps,
@@ -1013,7 +1014,7 @@ index f9c660a..7c2fce0 100644
      test_name = "stress";
  
      stress_passed++;
-@@ -2969,7 +3169,8 @@ module caribou_mtb_tb;
+@@ -2969,7 +3170,8 @@ module caribou_mtb_tb;
      draw_only = $test$plusargs("stress_draw");
      for (int n = 0; n < stress_count; n++) stress_run_batch(n, 32'(seed) + 32'(n), draw_only);
      if (draw_only) return;
@@ -1023,7 +1024,7 @@ index f9c660a..7c2fce0 100644
      $display("STRESS worst rate %0.3f (%s), with free streams %0.3f (%s)", stress_worst,
               stress_worst_text, stress_free_worst, stress_free_worst_text);
    endtask
-@@ -2979,6 +3180,18 @@ module caribou_mtb_tb;
+@@ -2979,6 +3181,18 @@ module caribou_mtb_tb;
  
    longint watchdog_ns;
  
@@ -1042,7 +1043,7 @@ index f9c660a..7c2fce0 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -3002,6 +3215,7 @@ module caribou_mtb_tb;
+@@ -3002,6 +3216,7 @@ module caribou_mtb_tb;
      case (test_name)
        "workload", "extremes", "backpressure", "mixed", "kat", "errors": watchdog_ns = 2_000_000;
        "stress": watchdog_ns = 64'd1_000_000_000_000;
@@ -1050,7 +1051,7 @@ index f9c660a..7c2fce0 100644
        default: watchdog_ns = 1_000_000;
      endcase
  
-@@ -3048,6 +3262,7 @@ module caribou_mtb_tb;
+@@ -3048,6 +3263,7 @@ module caribou_mtb_tb;
        "start_status": test_start_status();
        "kat": test_kat();
        "stress": test_stress();

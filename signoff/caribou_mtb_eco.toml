@@ -79,8 +79,8 @@ layers = ["V7", "M8", "V8", "M9"]
 reason = "a functional ECO on release 1.0's routed database keeps the macros, the pins, the power grid above M7 and every cell outside the change; the cells that it removed or moved are listed by make"
 
 # The 16 widest-row shapes of run 07, one a run, each failing on a miss of the rate bound
-# or on a figure over 10.0, then four batches from plusargs held to their bound alone:
-# review rows V1 and V2 and the two that showed a spare of two chunks to be too few
+# or on a figure over 10.0, then five batches from plusargs held to their bound alone:
+# review rows V1, V2 and W3 and the two that showed a spare of two chunks to be too few
 [[extra_bench]]
 top = "caribou_mtb_tb"
 files = ["build/eco/source/tb/caribou_mtb_tb.sv"]
@@ -105,7 +105,8 @@ plusargs = [
   "+test=shape +seed=1 +tall_log2=6 +matrices=3 +m0=6 +c0=256 +m1=6 +c1=1 +m2=5 +c2=40",
   "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256",
   "+test=shape +seed=1 +tall_log2=8 +m7=6 +c7=256",
-  "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=176 +m7=6 +c7=256"
+  "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=176 +m7=6 +c7=256",
+  "+test=shape +seed=1 +tall_log2=10 +matrices=8 +m4=8 +c4=256 +m5=8 +c5=256 +m6=6 +c6=256 +m7=6 +c7=256"
 ]
 
 # Sustained rate of each shape
