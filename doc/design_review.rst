@@ -264,8 +264,8 @@ rows V1 to V9. The rate figures of a row come from the RTL with the testbench's 
        for a chunk. The RTL gives 275,049 cycles and 27,500 compressions against 27,504.
      - serious
      - The guarantee was stated too wide. The spare *S* is now derived for every leaf
-       length, and one group with a spare under 3 chunks (leaves of 81 to 85 and 97 to
-       112 blocks) gets the deduction D_s.
+       length, and a batch with short rows and a spare under 3 chunks gets the deduction
+       D_s (leaves of 81 to 95 and 97 to 112 blocks, after row W1).
      - extra bench shape run ``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256`` (bound with
        D_s)
    * - V3
@@ -315,6 +315,102 @@ rows V1 to V9. The rate figures of a row come from the RTL with the testbench's 
      - A table clear empties the held rows and their flags, and the counts stay at zero
        while the window is closed.
      - bench runs abort, errors and core_reset
+
+A second review of the plan as built (two held rows, the bound with its deductions and
+the functional ECO) gave rows W1 to W12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - One group whose rows come every two leaves can have two rows held at once (five
+       matrices of 256 columns and one of 128 at LOG2_HEIGHT 8, one of 256 at 7), so a
+       spare counted with one held row overstates what the buffer has.
+     - serious
+     - The spare counts two held rows for every batch with short rows. The RTL gives
+       245,445 cycles and 24,545 compressions against a plain bound of 24,544.
+     - testbench rate bound (spare with two rows)
+   * - W2
+     - Two groups of short rows with leaves of 81 to 95 blocks (five of 256 and one of 64
+       at 8, one of 256 at 7, one of 256 at 6) had only D_g, though the buffer has a
+       spare of 1 there.
+     - serious
+     - D_s applies to every batch with short rows, any number of groups. The RTL gives
+       246,609 cycles and 24,661 compressions against a plain bound of 24,660.
+     - testbench rate bound (D_s with two groups)
+   * - W3
+     - Groups with rows longer than a chunk did not count in D_g: four of 256 at
+       LOG2_HEIGHT 10, two of 256 at 8 and two of 256 at 6 had D = 0, and the RTL misses
+       the plain bound by 4 (766,868 cycles, 76,680 compressions).
+     - serious
+     - D_g counts the rows of every group (32 here).
+     - extra bench shape run ``+tall_log2=10 +matrices=8 +m4=8 +c4=256 +m5=8 +c5=256 +m6=6
+       +c6=256 +m7=6 +c7=256``
+   * - W4
+     - The interface said the specification derives every term, but D_g rests on measured
+       stalls.
+     - minor
+     - The interface calls D_g an allowance taken from measurement.
+     - none (document)
+   * - W5
+     - The ECO method as written put a new register on its nearest neighbour's clock leaf
+       whatever clock gate that leaf is behind, and had no step for clock-gate enables.
+     - serious as written
+     - The stage takes the neighbour among registers that share the new register's clock
+       net in the patched netlist, treats clock-gate enables as endpoints and stops on a
+       new clock gate. The specification now says so. Release 1.1 adds registers only on
+       the ungated clock.
+     - equivalence of the ECO netlist (strict, register by register) and the clock-tree
+       check of run 12
+   * - W6
+     - A removed register that ends its chain has no successor, and a rising-edge register
+       inserted among falling-edge ones would change the shift.
+     - serious as written
+     - The chain's scan-out buffer takes the removed register's scan input. The design has
+       no falling-edge register.
+     - scan shift check of run 12
+   * - W7
+     - The plan did not say whether a free flag seen at a pick counts an allocation made
+       in the same cycle.
+     - minor
+     - Stated: every allocation clears its flag in the cycle it is made.
+     - none (document)
+   * - W8
+     - Claiming only the oldest held row does not keep two entries free for a waiting
+       parent.
+     - minor
+     - Reworded: the parent can wait until both rows have gone, and no new row is held
+       meanwhile, so it cannot hang.
+     - stress run (no hang in 300 batches)
+   * - W9
+     - The context file section counted eight owned entries, ignoring the scratch entry.
+     - minor
+     - Corrected for CTX_ENTRIES 7.
+     - none (document)
+   * - W10
+     - The occupancy table gave 860 cycles where its own counting gives 854.
+     - minor
+     - Corrected.
+     - none (document)
+   * - W11
+     - The Verification section described a plusargs batch wrongly.
+     - minor
+     - Corrected.
+     - none (document)
+   * - W12
+     - The frozen check's list of removed and moved cells is written by the ECO stage
+       itself, so it would pass whatever the stage moved, clock-tree cells included.
+     - minor
+     - The specification gives what the list holds for release 1.1 (four clock leaf
+       buffers left without sinks among the removed cells, no clock cell moved), and the
+       clock-tree check runs on the result.
+     - clock-tree check of run 12
 
 Not reviewed
 ============

@@ -333,22 +333,22 @@ Below, *B* is the leaf length in blocks (the tallest matrices' bytes over 64, ro
 and *c* = ceil(*B* / 16) its chunks. A group is a set of shorter matrices of one height,
 with 2^LOG2_HEIGHT rows, and its row is the group's bytes over 64, rounded up, in blocks.
 
-* D_g is 0 with at most one shorter group. With two or more it is ceil(*N*\ :sub:`s` / 10),
-  where *N*\ :sub:`s` counts the rows of the groups whose rows are at most 16 blocks.
+* D_g is 0 with at most one shorter group. With two or more it is ceil(*N* / 10), where
+  *N* counts the rows of every shorter group. Unlike the other terms it is an allowance
+  taken from measured stalls, not derived.
 * D_r is 16 ceil(*k* / 3) for every row of a group whose rows are longer than 16 blocks,
-  where *k* = 3 *c* - 15 + *h* and *h* is 1 if another group has rows of at most 16
-  blocks, else 0. It is 0 where *k* is 0 or less (leaves of up to 80 blocks with no other
-  group, for example).
-* D_s applies to one shorter group with rows of at most 16 blocks. It is 0 when the
-  spare *S* = 14 - *H* is at least 3, where *H* is the sum over *j* = 1, 2, 3 of
-  *c* - floor(floor(*j* *B* / 4) / 16). Otherwise (leaves of 81 to 85 and of 97 to 112
-  blocks) it is 16 ceil((3 - *S*) / 3) for every row of the group.
+  where *k* = 3 *c* - 15 + *h*, and *h* is 2 if a group has rows of at most 16 blocks,
+  else 0. It is 0 where *k* is 0 or less.
+* D_s applies when a group has rows of at most 16 blocks. The spare is
+  *S* = 13 - *H*, where *H* is the sum over *j* = 1, 2, 3 of
+  *c* - floor(floor(*j* *B* / 4) / 16). With *S* of 3 or more D_s is 0. Otherwise it is
+  16 ceil((3 - *S*) / 3) for every row of the groups whose rows are at most 16 blocks.
 
-D is 0 for a batch of one height and for one shorter group whose rows fit in a chunk with
-leaves of 17 to 80 or 86 to 96 blocks. The widest-row shapes with a group (leaves of 97 to
-112 blocks) get D_s, although all 16 that the specification lists (section Verification)
-meet the plain bound. The *Caribou-MTB specification* (section Rate bound) derives each
-term and gives the measured figures against it.
+D is 0 for a batch of one height, and for one shorter group whose rows fit in a chunk
+with leaves of 17 to 80 or of 96 blocks. The widest-row shapes with a group (leaves of 97
+to 112 blocks) get D_s, although all 16 that the specification lists (section
+Verification) meet the plain bound. The *Caribou-MTB specification* (section Rate bound)
+derives D_r and D_s and gives the measured figures against every term.
 
 For example, four matrices of 256 columns with LOG2_HEIGHT 7 give CYCLES = 80,521 and
 COMPRESSIONS = 8,053, one above the bound of 8,052, and the workload batch (seven matrices

@@ -309,8 +309,9 @@ R3   chaining value for finalization
 
 Each compression owns one entry from issue until its result is consumed. Four slots need
 four entries, chains keep theirs across blocks, and the rest hold digests that wait for a
-sibling or a node. With 8 entries, four can be running chains while four hold the children
-of the next two parents. Fewer entries mainly stall the narrow top of the tree, where
+sibling or a node. The last entry is a scratch entry (see Message table and arming), so at
+the design's CTX_ENTRIES of 7 six entries are owned: four running chains and the two
+children of the next parent. Fewer entries mainly stall the narrow top of the tree, where
 parents form a serial chain.
 
 
@@ -357,7 +358,7 @@ Leaf blocks     Three chains at  With the next leaf's       Shortest gap between
 ==============  ===============  =========================  ===========================
 64              6                8                          any
 96              10               12                         640 cycles (960)
-112             12               14                         860 cycles (1,120)
+112             12               14                         854 cycles (1,120)
 128             12               13, no group possible      1,067 cycles (1,280)
 ==============  ===============  =========================  ===========================
 
@@ -365,7 +366,7 @@ A leaf of 128 blocks takes eight matrices of 256 columns, so that batch has no g
 holds no row. With a group the leaf is at most 112 blocks, and the buffer holds the chains,
 the held row and the next leaf's first chunk with two chunks to spare. Those two chunks are
 the stagger error that the scheduler may make: for leaves of 112 blocks the gap between
-two leaf starts may shrink from 1,120 to 860 cycles before the next leaf waits for a
+two leaf starts may shrink from 1,120 to 854 cycles before the next leaf waits for a
 chunk.
 
 Level queues
@@ -492,10 +493,13 @@ behind or when a pass of an open slot found nothing to do while the row waited (
 per row that stays set until the row goes). While the next message to arm waits for a
 level-queue entry that only a parent can free, only the oldest held row is claimed,
 because that parent needs two free entries. A claim needs a free pool entry as the pick
-sees it, and a chain in its last block still owns its entry until its finalization. In a
-claim cycle and in the cycle after the pick, parent preparation and arming stand aside, and
-the row takes the lowest free pool entry in the cycle after its pick, which is why no
-second held row without an entry is picked in that cycle. A one-block row needs no entry
+sees it, and a chain in its last block still owns its entry until its finalization. The
+free flags are registers that every allocation clears in the cycle it is made. In a claim
+cycle and in the cycle after the pick, parent preparation and arming stand aside, and the
+row takes the lowest free pool entry in the cycle after its pick, which is why no second
+held row without an entry is picked in that cycle. Claiming only the oldest row while the
+next message waits keeps the second row from taking an entry then, but a parent can still
+wait until both rows have gone, as no new row is held while the next message waits. A one-block row needs no entry
 of its own, as it finishes into the scratch entry. Arming counts one held row against its
 limit of two messages ahead of the picks.
 
@@ -584,27 +588,28 @@ take only positions that find no leaf due.
 only filler (about 1% of the work) and the buffer holds the chains with two to four chunks
 to spare (see Block buffer). *D* is 0.
 
-*One shorter group with rows of up to one chunk.* The filler balance keeps every position's
-filler count within one held row of the mean, so one held row moves one position by at
-most 16 blocks, and the chain that it delays holds at most one chunk more when the next
-leaf starts. The next leaf's first chunk is then free when the three running chains at a
-quarter stagger, that chunk and the held row leave a spare *S* of at least 3 chunks: one
-for the row, one for the parents' share and one for the phase of a chain within its
-chunk. Counting as in the table of section Block buffer, *S* is 5 or more for leaves of 17
-to 80 blocks, 2 for 81 to 85, 3 or 4 for 86 to 96, 1 for 97 to 106 and 2 for 107 to 112
-blocks. A spare of 2 was our first estimate and is not enough: of 39 shapes with leaves of
-107 to 112 blocks and rows of 13 to 16 blocks, two miss the plain bound on the RTL: seven
-matrices of 256 columns at LOG2_HEIGHT 8 with one of 256 at 6 (16-block rows at level 2)
-by 1 compression, and six of 256 and one of 176 at 8 with the same group by 3. With *S* below 3 the
-next leaf can wait for a chunk. A chain frees a chunk every 640 cycles and three chains
-run, so one wait lasts at most 640 cycles, 16 compressions of one position, and a held
-row causes at most one wait before the wait itself restores the gap. This gives D_s = 16
-per row of the group for leaves of 81 to 85 and 97 to 112 blocks, and 0 otherwise. The
-deduction is loose. The 16 widest-row shapes of section Verification fall in this class
-and all meet the plain bound, and the worst case found, six matrices of 256 columns and
-one of 128 at LOG2_HEIGHT 8 (104-block leaves) with one of 256 columns at 6 (16-block rows),
-runs 275,049 cycles with 27,500 compressions, 4 under the plain bound and 1,020 over the
-deducted one.
+*Groups with rows of up to one chunk.* The filler balance keeps every position's filler
+count within one held row of the mean, so one held row moves one position by at most 16
+blocks, and the chain that it delays holds at most one chunk more when the next leaf
+starts. Up to two rows can be held, of one group or of two, so we count both. The next
+leaf's first chunk is then free when the three running chains at a quarter stagger, that
+chunk and two held rows leave a spare *S* of at least 3 chunks: one for the row, one for
+the parents' share and one for the phase of a chain within its chunk. Counting as in the
+table of section Block buffer, *S* is 4 or more for leaves of 17 to 80 blocks, 1 for 81
+to 85, 2 for 86 to 95, 3 for 96, 0 for 97 to 106 and 1 for 107 to 112 blocks. A spare of 2
+with one held row counted was our first estimate and is not enough: of 39 shapes with
+leaves of 107 to 112 blocks and rows of 13 to 16 blocks, two miss the plain bound on the
+RTL, seven matrices of 256 columns at LOG2_HEIGHT 8 with one of 256 at 6 (16-block rows at
+level 2) by 1 compression, and six of 256 and one of 176 at 8 with the same group by 3.
+With *S* below 3 the next leaf can wait for a chunk. A chain frees a chunk every 640
+cycles and three chains run, so one wait lasts at most 640 cycles, 16 compressions of one
+position, and a held row causes at most one wait before the wait itself restores the gap.
+This gives D_s = 16 per row of the groups with rows of up to one chunk where *S* is below
+3, and 0 otherwise. The deduction is loose. The 16 widest-row shapes of section
+Verification fall in this class and all meet the plain bound, and the worst case found,
+six matrices of 256 columns and one of 128 at LOG2_HEIGHT 8 (104-block leaves) with one of
+256 columns at 6 (16-block rows), runs 275,049 cycles with 27,500 compressions, 4 under
+the plain bound and 1,020 over the deducted one.
 
 *Group rows longer than one chunk.* Such a row is not held, because it takes two or more
 chunks. It runs in one piece on the next position that ends and moves that position's next
@@ -614,17 +619,22 @@ than a quarter of a chain. The next leaf's first block is written only when
     floor(*a*\ :sub:`1` / 16) + floor(*a*\ :sub:`2` / 16) + floor(*a*\ :sub:`3` / 16) >= 3 *c* - 15 + *h*,
 
 where *a*\ :sub:`i` are the blocks the three running chains have issued, *c* the chunks of
-a leaf and *h* the held rows of another group. The sum grows by 3 every 640 cycles, so
-a wait lasts at most 640 ceil(*k* / 3) cycles with *k* = 3 *c* - 15 + *h*, that is 16
-ceil(*k* / 3) compressions, and each long row causes at most one wait. Splitting the row
-would park it with its chaining value in a context entry, and four leaf chains, the armed
-leaf and a parked row already fill the pool of 6, so no parent could be prepared. A long
-row needs two matrices of its group, so its batch has at most six tall matrices and leaves
-of at most 96 blocks. *k* is 3 for 81 to 96 blocks, 1 for 65 to 80 blocks with another
-group and 0 or less below. This is D_r. Measured, the waits are shorter: 13 waits for 16
-rows of 32 blocks in ``6:256 x 6, 4:256 x 2``, 29 for 32 in ``7:256 x 6, 5:256 x 2`` and 28
-for 32 rows of 25 blocks in ``8:256 x 6, 5:200 x 2``, each at most 344 cycles (8.6
-compressions) against the 640 allowed.
+a leaf and *h* the rows of other groups that can be held (2 when a group has rows of up to
+one chunk, else 0). The sum grows by 3 every 640 cycles, so a wait lasts at most
+640 ceil(*k* / 3) cycles with *k* = 3 *c* - 15 + *h*, that is 16 ceil(*k* / 3)
+compressions, and each long row causes at most one wait. A long row needs two matrices of
+its group, so its batch has at most six tall matrices and leaves of at most 96 blocks. *k*
+is then 3 or 5 for 81 to 96 blocks, 0 or 2 for 65 to 80 and below 0 for shorter leaves.
+This is D_r. Measured, the waits are shorter: 13 waits for 16 rows of 32 blocks in
+``6:256 x 6, 4:256 x 2``, 29 for 32 in ``7:256 x 6, 5:256 x 2`` and 28 for 32 rows of 25
+blocks in ``8:256 x 6, 5:200 x 2``, each at most 344 cycles (8.6 compressions) against the
+640 allowed. This class is not reached by the fixed memories alone but by the policy: a
+long row runs whole, and splitting it in the RTL as it stands would park it with its
+chaining value in a context entry, which with four leaf chains and the armed leaf fills
+the pool of 6. The scheduling model (``model/mtb_schedule.py``) has a policy that shares a
+long row out over the positions (``spread``, ``spreadlong``). It brings the first two
+shapes above to 2 empty passes each and the plain bound, and the third to 2 compressions
+under it. That policy was not built.
 
 *Two or more shorter groups.* Two held rows let a row of each of two groups wait, and the
 positions take equal shares of filler. What is left is the context pool. The rows of two
@@ -635,11 +645,13 @@ the last two leaves needs two entries to be prepared, so it waits, and the next 
 for the level-queue entry that this parent would free. At CTX_ENTRIES 8 the same scheduler
 met the plain bound on all 38 measured batches with two to seven groups, and at 7, 4 of
 them miss it by 1 to 5 compressions. We have not derived the length and number of these
-stalls. The deduction D_g = ceil(*N*\ :sub:`s` / 10), with *N*\ :sub:`s` the rows of the
-groups whose rows fit in a chunk, allows one pass per row. It rests on measured maxima: no
-stall lasted more than 4 passes, and there was at most one stall per six group rows (36 in
-the 224 rows of ``9:38,9:142,9:138,6:53,7:87,5:95``), so the allowance is 1.5 times the
-worst product measured.
+stalls. The allowance D_g = ceil(*N* / 10), with *N* the rows of every shorter group,
+allows one pass per row. It rests on measured maxima: no stall lasted more than 4 passes,
+and there was at most one stall per six group rows (36 in the 224 rows of
+``9:38,9:142,9:138,6:53,7:87,5:95``), so the allowance is 1.5 times the worst product
+measured. Rows longer than a chunk count too: four matrices of 256 columns at LOG2_HEIGHT
+10 with two of 256 at 8 and two of 256 at 6 (two groups of 32-block rows) miss the plain
+bound by 4 compressions and meet the allowance of 32 by 28.
 
 Release 1.0 held at most one row of more than three blocks, only when the leaf behind it
 was ready, kept its context entry, and let the filler fall on whichever position ended.
@@ -842,6 +854,57 @@ chains are where a lost re-entry cycle shows. A second run repeats the check on 
 leaves. The workload also gives the switching activity for power.
 
 
+Functional ECO of release 1.1
+=============================
+
+Release 1.1 is release 1.0's routed database with the scheduler change carried into it,
+the way a change reaches a block that the cluster has already integrated. The outline,
+pins, macros, power grid and clock tree stay where they are. Release 1.0's RTL, testbench
+and flow scripts are unchanged, so make still rebuilds its database. The change is a patch
+(``eco/rate_fix.patch``) that make applies to a copy of ``rtl/``, ``tb/`` and ``tests/``
+under the build folder.
+
+The patched copy is synthesized with release 1.0's script and constraints, and registers
+keep their names. The ECO stage (``flow/functional_eco.tcl``) starts from release 1.0's
+final database and compares the two synthesized netlists endpoint by endpoint
+(``scripts/eco_cones.py``). Every register input, memory pin or output port whose cone
+changed gets the patched netlist's cone as new gates under new names, and the cone's leaves
+are tied to the database's nets of the same registers, ports and memory outputs. Gate and
+net names differ between the netlists, so only whole nets that match in structure are
+reused. A new register is a scan flop on the clock leaf and scan enable of its nearest
+neighbour among the registers that share its clock net in the patched netlist, the same
+clock gate included, and goes into that neighbour's chain just ahead of it. A register
+whose clock net changes moves the same way, and clock-gate enables are endpoints like
+register inputs. The stage stops if the patch adds a memory or a clock gate, or a
+register on a clock that no register of the database has. A removed register's successor
+on its chain, or the chain's scan-out buffer where it was the last, takes its scan input,
+so no chain changes its ends. Every register of the design is clocked on the rising edge,
+so an inserted register never lands in a chain among falling-edge ones. Cells
+whose outputs then reach nothing are swept, round after round. New cells start at the mean
+of their neighbours and are legalized with every old cell locked. Only nets whose pins
+changed or moved are rerouted. Repair first sizes and buffers the new logic with the old
+cells held, and frees old cells only where a miss is left, with the flow's margins at SS
+and FF. The layout is then filled and written.
+
+The comparison of the two netlists rests partly on random signatures, which can miss a
+change that shows only on rare inputs. The equivalence proof of the ECO's netlist against
+the patched synthesis therefore closes the loop: a point that it still finds different is
+added to the list of changed points and the stage runs again, up to eight rounds. Release
+1.1 closed in the first. Together with the proof of the patched synthesis against the
+patched RTL this carries the proof from the patched RTL to the final netlist.
+
+Release 1.1's sign-off configuration (``signoff/caribou_mtb_eco.toml``) holds the same
+locked limits, and its frozen table compares the final layout with release 1.0's. It keeps
+placement, pins, pin order, outline, ports and the wires of V7 to M9 (the upper power
+grid). The cells that the ECO removed or moved are listed in ``eco/frozen_except.toml``,
+which make writes from the stage's own list and checks before sign-off. Because that list
+comes from the stage, a reader should look at what it holds: for release 1.1, 6,707
+removed cells (logic of the old cones, 92 registers and four clock leaf buffers whose every
+sink was a removed register) and 3 moved ones (two logic cells and a repair buffer). The
+clock tree's other cells stay where they were, and the clock-tree check runs on the
+result.
+
+
 Verification
 ============
 
@@ -888,11 +951,11 @@ The shape runs are an extra bench of release 1.1's sign-off configuration, becau
 bench holds twelve runs and release 1.0's twelve stay as they are. Each runs one of the 16
 widest-row shapes of run 07 (``+test=shape +shapes=6_256x7_4_128``, seven matrices of 256
 columns at LOG2_HEIGHT 6 and one of 128 at 4), prints its figure and fails when the figure
-is over 10.0 or the bound is missed. Four more shape runs take the batch from
-plusargs (``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256``: eight matrices of 256 columns at
-LOG2_HEIGHT 8, matrix 6 with 128 columns and matrix 7 with 256 at LOG2_HEIGHT 6) and are
-held to their bound alone. They are the review's cases V1 and V2 of the *Caribou-MTB design
-review* and the two batches that showed a spare of 2 chunks to be too few (section Rate
+is over 10.0 or the bound is missed. Five more shape runs take the batch from
+plusargs (``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256``: six matrices of 256 columns and
+one of 128 at LOG2_HEIGHT 8, and one of 256 at 6) and are held to their bound alone. They
+are the review's cases V2 and W3 of the *Caribou-MTB design review*, its case V1 and the
+two batches that showed a spare of 2 chunks with one held row to be too few (section Rate
 bound). Several times in such a batch a chain crosses into its next chunk in the cycle in
 which the last block of another message is issued, so two chunks are to be freed at once,
 and the chain's chunk goes back to the free list a cycle later. Had that free been lost,
