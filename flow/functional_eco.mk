@@ -213,3 +213,17 @@ functional-eco-stress: $(ECO_SOURCE)/applied
 		--jobs $(STRESS_JOBS) --out $(ECO_DIR)/stress
 
 .PHONY: functional-eco-sim functional-eco-stress
+
+# Picture of the ECO's final layout, drawn as release 1.0's, for the README
+$(ECO_LAYOUT_DIR)/layout.png: $(ECO_FINAL).gds flow/picture_gds.py
+	klayout -zz -r flow/picture_gds.py -rd gds=$(ECO_FINAL).gds -rd def_file=$(ECO_FINAL).def \
+		-rd lef="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef" \
+		-rd png=$@ -rd width=1000 > $(ECO_LAYOUT_DIR)/layout_picture.log 2>&1 \
+		|| { cat $(ECO_LAYOUT_DIR)/layout_picture.log; exit 1; }
+	cat $(ECO_LAYOUT_DIR)/layout_picture.log
+	test -s $@
+
+layout-picture: $(ECO_LAYOUT_DIR)/layout.png
+	cp $< doc/images/layout.png
+.PHONY: layout-picture

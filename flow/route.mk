@@ -81,6 +81,3 @@ $(LAYOUT_DIR)/layout.png: $(FINAL).gds flow/picture_gds.py
 	cat $(LAYOUT_DIR)/layout_picture.log
 	test -s $@
 
-layout-picture: $(LAYOUT_DIR)/layout.png
-	cp $< doc/images/layout.png
-.PHONY: layout-picture
