@@ -742,10 +742,10 @@ index e957635..a7a090e 100644
                      ctx_free[i] <= 1'b1;
                  end
 diff --git a/tb/caribou_mtb_tb.sv b/tb/caribou_mtb_tb.sv
-index f9c660a..f17cfc5 100644
+index f9c660a..85f732f 100644
 --- a/tb/caribou_mtb_tb.sv
 +++ b/tb/caribou_mtb_tb.sv
-@@ -1084,31 +1084,112 @@ module caribou_mtb_tb;
+@@ -1084,31 +1084,119 @@ module caribou_mtb_tb;
      end
    endtask
  
@@ -858,6 +858,13 @@ index f9c660a..f17cfc5 100644
 +    if (!rate_streams_free()) return;
 +    least = rate_bound(model.batch, cycles);
 +    if (least < 0) return;
++
++    // With +plain_bound a batch is held to the bound without deductions, which the shape
++    // runs use on batches that reach it, to catch a loss of the filler balance.
++    if ($test$plusargs("plain_bound")) begin
++      least = 4 * (longint'(cycles) / 40);
++      rate_terms = {rate_terms, ", held to the plain bound"};
++    end
 +    rate_bound_last = least;
      rate_bound_checks++;
 -    $display("batch %0s seed 0x%08h: CYCLES %0d COMPRESSIONS %0d, rate bound %0d",
@@ -876,7 +883,7 @@ index f9c660a..f17cfc5 100644
    endtask
  
    // A slot position starts one compression in 40 cycles at most, and the window lies
-@@ -1311,6 +1392,125 @@ module caribou_mtb_tb;
+@@ -1311,6 +1399,125 @@ module caribou_mtb_tb;
      rate_figure("cycles_per_compression_oneblock");
    endtask
  
@@ -1002,7 +1009,7 @@ index f9c660a..f17cfc5 100644
    // Seeded shuffle of the shapes over the matrix numbers
    function automatic batch_t shuffled_batch(int matrices, int heights[8], int columns[8],
                                              bit [31:0] data_seed);
-@@ -2946,8 +3146,9 @@ module caribou_mtb_tb;
+@@ -2946,8 +3153,9 @@ module caribou_mtb_tb;
      rate_text = (compressions == 0) ? "-" : $sformatf("%0.3f", rate);
      $display("STRESS batch %0d seed %0d shape %s compressions %0d %s result PASS %s", number,
               batch_seed, shape, total, gaps,
@@ -1014,7 +1021,7 @@ index f9c660a..f17cfc5 100644
      test_name = "stress";
  
      stress_passed++;
-@@ -2969,7 +3170,8 @@ module caribou_mtb_tb;
+@@ -2969,7 +3177,8 @@ module caribou_mtb_tb;
      draw_only = $test$plusargs("stress_draw");
      for (int n = 0; n < stress_count; n++) stress_run_batch(n, 32'(seed) + 32'(n), draw_only);
      if (draw_only) return;
@@ -1024,7 +1031,7 @@ index f9c660a..f17cfc5 100644
      $display("STRESS worst rate %0.3f (%s), with free streams %0.3f (%s)", stress_worst,
               stress_worst_text, stress_free_worst, stress_free_worst_text);
    endtask
-@@ -2979,6 +3181,18 @@ module caribou_mtb_tb;
+@@ -2979,6 +3188,18 @@ module caribou_mtb_tb;
  
    longint watchdog_ns;
  
@@ -1043,7 +1050,7 @@ index f9c660a..f17cfc5 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -3002,6 +3216,7 @@ module caribou_mtb_tb;
+@@ -3002,6 +3223,7 @@ module caribou_mtb_tb;
      case (test_name)
        "workload", "extremes", "backpressure", "mixed", "kat", "errors": watchdog_ns = 2_000_000;
        "stress": watchdog_ns = 64'd1_000_000_000_000;
@@ -1051,7 +1058,7 @@ index f9c660a..f17cfc5 100644
        default: watchdog_ns = 1_000_000;
      endcase
  
-@@ -3048,6 +3263,7 @@ module caribou_mtb_tb;
+@@ -3048,6 +3270,7 @@ module caribou_mtb_tb;
        "start_status": test_start_status();
        "kat": test_kat();
        "stress": test_stress();
