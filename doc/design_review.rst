@@ -256,7 +256,7 @@ rows V1 to V9. The rate figures of a row come from the RTL with the testbench's 
        the RTL gives 11,601 cycles and 1,161 compressions against 1,160. The plan's text
        now states the claim rules as built.
      - extra bench shape run ``+tall_log2=6 +matrices=3 +m0=6 +c0=256 +m1=6 +c1=1 +m2=5
-       +c2=40``
+       +c2=40 +plain_bound``
    * - V2
      - Leaves of 104 blocks (six matrices of 256 columns and one of 128 at LOG2_HEIGHT 8)
        and one group of 16-block rows at level 2. A whole row moves one position by 640
@@ -335,7 +335,8 @@ the functional ECO) gave rows W1 to W12.
      - serious
      - The spare counts two held rows for every batch with short rows. The RTL gives
        245,445 cycles and 24,545 compressions against a plain bound of 24,544.
-     - testbench rate bound (spare with two rows)
+     - extra bench shape run ``+tall_log2=8 +matrices=7 +m5=8 +c5=128 +m6=7 +c6=256
+       +plain_bound``
    * - W2
      - Two groups of short rows with leaves of 81 to 95 blocks (five of 256 and one of 64
        at 8, one of 256 at 7, one of 256 at 6) had only D_g, though the buffer has a
@@ -343,7 +344,8 @@ the functional ECO) gave rows W1 to W12.
      - serious
      - D_s applies to every batch with short rows, any number of groups. The RTL gives
        246,609 cycles and 24,661 compressions against a plain bound of 24,660.
-     - testbench rate bound (D_s with two groups)
+     - extra bench shape run ``+tall_log2=8 +matrices=8 +m5=8 +c5=64 +m6=7 +c6=256 +m7=6
+       +c7=256 +plain_bound``
    * - W3
      - Groups with rows longer than a chunk did not count in D_g: four of 256 at
        LOG2_HEIGHT 10, two of 256 at 8 and two of 256 at 6 had D = 0, and the RTL misses

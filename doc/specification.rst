@@ -951,12 +951,15 @@ The shape runs are an extra bench of release 1.1's sign-off configuration, becau
 bench holds twelve runs and release 1.0's twelve stay as they are. Each runs one of the 16
 widest-row shapes of run 07 (``+test=shape +shapes=6_256x7_4_128``, seven matrices of 256
 columns at LOG2_HEIGHT 6 and one of 128 at 4), prints its figure and fails when the figure
-is over 10.0 or the bound is missed. Five more shape runs take the batch from
+is over 10.0 or the bound is missed. Every one of them reaches the bound without
+deductions, so ``+plain_bound`` holds them to it, which is stricter than the interface's
+guarantee and catches a loss of the filler balance. The runs start from random register
+values (``+verilator+rand+reset+2``), as the reset runs do. Seven more shape runs take the batch from
 plusargs (``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256``: six matrices of 256 columns and
 one of 128 at LOG2_HEIGHT 8, and one of 256 at 6) and are held to their bound alone. They
-are the review's cases V2 and W3 of the *Caribou-MTB design review*, its case V1 and the
-two batches that showed a spare of 2 chunks with one held row to be too few (section Rate
-bound). Several times in such a batch a chain crosses into its next chunk in the cycle in
+are the review's cases V1, V2, W1, W2 and W3 of the *Caribou-MTB design review* and the two
+batches that showed a spare of 2 chunks with one held row to be too few (section Rate
+bound). V1, W1 and W2 reach the plain bound and are held to it. Several times in such a batch a chain crosses into its next chunk in the cycle in
 which the last block of another message is issued, so two chunks are to be freed at once,
 and the chain's chunk goes back to the free list a cycle later. Had that free been lost,
 the buffer would stay a chunk short for the rest of the batch and the row stream would
@@ -965,9 +968,15 @@ fall behind the chains. Every digest would still be correct, so only the rate sh
 Mutants that the ports cannot show
 ----------------------------------
 
-The mutation check of sign-off leaves three mutants that no legal stimulus separates from
-the design at the ports, or separates only by making the block faster. Each is described
-here with the stimulus it would need.
+The mutation check of sign-off left three mutants in release 1.0's draw that no legal
+stimulus separates from the design at the ports, or separates only by making the block
+faster. Release 1.1's draw, over the patched RTL, leaves the first two again (its numbers
+105 and 16). It also left two of the new logic until the shape runs were held to the bound
+without deductions and started from random values: the held-row set-aside stuck at 0 (a
+row is then held only when a ready leaf passes it, and two groups of short rows lose 124
+compressions against the plain bound) and the filler-count clear stuck at 0 (counts left
+from the last batch or from power-up skew the next one, three widest-row shapes went over
+10.0). Each remaining one is described here with the stimulus it would need.
 
 *Write flag of the issue pipeline cleared to 1.* In the scheduler, ``d2_write`` then reads
 1 two cycles after every table clear, that is after a core reset and at the end of every

@@ -80,7 +80,7 @@ reason = "a functional ECO on release 1.0's routed database keeps the macros, th
 
 # The 16 widest-row shapes of run 07, one a run, each failing on a figure over 10.0 or on
 # a miss of the bound, held without deductions since every one reaches it. Then the
-# review's batches: V1 and W2 also reach the plain bound and are held to it, V2, W3 and
+# review's batches: V1, W1 and W2 also reach the plain bound and are held to it, V2, W3 and
 # the two that showed a spare of two chunks with one held row too few are held to their
 # deducted bound. Every run starts from random register values, as the reset runs do.
 [[extra_bench]]
@@ -106,6 +106,7 @@ plusargs = [
   "+test=shape +seed=1 +shapes=8_256x7_4_40 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=6 +matrices=3 +m0=6 +c0=256 +m1=6 +c1=1 +m2=5 +c2=40 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +matrices=8 +m5=8 +c5=64 +m6=7 +c6=256 +m7=6 +c7=256 +plain_bound +verilator+rand+reset+2",
+  "+test=shape +seed=1 +tall_log2=8 +matrices=7 +m5=8 +c5=128 +m6=7 +c6=256 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256 +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +m7=6 +c7=256 +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=176 +m7=6 +c7=256 +verilator+rand+reset+2",
