@@ -971,12 +971,21 @@ Mutants that the ports cannot show
 The mutation check of sign-off left three mutants in release 1.0's draw that no legal
 stimulus separates from the design at the ports, or separates only by making the block
 faster. Release 1.1's draw, over the patched RTL, leaves the first two again (its numbers
-105 and 16). It also left two of the new logic until the shape runs were held to the bound
-without deductions and started from random values: the held-row set-aside stuck at 0 (a
+105 and 16) and one in the new logic (28). A fourth, the held-row set-aside stuck at 0 (a
 row is then held only when a ready leaf passes it, and two groups of short rows lose 124
-compressions against the plain bound) and the filler-count clear stuck at 0 (counts left
-from the last batch or from power-up skew the next one, three widest-row shapes went over
-10.0). Each remaining one is described here with the stimulus it would need.
+compressions against the plain bound), survived until the shape runs were held to the
+bound without deductions. Each remaining one is described here with the stimulus it would
+need.
+
+*Clear of the filler flag stuck off (release 1.1, 28).* The clear of the filler block is
+mutated in the logic of ``slot_behind`` alone, so the flag is computed from the counts in
+every cycle instead of being cleared. The counts themselves are still cleared, and the flag
+of zero counts is 0, so the two differ only in the one cycle after a table clear or after
+the window closes, when the flag still reflects the last counts. The window has closed by
+then (its last leaf has been issued), so no leaf's due time depends on it. Only a group row
+still held after the last leaf could be claimed one cycle earlier or later, which moves the
+root by a few cycles at most and changes no digest. No requirement fixes when the root
+leaves, so no check catches this mutant.
 
 *Write flag of the issue pipeline cleared to 1.* In the scheduler, ``d2_write`` then reads
 1 two cycles after every table clear, that is after a core reset and at the end of every

@@ -111,5 +111,28 @@ records beside this file give the cause and the fix for each deciding run.
      - 13,046 (57% of the core)
      - `09_release.rst`
 
+   * - 11
+     - f2f9598, fresh clone, empty build folder
+     - make signoff, which at that commit covered release 1.0 alone: rebuilt with a final
+       DEF equal to run 10's, SIGNOFF PASS (29 passed), own checks and hand-off views pass
+     - +37.6 (sign-off)
+     - 0
+     - +9.3 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,046 (57% of the core)
+     - `10_rate_fix_eco.rst`
+   * - 12
+     - 393a64f, fresh clone, empty build folder
+     - make signoff-1.1: release 1.0, patched synthesis, functional ECO, whole sign-off of
+       release 1.1
+     - @@
+     - @@
+     - @@
+     - 0
+     - @@
+     - @@
+     - `10_rate_fix_eco.rst`
+
 The sustained-rate figures come from the bench and are recorded in
-`03_sustained_rate.rst`.
+`03_sustained_rate.rst` and, for release 1.1, in `10_rate_fix_eco.rst`.
