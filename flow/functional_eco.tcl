@@ -323,6 +323,45 @@ proc sweep {} {
 set swept [sweep]
 puts "functional_eco: $swept cells swept"
 
+# Port buffers
+# An input port reaches logic only through a buffer beside its pin, as in release
+# 1.0. Loads that the edits tied to a port's own net move to the output of a buffer
+# already on that net, or of a new one.
+set port_buffers_added 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set logic {}
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master_name]} {
+            if {$buffer eq ""} {
+                set buffer [$iterm getInst]
+            }
+        } elseif {![string match INV* $master_name]} {
+            lappend logic $iterm
+        }
+    }
+    if {[llength $logic] == 0} {
+        continue
+    }
+    if {$buffer eq ""} {
+        incr port_buffers_added
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eco_port_buffer_$port_buffers_added]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect [new_net eco_port_net_$port_buffers_added]
+    }
+    set buffered [[$buffer findITerm Y] getNet]
+    foreach iterm $logic {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    puts "functional_eco: port [$port getName]: [llength $logic] loads moved behind [$buffer getName]"
+}
+
 # Every load must still have a driver, which a removed register no longer is.
 foreach net [$block getNets] {
     if {[$net isSpecial] || [llength [$net getBTerms]]} {
