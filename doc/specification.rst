@@ -879,7 +879,10 @@ register inputs. The stage stops if the patch adds a memory or a clock gate, or 
 register on a clock that no register of the database has. A removed register's successor
 on its chain, or the chain's scan-out buffer where it was the last, takes its scan input,
 so no chain changes its ends. Every register of the design is clocked on the rising edge,
-so an inserted register never lands in a chain among falling-edge ones. Cells
+so an inserted register never lands in a chain among falling-edge ones. Release 1.0 keeps
+a buffer between every input port and logic, so a new gate that the edits tie to a port's
+own net moves behind that port's buffer, or behind a new one (run 12 failed sign-off on
+six APB inputs without this step). Cells
 whose outputs then reach nothing are swept, round after round. New cells start at the mean
 of their neighbours and are legalized with every old cell locked. Only nets whose pins
 changed or moved are rerouted. Repair first sizes and buffers the new logic with the old
