@@ -7,8 +7,10 @@ signals routed on M2 to M7 and the power grid on M8 and M9. These notes are for 
 the cluster that places it. The ports, registers and protocols are described in the
 *Caribou-MTB interface*, and the design itself in the *Caribou-MTB specification*.
 
-All views are built from the final layout by ``make handoff`` and land in
-``build/handoff/``.
+All views are built from the final layout of release 1.1, the functional ECO on release
+1.0's layout, by ``make handoff`` and land in ``build/handoff/``. Release 1.1 keeps release
+1.0's outline, pins, macros, power grid and clock tree, so a cluster that placed release
+1.0 takes the new views in the same place.
 
 
 Views
@@ -95,22 +97,22 @@ no relation between the two clocks.
 
 The block has its own clock trees. The insertion delay of a register is counted from the
 clock pin, midway between the early and late derates, and the mean is taken over the
-registers as for the port budgets. On the layout of run 08, which the release run 10
-rebuilt unchanged, the trees gave the figures below. ``make handoff`` writes those of the
+registers as for the port budgets. On release 1.1's layout (run 13) the trees gave the
+figures below. ``make handoff`` writes those of the
 current layout, with the earliest and latest sink by name, to ``caribou_mtb_clocks.txt``.
 
 =======  ======  =========  ========  ========  ========
 Clock    Corner  Registers  Mean      Earliest  Latest
 =======  ======  =========  ========  ========  ========
-clk      SS      15,720     275.9 ps  216.5 ps  295.4 ps
-clk      FF      15,720     161.8 ps  130.5 ps  176.7 ps
-pclk     SS      493        221.2 ps  216.1 ps  224.6 ps
-pclk     FF      493        129.6 ps  122.3 ps  136.7 ps
+clk      SS      15,681     276.3 ps  217.4 ps  295.4 ps
+clk      FF      15,681     162.0 ps  130.8 ps  176.7 ps
+pclk     SS      493        223.0 ps  218.0 ps  226.4 ps
+pclk     FF      493        130.7 ps  123.3 ps  137.7 ps
 =======  ======  =========  ========  ========  ========
 
 The mean counts registers only, while the earliest and latest columns count every sink.
 The earliest ``clk`` sinks are the four block buffer memories, which are clocked ahead of
-their registers on purpose (216.5 to 218.2 ps at SS, 130.5 to 131.5 ps at FF), as the
+their registers on purpose (217.4 to 218.7 ps at SS, 130.8 to 131.7 ps at FF), as the
 *Caribou-MTB specification* explains in section Clock tree. The level queues took their
 clock between 270.5 and 285.8 ps at SS and between 151.7 and 171.0 ps at FF. The latest
 ``clk`` register was ``u_ctx_file.entry[0].value[212]`` at SS and ``u_digest_out.head[3]``
@@ -163,9 +165,9 @@ corner per session and the block's own constraints, counted from the clock pin a
 uncertainty. The table is written to ``model_check.txt``. A difference over 5 ps fails the
 check unless it is listed below, and then only outside the range given.
 
-On the layout of run 08, which the release run 10 rebuilt unchanged, every figure was
-within 2.6 ps of the block's. The largest difference was the hold of ``row_tdata[26]`` at
-SS, which the model gave 2.6 ps short of the block. The FF model gave 362.5 ps of late
+On release 1.1's layout (run 13) every figure was within 2.6 ps of the block's, as on
+release 1.0's (run 08). The largest difference was the hold of ``row_tdata[26]`` at SS,
+which the model gave 2.6 ps short of the block. The FF model gave 362.5 ps of late
 clock-to-output on the digest stream against 362.3 ps in the block, and the SS model
 707.0 ps against 707.0 ps, so the FF model does carry the fast clock-to-output.
 ``model_check.txt`` in the hand-off folder holds the whole table.
@@ -195,7 +197,7 @@ Scan
 ====
 
 There are 16 scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chains 0 to
-14 hold the 15,720 ``clk`` registers, about 1,050 each, and chain 15 the 492 ``pclk``
+14 hold the 15,681 ``clk`` registers of release 1.1, 962 to 1,077 each, and chain 15 the 492 ``pclk``
 registers, so chain 15 is shifted on ``pclk`` and the others on ``clk``. No chain crosses
 between the clocks, so in shift the two need no relation either. Every scan flop passes
 the chain on from its inverted output, so a chain of odd length returns its bits inverted.

@@ -125,13 +125,25 @@ records beside this file give the cause and the fix for each deciding run.
    * - 12
      - 393a64f, fresh clone, empty build folder
      - make signoff-1.1: release 1.0, patched synthesis, functional ECO, whole sign-off of
-       release 1.1
-     - @@
-     - @@
-     - @@
+       release 1.1: SIGNOFF FAIL (electrical: six APB inputs without a buffer; record:
+       no row yet; goals open on the tool)
+     - +25.4 (sign-off)
      - 0
-     - @@
-     - @@
+     - +6.2 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,077 (57% of the core)
+     - `10_rate_fix_eco.rst`
+   * - 13
+     - addfc5d, fresh clone
+     - make signoff-1.1 with --record: SIGNOFF OPEN (28 passed, goals open on the tool),
+       own checks, equivalence and hand-off views pass
+     - +28.3 (sign-off)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,077 (57% of the core)
      - `10_rate_fix_eco.rst`
 
 The sustained-rate figures come from the bench and are recorded in

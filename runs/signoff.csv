@@ -14,3 +14,18 @@ caribou_mtb,setup_slack_ns,0.037577
 caribou_mtb,synth_cells,75027
 caribou_mtb,timed_endpoints,68722
 caribou_mtb,wire_length_um,896412
+caribou_mtb_eco,bench_cycles_per_compression,9.999
+caribou_mtb_eco,bench_cycles_per_compression_oneblock,9.981
+caribou_mtb_eco,cell_area_um2,13076.9
+caribou_mtb_eco,core_area_um2,44231.6
+caribou_mtb_eco,die_area_um2,46485.1
+caribou_mtb_eco,excepted_endpoints,1800
+caribou_mtb_eco,exceptions,8
+caribou_mtb_eco,hold_slack_ns,0.006021
+caribou_mtb_eco,max_delays_ns,1
+caribou_mtb_eco,period_ns,1
+caribou_mtb_eco,power_mw,81.5474
+caribou_mtb_eco,setup_slack_ns,0.028325
+caribou_mtb_eco,synth_cells,74600
+caribou_mtb_eco,timed_endpoints,68566
+caribou_mtb_eco,wire_length_um,904212
