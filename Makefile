@@ -131,9 +131,9 @@ equivalence-place: equivalence-synth $(BUILD)/equivalence_place/passed
 
 # Continuous integration
 # Release 1.0's sources are frozen, so its sign-off part reads lock, design and bench,
-# while release 1.1's patched copy also gets coverage and mutants, with the shape runs as
-# an extra bench. The flow parts place release 1.0 and synthesize the patched copy, each
-# with its equivalence proof.
+# while release 1.1's patched copy also gets coverage and mutants, with the review's
+# batches as an extra bench. The flow parts place release 1.0 and synthesize the patched
+# copy, each with its equivalence proof.
 ci-flow: check-place equivalence-synth equivalence-place
 
 eco-ci-flow: $(ECO_DIR)/equivalence_synth/passed
@@ -180,17 +180,19 @@ ci: $(ECO_DIR)/design.json
 # on that layout, with its own checks, its equivalence proofs and the hand-off views.
 # Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_FLAGS ?=
+# Sign-off's cores can differ from THREADS, which the layout's result depends on
+SIGNOFF_JOBS ?= $(THREADS)
 ECO_SIGNOFF_CONFIG ?= signoff/caribou_mtb_eco.toml
 .PHONY: signoff-1.0 signoff-1.1
 signoff-1.0: $(FINAL).gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL).checked own-checks || status=1; \
 	exit $$status
 
 signoff-1.1: functional-eco-signoff-inputs
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k functional-eco-equivalence functional-eco-check-final \
 		functional-eco-own-checks handoff || status=1; \
 	exit $$status

@@ -950,16 +950,24 @@ with its deduction, on every batch that meets its conditions, the workload's own
 and the kat run's included, and the stress run (``make stress``) on every random batch
 that qualifies.
 
-The shape runs are an extra bench of release 1.1's sign-off configuration, because the
-bench holds twelve runs and release 1.0's twelve stay as they are. Each runs one of the 16
-widest-row shapes of run 07 (``+test=shape +shapes=6_256x7_4_128``, seven matrices of 256
-columns at LOG2_HEIGHT 6 and one of 128 at 4), prints its figure and fails when the figure
-is over 10.0 or the bound is missed. Every one of them reaches the bound without
-deductions, so ``+plain_bound`` holds them to it, which is stricter than the interface's
-guarantee and catches a loss of the filler balance. The runs start from random register
-values (``+verilator+rand+reset+2``), as the reset runs do. Seven more shape runs take the batch from
-plusargs (``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256``: six matrices of 256 columns and
-one of 128 at LOG2_HEIGHT 8, and one of 256 at 6) and are held to their bound alone. They
+In release 1.1's sign-off configuration the 16 widest-row shapes of run 07 share the
+bench's twelve runs with release 1.0's tests. A shape list after a test
+(``+test=kat +seed=12 +shapes=6_248x7_4_40,6_255x7_4_40,6_256x7_5_256``) runs those
+batches once the test has passed, and ``eco/rate_fix_bench.json`` spreads the 16 over
+eight runs so that no run grows past the core_reset run's length. Each shape prints its
+figure (``FIGURE cycles_per_compression_6_256x7_4_128`` for seven matrices of 256 columns
+at LOG2_HEIGHT 6 and one of 128 at 4), and the run fails when a figure is over 10.0 or the
+bound is missed. Every one of them reaches the bound without deductions, so
+``+plain_bound`` holds the shapes to it, which is stricter than the interface's guarantee
+and catches a loss of the filler balance. The batches of the test before them keep their
+deducted bound. Two of these runs start from random register values
+(``+verilator+rand+reset+2``), as the reset runs do. The bench's runs take 24 s of
+RTL simulation, and the review's seven batches would add 15 s, close to the 40 s that
+sign-off allows the bench together, and double its gate-level time. They stay an extra bench
+of that configuration, which counts for coverage and mutants but not at a release. Each
+takes its batch from plusargs (``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256``: six matrices
+of 256 columns and one of 128 at LOG2_HEIGHT 8, and one of 256 at 6) and is held to its
+bound alone. They
 are the review's cases V1, V2, W1, W2 and W3 of the *Caribou-MTB design review* and the two
 batches that showed a spare of 2 chunks with one held row to be too few (section Rate
 bound). V1, W1 and W2 reach the plain bound and are held to it. Several times in such a batch a chain crosses into its next chunk in the cycle in

@@ -742,10 +742,10 @@ index e957635..a7a090e 100644
                      ctx_free[i] <= 1'b1;
                  end
 diff --git a/tb/caribou_mtb_tb.sv b/tb/caribou_mtb_tb.sv
-index f9c660a..85f732f 100644
+index f9c660a..67feff6 100644
 --- a/tb/caribou_mtb_tb.sv
 +++ b/tb/caribou_mtb_tb.sv
-@@ -1084,31 +1084,119 @@ module caribou_mtb_tb;
+@@ -1084,31 +1084,120 @@ module caribou_mtb_tb;
      end
    endtask
  
@@ -828,10 +828,10 @@ index f9c660a..85f732f 100644
 +      deduct_spare = 16 * ((3 - spare + 2) / 3) * short_rows;
 +
 +    least = 4 * (longint'(cycles) / 40) - deduct_groups - deduct_long - deduct_spare;
-+    rate_terms = $sformatf({"leaf %0d blocks, %0d groups, %0d short rows, %0d long rows, ",
-+                            "deficit %0d, spare %0d, D_g %0d D_r %0d D_s %0d"},
-+                           leaf_blocks, groups, short_rows, long_rows, deficit, spare,
-+                           deduct_groups, deduct_long, deduct_spare);
++    rate_terms = $sformatf("leaf %0d blocks, %0d groups, %0d short rows, %0d long rows",
++                           leaf_blocks, groups, short_rows, long_rows);
++    rate_terms = $sformatf("%s, deficit %0d, spare %0d, D_g %0d D_r %0d D_s %0d", rate_terms,
++                           deficit, spare, deduct_groups, deduct_long, deduct_spare);
 +    return (least < 0) ? 0 : least;
    endfunction
  
@@ -845,6 +845,7 @@ index f9c660a..85f732f 100644
  
 +  // The shape runs print their figure first and fail on a miss afterwards
 +  bit rate_miss_deferred = 1'b0;
++  bit rate_plain = 1'b0;
 +  string rate_miss = "";
 +  longint rate_bound_last;
 +
@@ -859,9 +860,9 @@ index f9c660a..85f732f 100644
 +    least = rate_bound(model.batch, cycles);
 +    if (least < 0) return;
 +
-+    // With +plain_bound a batch is held to the bound without deductions, which the shape
-+    // runs use on batches that reach it, to catch a loss of the filler balance.
-+    if ($test$plusargs("plain_bound")) begin
++    // With +plain_bound the shapes are held to the bound without deductions, on batches
++    // that reach it, to catch a loss of the filler balance. Other tests of the run keep it.
++    if (rate_plain) begin
 +      least = 4 * (longint'(cycles) / 40);
 +      rate_terms = {rate_terms, ", held to the plain bound"};
 +    end
@@ -883,7 +884,7 @@ index f9c660a..85f732f 100644
    endtask
  
    // A slot position starts one compression in 40 cycles at most, and the window lies
-@@ -1311,6 +1399,125 @@ module caribou_mtb_tb;
+@@ -1311,6 +1400,127 @@ module caribou_mtb_tb;
      rate_figure("cycles_per_compression_oneblock");
    endtask
  
@@ -970,6 +971,7 @@ index f9c660a..85f732f 100644
 +        fail($sformatf("shape '%s' is not a widest-row shape", names[n]));
 +
 +    rate_miss_deferred = 1'b1;
++    rate_plain = $test$plusargs("plain_bound");
 +    missed = "";
 +    foreach (names[n]) begin
 +      if (names[n] == "plusargs") void'(plusarg_shape(b));
@@ -997,6 +999,7 @@ index f9c660a..85f732f 100644
 +      if (over || rate_miss != "") missed = {missed, (missed == "") ? "" : ", ", names[n]};
 +    end
 +    rate_miss_deferred = 1'b0;
++    rate_plain = 1'b0;
 +    if (!$test$plusargs("listed_miss")) begin
 +      if (missed != "") fail($sformatf("rate missed on shape %s", missed));
 +    end else if (missed == "") begin
@@ -1009,7 +1012,7 @@ index f9c660a..85f732f 100644
    // Seeded shuffle of the shapes over the matrix numbers
    function automatic batch_t shuffled_batch(int matrices, int heights[8], int columns[8],
                                              bit [31:0] data_seed);
-@@ -2946,8 +3153,9 @@ module caribou_mtb_tb;
+@@ -2946,8 +3156,9 @@ module caribou_mtb_tb;
      rate_text = (compressions == 0) ? "-" : $sformatf("%0.3f", rate);
      $display("STRESS batch %0d seed %0d shape %s compressions %0d %s result PASS %s", number,
               batch_seed, shape, total, gaps,
@@ -1021,7 +1024,7 @@ index f9c660a..85f732f 100644
      test_name = "stress";
  
      stress_passed++;
-@@ -2969,7 +3177,8 @@ module caribou_mtb_tb;
+@@ -2969,7 +3180,8 @@ module caribou_mtb_tb;
      draw_only = $test$plusargs("stress_draw");
      for (int n = 0; n < stress_count; n++) stress_run_batch(n, 32'(seed) + 32'(n), draw_only);
      if (draw_only) return;
@@ -1031,7 +1034,7 @@ index f9c660a..85f732f 100644
      $display("STRESS worst rate %0.3f (%s), with free streams %0.3f (%s)", stress_worst,
               stress_worst_text, stress_free_worst, stress_free_worst_text);
    endtask
-@@ -2979,6 +3188,18 @@ module caribou_mtb_tb;
+@@ -2979,6 +3191,18 @@ module caribou_mtb_tb;
  
    longint watchdog_ns;
  
@@ -1050,15 +1053,18 @@ index f9c660a..85f732f 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -3002,6 +3223,7 @@ module caribou_mtb_tb;
+@@ -3002,8 +3226,10 @@ module caribou_mtb_tb;
      case (test_name)
        "workload", "extremes", "backpressure", "mixed", "kat", "errors": watchdog_ns = 2_000_000;
        "stress": watchdog_ns = 64'd1_000_000_000_000;
 +      "shape": watchdog_ns = shape_watchdog_ns();
        default: watchdog_ns = 1_000_000;
      endcase
++    if (test_name != "shape" && $test$plusargs("shapes=")) watchdog_ns += shape_watchdog_ns();
  
-@@ -3048,6 +3270,7 @@ module caribou_mtb_tb;
+     $display("test %s seed %0d clk %0d ps pclk offset %0d ps", test_name, seed, clk_period,
+              pclk_offset);
+@@ -3048,9 +3274,14 @@ module caribou_mtb_tb;
        "start_status": test_start_status();
        "kat": test_kat();
        "stress": test_stress();
@@ -1066,6 +1072,13 @@ index f9c660a..85f732f 100644
        default: fail($sformatf("unknown test '%s'", test_name));
      endcase
  
++    // Shapes after another test share its run, so that the sign-off bench keeps to its
++    // twelve runs
++    if (test_name != "shape" && $test$plusargs("shapes=")) test_shape();
++
+     source_halt();
+     clk_cycles(50);
+     $display("run %s passed", test_name);
 diff --git a/tests/unit/periph_packer_tb.sv b/tests/unit/periph_packer_tb.sv
 index 6289f1b..68fb264 100644
 --- a/tests/unit/periph_packer_tb.sv

@@ -5,6 +5,7 @@
 ECO_DIR := $(BUILD)/eco
 ECO_PATCH ?= $(wildcard eco/*.patch)
 ECO_SOURCE := $(ECO_DIR)/source
+ECO_BENCH := eco/rate_fix_bench.json
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
@@ -166,16 +167,17 @@ functional-eco: functional-eco-close
 		functional-eco-own-checks
 
 # Design description of the patched copy for sign-off: the release's, with the RTL,
-# testbench and test inputs taken from the copy
-$(ECO_DIR)/design.json: $(ECO_SOURCE)/applied design.json
+# testbench and test inputs taken from the copy and the bench runs of $(ECO_BENCH)
+$(ECO_DIR)/design.json: $(ECO_SOURCE)/applied design.json $(ECO_BENCH)
 	python3 -c 'import json, sys; \
 		source = sys.argv[2]; design = json.load(open("design.json")); \
 		design["files"] = [source + "/" + name for name in design["files"]]; \
 		bench = design["bench"]; \
+		bench["plusargs"] = json.load(open(sys.argv[3]))["plusargs"]; \
 		bench["files"] = [source + "/" + name for name in bench["files"]]; \
 		bench["inc"] = [source + "/" + name for name in bench["inc"]]; \
 		bench["data"] = [source + "/" + name for name in bench["data"]]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SOURCE)
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SOURCE) $(ECO_BENCH)
 
 # Cells that the ECO removed or moved, for the sign-off's frozen placement. The list is
 # committed as eco/frozen_except.toml, and sign-off stops when the ECO's own list

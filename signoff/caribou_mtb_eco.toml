@@ -78,32 +78,16 @@ keep = ["placement", "pins", "pin_order", "outline", "ports"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "a functional ECO on release 1.0's routed database keeps the macros, the pins, the power grid above M7 and every cell outside the change; the cells that it removed or moved are listed by make"
 
-# The 16 widest-row shapes of run 07, one a run, each failing on a figure over 10.0 or on
-# a miss of the bound, held without deductions since every one reaches it. Then the
-# review's batches: V1, W1 and W2 also reach the plain bound and are held to it, V2, W3 and
-# the two that showed a spare of two chunks with one held row too few are held to their
-# deducted bound. Every run starts from random register values, as the reset runs do.
+# The review's batches, which do not fit in the main bench (they would add 15 s to its 24 s of
+# RTL simulation and double its gate-level time): V1, W1 and W2
+# reach the plain bound and are held to it, V2, W3 and the two that showed a spare of two
+# chunks with one held row too few are held to their deducted bound. Every run starts
+# from random register values, as the reset runs do.
 [[extra_bench]]
 top = "caribou_mtb_tb"
 files = ["build/eco/source/tb/caribou_mtb_tb.sv"]
 inc = ["build/eco/source/tb"]
 plusargs = [
-  "+test=shape +seed=1 +shapes=6_256x8 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=6_248x7_4_40 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=6_255x7_4_40 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=6_256x7_4_40 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=6_256x7_4_128 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=6_256x7_4_200 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=6_250x7_4_255 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=6_256x7_5_3 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=6_256x7_5_256 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=7_256x8 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=7_256x7_4_40 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=7_256x7_4_100 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=7_256x7_5_9 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=7_256x7_6_64 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=8_256x8 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +shapes=8_256x7_4_40 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=6 +matrices=3 +m0=6 +c0=256 +m1=6 +c1=1 +m2=5 +c2=40 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +matrices=8 +m5=8 +c5=64 +m6=7 +c6=256 +m7=6 +c7=256 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +matrices=7 +m5=8 +c5=128 +m6=7 +c6=256 +plain_bound +verilator+rand+reset+2",
@@ -113,7 +97,7 @@ plusargs = [
   "+test=shape +seed=1 +tall_log2=10 +matrices=8 +m4=8 +c4=256 +m5=8 +c5=256 +m6=6 +c6=256 +m7=6 +c7=256 +verilator+rand+reset+2"
 ]
 
-# Sustained rate of each shape
+# Sustained rate of each widest-row shape, from the main bench
 [[goal]]
 figure = "bench_cycles_per_compression_6_256x8"
 max = 10.0
