@@ -954,24 +954,26 @@ In release 1.1's sign-off configuration the 16 widest-row shapes of run 07 share
 bench's twelve runs with release 1.0's tests. A shape list after a test
 (``+test=kat +seed=12 +shapes=6_248x7_4_40,6_255x7_4_40,6_256x7_5_256``) runs those
 batches once the test has passed, and ``eco/rate_fix_bench.json`` spreads the 16 over
-eight runs so that no run grows past the core_reset run's length. Each shape prints its
+eight runs so that no run grows much past the core_reset run's length. The mixed run ends
+with the review's case W2, two groups of short rows, which is the one batch that catches a
+held row that is never set aside. Each shape prints its
 figure (``FIGURE cycles_per_compression_6_256x7_4_128`` for seven matrices of 256 columns
 at LOG2_HEIGHT 6 and one of 128 at 4), and the run fails when a figure is over 10.0 or the
 bound is missed. Every one of them reaches the bound without deductions, so
 ``+plain_bound`` holds the shapes to it, which is stricter than the interface's guarantee
 and catches a loss of the filler balance. The batches of the test before them keep their
 deducted bound. Two of these runs start from random register values
-(``+verilator+rand+reset+2``), as the reset runs do. The bench's runs take 24 s of
-RTL simulation, and the review's seven batches would add 15 s, close to the 40 s that
-sign-off allows the bench together, and double its gate-level time. They stay an extra bench
-of that configuration, which counts for coverage and mutants but not at a release. Each
-takes its batch from plusargs (``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256``: six matrices
-of 256 columns and one of 128 at LOG2_HEIGHT 8, and one of 256 at 6) and is held to its
-bound alone. They
-are the review's cases V1, V2, W1, W2 and W3 of the *Caribou-MTB design review* and the two
-batches that showed a spare of 2 chunks with one held row to be too few (section Rate
-bound). V1, W1 and W2 reach the plain bound and are held to it. Several times in such a batch a chain crosses into its next chunk in the cycle in
-which the last block of another message is issued, so two chunks are to be freed at once,
+(``+verilator+rand+reset+2``), as the reset runs do. The bench's runs take about 30 s of
+RTL simulation, and the review's six other batches would add 13 s, past the 40 s that
+sign-off allows the bench together, and double its gate-level time. They stay an extra
+bench of that configuration, which counts for coverage and mutants but not at a release.
+Each takes its batch from plusargs (``+tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256``: six
+matrices of 256 columns and one of 128 at LOG2_HEIGHT 8, and one of 256 at 6) and is held
+to its bound alone. They are the review's cases V1, V2, W1 and W3 of the *Caribou-MTB
+design review* and the two batches that showed a spare of 2 chunks with one held row to be
+too few (section Rate bound). V1 and W1 reach the plain bound and are held to it.
+
+Several times in such a batch a chain crosses into its next chunk in the cycle in which the last block of another message is issued, so two chunks are to be freed at once,
 and the chain's chunk goes back to the free list a cycle later. Had that free been lost,
 the buffer would stay a chunk short for the rest of the batch and the row stream would
 fall behind the chains. Every digest would still be correct, so only the rate shows it.
@@ -985,7 +987,8 @@ faster. Release 1.1's draw, over the patched RTL, leaves the first two again (it
 105 and 16) and one in the new logic (28). A fourth, the held-row set-aside stuck at 0 (a
 row is then held only when a ready leaf passes it, and two groups of short rows lose 124
 compressions against the plain bound), survived until the shape runs were held to the
-bound without deductions. Each remaining one is described here with the stimulus it would
+bound without deductions, and survived again at the release bars of run 14, which count
+the main bench alone, until the review's case W2 moved into it. Each remaining one is described here with the stimulus it would
 need.
 
 *Clear of the filler flag stuck off (release 1.1, 28).* The clear of the filler block is

@@ -742,7 +742,7 @@ index e957635..a7a090e 100644
                      ctx_free[i] <= 1'b1;
                  end
 diff --git a/tb/caribou_mtb_tb.sv b/tb/caribou_mtb_tb.sv
-index f9c660a..67feff6 100644
+index f9c660a..f77eea9 100644
 --- a/tb/caribou_mtb_tb.sv
 +++ b/tb/caribou_mtb_tb.sv
 @@ -1084,31 +1084,120 @@ module caribou_mtb_tb;
@@ -1053,18 +1053,19 @@ index f9c660a..67feff6 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -3002,8 +3226,10 @@ module caribou_mtb_tb;
+@@ -3002,8 +3226,11 @@ module caribou_mtb_tb;
      case (test_name)
        "workload", "extremes", "backpressure", "mixed", "kat", "errors": watchdog_ns = 2_000_000;
        "stress": watchdog_ns = 64'd1_000_000_000_000;
 +      "shape": watchdog_ns = shape_watchdog_ns();
        default: watchdog_ns = 1_000_000;
      endcase
-+    if (test_name != "shape" && $test$plusargs("shapes=")) watchdog_ns += shape_watchdog_ns();
++    if (test_name != "shape" && ($test$plusargs("shapes=") || $test$plusargs("tall_log2=")))
++      watchdog_ns += shape_watchdog_ns();
  
      $display("test %s seed %0d clk %0d ps pclk offset %0d ps", test_name, seed, clk_period,
               pclk_offset);
-@@ -3048,9 +3274,14 @@ module caribou_mtb_tb;
+@@ -3048,9 +3275,15 @@ module caribou_mtb_tb;
        "start_status": test_start_status();
        "kat": test_kat();
        "stress": test_stress();
@@ -1074,7 +1075,8 @@ index f9c660a..67feff6 100644
  
 +    // Shapes after another test share its run, so that the sign-off bench keeps to its
 +    // twelve runs
-+    if (test_name != "shape" && $test$plusargs("shapes=")) test_shape();
++    if (test_name != "shape" && ($test$plusargs("shapes=") || $test$plusargs("tall_log2=")))
++      test_shape();
 +
      source_halt();
      clk_cycles(50);

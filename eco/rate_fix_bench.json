@@ -1,9 +1,9 @@
 {
-  "comment": "Bench runs of release 1.1's sign-off configuration: release 1.0's twelve tests, with the 16 widest-row shapes after them in the runs they share. make writes them into the patched copy's design description.",
+  "comment": "Bench runs of release 1.1's sign-off configuration: release 1.0's twelve tests, with the 16 widest-row shapes and the review's batch of two groups of short rows after them in the runs they share. make writes them into the patched copy's design description.",
   "plusargs": [
     "+test=workload +seed=1",
     "+test=oneblock +seed=2 +shapes=8_256x8 +plain_bound",
-    "+test=mixed +seed=3",
+    "+test=mixed +seed=3 +tall_log2=8 +matrices=8 +m5=8 +c5=64 +m6=7 +c6=256 +m7=6 +c7=256 +plain_bound",
     "+test=extremes +seed=4",
     "+test=backpressure +seed=5 +shapes=6_256x7_4_40,6_256x7_4_128 +plain_bound",
     "+test=errors +seed=6 +shapes=7_256x7_4_100,7_256x7_5_9 +plain_bound",

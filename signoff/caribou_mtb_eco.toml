@@ -78,18 +78,17 @@ keep = ["placement", "pins", "pin_order", "outline", "ports"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "a functional ECO on release 1.0's routed database keeps the macros, the pins, the power grid above M7 and every cell outside the change; the cells that it removed or moved are listed by make"
 
-# The review's batches, which do not fit in the main bench (they would add 15 s to its 24 s of
-# RTL simulation and double its gate-level time): V1, W1 and W2
-# reach the plain bound and are held to it, V2, W3 and the two that showed a spare of two
-# chunks with one held row too few are held to their deducted bound. Every run starts
-# from random register values, as the reset runs do.
+# The review's other batches, which do not fit in the main bench (they would add 13 s to
+# its 30 s of RTL simulation and double its gate-level time; W2 runs there, after the
+# mixed test): V1 and W1 reach the plain bound and are held to it, V2, W3 and the two that
+# showed a spare of two chunks with one held row too few are held to their deducted bound.
+# Every run starts from random register values, as the reset runs do.
 [[extra_bench]]
 top = "caribou_mtb_tb"
 files = ["build/eco/source/tb/caribou_mtb_tb.sv"]
 inc = ["build/eco/source/tb"]
 plusargs = [
   "+test=shape +seed=1 +tall_log2=6 +matrices=3 +m0=6 +c0=256 +m1=6 +c1=1 +m2=5 +c2=40 +plain_bound +verilator+rand+reset+2",
-  "+test=shape +seed=1 +tall_log2=8 +matrices=8 +m5=8 +c5=64 +m6=7 +c6=256 +m7=6 +c7=256 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +matrices=7 +m5=8 +c5=128 +m6=7 +c6=256 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256 +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +m7=6 +c7=256 +verilator+rand+reset+2",
