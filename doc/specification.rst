@@ -955,7 +955,7 @@ bench's twelve runs with release 1.0's tests. A shape list after a test
 (``+test=kat +seed=12 +shapes=6_248x7_4_40,6_255x7_4_40,6_256x7_5_256``) runs those
 batches once the test has passed, and ``eco/rate_fix_bench.json`` spreads the 16 over
 eight runs so that no run grows much past the core_reset run's length. The mixed run ends
-with the review's case W2, two groups of short rows, which is the one batch that catches a
+with the review's case W2 (``+shape_name=w2`` names its figure), two groups of short rows, which is the one batch that catches a
 held row that is never set aside. Each shape prints its
 figure (``FIGURE cycles_per_compression_6_256x7_4_128`` for seven matrices of 256 columns
 at LOG2_HEIGHT 6 and one of 128 at 4), and the run fails when a figure is over 10.0 or the

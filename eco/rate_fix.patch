@@ -742,7 +742,7 @@ index e957635..a7a090e 100644
                      ctx_free[i] <= 1'b1;
                  end
 diff --git a/tb/caribou_mtb_tb.sv b/tb/caribou_mtb_tb.sv
-index f9c660a..f77eea9 100644
+index f9c660a..7067cfe 100644
 --- a/tb/caribou_mtb_tb.sv
 +++ b/tb/caribou_mtb_tb.sv
 @@ -1084,31 +1084,120 @@ module caribou_mtb_tb;
@@ -884,7 +884,7 @@ index f9c660a..f77eea9 100644
    endtask
  
    // A slot position starts one compression in 40 cycles at most, and the window lies
-@@ -1311,6 +1400,127 @@ module caribou_mtb_tb;
+@@ -1311,6 +1400,130 @@ module caribou_mtb_tb;
      rate_figure("cycles_per_compression_oneblock");
    endtask
  
@@ -956,6 +956,7 @@ index f9c660a..f77eea9 100644
 +  // shape meets the bound, so that the listing is dropped once the design is fixed.
 +  task automatic test_shape();
 +    string names[$];
++    string label;
 +    string missed;
 +    batch_t b;
 +    int checks;
@@ -976,6 +977,8 @@ index f9c660a..f77eea9 100644
 +    foreach (names[n]) begin
 +      if (names[n] == "plusargs") void'(plusarg_shape(b));
 +      else void'(named_shape(names[n], b));
++      label = names[n];
++      if (names[n] == "plusargs") void'($value$plusargs("shape_name=%s", label));
 +      checks = rate_bound_checks;
 +      rate_miss = "";
 +      run_batch(b);
@@ -986,7 +989,7 @@ index f9c660a..f77eea9 100644
 +      if (compressions == 0) fail($sformatf("COMPRESSIONS is 0 for shape %s", names[n]));
 +
 +      // Five places, so that a ratio just over 10.0 does not print as 10.000
-+      $display("FIGURE cycles_per_compression_%s %0.5f", names[n],
++      $display("FIGURE cycles_per_compression_%s %0.5f", label,
 +               window_ratio(cycles, compressions));
 +      if (rate_bound_checks != checks + 1)
 +        fail($sformatf("shape %s did not meet the conditions of the rate bound", names[n]));
@@ -1012,7 +1015,7 @@ index f9c660a..f77eea9 100644
    // Seeded shuffle of the shapes over the matrix numbers
    function automatic batch_t shuffled_batch(int matrices, int heights[8], int columns[8],
                                              bit [31:0] data_seed);
-@@ -2946,8 +3156,9 @@ module caribou_mtb_tb;
+@@ -2946,8 +3159,9 @@ module caribou_mtb_tb;
      rate_text = (compressions == 0) ? "-" : $sformatf("%0.3f", rate);
      $display("STRESS batch %0d seed %0d shape %s compressions %0d %s result PASS %s", number,
               batch_seed, shape, total, gaps,
@@ -1024,7 +1027,7 @@ index f9c660a..f77eea9 100644
      test_name = "stress";
  
      stress_passed++;
-@@ -2969,7 +3180,8 @@ module caribou_mtb_tb;
+@@ -2969,7 +3183,8 @@ module caribou_mtb_tb;
      draw_only = $test$plusargs("stress_draw");
      for (int n = 0; n < stress_count; n++) stress_run_batch(n, 32'(seed) + 32'(n), draw_only);
      if (draw_only) return;
@@ -1034,7 +1037,7 @@ index f9c660a..f77eea9 100644
      $display("STRESS worst rate %0.3f (%s), with free streams %0.3f (%s)", stress_worst,
               stress_worst_text, stress_free_worst, stress_free_worst_text);
    endtask
-@@ -2979,6 +3191,18 @@ module caribou_mtb_tb;
+@@ -2979,6 +3194,18 @@ module caribou_mtb_tb;
  
    longint watchdog_ns;
  
@@ -1053,7 +1056,7 @@ index f9c660a..f77eea9 100644
    initial begin
      if (!$value$plusargs("test=%s", test_name)) test_name = "";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -3002,8 +3226,11 @@ module caribou_mtb_tb;
+@@ -3002,8 +3229,11 @@ module caribou_mtb_tb;
      case (test_name)
        "workload", "extremes", "backpressure", "mixed", "kat", "errors": watchdog_ns = 2_000_000;
        "stress": watchdog_ns = 64'd1_000_000_000_000;
@@ -1065,7 +1068,7 @@ index f9c660a..f77eea9 100644
  
      $display("test %s seed %0d clk %0d ps pclk offset %0d ps", test_name, seed, clk_period,
               pclk_offset);
-@@ -3048,9 +3275,15 @@ module caribou_mtb_tb;
+@@ -3048,9 +3278,15 @@ module caribou_mtb_tb;
        "start_status": test_start_status();
        "kat": test_kat();
        "stress": test_stress();

@@ -3,7 +3,7 @@
   "plusargs": [
     "+test=workload +seed=1",
     "+test=oneblock +seed=2 +shapes=8_256x8 +plain_bound",
-    "+test=mixed +seed=3 +tall_log2=8 +matrices=8 +m5=8 +c5=64 +m6=7 +c6=256 +m7=6 +c7=256 +plain_bound",
+    "+test=mixed +seed=3 +tall_log2=8 +matrices=8 +m5=8 +c5=64 +m6=7 +c6=256 +m7=6 +c7=256 +shape_name=w2 +plain_bound",
     "+test=extremes +seed=4",
     "+test=backpressure +seed=5 +shapes=6_256x7_4_40,6_256x7_4_128 +plain_bound",
     "+test=errors +seed=6 +shapes=7_256x7_4_100,7_256x7_5_9 +plain_bound",

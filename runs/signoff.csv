@@ -15,7 +15,24 @@ caribou_mtb,synth_cells,75027
 caribou_mtb,timed_endpoints,68722
 caribou_mtb,wire_length_um,896412
 caribou_mtb_eco,bench_cycles_per_compression,9.999
+caribou_mtb_eco,bench_cycles_per_compression_6_248x7_4_40,9.99865
+caribou_mtb_eco,bench_cycles_per_compression_6_250x7_4_255,9.99869
+caribou_mtb_eco,bench_cycles_per_compression_6_255x7_4_40,9.99868
+caribou_mtb_eco,bench_cycles_per_compression_6_256x7_4_128,9.99869
+caribou_mtb_eco,bench_cycles_per_compression_6_256x7_4_200,9.99871
+caribou_mtb_eco,bench_cycles_per_compression_6_256x7_4_40,9.99868
+caribou_mtb_eco,bench_cycles_per_compression_6_256x7_5_256,9.99876
+caribou_mtb_eco,bench_cycles_per_compression_6_256x7_5_3,9.99868
+caribou_mtb_eco,bench_cycles_per_compression_6_256x8,9.99884
+caribou_mtb_eco,bench_cycles_per_compression_7_256x7_4_100,9.99936
+caribou_mtb_eco,bench_cycles_per_compression_7_256x7_4_40,9.99936
+caribou_mtb_eco,bench_cycles_per_compression_7_256x7_5_9,9.99936
+caribou_mtb_eco,bench_cycles_per_compression_7_256x7_6_64,9.99937
+caribou_mtb_eco,bench_cycles_per_compression_7_256x8,9.99944
+caribou_mtb_eco,bench_cycles_per_compression_8_256x7_4_40,9.99968
+caribou_mtb_eco,bench_cycles_per_compression_8_256x8,9.99972
 caribou_mtb_eco,bench_cycles_per_compression_oneblock,9.981
+caribou_mtb_eco,bench_cycles_per_compression_w2,9.99996
 caribou_mtb_eco,cell_area_um2,13076.9
 caribou_mtb_eco,core_area_um2,44231.6
 caribou_mtb_eco,die_area_um2,46485.1
