@@ -223,14 +223,56 @@ Memory paths, power and IR drop rest on the memories' typical-only views and are
 estimates.
 
 
+Runs 14 to 16: release 1.1 signed off
+-------------------------------------
+
+The pending row of run 13 was wrong: the sign-off command takes FIGURE lines from every
+run of the main bench, not only from a run named after the workload. Release 1.1's main
+bench is the patched copy's, so its twelve runs can carry the shapes. Each shape now runs
+after one of release 1.0's tests in the same run (``eco/rate_fix_bench.json``), and the
+pending row is gone. ``+plain_bound`` now acts on the shapes alone.
+
+Run 14 was ``make signoff-1.1 THREADS=4 SIGNOFF_JOBS=8`` in a fresh clone of 1daf511. The
+build (11 minutes) gave final DEFs of release 1.0 and of the ECO equal to run 13's. Its
+first call also asked for ``--record`` and ended at once in SIGNOFF ERROR, because a
+release run cannot record. Called again with ``--release`` (62 minutes) it failed on the
+record alone: the 16 shape figures were new to ``runs/signoff.csv``. It also showed that
+at the release bars, which count the main bench alone, the held-row set-aside stuck at 0
+survives, since only the review's case W2 of the extra bench caught it::
+
+    PASS  mutants      2 of 2 items passed
+            note: survivor 14 (all): mtb_scheduler.v:749: u_scheduler.row_set_aside stuck at 0
+    FAIL  record       16 of 17 items passed
+            fail listed: 16 figures are not in runs/signoff.csv (--record writes them)
+    SIGNOFF FAIL caribou_mtb_eco (not signed off): 29 passed; failed: record
+
+W2 now ends the mixed run, with its figure named by ``+shape_name=w2``. Run 15 was the
+sign-off's bench alone with ``--record`` on that bench, which wrote the 17 figures into
+``runs/signoff.csv`` (commit 81c9735). Run 16 was ``make signoff-1.1 THREADS=4
+SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--release`` in a fresh clone of 81c9735 (69 minutes for
+everything, the sign-off 57 of them, on 15 cores shared with other work). The ECO's final
+DEF again equals run 13's::
+
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed   (93.3% and 95%; survivors 16, 28 and 105)
+    PASS  goals        19 of 19 items passed
+    PASS  record       34 of 34 items passed
+    SIGNOFF PASS caribou_mtb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Make's own checks, both equivalence proofs and the hand-off views passed on the same
+layout with the figures of run 13. The gate-level runs of the twelve, now about 3,700 us
+of simulated time against run 13's 1,300, took 20 minutes at 6 cores alone (run of
+``--only gatesim``) and 45 minutes inside run 16, well within their time-outs, so no
+``patience`` was set.
+
 What was not run or failed
 --------------------------
 
-* The shape runs' figures cannot reach sign-off's goals: the command takes FIGURE lines
-  only from the main bench, whose twelve runs are release 1.0's, and the extra bench gives
-  it none. The 16 goals stand in ``signoff/pending`` with a reason that starts with
-  'tool:'. Each shape run fails on its own when its figure is over 10.0 or it misses its
-  bound, and coverage and mutants run it and need it to pass.
+* Until run 16 the shape goals stood in ``signoff/pending`` with a reason that started
+  with 'tool:'. The reason was not true (see runs 14 to 16).
+* The review's batches other than W2 stay an extra bench, which the release bars do not
+  count.
 * D_g is an allowance taken from measured stalls, not derived, and the long-row class is
   reached by the policy rather than the memories: a modelled policy that shares long rows
   out (not built) does better there.

@@ -145,6 +145,39 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 13,077 (57% of the core)
      - `10_rate_fix_eco.rst`
+   * - 14
+     - 1daf511, fresh clone
+     - make signoff-1.1 with --release: build with both final DEFs equal to run 13's;
+       SIGNOFF FAIL on the record (16 shape figures new to it), mutant 14 survives at the
+       release bars
+     - +28.3 (sign-off)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,077 (57% of the core)
+     - `10_rate_fix_eco.rst`
+   * - 15
+     - e94502a and the W2 figure's name (committed as 81c9735)
+     - sign-off's bench alone with --record: 17 shape figures written to runs/signoff.csv
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `10_rate_fix_eco.rst`
+   * - 16
+     - 81c9735, fresh clone
+     - make signoff-1.1 with --release: SIGNOFF PASS (30 passed), final DEF equal to run
+       13's, own checks, equivalence and hand-off views pass; release 1.1 signed off
+     - +28.3 (sign-off)
+     - 0
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,077 (57% of the core)
+     - `10_rate_fix_eco.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for release 1.1, in `10_rate_fix_eco.rst`.
