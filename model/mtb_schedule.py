@@ -10,6 +10,7 @@ JOB_NONE, JOB_CHAIN, JOB_PARENT, JOB_GROUP_FIRST, JOB_GROUP_SECOND = range(5)
 PICK_NONE, PICK_CONT, PICK_GROUP, PICK_PARENT, PICK_RESUME, PICK_NEW, PICK_HELD = range(7)
 TALL = 7
 CREDITS = 16
+HELD_ROWS = 2
 
 POLICIES = {
     "names": "any free chunk may start a message (run 07, A)",
@@ -27,7 +28,18 @@ POLICIES = {
              "empty pass or while the next arming waits for a queue entry, rows are set aside only "
              "with long leaves and in a cycle with no open slot, filler counted two cycles after the "
              "pick (use with names)",
+    "rel11": "release 1.1: as share, with a queue of two held rows, the older pickable one going first; "
+             "while the next arming waits for a queue entry only the oldest row is claimed, and no held row "
+             "is picked in the cycle after the claim of another (use with names)",
     "reserve": "in the window a ready parent short of context entries holds back every arming of a chain",
+    "short": "with rel11: the filler balance and held rows act with leaves of any length (a leaf counts as long "
+             "and never as filler)",
+    "spread11": "with rel11 and leaves longer than a chunk: a group row longer than a chunk is passed and held "
+                "like a short one, taken at a leaf end ahead of the next leaf for a quarter of its blocks, then "
+                "parks for a ready long leaf and resumes at the next leaf end",
+    "ctx8": "CTX_ENTRIES 8 (a pool of 7), whatever --ctx-entries says",
+    "claimwait": "with rel11: no held row is claimed while a ready parent waits for context entries",
+    "parentfirst": "with rel11: a prepared parent goes before a due leaf while another parent is ready to prepare",
     "spreadlong": "with spread, group rows longer than a chunk are passed and shared out too",
     "eager": "in the window a prepared parent goes before any new message or parked chain",
 }
@@ -87,6 +99,8 @@ class Model:
         for name in self.policy:
             if name not in POLICIES:
                 raise ValueError(f"unknown policy {name}")
+        if "ctx8" in self.policy:
+            ctx_entries = 8
         self.ctx_entries = ctx_entries
         self.chunks = chunks
         self.chunk_blocks = chunk_blocks
@@ -280,6 +294,7 @@ class Model:
         self.held_valid = False
         self.held_msg = 0
         self.held_last = False
+        self.held = []
         self.pace_count = 0
         self.parent_urgent = False
         self.d1 = None
@@ -375,19 +390,36 @@ class Model:
         else:
             new_due = not new_popped and (self.pace_count == 0
                                           or (window_on and self.new0_ok and (self.new0_long or new_pass)))
-        share_final = "share" in policy
+        rel11 = "rel11" in policy
+        share_final = "share" in policy or rel11
         sharing = "share_early" in policy or share_final
+        held_room = len(self.held) < HELD_ROWS if rel11 else not self.held_valid
+        spread11 = rel11 and "spread11" in policy and self.leaf_long
+        row_holdable = self.new0_row and (not self.new0_long or spread11)
         if sharing:
-            new_pass = (window_on and not new_popped and not self.pass_prev and not self.held_valid
+            new_pass = (window_on and not new_popped and not self.pass_prev and held_room
                         and (share_final or not self.row_aside) and self.new0_ok and self.new1_ok
-                        and not self.new0_long and self.new0_row and self.new1_long and not self.slot_behind)
+                        and row_holdable and self.new1_long and not self.slot_behind)
             if window_on and (self.new0_long or new_pass):
                 new_due = not new_popped and not self.slot_behind
             else:
                 new_due = not new_popped and (self.pace_count == 0
                                               or (not window_on and self.new0_row and self.new0_fits
                                                   and (self.leaf_long or not share_final)))
-            if share_final:
+            if rel11:
+                leaf_end = (finishing and self.kind_now == JOB_CHAIN and self.last_now
+                            and not self.m_row[self.msg_now])
+                parent_short = (run and not self.prep_busy and not self.parent_valid and self.next_ready
+                                and sum(self.ctx_free) < 2)
+
+                # While the next arming waits for a queue entry, only the oldest row is claimed
+                held_claims = [row["unarmed"] and (self.slot_behind or row["starve"]
+                                                   or (place == 0 and self.parent_urgent)
+                                                   or (spread11 and row["long"] and leaf_end and window_on))
+                               and not ("claimwait" in policy and parent_short)
+                               for place, row in enumerate(self.held)]
+                held_claim = any(held_claims)
+            elif share_final:
                 held_claim = (self.held_valid and self.held_unarmed
                               and (self.slot_behind or self.held_starve or self.parent_urgent))
             else:
@@ -416,7 +448,30 @@ class Model:
                 row_first = PICK_HELD
             resume_ok = resume_ok and not (self.resume_row and new_ok)
 
-        if share_final:
+        held_sel = None
+        if rel11:
+            held_oks = [not row["unarmed"] or (held_claims[place] and free_seen != 0 and not self.d1_held_alloc)
+                        for place, row in enumerate(self.held)]
+            held_sel = next((place for place, ok in enumerate(held_oks) if ok), None)
+            held_ok = held_sel is not None
+            first = None
+            if spread11 and window_on:
+                # A long row takes a quarter of its blocks at each leaf end, ahead of the next leaf,
+                # and gives way only to a long leaf
+                next_long = not new_popped and self.new0_long and not self.new0_row
+                quarter = -(-self.m_count[self.msg_now] // 4)
+                row_yield = (chain_more and self.cont_ok and self.m_row[self.msg_now]
+                             and self.m_count[self.msg_now] > 16 and new_ok and new_due and next_long
+                             and self.visit[phase] >= quarter)
+                if leaf_end and resume_ok and self.resume_row:
+                    first = PICK_RESUME
+                elif leaf_end and held_ok and self.held[held_sel]["long"]:
+                    first = PICK_HELD
+                resume_ok = resume_ok and not (self.resume_row and new_ok)
+            parent_first = "parentfirst" in policy and window_on and self.next_ready
+            pick = self.pick_rel11(run, slot_open, group_more, chain_more and not row_yield, first,
+                                   new_due, resume_ok, new_ok, held_ok, parent_first)
+        elif share_final:
             held_ok = self.held_valid and (not self.held_unarmed or (held_claim and free_seen != 0))
             pick = self.pick_share(run, slot_open, group_more, chain_more, new_due, resume_ok, new_ok, held_ok)
         elif sharing:
@@ -452,6 +507,9 @@ class Model:
             pick_msg, pick_addr, pick_last = self.msg_now, self.cont_addr, self.cont_last
         elif pick == PICK_RESUME:
             pick_msg, pick_addr, pick_last = self.resume_msg, self.resume_addr, self.resume_last
+        elif pick == PICK_HELD and rel11:
+            pick_msg, pick_last = self.held[held_sel]["msg"], self.held[held_sel]["last"]
+            pick_addr = (self.m_chunk[pick_msg], 0)
         elif pick == PICK_HELD:
             pick_msg, pick_last = self.held_msg, self.held_last
             pick_addr = (self.m_chunk[pick_msg], 0)
@@ -463,8 +521,7 @@ class Model:
 
         if share_final:
             row_set_aside = (window_on and self.leaf_long and not new_popped and not self.pass_prev
-                             and not self.held_valid and self.new0_ok and not self.new0_long and self.new0_row
-                             and not slot_open)
+                             and held_room and self.new0_ok and row_holdable and not slot_open)
         elif sharing:
             row_set_aside = (window_on and not new_popped and not self.pass_prev and not self.held_valid
                              and not self.row_aside and self.new0_ok and not self.new0_long and self.new0_row
@@ -594,12 +651,13 @@ class Model:
         # Empty pass, with its first cause
         if run and slot_open and pick == PICK_NONE:
             cause = self.empty_cause(chain_more, armed_count, pk_wait_chunk, free_seen, credit_ok, prep_waiting)
-            self.empties.append((c + 4, cause))
+            parent = self.parent_cause(free_seen, credit_ok)
+            self.empties.append((c + 4, cause, parent))
             if self.trace:
                 slots = " ".join(self.slot_text(p) for p in range(4))
                 free = sum(self.chunk_free)
-                self.lines.append(f"E {c + 4} {cause} slots {slots} chunks {free} parent "
-                                  f"{'ready' if self.parent_valid else 'none'}")
+                self.lines.append(f"E {c + 4} {cause} {parent} pos {phase} slots {slots} chunks {free} "
+                                  f"ctx {len(free_list)}")
 
         # ---------------------------------------------------------------
         # Registers, all from the values of this cycle
@@ -643,14 +701,27 @@ class Model:
             new_d1 = dict(msg=pick_msg, last=pick_last, group=self.prep_group, left=self.prep_left,
                           right=self.prep_right, row=self.prep_right, queue=self.prep_level,
                           index=self.prep_index)
-        self.held_valid_old = self.held_valid
+        self.held_valid_old = bool(self.held) if rel11 else self.held_valid
         self.d1_held_alloc_old = self.d1_held_alloc
         self.held_unarmed_old = self.held_unarmed
         if sharing:
             held_msg_valid = self.m_valid[self.held_msg]
             filler = (self.d1_pick in (PICK_PARENT, PICK_GROUP)
-                      or (self.d1_pick in (PICK_CONT, PICK_RESUME, PICK_NEW) and self.m_count[d1["msg"]] <= 16))
-        if (pick == PICK_NEW and new_pass) or row_set_aside:
+                      or (self.d1_pick in (PICK_CONT, PICK_RESUME, PICK_NEW) and self.m_count[d1["msg"]] <= 16
+                          and (self.m_row[d1["msg"]] or "short" not in policy)))
+        if rel11:
+            # Held rows: a new one goes behind the others, a picked one leaves
+            idle_pass = run and slot_open and pick == PICK_NONE
+            picked = None
+            for row in self.held:
+                row["starve"] = row["unarmed"] and (row["starve"] or idle_pass)
+            if (pick == PICK_NEW and new_pass) or row_set_aside:
+                self.held.append(dict(msg=self.new0_msg, last=self.new0_last, unarmed=not self.new0_last,
+                                      starve=False, long=self.m_count[self.new0_msg] > 16))
+            elif pick == PICK_HELD:
+                picked = self.held.pop(held_sel)
+            self.held_valid = bool(self.held)
+        elif (pick == PICK_NEW and new_pass) or row_set_aside:
             self.held_valid = True
             self.held_msg = self.new0_msg
             self.held_last = self.new0_last
@@ -680,10 +751,11 @@ class Model:
         head0 = self.order[self.order_pick & 15]
         head1 = self.order[(self.order_pick + 1) & 15]
         new_head = (self.m_row[head0], 40 * self.m_count[head0] < self.pace_count, self.m_entry[head0])
+        short = "short" in policy
         new_new = (armed_count != 0 and self.m_written[head0] != 0, head0, self.m_count[head0] == 1,
-                   self.m_count[head0] > 16, self.m_count[head0] > 3,
+                   self.m_count[head0] > 16 or (short and not self.m_row[head0]), self.m_count[head0] > 3,
                    armed_count >= 2 and self.m_written[head1] != 0, head1, self.m_count[head1] == 1,
-                   self.m_count[head1] > 16)
+                   self.m_count[head1] > 16 or (short and not self.m_row[head1]))
         link_pick = next((i for i in range(16) if m_valid[i] and m_link[i]
                           and self.m_written[i] != self.m_issued[i]), None)
         new_link_valid = link_pick is not None
@@ -739,7 +811,7 @@ class Model:
             self.order_pick = (self.order_pick + (2 if new_pass else 1)) & 31
         elif row_set_aside:
             self.order_pick = (self.order_pick + 1) & 31
-        if self.msg_start and not self.msg_group_row and self.msg_blocks > 16:
+        if self.msg_start and not self.msg_group_row and (self.msg_blocks > 16 or "short" in policy):
             self.leaf_long = True
         if self.msg_start:
             i = new_entry
@@ -841,13 +913,16 @@ class Model:
         self.pass_prev = (pick == PICK_NEW and new_pass) or row_set_aside
         if sharing:
             self.row_aside = row_hold or self.held_valid_old or (self.row_aside and held_msg_valid)
-            if row_hold:
-                self.held_unarmed = not old_new0_last
-            elif self.d1_held_alloc:
-                self.held_unarmed = False
-            self.held_starve = (self.held_valid_old and self.held_unarmed_old and not self.d1_held_alloc
-                                and (self.held_starve or (run and slot_open and pick == PICK_NONE)))
-            self.d1_held_alloc = pick == PICK_HELD and self.held_unarmed_old
+            if rel11:
+                self.d1_held_alloc = pick == PICK_HELD and picked["unarmed"]
+            else:
+                if row_hold:
+                    self.held_unarmed = not old_new0_last
+                elif self.d1_held_alloc:
+                    self.held_unarmed = False
+                self.held_starve = (self.held_valid_old and self.held_unarmed_old and not self.d1_held_alloc
+                                    and (self.held_starve or (run and slot_open and pick == PICK_NONE)))
+                self.d1_held_alloc = pick == PICK_HELD and self.held_unarmed_old
             d1_slot = (phase - 1) & 3
             if share_final:
                 # Counted two cycles after the pick
@@ -1092,6 +1167,30 @@ class Model:
             return PICK_NEW
         return PICK_NONE
 
+    def pick_rel11(self, run, slot_open, group_more, chain_more, first, new_due, resume_ok, new_ok, held_ok,
+                   parent_first):
+        if not run or not slot_open:
+            return PICK_NONE
+        if group_more:
+            return PICK_GROUP
+        if chain_more and self.cont_ok:
+            return PICK_CONT
+        if first is not None:
+            return first
+        if self.parent_valid and (not new_due or self.parent_urgent or parent_first):
+            return PICK_PARENT
+        if resume_ok:
+            return PICK_RESUME
+        if new_ok and new_due:
+            return PICK_NEW
+        if held_ok:
+            return PICK_HELD
+        if self.parent_valid:
+            return PICK_PARENT
+        if new_ok:
+            return PICK_NEW
+        return PICK_NONE
+
     def pick_share_early(self, run, slot_open, group_more, chain_more, new_due, resume_ok, new_ok, free_seen):
         if not run or not slot_open:
             return PICK_NONE
@@ -1142,6 +1241,20 @@ class Model:
             return "buffer_full" if not any(self.chunk_free) else "buffer_name_held"
         return "unannounced"
 
+    def parent_cause(self, free_seen, credit_ok):
+        # As the RTL tracer names it
+        if self.prep_busy:
+            return "prep_busy"
+        if not self.next_ready:
+            return "none_ready"
+        if self.row_wait:
+            return "row_wait"
+        if free_seen < 2:
+            return "no_ctx_entries"
+        if not credit_ok:
+            return "credit"
+        return "prep_latency"
+
     def slot_text(self, p):
         kind = self.s_kind[p]
         if kind == JOB_CHAIN:
@@ -1178,7 +1291,7 @@ class Model:
         if opened is None:
             causes = collections.Counter()
         else:
-            causes = collections.Counter(cause for cycle, cause in self.empties if opened <= cycle <= self.end)
+            causes = collections.Counter(cause for cycle, cause, _ in self.empties if opened <= cycle <= self.end)
         return dict(cycles=cycles, compressions=compressions, figure=cycles / compressions if compressions else 0.0,
                     empty=sum(causes.values()), causes=causes,
                     bound=compressions >= 4 * (cycles // 40), opened=opened, end=self.end)
@@ -1260,6 +1373,73 @@ def report_line(text, policy, result, error):
             f"{'met' if result['bound'] else 'MISSED'}" + (f" ({causes})" if causes else ""))
 
 
+def margin(result):
+    return result["compressions"] - 4 * (result["cycles"] // 40)
+
+
+def table(shapes, groups, policies, results, command):
+    # One block per group of batches: a summary line per policy, then a line per batch
+    names = {policy: ",".join(policy) or "release" for policy in policies}
+    width = max(len(name) for name in names.values())
+    out = [f"Generated by: {command}", "",
+           "Model runs, CTX_ENTRIES 7 unless a policy has ctx8. Per batch and policy: CYCLES / COMPRESSIONS,",
+           "empty passes in the window, margin = COMPRESSIONS - 4 floor(CYCLES / 40), and the figure",
+           "CYCLES / COMPRESSIONS. A star marks a batch below the plain bound (margin under 0).", ""]
+    for group in groups:
+        members = [(name, text) for name, text, g in shapes if g == group]
+        title = group or "Batches"
+        out.append(title)
+        out.append("-" * len(title))
+        for policy in policies:
+            rows = [results[(text, policy)] for _, text in members]
+            done = [r for r in rows if r is not None]
+            below = sum(1 for r in done if margin(r) < 0)
+            over = sum(1 for r in done if r["figure"] > 10.0)
+            hung = len(rows) - len(done)
+            worst = min((margin(r) for r in done), default=0)
+            out.append(f"  {names[policy]:{width}s}  below bound {below:3d} of {len(rows):3d}, over 10.0 {over:3d}, "
+                       f"empty passes {sum(r['empty'] for r in done):6d}, worst margin {worst:5d}, "
+                       f"worst figure {max((r['figure'] for r in done), default=0):.5f}"
+                       + (f", {hung} hung" if hung else ""))
+        out.append("")
+        for name, text in members:
+            out.append(f"  {name} {text}" if name != text else f"  {text}")
+            for policy in policies:
+                r = results[(text, policy)]
+                if r is None:
+                    out.append(f"    {names[policy]:{width}s}  hung")
+                    continue
+                out.append(f"    {names[policy]:{width}s}  {r['cycles']:8d} / {r['compressions']:6d}  "
+                           f"empty {r['empty']:5d}  margin {margin(r):5d}  {r['figure']:.5f}"
+                           + (" *" if margin(r) < 0 else ""))
+        out.append("")
+    return "\n".join(out)
+
+
+def read_shapes(path):
+    # Lines: a shape; four numbers (tall log2, columns, short log2 or 0, columns); or a name and a
+    # shape. A line "group TEXT" starts a group of the table.
+    shapes = []
+    group = ""
+    for line in open(path):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        if line.startswith("group "):
+            group = line[6:].strip()
+            continue
+        fields = line.split()
+        name = ""
+        if ":" not in fields[0] and not fields[0].isdigit():
+            name, line = fields[0], line[len(fields[0]):].strip()
+            fields = line.split()
+        if len(fields) == 4 and all(f.isdigit() for f in fields):
+            h, tc, sh, sc = fields
+            line = f"{h}:{tc} x 8" if sh == "0" else f"{h}:{tc} x 7, {sh}:{sc}"
+        shapes.append((name or line, line, group))
+    return shapes
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Cycle model of the Caribou-MTB scheduler")
     parser.add_argument("shapes", nargs="*", help='batch shapes, for example "6:256 x 7, 4:128"')
@@ -1279,24 +1459,19 @@ def main(argv=None):
     parser.add_argument("--to-root", action="store_true", help="run to the root, to see hangs after the last leaf")
     parser.add_argument("--trace", action="store_true", help="print leaf and row starts and empty passes")
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--table", action="store_true", help="print a table by group of the shapes file and policy")
     args = parser.parse_args(argv)
 
-    shapes = list(args.shapes)
+    named = [(text, text, "") for text in args.shapes]
     if args.shapes_file:
-        for line in open(args.shapes_file):
-            line = line.split("#")[0].strip()
-            if not line:
-                continue
-            fields = line.split()
-            if len(fields) == 4 and all(f.isdigit() for f in fields):
-                h, tc, sh, sc = fields
-                shapes.append(f"{h}:{tc} x 8" if sh == "0" else f"{h}:{tc} x 7, {sh}:{sc}")
-            else:
-                shapes.append(line)
+        named += read_shapes(args.shapes_file)
+    shapes = [text for _, text, _ in named]
     rng = random.Random(args.seed)
     for _ in range(args.random):
-        shapes.append(random_shape(rng, max_compressions=args.max_compressions, min_top=args.min_top,
-                                   max_top=args.max_top).text())
+        text = random_shape(rng, max_compressions=args.max_compressions, min_top=args.min_top,
+                            max_top=args.max_top).text()
+        shapes.append(text)
+        named.append((text, text, "random"))
     policies = [tuple(p for p in text.split(",") if p and p != "release") for text in args.policy] or [()]
     options = dict(to_root=args.to_root, model=dict(ctx_entries=args.ctx_entries, chunks=args.chunks,
                                                     chunk_blocks=args.chunk_blocks))
@@ -1315,6 +1490,15 @@ def main(argv=None):
         return 0
 
     jobs = [(text, policy, options) for text in shapes for policy in policies]
+    if args.table:
+        import concurrent.futures
+        import shlex
+        with concurrent.futures.ProcessPoolExecutor(args.jobs) as pool:
+            results = {(text, policy): result for text, policy, result, _ in pool.map(simulate, jobs)}
+        groups = list(dict.fromkeys(group for _, _, group in named))
+        command = "python3 model/mtb_schedule.py " + " ".join(shlex.quote(a) for a in (argv or sys.argv[1:]))
+        print(table(named, groups, policies, results, command))
+        return 0
     if args.jobs > 1:
         import concurrent.futures
         with concurrent.futures.ProcessPoolExecutor(args.jobs) as pool:
