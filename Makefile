@@ -81,6 +81,7 @@ include flow/route.mk
 include flow/own_checks.mk
 include flow/functional_eco.mk
 include flow/handoff.mk
+include flow/release_1_2.mk
 
 # Checks of the placed database
 # Functional mode is checked whole. Shift is read for constraints that name
@@ -175,9 +176,11 @@ ci: $(ECO_DIR)/design.json
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Whole sign-off of both releases; the configurations name the files under build/.
+# Whole sign-off of the releases; the configurations name the files under build/.
 # Release 1.0 is its own layout with its own checks. Release 1.1 is the functional ECO
 # on that layout, with its own checks, its equivalence proofs and the hand-off views.
+# The candidate for release 1.2 is a layout of its own again, by release 1.0's flow, and
+# has a target of its own until it is a release (flow/release_1_2.mk).
 # Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 # Sign-off's cores can differ from THREADS, which the layout's result depends on

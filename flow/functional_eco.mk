@@ -1,9 +1,10 @@
 # Functional ECO on the routed database of release 1.0, included by the Makefile
 
-# The patch in eco/ changes RTL and tests. It is applied to a copy of rtl/, tb/ and
-# tests/ under $(ECO_DIR), so the release sources and their database stay as they are.
+# The rate fix changes RTL and tests. It is applied to a copy of rtl/, tb/ and tests/
+# under $(ECO_DIR), so the release sources and their database stay as they are. Release
+# 1.1 takes this patch alone, and later patches in eco/ belong to release 1.2.
 ECO_DIR := $(BUILD)/eco
-ECO_PATCH ?= $(wildcard eco/*.patch)
+ECO_PATCH ?= eco/rate_fix.patch
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_BENCH := eco/rate_fix_bench.json
 ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))

@@ -1,0 +1,85 @@
+# Release 1.2, laid out anew from its patched RTL, included by the Makefile
+
+# Release 1.2 adds a context entry and changes the scheduler, too much for an ECO on the
+# routed database. Its patches go in order onto a copy of rtl/, tb/ and tests/, and the
+# copy runs through release 1.0's whole flow in a make of its own with the build folder
+# $(REL12_DIR). The floorplan, grid and trunk scripts are the release's, so the outline,
+# pins, macros, grid and clock entry come out as in release 1.0.
+REL12_DIR := $(BUILD)/rel12
+REL12_PATCHES ?= eco/rate_fix.patch eco/spread_pool.patch
+REL12_SOURCE := $(REL12_DIR)/source
+REL12_RTL_FILES := $(addprefix $(REL12_SOURCE)/,$(RTL_FILES))
+REL12_BENCH := eco/spread_pool_bench.json
+REL12_SIGNOFF_CONFIG ?= signoff/caribou_mtb_12.toml
+
+# Patched copy of the sources
+$(REL12_DIR)/stamps/source: FORCE
+	$(call stamp,$(REL12_PATCHES) $(shell git ls-files rtl tb tests),)
+
+$(REL12_SOURCE)/applied: $(REL12_DIR)/stamps/source
+	rm -rf $(REL12_SOURCE)
+	mkdir -p $(REL12_SOURCE)
+	cp -r rtl tb tests $(REL12_SOURCE)/
+	for patch in $(REL12_PATCHES); do patch -p1 --forward --batch -d $(REL12_SOURCE) < $$patch; done
+	touch $@
+
+# Release 1.0's targets on the copy
+# Synthesis, every layout stage, the GDS, the own checks and the hand-off views keep
+# their rules and take their paths from BUILD, so each lands under $(REL12_DIR).
+# The recipes name $(MAKE) themselves, so that make -n and the job server reach the inner make.
+# Its thread count is fixed, because the layout depends on it. Given on the command line,
+# it holds for the routing stages too.
+REL12_THREADS ?= 4
+REL12_ARGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(REL12_DIR) THREADS=$(REL12_THREADS) \
+	RTL_FILES="$(REL12_RTL_FILES)" HANDOFF_FINAL=$(REL12_DIR)/layout/final
+
+.PHONY: release-1.2-source release-1.2-synth release-1.2-place release-1.2-gds release-1.2-checks \
+	release-1.2-equivalence release-1.2-handoff release-1.2-signoff-inputs signoff-1.2
+release-1.2-source: $(REL12_SOURCE)/applied
+
+release-1.2-synth: $(REL12_SOURCE)/applied
+	$(MAKE) $(REL12_ARGS) synth
+
+release-1.2-place: $(REL12_SOURCE)/applied
+	$(MAKE) $(REL12_ARGS) place
+
+release-1.2-gds: $(REL12_SOURCE)/applied
+	$(MAKE) $(REL12_ARGS) gds
+
+# Own checks as release 1.0's, and its macros and clock entry kept
+REL12_SAME_FLOORPLAN = python3 scripts/same_floorplan.py --start $(FINAL).def --final $(REL12_DIR)/layout/final.def
+
+release-1.2-checks: $(REL12_SOURCE)/applied $(FINAL).odb
+	$(MAKE) $(REL12_ARGS) -k check-final own-checks
+	$(REL12_SAME_FLOORPLAN)
+
+release-1.2-equivalence: $(REL12_SOURCE)/applied
+	$(MAKE) $(REL12_ARGS) equivalence-place
+
+release-1.2-handoff: $(REL12_SOURCE)/applied
+	$(MAKE) $(REL12_ARGS) handoff
+
+# Design description of the patched copy for sign-off, as for release 1.1, with the
+# bench runs of $(REL12_BENCH)
+$(REL12_DIR)/design.json: $(REL12_SOURCE)/applied design.json $(REL12_BENCH)
+	python3 -c 'import json, sys; \
+		source = sys.argv[2]; design = json.load(open("design.json")); \
+		design["files"] = [source + "/" + name for name in design["files"]]; \
+		bench = design["bench"]; \
+		bench["plusargs"] = json.load(open(sys.argv[3]))["plusargs"]; \
+		bench.update({key: [source + "/" + name for name in bench[key]] for key in ("files", "inc", "data")}); \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(REL12_SOURCE) $(REL12_BENCH)
+
+# Sign-off reads release 1.0's final DEF as the start of its frozen check.
+release-1.2-signoff-inputs: $(REL12_DIR)/design.json $(FINAL).odb release-1.2-gds
+
+# The sign-off command and the inner make stand on lines of their own, because make -n
+# runs every line that names $(MAKE). Every part runs even when an earlier one fails, and
+# any failure fails the target.
+signoff-1.2: release-1.2-signoff-inputs
+	rm -f $(REL12_DIR)/signoff.failed
+	signoff run $(REL12_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rel12 $(SIGNOFF_FLAGS) \
+		|| touch $(REL12_DIR)/signoff.failed
+	$(MAKE) $(REL12_ARGS) -k check-final own-checks handoff || touch $(REL12_DIR)/signoff.failed
+	$(REL12_SAME_FLOORPLAN) || touch $(REL12_DIR)/signoff.failed
+	test ! -e $(REL12_DIR)/signoff.failed
