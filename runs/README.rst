@@ -178,6 +178,28 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 13,077 (57% of the core)
      - `10_rate_fix_eco.rst`
+   * - 17
+     - ea7c8e9 (first candidate for release 1.2)
+     - make release-1.2-gds, -checks and -equivalence: release 1.0's flow on the patched
+       copy at the same outline, pins, macros, grid and clock entry; checks and proofs pass
+     - +22.5 (flow)
+     - 0
+     - +7.5 at FF (flow)
+     - 0
+     - 0 (router)
+     - 13,214 (57% of the core)
+     - `12_release_1_2_candidate.rst`
+   * - 18
+     - ea7c8e9, build of run 17
+     - make signoff-1.2 with --record: SIGNOFF PASS (29 passed); the hand-off model check
+       fails on one figure (dig_tready, 5.2 ps)
+     - +34.2 (sign-off)
+     - 0
+     - +7.0 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,214 (57% of the core)
+     - `12_release_1_2_candidate.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for release 1.1, in `10_rate_fix_eco.rst`.
