@@ -40,6 +40,15 @@ POLICIES = {
     "ctx8": "CTX_ENTRIES 8 (a pool of 7), whatever --ctx-entries says",
     "claimwait": "with rel11: no held row is claimed while a ready parent waits for context entries",
     "parentfirst": "with rel11: a prepared parent goes before a due leaf while another parent is ready to prepare",
+    "slotleaf": "with spread11: a leaf end is told by the ending slot's own record (leaf or row), not by the "
+                "message table entry of its message, which may already hold a later message",
+    "spread2": "with spread11: only rows of groups at level 2 or more are spread, level-1 rows run whole (experiment)",
+    "pflong": "with parentfirst: parent first acts only with leaves longer than a chunk (experiment)",
+    "hold2": "with rel11: rows of a group at level 1 are never held, they run in stream order (experiment)",
+    "hold6": "with rel11: rows of a group at level 1 are held only when the leaves are over five chunks (80 "
+             "blocks), else they run in stream order",
+    "passleaf": "with rel11: only a leaf passes a group row, never a longer group row behind it, so no row "
+                "is held on batches of short leaves",
     "spreadlong": "with spread, group rows longer than a chunk are passed and shared out too",
     "eager": "in the window a prepared parent goes before any new message or parked chain",
 }
@@ -248,6 +257,7 @@ class Model:
         self.kind_now = JOB_NONE
         self.last_now = False
         self.msg_now = 0
+        self.leaf_now = False
         self.cont_ok = False
         self.cont_addr = (0, 0)
         self.cont_last = False
@@ -265,6 +275,7 @@ class Model:
         self.new1_msg = 0
         self.new1_last = False
         self.new1_long = False
+        self.new1_row = False
         self.link_valid = False
         self.link_msg = 0
         self.link_chunk = 0
@@ -395,11 +406,18 @@ class Model:
         sharing = "share_early" in policy or share_final
         held_room = len(self.held) < HELD_ROWS if rel11 else not self.held_valid
         spread11 = rel11 and "spread11" in policy and self.leaf_long
-        row_holdable = self.new0_row and (not self.new0_long or spread11)
+        spread_new0 = spread11 and ("spread2" not in policy or self.group_level.get(self.m_grp[self.new0_msg], 0) >= 2)
+        row_holdable = self.new0_row and (not self.new0_long or spread_new0)
+        if "hold2" in policy and self.group_level.get(self.m_grp[self.new0_msg], 0) < 2:
+            row_holdable = False
+        if ("hold6" in policy and self.leaf_blocks <= 80
+                and self.group_level.get(self.m_grp[self.new0_msg], 0) == 1):
+            row_holdable = False
         if sharing:
             new_pass = (window_on and not new_popped and not self.pass_prev and held_room
                         and (share_final or not self.row_aside) and self.new0_ok and self.new1_ok
-                        and row_holdable and self.new1_long and not self.slot_behind)
+                        and row_holdable and self.new1_long and not self.slot_behind
+                        and not ("passleaf" in policy and self.new1_row))
             if window_on and (self.new0_long or new_pass):
                 new_due = not new_popped and not self.slot_behind
             else:
@@ -408,7 +426,7 @@ class Model:
                                                   and (self.leaf_long or not share_final)))
             if rel11:
                 leaf_end = (finishing and self.kind_now == JOB_CHAIN and self.last_now
-                            and not self.m_row[self.msg_now])
+                            and (self.leaf_now if "slotleaf" in policy else not self.m_row[self.msg_now]))
                 parent_short = (run and not self.prep_busy and not self.parent_valid and self.next_ready
                                 and sum(self.ctx_free) < 2)
 
@@ -461,14 +479,16 @@ class Model:
                 next_long = not new_popped and self.new0_long and not self.new0_row
                 quarter = -(-self.m_count[self.msg_now] // 4)
                 row_yield = (chain_more and self.cont_ok and self.m_row[self.msg_now]
-                             and self.m_count[self.msg_now] > 16 and new_ok and new_due and next_long
+                             and self.m_count[self.msg_now] > 16
+                             and ("spread2" not in policy or self.group_level.get(self.m_grp[self.msg_now], 0) >= 2) and new_ok and new_due and next_long
                              and self.visit[phase] >= quarter)
                 if leaf_end and resume_ok and self.resume_row:
                     first = PICK_RESUME
                 elif leaf_end and held_ok and self.held[held_sel]["long"]:
                     first = PICK_HELD
                 resume_ok = resume_ok and not (self.resume_row and new_ok)
-            parent_first = "parentfirst" in policy and window_on and self.next_ready
+            parent_first = ("parentfirst" in policy and window_on and self.next_ready
+                            and ("pflong" not in policy or self.leaf_long))
             pick = self.pick_rel11(run, slot_open, group_more, chain_more and not row_yield, first,
                                    new_due, resume_ok, new_ok, held_ok, parent_first)
         elif share_final:
@@ -733,7 +753,7 @@ class Model:
         next_msg = self.s_msg[entering]
         new_fin = (self.s_last[entering], self.s_node[entering], self.s_release[entering],
                    self.s_entry[entering], self.s_queue[entering], self.s_index[entering])
-        new_now = (self.s_kind[entering], self.s_last[entering], next_msg)
+        new_now = (self.s_kind[entering], self.s_last[entering], next_msg, self.s_node[entering])
         new_cont = (self.s_kind[entering] == JOB_CHAIN and not self.s_last[entering] and self.m_ready[next_msg],
                     (self.m_chunk[next_msg], self.m_offset[next_msg]),
                     self.m_issued[next_msg] + 1 == self.m_count[next_msg])
@@ -756,6 +776,7 @@ class Model:
                    self.m_count[head0] > 16 or (short and not self.m_row[head0]), self.m_count[head0] > 3,
                    armed_count >= 2 and self.m_written[head1] != 0, head1, self.m_count[head1] == 1,
                    self.m_count[head1] > 16 or (short and not self.m_row[head1]))
+        new1_row = self.m_row[head1]
         link_pick = next((i for i in range(16) if m_valid[i] and m_link[i]
                           and self.m_written[i] != self.m_issued[i]), None)
         new_link_valid = link_pick is not None
@@ -861,13 +882,14 @@ class Model:
 
         # Candidate registers
         self.fin = new_fin
-        self.kind_now, self.last_now, self.msg_now = new_now
+        self.kind_now, self.last_now, self.msg_now, self.leaf_now = new_now
         self.cont_ok, self.cont_addr, self.cont_last = new_cont
         self.resume_valid = new_resume_valid
         self.resume_msg, self.resume_addr, self.resume_last, self.resume_row = new_resume
         old_new0_last, old_new0_entry = self.new0_last, self.new0_entry
         (self.new0_ok, self.new0_msg, self.new0_last, self.new0_long, self.new0_heavy,
          self.new1_ok, self.new1_msg, self.new1_last, self.new1_long) = new_new
+        self.new1_row = new1_row
         self.new0_row, self.new0_fits, self.new0_entry = new_head
         old_link_chunk = self.link_chunk
         self.link_valid = new_link_valid

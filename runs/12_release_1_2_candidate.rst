@@ -109,6 +109,42 @@ batch with long level-1 rows (``6:163, 7:256, 4:28, 7:89, 6:256, 7:79, 7:110, 6:
 with short leaves and a level-1 group (``8:112, 5:204, 6:174, 8:226, 7:82, 10:11,
 9:178``: 166,957 and 16,602, 90 under). Each fails once it meets the plain bound.
 
+The next rule set
+-----------------
+
+The model then ran the same 4,286 batches under release 1.1, the first candidate and
+variants of it. The best, so far in the model alone, adds four rules to the first
+candidate: only rows of groups at level 2 or more are spread (``spread2``), rows of a
+level-1 group are held only when the leaves are longer than 80 blocks (``hold6``), only a
+leaf passes a group row (``passleaf``), and a leaf end is told by the ending slot's own
+record (``slotleaf``). Batches below the plain bound, worst margin, and batches with a
+lower margin than release 1.1 (of them below the plain bound):
+
+===================================  =======  ===============  ==================  ================
+Class                                Batches  Release 1.1      First candidate     Next rule set
+===================================  =======  ===============  ==================  ================
+one height, leaves over 16 blocks    182      0, +1            0, +1               0, +1
+groups at level 2 or more, rows <=   554      38, -20          15, -27, 118 (9)    15, -27, 118 (9)
+16 blocks
+groups at level 2 or more, some      445      16, -69          5, -61, 179 (3)     2, -61, 191 (0)
+rows over 16
+a level-1 group, rows <= 16          1,006    72, -17          30, -18, 350 (27)   18, -18, 303 (16)
+a level-1 group, rows over 16        237      0, 0             117, -122, 172      0, +1, 44 (0)
+                                                               (117)
+leaves <= 16, one height             321      6, -1            0, +1, 56 (0)       0, +1, 56 (0)
+leaves <= 16, groups at level 2 or   570      67, -36          1, -1, 175 (0)      2, -1, 178 (0)
+more
+leaves <= 16, a level-1 group        971      137, -83         44, -90, 276 (34)   18, -25, 254 (11)
+all                                  4,286    336, -83         212, -122, 1,326    55, -61, 1,144
+                                                               (190)               (36)
+===================================  =======  ===============  ==================  ================
+
+The worst remaining batches at level 2 or more (-27 and -61) have leaves of 82 to 101
+blocks, where the buffer's spare is below 3 and D_s and D_r cover them. The model puts the four
+rules at 4 to 10 registers and a few gates on registered flags, with no new pick level.
+The switches are in ``model/mtb_schedule.py``. The search's own scripts and batch list
+are not in the repository yet, so these figures cannot be rebuilt from it.
+
 Layout
 ------
 
