@@ -139,7 +139,9 @@ all                                  4,286    336, -83         212, -122, 1,326 
                                                                (190)               (36)
 ===================================  =======  ===============  ==================  ================
 
-The worst remaining batches at level 2 or more (-27 and -61) have leaves of 82 to 101
+The last rule costs one of record 11's long-row shapes, ``8:256 x 6, 5:200 x 2``, which
+goes from 3 over the plain bound to 3 under (within D_r). Without it the set leaves 58
+batches under the plain bound and keeps that shape at +3. The worst remaining batches at level 2 or more (-27 and -61) have leaves of 82 to 101
 blocks, where the buffer's spare is below 3 and D_s and D_r cover them. The model puts the four
 rules at 4 to 10 registers and a few gates on registered flags, with no new pick level.
 The switches are in ``model/mtb_schedule.py``. The search's own scripts and batch list
