@@ -200,8 +200,8 @@ Data flows from west to east. The packer turns rows into blocks in the block buf
 announces each message to the scheduler. The scheduler feeds the loop from the block
 buffer and the context file, finished digests go back into the context file and into the
 level queues, and the digest output sends node digests from the level queues. The only
-sizing parameter is CTX_ENTRIES (7, legal 6 to 12), set once after the first synthesis and
-never by a testbench.
+sizing parameter is CTX_ENTRIES (8, legal 6 to 12). It was set to 7 after the first
+synthesis and raised to 8 in release 1.2, and no testbench sets it.
 
 
 The compression loop
@@ -310,9 +310,11 @@ R3   chaining value for finalization
 Each compression owns one entry from issue until its result is consumed. Four slots need
 four entries, chains keep theirs across blocks, and the rest hold digests that wait for a
 sibling or a node. The last entry is a scratch entry (see Message table and arming), so at
-the design's CTX_ENTRIES of 7 six entries are owned: four running chains and the two
-children of the next parent. Fewer entries mainly stall the narrow top of the tree, where
-parents form a serial chain.
+the design's CTX_ENTRIES of 8 seven entries are owned: four running chains, one armed
+message and the two children of the next parent. Releases 1.0 and 1.1 had 7 entries.
+With a shorter group, release 1.1's pool often lacked the two free entries that a parent
+needs, the level-1 parents fell behind and the next leaf waited for a queue-0 entry (run
+record 11).
 
 
 Memories
@@ -397,27 +399,39 @@ credits. It picks at most one job per cycle for the slot position that will be f
 cycles later, in this order:
 
 1. the second block of a group-level parent that just finished its first block in that slot,
-2. the next block of the chain that just finished in that slot, if that block is written,
-3. a prepared parent, if the next new message is not due yet or waits for a level-queue
-   entry that the parent's children still hold,
-4. a parked chain whose next block is now written,
-5. the first block of the oldest armed message, once that block is written and the message
+2. the next block of the chain that just finished in that slot, if that block is written
+   and the chain is not a long group row that yields (see Long group rows),
+3. at a leaf end, a parked chain whose next block is written, if it is a group row,
+4. at a leaf end, the oldest held group row that may go (see rule 8), if it is longer than
+   a chunk,
+5. a prepared parent, if the next new message is not due yet, waits for a level-queue
+   entry that the parent's children still hold, or, once the window is open, while
+   another parent is ready to be prepared,
+6. a parked chain whose next block is now written, except a parked group row while the
+   next new message is armed with its first block written,
+7. the first block of the oldest armed message, once that block is written and the message
    is due,
-6. the first block of the oldest held group row that may go: its first block is written,
+8. the first block of the oldest held group row that may go: its first block is written,
    and it has a context entry, or this slot position may claim one and no held row was
    picked in the cycle before (see Filler balance),
-7. a prepared parent,
-8. once the window is open, the first block of the oldest armed message even if it is not
-   due, once that block is written,
-9. nothing.
+9. a prepared parent,
+10. once the window is open, the first block of the oldest armed message even if it is not
+    due, once that block is written,
+11. nothing.
+
+A leaf end is the cycle in which the last block of a leaf finishes in the deciding slot.
+Rules 3 and 4 act only once the window is open on a batch with leaves longer than a chunk,
+and so does the exception of rule 6.
 
 A chain keeps its slot whenever it can, which is what makes 40 cycles a block and the
 buffer argument above hold. A chain whose next block is not yet written gives its slot up
 and parks with its chaining value in its context entry. Parked chains come before new
-messages because they hold buffer chunks. Parents at a level issue in index order, and a
-parent (*L*, *i*) is ready when (*L* - 1, 2 *i*), (*L* - 1, 2 *i* + 1) and, at group *g*'s
-level, row digest (*g*, *i*) are finished. One parent at a time is prepared: its two
-children are read from the level queues into context entries through W1.
+messages because they hold buffer chunks. A parked long group row is the exception. It
+gives way to a new message that is ready and otherwise waits for a leaf end. Parents at a
+level issue in index order, and a parent (*L*, *i*) is ready when (*L* - 1, 2 *i*),
+(*L* - 1, 2 *i* + 1) and, at group *g*'s level, row digest (*g*, *i*) are finished. One
+parent at a time is prepared: its two children are read from the level queues into context
+entries through W1.
 
 Every job reserves at issue what its result will need: a context entry, a level-queue
 entry and, for a node digest, an output credit. A slot that leaves the loop therefore
@@ -443,6 +457,13 @@ A shorter message (a one-block leaf or a group row) is due 10 cycles per block a
 previous message started. A prepared parent goes first while the message is not due, so
 on one-block trees parents and leaves alternate and the parents keep up with the leaves.
 After the loop has filled such a message never waits for a slot that nothing else takes.
+
+Only one parent is prepared at a time, and a prepared parent keeps the preparation engine
+and its two entries until it is issued. Waiting for a position with no message due, it
+held them for 695 cycles in one batch of run record 11 while the level-1 parents behind
+it could not be prepared and queue 0 filled. Once the window is open, a prepared parent
+therefore goes ahead of a due message whenever another parent is ready to be prepared
+(rule 5), whatever the length of the leaves.
 
 Filler balance
 --------------
@@ -471,44 +492,143 @@ pick of a parent, a group-level parent's second block, or any block of a message
 16 blocks. When all four counts are above 1 they drop by one together, and a count stops at
 63. A position is behind when four times its count is less than the sum of the four, and
 for a behind position a message of more than 16 blocks is not due. It takes a prepared
-parent or the held row first, and the leaf only when neither is there (rule 8). A position
-that is not behind takes the leaf whenever it is ready. The flag is registered one cycle
-ahead for the position that decides next, so the pick stays a choice among flags.
+parent, a parked chain or a held row first, and the leaf only when none is there
+(rule 10). A position that is not behind takes the leaf whenever it is ready. The flag is
+registered one cycle ahead for the position that decides next, so the pick stays a choice
+among flags.
 
 Parents go only where they are ready, so most of the balance comes from the rows. Once the
-window is open, a group row of up to one chunk that reaches the head of the stream order,
-armed and with its first block written, is held aside at once while fewer than two rows
-are held, and the leaf behind it goes on. If that leaf is armed, written and due, it
-passes the row in the same pick. Otherwise the row is set aside in a cycle whose deciding
-position is not open, and the next cycle picks no new message. Held rows keep their order
-of arrival. A behind position takes the oldest held row that may go, and the row runs to
-its end there. With two shorter groups a row of each can wait, so neither group's rows
-fall on whichever position ends next. Left in stream order, a row would go there, 40 to
-640 cycles in one piece. Rows of a third group are held when a place is free and run in
-stream order otherwise.
+window is open on a batch with leaves longer than a chunk, a group row that reaches the
+head of the stream order, armed and with its first block written, is held aside at once
+while fewer than two rows are held, and the message behind it goes on. Every row of a
+group at level 2 or more may be held, including one longer than a chunk (see Long group
+rows). A row of a level-1 group may be held only when it fits in one chunk and the leaves
+are longer than 80 blocks. If the message behind the row is a leaf longer than a chunk,
+armed, written and due, it passes the row in the same pick. A group row behind it never
+passes it, so no row is held on a batch of short leaves. Otherwise the row is set aside
+in a cycle whose deciding position is not open, and the next cycle picks no new message.
+Held rows keep their order of arrival. A behind position takes the oldest held row that
+may go, and a row of up to one chunk runs to its end there. With two shorter groups a row
+of each can wait, so neither group's rows fall on whichever position ends next. Left in
+stream order, a row would go there, 40 to 640 cycles in one piece. Rows of a third group
+are held when a place is free and run in stream order otherwise.
 
 A held row of more than one block gives its context entry back while it waits (see Message
 table and arming). A position may claim an entry for any held row when the position is
 behind or when a pass of an open slot found nothing to do while the row waited (a flag
-per row that stays set until the row goes). While the next message to arm waits for a
-level-queue entry that only a parent can free, only the oldest held row is claimed,
-because that parent needs two free entries. A claim needs a free pool entry as the pick
-sees it, and a chain in its last block still owns its entry until its finalization. The
-free flags are registers that every allocation clears in the cycle it is made. In a claim
-cycle and in the cycle after the pick, parent preparation and arming stand aside, and the
-row takes the lowest free pool entry in the cycle after its pick, which is why no second
-held row without an entry is picked in that cycle. Claiming only the oldest row while the
-next message waits keeps the second row from taking an entry then, but a parent can still
-wait until both rows have gone, as no new row is held while the next message waits. A one-block row needs no entry
-of its own, as it finishes into the scratch entry. Arming counts one held row against its
-limit of two messages ahead of the picks.
+per row that stays set until the row goes), and at a leaf end for a held row longer than
+a chunk. While the next message to arm waits for a level-queue entry that only a parent
+can free, only the oldest held row is claimed, because that parent needs two free
+entries. A claim needs a free pool entry as the pick sees it, and a chain in its last
+block still owns its entry until its finalization. The free flags are registers that
+every allocation clears in the cycle it is made. In a claim cycle and in the cycle after
+the pick, parent preparation and arming stand aside, and the row takes the lowest free
+pool entry in the cycle after its pick, which is why no second held row without an entry
+is picked in that cycle. Claiming only the oldest row while the next message waits keeps
+the second row from taking an entry then, but a parent can still wait until both rows
+have gone, as no new row is held while the next message waits. A one-block row needs no
+entry of its own, as it finishes into the scratch entry. Arming counts one held row
+against its limit of two messages ahead of the picks.
 
 A table clear (abort, a packer error, a core reset and the end of every batch) empties
 the held rows with their claim flags, and the four filler counts stay at zero while the
 window is closed.
 
-These rules act only when the batch has a leaf of more than 16 blocks. On batches of
-short leaves the scheduler picks as in release 1.0.
+The filler counts and the behind flag run in every window, whatever the length of the
+leaves. On a batch whose leaves fit in one chunk only a group row can be longer than 16
+blocks, and such a row at the head of the stream order is not due for a behind position.
+That position takes a prepared parent or a parked chain first, and the row only when
+neither is there (rule 10). Rows are held and spread only on batches with a leaf longer
+than a chunk, so this is the only effect of the balance on batches of short leaves.
+
+Long group rows
+---------------
+
+A group row longer than a chunk takes 40 *R* cycles for *R* blocks, 1,280 for a row of 32.
+Run whole on the position that ends next, it moves that position's next leaf by as much,
+the leaves after it start closer than a quarter of a chain, and they wait for chunks
+(run record 11). Once the window is open on a batch with leaves longer than a chunk,
+the scheduler therefore spreads such a row of a group at level 2 or more over the
+positions, a quarter at a time.
+
+The row is held aside like a short one. At a leaf end the deciding position claims a
+context entry for it and takes it ahead of the next leaf (rule 4). Each position counts
+the blocks of the group row that it runs in the current visit: the row's first block in
+the visit sets the count to 1, each next block in the same slot adds 1, and an open slot
+that takes no row clears it. Once four times the count reaches the row's length, the visit
+has run its quarter, that is ceil(*R* / 4) blocks (8 of a 32-block row, 7 of a 25-block
+row). From then on the row yields its slot as soon as the next message in stream order is
+a leaf longer than a chunk that is armed, written and due for this position. The row
+parks with its chaining value in its context entry, and the slot goes to the next rule
+that has a job, which is usually that leaf. A parked row resumes at a later leaf end ahead
+of any other job (rule 3), or under rule 6 while no new message is armed with its first
+block written. A row whose next block is not written parks as any chain
+does. A row that the held places had no room for is spread the same way once it runs.
+
+The quarter flag is registered one cycle ahead for the position that decides next, whose
+count cannot change in that cycle, so the pick stays a choice among flags. A leaf end is
+taken from the slot's own record, which marks a leaf chain. The message table would not
+do, because a chain's table entry is free from the pick of its last block and can hold a
+later message by the time the chain ends.
+
+Rows of a level-1 group longer than a chunk are neither held nor spread, and they run
+whole as in release 1.1. A level-1 row's parent needs the digests of two leaves, and while
+the row waits those digests stay in queue 0. Spread over quarter visits, a long level-1
+row held up its parent until queue 0 filled and the next leaf waited for an entry, about
+seven leaf periods after the row arrived (run record 12). For the same reason a level-1
+row of up to one chunk is held only when the leaves are longer than 80 blocks, which take
+long enough to hash that the held row goes before queue 0 fills.
+
+The rules of release 1.2 keep the registers below in the scheduler. Every table clear
+(abort, a packer error, a core reset and the end of every batch) clears them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 48 20
+
+   * - Register
+     - Width
+     - Meaning
+     - Cleared by
+   * - ``held_long``
+     - 2
+     - the row in each held place is longer than a chunk
+     - table clear
+   * - ``row_visit``
+     - 4 x 6
+     - blocks of a group row run by each slot position in its current visit, stopping
+       at 63
+     - table clear, an open slot that takes no row
+   * - ``row_quarter_done``
+     - 1
+     - the row in the slot that decides next is longer than a chunk, of a group at level 2
+       or more, and has run its quarter
+     - table clear
+   * - ``resume_row``
+     - 1
+     - the parked chain that resumes next is a group row
+     - table clear
+   * - ``slot_leaf_now``
+     - 1
+     - the slot that decides next runs a leaf chain
+     - table clear
+   * - ``group_level1``
+     - 7
+     - group *g* joins the tree at level 1, from the descriptors
+     - table clear
+   * - ``new0_level1``
+     - 1
+     - the next message in stream order is armed and its group (0 for a leaf) joins the
+       tree at level 1, which is used only for a group row
+     - table clear
+   * - ``new1_row``
+     - 1
+     - the message after it is armed and a group row
+     - table clear
+   * - ``leaf_over80``
+     - 1
+     - a leaf of more than 80 blocks has been announced in this batch
+     - table clear
 
 Message table and arming
 ------------------------
@@ -520,11 +640,11 @@ message. An order list keeps the stream order with four pointers: announced, rec
 blocks, armed and picked. The packer writes messages in order, so written blocks are
 counted for the message at the receiving pointer.
 
-Up to two messages ahead of the picks are armed, a held row included. Arming takes a level-queue entry (queue 0
-for a leaf, the group's row queue for a group row), an output credit for a leaf and a
-context entry for a message of more than one block. A ready parent that lacks context
-entries holds back the arming of chains, except of the next message while none is armed,
-so that the next slot a chain leaves does not wait for the parent.
+Up to two messages ahead of the picks are armed, a held row included. Arming takes a
+level-queue entry (queue 0 for a leaf, the group's row queue for a group row), an output
+credit for a leaf and a context entry for a message of more than one block. A ready parent
+that lacks context entries holds back the arming of chains, except of the next message
+while none is armed, so that the next slot a chain leaves does not wait for the parent.
 
 The last context entry is a scratch entry that no job owns. One-block messages and plain
 parents finish into it, because their results go to the level queues and are never read
@@ -533,13 +653,22 @@ more than one block owns an entry from arming to the end of its last block, and 
 parent holds two (its children) until its issue. A group-level parent keeps its left entry
 as its chaining value. Its row digest is refilled into the right child's entry once the
 first compression has read that child, ahead of any other refill, so a group-level parent
-never holds more than two entries. At CTX_ENTRIES of 7 the pool has 6 entries. Four long
-chains, one armed message and one prepared parent would hold 4 + 1 + 2 = 7, so a prepared
-parent holds back the arming of the next leaf until the parent is issued. A held row that
-kept its entry while it waits would leave no room for a parent at all with four chains
-and an armed leaf running, so it gives the entry back when it is set aside and claims one
-again when it is picked (see Filler balance). With the held row keeping its entry, the 16
-shapes of run 07 lost 51 passes instead of none.
+never holds more than two entries.
+
+At CTX_ENTRIES of 8 the pool has 7 entries. Four long chains, one armed message and one
+prepared parent hold 4 + 1 + 2 = 7, so the next leaf is armed while a prepared parent
+waits for its slot. In release 1.1 the pool had 6 entries, and a prepared parent held back
+the arming of the next leaf until it was issued. That spaced the leaf starts. With the
+larger pool alone, leaf starts bunch on batches with long rows and the buffer fills (run
+record 11), which is why the pool came together with the spreading of long rows and the
+parent rule of section New messages and parents.
+
+A held row that kept its entry while it waits would leave no room for a parent with four
+chains and an armed leaf running (4 + 1 + 1 = 6, one entry free), so it gives the entry back
+when it is set aside and claims one again when it is picked (see Filler balance). A long
+row that parks between its visits keeps its entry, which holds its chaining value. With
+four leaf chains and an armed leaf beside it one entry is free, so a ready parent then
+waits for the next chain to end.
 
 Batch control
 -------------
@@ -908,6 +1037,40 @@ clock tree's other cells stay where they were, and the clock-tree check runs on 
 result.
 
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with CTX_ENTRIES 8 and the scheduler's new rules: the parent
+rule of section New messages and parents, the held rows of section Filler balance and the
+long rows of section Long group rows. The change is the patch
+``eco/spread_pool.patch``, which make applies after release 1.1's patch to a copy of
+``rtl/``, ``tb/`` and ``tests/`` under the build folder, so release 1.0's sources and both
+earlier releases can still be rebuilt.
+
+It is laid out anew and not carried in as a functional ECO. The eighth context entry adds
+256 flops and a clock gate, and the ECO stage stops on a new clock gate (section
+Functional ECO of release 1.1). Release 1.0's whole flow therefore runs on the patched
+copy, from synthesis to the GDS, with release 1.0's floorplan, grid and trunk scripts. The
+outline, pins, macros, power grid and clock entry come out as in release 1.0, so a cluster
+that placed release 1.0 takes release 1.2 in the same place, while the cells and signal
+wires differ. ``scripts/same_floorplan.py`` compares the macros and the clock entry of the
+two final layouts, and the frozen table of release 1.2's sign-off configuration
+(``signoff/caribou_mtb_12.toml``) compares the outline, pins, pin order, ports and the
+wires of V7 to M9 with release 1.0's final layout.
+
+============ ============================ ====================
+Synthesis    Release 1.1 (run record 11)  Release 1.2 (run 19)
+============ ============================ ====================
+cells        74,608                       75,229
+registers    16,166                       16,462
+clock gates  7                            8
+============ ============================ ====================
+
+Of the 296 new registers, 257 belong to the eighth context entry (256 flops and its free
+flag in the pool, as measured in run record 11) and 39 to the new registers of the
+scheduler (section Long group rows).
+
+
 Verification
 ============
 
@@ -977,6 +1140,31 @@ Several times in such a batch a chain crosses into its next chunk in the cycle i
 and the chain's chunk goes back to the free list a cycle later. Had that free been lost,
 the buffer would stay a chunk short for the rest of the batch and the row stream would
 fall behind the chains. Every digest would still be correct, so only the rate shows it.
+
+Scheduler of release 1.2
+------------------------
+
+The scheduling model ``model/mtb_schedule.py`` has a switch for each rule, and the policy
+``names,rel11,spread11,parentfirst,ctx8,spread2,passleaf,hold6,slotleaf`` describes
+release 1.2's scheduler. On 263 batches the RTL gives the model's CYCLES and COMPRESSIONS
+with every empty pass of the window and every leaf and row start in the same cycle (run
+record 13). Under the model, release 1.2 leaves 55 of 4,286 searched gap-free batches
+below the plain bound, against 336 for release 1.1 and 212 for the first candidate of run
+record 12 (the model search of run record 13). Each of the 16 widest-row shapes ends 1
+compression over the plain bound.
+
+Release 1.2's bench (``eco/spread_pool_bench.json``) keeps the lines of release 1.1's and
+adds the worst batch of three classes of run record 11, each held to the plain bound: q07
+(``8:110, 8:211, 6:109, 4:93, 7:254``, three shorter groups) after the extremes run, l03
+(six matrices of 256 columns at LOG2_HEIGHT 6 and two of 150 at 5, rows of 19 blocks at
+level 1) after the core_reset run, and stress seed 146 (one-block leaves with a level-1
+group) after the start_status run. A test runs the batch of its plusargs after its named
+shapes, and ``+shape_name`` names its figure. A batch whose leaves fit in one chunk, which
+the bench otherwise holds to no bound, is held to the plain bound by ``+plain_bound``.
+
+The stress run on release 1.2's patched copy passed 300 of 300 batches, and none of its
+gap-free batches fell below the plain bound. Seed 213, 36 under it with the first
+candidate, ends 1 over (run record 13).
 
 Mutants that the ports cannot show
 ----------------------------------

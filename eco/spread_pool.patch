@@ -11,23 +11,10 @@ index d97d29f..d980dde 100644
      input  wire         clk,
      input  wire         rst_n,
 diff --git a/rtl/mtb_scheduler.v b/rtl/mtb_scheduler.v
-index a7a090e..3d04783 100644
+index a7a090e..a7ca88d 100644
 --- a/rtl/mtb_scheduler.v
 +++ b/rtl/mtb_scheduler.v
-@@ -249,6 +249,12 @@ module mtb_scheduler #(
-     reg [3:0]  msg_offset [0:15];
-     reg [3:0]  msg_entry [0:15];
- 
-+    // Lowest free table entry, one-hot for the table writes
-+    wire [15:0] entry_free = ~msg_valid;
-+    wire [15:0] new_onehot = entry_free & (~entry_free + 16'd1);
-+    wire [3:0]  new_entry = {|(new_onehot & 16'hFF00), |(new_onehot & 16'hF0F0),
-+                             |(new_onehot & 16'hCCCC), |(new_onehot & 16'hAAAA)};
-+
-     // Stream order of the messages: announced, receiving blocks, armed, picked
-     reg [3:0] order [0:15];
-     reg [4:0] order_tail;
-@@ -282,6 +288,7 @@ module mtb_scheduler #(
+@@ -282,6 +282,7 @@ module mtb_scheduler #(
      reg [HELD_ROWS-1:0] held_valid;
      reg [3:0]           held_msg [0:HELD_ROWS-1];
      reg [HELD_ROWS-1:0] held_last;
@@ -35,7 +22,15 @@ index a7a090e..3d04783 100644
      reg [HELD_ROWS-1:0] held_unarmed;
      reg [HELD_ROWS-1:0] held_starve;
      reg                 held_alloc;
-@@ -403,9 +410,12 @@ module mtb_scheduler #(
+@@ -292,6 +293,7 @@ module mtb_scheduler #(
+     reg [10:0] pace_count;
+     reg        window_on;
+     reg        leaf_long;
++    reg        leaf_over80;
+ 
+     // Parents
+     reg [23:0] level_next [1:24];
+@@ -403,9 +405,12 @@ module mtb_scheduler #(
      // A held row gives its context entry back and takes one again when a slot
      // position claims it. Preparation and arming stand aside in the cycle of a
      // claim and in the next, so the entry found free at the pick is still free
@@ -50,30 +45,44 @@ index a7a090e..3d04783 100644
      wire        held_claim = held_claims != {HELD_ROWS{1'b0}};
      wire        prep_start = run && prep_idle && !row_wait && next_ready && credit_ok && prep_entries
                            && !held_claim && !held_alloc;
-@@ -490,13 +500,22 @@ module mtb_scheduler #(
+@@ -414,6 +419,16 @@ module mtb_scheduler #(
+     // otherwise take every entry that the loop returns.
+     wire prep_waiting = run && prep_idle && next_ready && !prep_entries;
+ 
++    // Groups whose rows join the tree at level 1
++    reg [6:0] group_level1;
++
++    always @(posedge clk) begin : level1_groups
++        integer g;
++        for (g = 0; g < 7; g = g + 1) begin
++            group_level1[g] <= !table_clear && cfg_group_valid[g] && (cfg_group_level[5 * g +: 5] == 5'd1);
++        end
++    end
++
+     // Per-level readiness, one cycle ahead, and the group injected there
+     genvar lv;
+     generate
+@@ -490,13 +505,19 @@ module mtb_scheduler #(
      // The slot record is copied a cycle early. The copy misses only a record
      // written at the same edge, and the slot then holds a job in its first
      // round or no job, so it is not finishing and the copy is not used.
 +    //
-+    // The row bit comes from the message table, registered with a bypass of
-+    // the announcement write, so no table read sits on the pick path. Note
-+    // that a chain's table entry is free from the pick of its last block, so
-+    // when the chain ends a later message may hold it and decide whether a
-+    // leaf ended. The schedule of release 1.2 was measured with this rule.
++    // A leaf end is told by the slot's own leaf bit. The message table would
++    // not do, because a chain's entry is free from the pick of its last block
++    // and may hold a later message by the time the chain ends.
      reg [2:0] slot_kind_now;
      reg       slot_last_now;
-+    reg       slot_row_now;
++    reg       slot_leaf_now;
      reg [3:0] slot_msg_now;
  
      always @(posedge clk) begin
          slot_kind_now <= slot_kind[next_slot];
          slot_last_now <= slot_last[next_slot];
-+        slot_row_now <= !table_clear && (slot_kind[next_slot] == JOB_CHAIN)
-+                     && ((msg_start && new_onehot[next_msg]) ? msg_group_row : msg_row[next_msg]);
++        slot_leaf_now <= !table_clear && (slot_kind[next_slot] == JOB_CHAIN) && slot_node[next_slot];
          slot_msg_now <= next_msg;
      end
  
-@@ -510,6 +529,25 @@ module mtb_scheduler #(
+@@ -510,6 +531,26 @@ module mtb_scheduler #(
          cont_last <= (msg_issued[next_msg] + 8'd1) == msg_count[next_msg];
      end
  
@@ -81,7 +90,8 @@ index a7a090e..3d04783 100644
 +    // current visit, up to 63. The visit has run its quarter of the row once
 +    // four times the count reaches the row's length (112 blocks at most). The
 +    // flag is registered a cycle ahead for the position that decides next,
-+    // whose count cannot change in that cycle.
++    // whose count cannot change in that cycle. Rows of a level-1 group never
++    // finish a quarter, so they run whole.
 +    reg  [5:0] row_visit [0:3];
 +    reg        row_quarter_done;
 +
@@ -91,7 +101,7 @@ index a7a090e..3d04783 100644
 +        if (table_clear) begin
 +            row_quarter_done <= 1'b0;
 +        end else begin
-+            row_quarter_done <= msg_row[next_msg] && (next_count > 8'd16)
++            row_quarter_done <= msg_row[next_msg] && !group_level1[msg_grp[next_msg]] && (next_count > 8'd16)
 +                             && ({row_visit[next_slot], 2'd0} >= next_count);
 +        end
 +    end
@@ -99,7 +109,7 @@ index a7a090e..3d04783 100644
      // Parked chain whose next block is in the buffer
      wire [15:0] resumable = msg_valid & msg_parked & msg_ready;
  
-@@ -529,12 +567,15 @@ module mtb_scheduler #(
+@@ -529,12 +570,15 @@ module mtb_scheduler #(
      reg [3:0] resume_msg;
      reg [7:0] resume_addr;
      reg       resume_last;
@@ -115,7 +125,34 @@ index a7a090e..3d04783 100644
          end
          resume_msg <= resume_pick;
          resume_addr <= {msg_chunk[resume_pick], msg_offset[resume_pick]};
-@@ -657,22 +698,23 @@ module mtb_scheduler #(
+@@ -553,20 +597,26 @@ module mtb_scheduler #(
+     reg       new0_last;
+     reg       new0_long;
+     reg       new0_row;
++    reg       new0_level1;
+     reg       new0_fits;
+     reg [3:0] new0_entry;
+     reg       new1_ok;
+     reg [3:0] new1_msg;
+     reg       new1_last;
+     reg       new1_long;
++    reg       new1_row;
+ 
+     always @(posedge clk) begin
+         if (table_clear) begin
+             new0_ok <= 1'b0;
++            new0_level1 <= 1'b0;
+             new1_ok <= 1'b0;
++            new1_row <= 1'b0;
+         end else begin
+             new0_ok <= (armed_count != 5'd0) && (msg_written[head0] != 8'd0);
++            new0_level1 <= (armed_count != 5'd0) && group_level1[msg_grp[head0]];
+             new1_ok <= (armed_count >= 5'd2) && (msg_written[head1] != 8'd0);
++            new1_row <= (armed_count >= 5'd2) && msg_row[head1];
+         end
+         new0_msg <= head0;
+         new0_last <= msg_count[head0] == 8'd1;
+@@ -657,22 +707,30 @@ module mtb_scheduler #(
      wire       slot_open = !s1_in_valid || finishing;
      wire       chain_more = finishing && (slot_kind_now == JOB_CHAIN) && !slot_last_now;
      wire       group_more = finishing && (slot_kind_now == JOB_GROUP_FIRST);
@@ -135,21 +172,28 @@ index a7a090e..3d04783 100644
 -    // groups can hold a row of each, and the older pickable one goes first.
 +    // row that is next in stream order is held aside, so that it goes to a
 +    // slot position that is short of filler instead of to whichever slot ends
-+    // next. A row with a leaf due right behind it is passed by that leaf in
-+    // the same pick, otherwise it is set aside in a cycle in which no slot is
-+    // open. The pick pointer moves past it, and the next cycle picks no new
++    // next. A row with a long leaf due right behind it is passed by that leaf
++    // in the same pick, otherwise it is set aside in a cycle in which no slot
++    // is open. The pick pointer moves past it, and the next cycle picks no new
 +    // message, because the head registers are then a message late. Two rows
 +    // can be held, so that a batch with two shorter groups can hold a row of
 +    // each, and the older pickable one goes first.
++    //
++    // Rows of a level-1 group longer than a chunk are never held, and shorter
++    // ones only with leaves over 80 blocks. While such a row is held its
++    // parent cannot go, and the leaf digests under that parent stay in queue
++    // 0. With shorter leaves the queue fills before the row goes, and the
++    // next leaf stalls for a queue-0 entry.
      wire       held_room = !held_valid[HELD_ROWS-1];
-+    wire       row_holdable = new0_row && (!new0_long || leaf_long);
++    wire       row_holdable = new0_row && (!new0_long || (leaf_long && !new0_level1))
++                           && (!new0_level1 || leaf_over80);
      wire       new_pass = window_on && !new_popped && !pass_prev && held_room
 -                       && new0_ok && new1_ok && !new0_long && new0_row && new1_long && !slot_behind;
-+                       && new0_ok && new1_ok && row_holdable && new1_long && !slot_behind;
++                       && new0_ok && new1_ok && row_holdable && new1_long && !new1_row && !slot_behind;
  
      // A long message is due in the window unless its slot position is short of
      // filler. While the loop fills, a group row that is not due yet still goes
-@@ -689,6 +731,7 @@ module mtb_scheduler #(
+@@ -689,6 +747,7 @@ module mtb_scheduler #(
      reg [HELD_ROWS-1:0] held_sel;
      reg [3:0]           held_sel_msg;
      reg                 held_sel_last;
@@ -157,7 +201,7 @@ index a7a090e..3d04783 100644
      reg                 held_sel_unarmed;
      reg [HELD_ROWS-1:0] held_into;
  
-@@ -697,6 +740,7 @@ module mtb_scheduler #(
+@@ -697,6 +756,7 @@ module mtb_scheduler #(
          held_sel = {HELD_ROWS{1'b0}};
          held_sel_msg = 4'd0;
          held_sel_last = 1'b0;
@@ -165,7 +209,7 @@ index a7a090e..3d04783 100644
          held_sel_unarmed = 1'b0;
          held_into = {HELD_ROWS{1'b0}};
          for (e = HELD_ROWS - 1; e >= 0; e = e - 1) begin
-@@ -713,11 +757,30 @@ module mtb_scheduler #(
+@@ -713,11 +773,31 @@ module mtb_scheduler #(
              if (held_sel[e]) begin
                  held_sel_msg = held_sel_msg | held_msg[e];
                  held_sel_last = held_sel_last | held_last[e];
@@ -176,13 +220,14 @@ index a7a090e..3d04783 100644
      end
  
 +    // Group rows longer than a chunk
-+    // With long leaves such a row is held like a short one. It goes at the end
-+    // of a leaf, ahead of the next leaf, and runs a quarter of its blocks in
-+    // that visit. It then parks with its context entry as soon as a long leaf
-+    // is due, and resumes only at a leaf end or while no new message is ready.
-+    // Its slot position thus moves by a quarter row instead of a whole one.
++    // With long leaves such a row of a group at level 2 or more is held like a
++    // short one. It goes at the end of a leaf, ahead of the next leaf, and
++    // runs a quarter of its blocks in that visit. It then parks with its
++    // context entry as soon as a long leaf is due, and resumes only at a leaf
++    // end or while no new message is ready. Its slot position thus moves by a
++    // quarter row instead of a whole one.
 +    wire       spread_on = window_on && leaf_long;
-+    wire       leaf_end = finishing && (slot_kind_now == JOB_CHAIN) && slot_last_now && !slot_row_now;
++    wire       leaf_end = finishing && (slot_kind_now == JOB_CHAIN) && slot_last_now && slot_leaf_now;
 +    wire       row_yield = spread_on && chain_more && cont_ok && row_quarter_done
 +                        && new_ok && new_due && !new_popped && new0_long && !new0_row;
 +    wire       resume_first = spread_on && leaf_end && resume_any && resume_row;
@@ -196,7 +241,7 @@ index a7a090e..3d04783 100644
      reg [2:0] pick;
  
      always @(*) begin
-@@ -725,9 +788,13 @@ module mtb_scheduler #(
+@@ -725,9 +805,13 @@ module mtb_scheduler #(
              pick = PICK_NONE;
          end else if (group_more) begin
              pick = PICK_GROUP;
@@ -212,7 +257,7 @@ index a7a090e..3d04783 100644
              pick = PICK_PARENT;
          end else if (resume_ok) begin
              pick = PICK_RESUME;
-@@ -744,10 +811,10 @@ module mtb_scheduler #(
+@@ -744,10 +828,10 @@ module mtb_scheduler #(
          end
      end
  
@@ -225,7 +270,7 @@ index a7a090e..3d04783 100644
      wire row_hold = ((pick == PICK_NEW) && new_pass) || row_set_aside;
  
      reg [3:0] pick_msg;
-@@ -779,6 +846,23 @@ module mtb_scheduler #(
+@@ -779,6 +863,23 @@ module mtb_scheduler #(
          endcase
      end
  
@@ -249,7 +294,7 @@ index a7a090e..3d04783 100644
      // Pace of new messages
      // A new message is due ten cycles per block after the longest message
      // started before it, so that four long chains end a quarter of a chain
-@@ -906,6 +990,7 @@ module mtb_scheduler #(
+@@ -906,6 +1007,7 @@ module mtb_scheduler #(
              held_valid <= {HELD_ROWS{1'b0}};
              held_starve <= {HELD_ROWS{1'b0}};
              held_unarmed <= {HELD_ROWS{1'b0}};
@@ -257,7 +302,7 @@ index a7a090e..3d04783 100644
          end else if (row_hold) begin
              held_valid <= held_valid | held_into;
              held_starve <= starve & ~held_into;
-@@ -916,6 +1001,7 @@ module mtb_scheduler #(
+@@ -916,6 +1018,7 @@ module mtb_scheduler #(
                      held_starve[e] <= (e < HELD_ROWS - 1) ? starve[(e + 1) % HELD_ROWS] : 1'b0;
                      held_msg[e] <= held_msg[(e + 1) % HELD_ROWS];
                      held_last[e] <= held_last[(e + 1) % HELD_ROWS];
@@ -265,7 +310,7 @@ index a7a090e..3d04783 100644
                      held_unarmed[e] <= held_unarmed[(e + 1) % HELD_ROWS];
                  end else begin
                      held_starve[e] <= starve[e];
-@@ -925,9 +1011,10 @@ module mtb_scheduler #(
+@@ -925,9 +1028,10 @@ module mtb_scheduler #(
              held_starve <= starve;
          end
          for (e = 0; e < HELD_ROWS; e = e + 1) begin
@@ -277,19 +322,24 @@ index a7a090e..3d04783 100644
                  held_unarmed[e] <= !new0_last;
              end
          end
-@@ -1243,12 +1330,6 @@ module mtb_scheduler #(
-     // Message table updates
-     // -------------------------------------------------------------------------
- 
--    // Lowest free table entry, one-hot for the table writes
--    wire [15:0] entry_free = ~msg_valid;
--    wire [15:0] new_onehot = entry_free & (~entry_free + 16'd1);
--    wire [3:0]  new_entry = {|(new_onehot & 16'hFF00), |(new_onehot & 16'hF0F0),
--                             |(new_onehot & 16'hCCCC), |(new_onehot & 16'hAAAA)};
--
-     // The first block of a message is written in the cycle it is announced
-     wire       recv_new = order_recv == order_tail;
-     wire [3:0] recv_msg = order[order_recv[3:0]];
+@@ -1267,6 +1371,7 @@ module mtb_scheduler #(
+             order_arm <= 5'd0;
+             order_pick <= 5'd0;
+             leaf_long <= 1'b0;
++            leaf_over80 <= 1'b0;
+         end else begin
+             if (msg_start) begin
+                 order[order_tail[3:0]] <= new_entry;
+@@ -1275,6 +1380,9 @@ module mtb_scheduler #(
+             if (msg_start && !msg_group_row && (msg_blocks > 8'd16)) begin
+                 leaf_long <= 1'b1;
+             end
++            if (msg_start && !msg_group_row && (msg_blocks > 8'd80)) begin
++                leaf_over80 <= 1'b1;
++            end
+             if (blk_written && recv_written == recv_count) begin
+                 order_recv <= order_recv + 5'd1;
+             end
 diff --git a/tb/caribou_mtb_tb.sv b/tb/caribou_mtb_tb.sv
 index 7067cfe..bf976f2 100644
 --- a/tb/caribou_mtb_tb.sv

@@ -83,3 +83,18 @@ signoff-1.2: release-1.2-signoff-inputs
 	$(MAKE) $(REL12_ARGS) -k check-final own-checks handoff || touch $(REL12_DIR)/signoff.failed
 	$(REL12_SAME_FLOORPLAN) || touch $(REL12_DIR)/signoff.failed
 	test ! -e $(REL12_DIR)/signoff.failed
+
+# Simulation and stress of the patched copy:
+# make release-1.2-sim TEST='+test=shape +seed=1 +shapes=6_256x7_4_128'
+release-1.2-sim release-1.2-stress: private RTL_FILES := $(REL12_RTL_FILES)
+release-1.2-sim release-1.2-stress: private BENCH_FILES := $(REL12_SOURCE)/tb/caribou_mtb_tb.sv $(wildcard tb/models/*.v)
+release-1.2-sim release-1.2-stress: private BENCH_INCLUDES := $(REL12_SOURCE)/tb
+
+release-1.2-sim: $(REL12_SOURCE)/applied
+	$(call simulate,$(TEST))
+
+release-1.2-stress: $(REL12_SOURCE)/applied
+	python3 scripts/stress.py --simulate "$(STRESS_SIMULATE)" --seed $(STRESS_SEED) --count $(STRESS_COUNT) \
+		--jobs $(STRESS_JOBS) --out $(REL12_DIR)/stress
+
+.PHONY: release-1.2-sim release-1.2-stress

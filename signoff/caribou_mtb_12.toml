@@ -77,10 +77,10 @@ keep = ["pins", "pin_order", "outline", "ports"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "release 1.2 is placed and routed anew, so its cells and signal wires differ, but a cluster that placed release 1.0 takes it in the same place: the same die and core, pins in the same order and shapes, the same ports, and the power grid above M7 unchanged"
 
-# Two listed misses of the candidate, the worst batches with a level-1 group that its
-# model search found (run record 12), each failing once it meets the plain bound. Then the
-# review's other batches, which do not fit in the main bench (they would add 13 s to
-# its 30 s of RTL simulation and double its gate-level time; W2 runs there, after the
+# The worst batches with a level-1 group that the model search found for the first
+# candidate (run record 12), held to the plain bound, which release 1.2 meets on both.
+# Then the review's other batches, which do not fit in the main bench (they would add 13 s
+# to its 30 s of RTL simulation and double its gate-level time; W2 runs there, after the
 # mixed test): V1 and W1 reach the plain bound and are held to it, V2, W3 and the two that
 # showed a spare of two chunks with one held row too few are held to their deducted bound.
 # Every run starts from random register values, as the reset runs do.
@@ -89,8 +89,8 @@ top = "caribou_mtb_tb"
 files = ["build/rel12/source/tb/caribou_mtb_tb.sv"]
 inc = ["build/rel12/source/tb"]
 plusargs = [
-  "+test=shape +seed=1 +tall_log2=7 +matrices=8 +m0=6 +c0=163 +m1=7 +c1=256 +m2=4 +c2=28 +m3=7 +c3=89 +m4=6 +c4=256 +m5=7 +c5=79 +m6=7 +c6=110 +m7=6 +c7=76 +shape_name=level1_long +plain_bound +listed_miss +verilator+rand+reset+2",
-  "+test=shape +seed=1 +tall_log2=10 +matrices=7 +m0=8 +c0=112 +m1=5 +c1=204 +m2=6 +c2=174 +m3=8 +c3=226 +m4=7 +c4=82 +m5=10 +c5=11 +m6=9 +c6=178 +shape_name=level1_short_leaves +plain_bound +listed_miss +verilator+rand+reset+2",
+  "+test=shape +seed=1 +tall_log2=7 +matrices=8 +m0=6 +c0=163 +m1=7 +c1=256 +m2=4 +c2=28 +m3=7 +c3=89 +m4=6 +c4=256 +m5=7 +c5=79 +m6=7 +c6=110 +m7=6 +c7=76 +shape_name=level1_long +plain_bound +verilator+rand+reset+2",
+  "+test=shape +seed=1 +tall_log2=10 +matrices=7 +m0=8 +c0=112 +m1=5 +c1=204 +m2=6 +c2=174 +m3=8 +c3=226 +m4=7 +c4=82 +m5=10 +c5=11 +m6=9 +c6=178 +shape_name=level1_short_leaves +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=6 +matrices=3 +m0=6 +c0=256 +m1=6 +c1=1 +m2=5 +c2=40 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +matrices=7 +m5=8 +c5=128 +m6=7 +c6=256 +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256 +verilator+rand+reset+2",
