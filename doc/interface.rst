@@ -318,8 +318,6 @@ starts one in every 40 cycles of the window, and the two registers then satisfy:
 
 The bound holds with a deduction *D* for every batch that meets all of these conditions:
 
-* the COLUMNS of the tallest matrices add up to more than 256, so every leaf is longer than
-  16 blocks (one chunk of the block buffer),
 * ``row_tvalid`` is 1 in every cycle from the START until the last beat of the batch has
   been accepted,
 * ``dig_tready`` is 1 in every cycle from the START until the root has been accepted,
@@ -327,41 +325,73 @@ The bound holds with a deduction *D* for every batch that meets all of these con
 
 Such a batch gives::
 
-    COMPRESSIONS >= 4 x floor(CYCLES / 40) - D,    D = D_g + D_r + D_s
+    COMPRESSIONS >= 4 x floor(CYCLES / 40) - D,    D = ceil(P / 10) + 3
 
-Below, *B* is the leaf length in blocks (the tallest matrices' bytes over 64, rounded up)
-and *c* = ceil(*B* / 16) its chunks. A group is a set of shorter matrices of one height,
-with 2^LOG2_HEIGHT rows, and its row is the group's bytes over 64, rounded up, in blocks.
+with *D* = 0 where *P* is 0. *P* counts empty passes of the loop's slot positions and is the
+sum of the terms in the table below. There *T* is the largest LOG2_HEIGHT, *B* the leaf
+length in blocks (the tallest matrices' bytes over 64, rounded up) and *c* = ceil(*B* / 16)
+its chunks. A group is a set of shorter matrices of one height. It sits at level
+*L* = *T* - LOG2_HEIGHT, has 2^LOG2_HEIGHT rows, and its row *R* is the group's bytes over 64,
+rounded up, in blocks. Each group is one of these:
 
-* D_g is 0 with at most one shorter group. With two or more it is ceil(*N* / 10), where
-  *N* counts the rows of every shorter group. Unlike the other terms it is an allowance
-  taken from measured stalls, not derived.
-* D_r is 16 ceil(*k* / 3) for every row of a group whose rows are longer than 16 blocks,
-  where *k* = 3 *c* - 15 + *h*, and *h* is 2 if a group has rows of at most 16 blocks,
-  else 0. It is 0 where *k* is 0 or less.
-* D_s applies when a group has rows of at most 16 blocks. The spare is
-  *S* = 13 - *H*, where *H* is the sum over *j* = 1, 2, 3 of
-  *c* - floor(floor(*j* *B* / 4) / 16). With *S* of 3 or more D_s is 0. Otherwise it is
-  16 ceil((3 - *S*) / 3) for every row of the groups whose rows are at most 16 blocks.
+* held, when *B* > 16, *R* <= 16, and *L* >= 2 or *B* > 80,
+* spread, when *B* > 16, *R* > 16 and *L* >= 2,
+* whole, otherwise. When more than two groups are held or spread, their rows count as whole
+  too.
 
-D is 0 for a batch of one height, and for one shorter group whose rows fit in a chunk
-with leaves of 17 to 80 or of 96 blocks. The widest-row shapes with a group (leaves of 97
-to 112 blocks) get D_s, although all 16 that the specification lists (section
-Verification) meet the plain bound. The *Caribou-MTB specification* (section Rate bound)
-derives D_r and D_s and gives the measured figures against every term.
+Let *h* be 2 if a group is held and 0 otherwise, *k* = 3 *c* - 15 + *h*, and *k*\ :sub:`w` the
+same with *c* replaced by the largest of *c* and the chunks of the whole rows,
+ceil(*R* / 16). The spare is *S* = 13 - *H*, where *H* is the sum over *j* = 1, 2, 3 of
+*c* - floor(floor(*j* *B* / 4) / 16).
 
-For example, four matrices of 256 columns with LOG2_HEIGHT 7 give CYCLES = 80,521 and
-COMPRESSIONS = 8,053, one above the bound of 8,052, and the workload batch (seven matrices
-of 256 columns at LOG2_HEIGHT 6, one of 40 columns at 4) gives 68,361 and 6,837 against
-6,836. The bound does not depend on the data or on the phase of ``pclk``. It does not make
-the ratio 10.0 or less: with CYCLES just below a multiple of 40 a batch can meet it at
-about 10.005. Batches with leaves of 16 blocks or fewer, with gaps in the row stream or
-with a stalled digest stream are not covered, because the loop can then wait for a row, a
-parent or a queue entry.
+====  ================================  =================================  ==================================
+Term  Applies when                      Events                             Passes per event
+====  ================================  =================================  ==================================
+P_s   a group is held and *S* < 3       rows of the held groups            164
+P_r   a group is spread                 rows of the spread groups          4 (160 ceil(*k* / 3) + 4) if
+                                                                           *k* > 0, else 8
+P_w   *k*\ :sub:`w` > 0                 whole rows                         160 ceil(*k*\ :sub:`w` / 3) + 4
+P_q   a group, or *B* <= 16             2^(*T* - 1) - 4, if positive       11 or 28 (see below)
+P_c   a group, or *B* <= 16             2^(*T* - 1) - 1                    4 or 12 (see below)
+P_e   a group                           rows of every group                20
+P_rq  a group with *L* >= 2             its rows from the ninth on         12
+P_g   a held or spread group with       rows of those groups               3 ceil((40 (*R* + *R*\ :sub:`o`) +
+      *L* >= 2                                                             34) / 4)
+P_h   the level-1 group is held         2^(*T* - 1) - 4, if positive       3 ceil((40 (*R*\ :sub:`1` +
+                                                                           *R*\ :sub:`o`) + 34) / 4)
+P_u   *B* <= 16 and a group             rows of every group                3 ceil((2.2 *R* + 8) / 4) +
+                                                                           6 ceil((2.2 *B* + 8) / 4)
+P_a   a group, or *B* <= 16             2\ :sup:`T` leaves, every group    3 for a message of one block,
+                                        row, 3 per spread row              else 6
+====  ================================  =================================  ==================================
 
-Release 1.0 guaranteed the bound only for batches of one height. Its scheduler misses it
-on 6 of the 16 widest-row shapes with a group that the specification lists (section
-Verification), by up to 31 compressions.
+P_q and P_c take the smaller figure when there is no level-1 group, or when the level-1 group
+is whole and its row is no longer than a leaf (*R* <= *B*). In P_g, *R*\ :sub:`o` is the
+longest row of the other held or spread groups, or 0. In P_h, *R*\ :sub:`1` is the level-1 row
+and *R*\ :sub:`o` the longest row of the other held groups, or 0.
+
+*D* is 0 for a batch of one height with leaves longer than 16 blocks. Elsewhere the deduction
+is loose. With a group that is held or spread it is a fifth to three quarters of the plain bound
+for typical shapes, and with leaves of 16 blocks or fewer a quarter to two thirds. For some
+small batches it exceeds the plain bound, so there the bound says nothing. The *Caribou-MTB
+specification* (section Rate bound) derives every term and gives the measured figures against
+them.
+
+For example, four matrices of 256 columns with LOG2_HEIGHT 7 give CYCLES = 80,561 and
+COMPRESSIONS = 8,057, one above the bound of 8,056 (*D* = 0). Six matrices of 256 columns and
+one of 128 at LOG2_HEIGHT 8 with one of 256 at 6 have 104-block leaves (*S* = 0) and a held
+group of 64 rows of 16 blocks, so P_s = 10,496, P_g = 32,448 and *D* = 4,872 with the other
+terms. They give 275,101 and 27,507, one under the plain bound of 27,508 and 4,871 over the
+deducted one. The bound does not depend on the data or on the phase of ``pclk``. It does not
+make the ratio 10.0 or less: with CYCLES just below a multiple of 40 a batch can meet it at
+about 10.005.
+
+Batches with gaps in the row stream or with a stalled digest stream are not covered, because
+the loop can then wait for a row or for a queue entry for a time that is not bounded here.
+
+Release 1.1 covered only leaves longer than 16 blocks, with *D* = D_g + D_r + D_s, where D_g
+was taken from measured stalls on a pool of six context entries. Release 1.0 guaranteed the
+bound only for batches of one height.
 
 
 Requests that meet

@@ -706,85 +706,241 @@ Rate bound
 ----------
 
 The *Caribou-MTB interface* (section Rate) guarantees COMPRESSIONS >= 4 floor(CYCLES / 40)
-less a deduction *D* for every batch with leaves longer than one chunk, fed without gaps
-and drained at once. Here we derive where *D* is 0 and what it is elsewhere. In such a
-batch the stream writes a block every two cycles, five times as fast as the loop reads one,
-so a leaf waits only for a free chunk, a context entry or a level-queue entry. A long leaf
-is due in the window unless its position is behind on filler, and parents and held rows
-take only positions that find no leaf due.
+less a deduction *D* for every batch fed without gaps and drained at once, whatever its
+leaves, heights and groups. Here we derive *D* by counting empty passes. Each term below names
+an event that the scheduler's rules allow, how often the batch's shape allows it, and how many
+passes one event can cost at most, taken from the latencies of the scheduler's registers. In
+such a batch the stream writes a block every two cycles, five times as fast as the loop reads
+one, so a position stands empty only while its next job waits for a chunk, a level-queue entry,
+a context entry or the arming of the next message, or, with short leaves, for the stream itself.
 
-*One height.* The four chains keep the quarter stagger of the loop fill, parents are the
-only filler (about 1% of the work) and the buffer holds the chains with two to four chunks
-to spare (see Block buffer). *D* is 0.
+*Passes and compressions.* A position has at least floor(CYCLES / 4) passes in the window. Up
+to 9 of them can belong to a compression that started before the window, and the rest are
+compressions of 10 passes and empty passes. A position with *E* empty passes therefore starts
+at least floor(CYCLES / 40) - ceil(*E* / 10) compressions in the window, and *P* empty passes
+over the four positions cost at most ceil(*P* / 10) + 3 compressions. So
 
-*Groups with rows of up to one chunk.* The filler balance keeps every position's filler
-count within one held row of the mean, so one held row moves one position by at most 16
-blocks, and the chain that it delays holds at most one chunk more when the next leaf
-starts. Up to two rows can be held, of one group or of two, so we count both. The next
-leaf's first chunk is then free when the three running chains at a quarter stagger, that
-chunk and two held rows leave a spare *S* of at least 3 chunks: one for the row, one for
-the parents' share and one for the phase of a chain within its chunk. Counting as in the
-table of section Block buffer, *S* is 4 or more for leaves of 17 to 80 blocks, 1 for 81
-to 85, 2 for 86 to 95, 3 for 96, 0 for 97 to 106 and 1 for 107 to 112 blocks. A spare of 2
-with one held row counted was our first estimate and is not enough: of 39 shapes with
-leaves of 107 to 112 blocks and rows of 13 to 16 blocks, two miss the plain bound on the
-RTL, seven matrices of 256 columns at LOG2_HEIGHT 8 with one of 256 at 6 (16-block rows at
-level 2) by 1 compression, and six of 256 and one of 176 at 8 with the same group by 3.
-With *S* below 3 the next leaf can wait for a chunk. A chain frees a chunk every 640
-cycles and three chains run, so one wait lasts at most 640 cycles, 16 compressions of one
-position, and a held row causes at most one wait before the wait itself restores the gap.
-This gives D_s = 16 per row of the groups with rows of up to one chunk where *S* is below
-3, and 0 otherwise. The deduction is loose. The 16 widest-row shapes of section
-Verification fall in this class and all meet the plain bound, and the worst case found,
-six matrices of 256 columns and one of 128 at LOG2_HEIGHT 8 (104-block leaves) with one of
-256 columns at 6 (16-block rows), runs 275,049 cycles with 27,500 compressions, 4 under
-the plain bound and 1,020 over the deducted one.
+    *D* = ceil(*P* / 10) + 3,
 
-*Group rows longer than one chunk.* Such a row is not held, because it takes two or more
-chunks. It runs in one piece on the next position that ends and moves that position's next
-leaf by 40 *R* cycles, 1,280 for a row of 32 blocks, and the leaves after it start closer
-than a quarter of a chain. The next leaf's first block is written only when
+where *P* is the sum of the terms below, and *D* = 0 where every term is 0.
 
-    floor(*a*\ :sub:`1` / 16) + floor(*a*\ :sub:`2` / 16) + floor(*a*\ :sub:`3` / 16) >= 3 *c* - 15 + *h*,
+*Latencies.* A job that finishes in cycle *f* is in its level queue at the end of *f*. The
+parent's ready flag follows in *f* + 1 and the next-parent register in *f* + 2, preparation
+starts in *f* + 3, and the two refills read the children in *f* + 4 and *f* + 5. The freed
+queue entry lets the waiting leaf arm in *f* + 6, its candidate flag is set at the end of
+*f* + 7, and the first open position that decides from *f* + 8 on picks it. The second leaf
+of the pair arms two cycles later, because an arming blocks the next cycle, and with the
+phase of a position's decisions every waiting position is served by *f* + 17. A refill loses
+its cycle to a finished job writing the same bank, which each other position does at most
+once in 40 cycles, the engine may be busy with another preparation for 2 cycles, and a parent
+prepared earlier goes first, which adds up to 9 cycles. The other paths are counted the same
+way:
 
-where *a*\ :sub:`i` are the blocks the three running chains have issued, *c* the chunks of
-a leaf and *h* the rows of other groups that can be held (2 when a group has rows of up to
-one chunk, else 0). The sum grows by 3 every 640 cycles, so a wait lasts at most
-640 ceil(*k* / 3) cycles with *k* = 3 *c* - 15 + *h*, that is 16 ceil(*k* / 3)
-compressions, and each long row causes at most one wait. A long row needs two matrices of
-its group, so its batch has at most six tall matrices and leaves of at most 96 blocks. *k*
-is then 3 or 5 for 81 to 96 blocks, 0 or 2 for 65 to 80 and below 0 for shorter leaves.
-This is D_r. Measured, the waits are shorter: 13 waits for 16 rows of 32 blocks in
-``6:256 x 6, 4:256 x 2``, 29 for 32 in ``7:256 x 6, 5:256 x 2`` and 28 for 32 rows of 25
-blocks in ``8:256 x 6, 5:200 x 2``, each at most 344 cycles (8.6 compressions) against the
-640 allowed. This class is not reached by the fixed memories alone but by the policy: a
-long row runs whole, and splitting it in the RTL as it stands would park it with its
-chaining value in a context entry, which with four leaf chains and the armed leaf fills
-the pool of 6. The scheduling model (``model/mtb_schedule.py``) has a policy that shares a
-long row out over the positions (``spread``, ``spreadlong``). It brings the first two
-shapes above to 2 empty passes each and the plain bound, and the third to 2 compressions
-under it. That policy was not built.
+==================================================================  =======  =================
+Path                                                                Cycles   Passes a position
+==================================================================  =======  =================
+last input of a level-1 parent done to every open position served   17 + 9   7
+chunk freed to the waiting leaf's pick                              15       4
+a new-message pick to the next one's pick                           4 + 4    2
+upper-level preparation inside a stall                              9        3
+parent (*L*, *j*) picked to row *j* + 8 pickable                    12       3
+a group-level parent's two blocks                                   80       20
+==================================================================  =======  =================
 
-*Two or more shorter groups.* Two held rows let a row of each of two groups wait, and the
-positions take equal shares of filler. What is left is the context pool. The rows of two
-groups and their group-level parents are then in the loop at once, and each row of more
-than one block holds an entry while it runs. A typical stall has two rows, a group-level
-parent and an ending leaf in the four slots with one of the 6 entries free. The parent of
-the last two leaves needs two entries to be prepared, so it waits, and the next leaf waits
-for the level-queue entry that this parent would free. At CTX_ENTRIES 8 the same scheduler
-met the plain bound on all 38 measured batches with two to seven groups, and at 7, 4 of
-them miss it by 1 to 5 compressions. We have not derived the length and number of these
-stalls. The allowance D_g = ceil(*N* / 10), with *N* the rows of every shorter group,
-allows one pass per row. It rests on measured maxima: no stall lasted more than 4 passes,
-and there was at most one stall per six group rows (36 in the 224 rows of
-``9:38,9:142,9:138,6:53,7:87,5:95``), so the allowance is 1.5 times the worst product
-measured. Rows longer than a chunk count too: four matrices of 256 columns at LOG2_HEIGHT
-10 with two of 256 at 8 and two of 256 at 6 (two groups of 32-block rows) miss the plain
-bound by 4 compressions and meet the allowance of 32 by 28.
+In the third row the second term is the wait for a pool entry. A finishing chain gives its
+entry back at its finalization, four cycles after its position has decided, and a picked parent
+at its issue, three cycles after the pick, so an arming that needs an entry can lag the pick by
+four cycles. In a trace of ``6:59, 4:90, 6:10, 6:7, 6:10, 6:30`` a leaf is picked in cycle
+1,388, the pool has no free entry until cycle 1,393, and the position deciding in 1,393 passes
+empty.
 
-Release 1.0 held at most one row of more than three blocks, only when the leaf behind it
-was ready, kept its context entry, and let the filler fall on whichever position ended.
-Its chains drifted together on 7 of the 16 widest-row shapes with a group (run 07).
+*One height with long leaves.* The four chains keep the quarter stagger of the loop fill,
+parents are the only filler (about 1% of the work) and the buffer holds the chains with two to
+four chunks to spare (see Block buffer). The rules added in release 1.2 act on group rows, and
+a parent that goes first moves its position by one compression, which the filler counts see.
+With the stagger, leaf 2 *i* + 8 starts about 70 *B* cycles after leaf 2 *i* + 1, long after
+the parent of leaves 2 *i* and 2 *i* + 1 has been prepared, and no two leaf ends come within
+the few cycles of the arming pipeline. *D* is 0.
+
+*Chunk waits.* The next leaf can start only when its first chunk is free. With *a*\ :sub:`i`
+the blocks the three running chains have issued, *c* the chunks of a leaf and *h* the rows of
+up to one chunk that can be held (2 when such a group is held, else 0), it waits while
+
+    floor(*a*\ :sub:`1` / 16) + floor(*a*\ :sub:`2` / 16) + floor(*a*\ :sub:`3` / 16) < 3 *c* - 15 + *h*.
+
+The left side grows by 3 every 640 cycles, so a wait lasts at most 640 ceil(*k* / 3) cycles
+with *k* = 3 *c* - 15 + *h*, and the leaf is picked 15 cycles after its chunk frees. One wait
+costs 160 ceil(*k* / 3) + 4 passes on the position whose chain ended, counted over all its
+stretches, since a waiting position takes any parent that becomes ready meanwhile. A second
+chain that ends frees a chunk and so shortens the wait. A chain never waits for its own next
+block, because the packer writes it into chunks that the other chains free at least as fast as
+the chain reads. Three kinds of row cause waits.
+
+* A held row of up to one chunk (groups at level 2 or more, and the level-1 group with leaves
+  of more than 80 blocks) moves one position by at most 16 blocks, because the filler balance
+  keeps every position within one held row of the mean. The next leaf then waits only where the
+  spare *S* of section Block buffer, counted with two held rows, is below 3, and the wait
+  lacks at most 3 - *S* chunks, which the three chains free within 640 cycles. One wait per
+  held row gives P_s = 164 passes per row of the held groups where *S* < 3. *S* is 4 or more
+  for leaves of 17 to 80 blocks, 1 for 81 to 85, 2 for 86 to 95, 3 for 96, 0 for 97 to 106
+  and 1 for 107 to 112.
+* A spread row (longer than a chunk, at level 2 or more) runs ceil(*R* / 4) blocks at each
+  leaf end and parks while a long leaf is due, so it has at most four visits. With one wait a
+  visit, P_r = 4 (160 ceil(*k* / 3) + 4) passes per row where *k* > 0. Where *k* <= 0 the
+  chains and the next leaf's first chunk always fit, and a visit costs at most the two passes
+  in which the waiting position takes the held or parked row, 8 passes per row.
+* A row that runs where it comes (level-1 rows that are not held, every row with leaves of 16
+  blocks or fewer, and the rows of a third held group while two rows are held) moves its
+  position by its whole length. With *c* taken as the largest of the leaf's and these rows'
+  chunks, P_w = 160 ceil(*k* / 3) + 4 passes per row where *k* > 0.
+
+*Queue stalls.* Leaf 2 *i* + 8 takes the queue-0 entry of leaf 2 *i*, which the preparation of
+parent (1, *i*) frees. A pass that waits for it has nothing armed, so every message ahead of
+the leaf has been picked: leaves 2 *i* + 2 to 2 *i* + 7 and, with a level-1 group, rows
+*i* + 1 to *i* + 3. At most three of them run on the other positions. A later leaf or row that
+has finished started after leaf 2 *i* + 1 or row *i* and has the same length, so the parent's
+inputs have finished too, or the last of them is the job finishing on the deciding position.
+Every pass of the stall therefore lies between 4 cycles before the last input's finish and
+17 + 9 cycles after it, at most 7 passes a position, and a leaf eight later exists for
+2\ :sup:`T-1` - 4 parents. When the inputs are at most a leaf long and were picked before
+leaf 2 *i* + 2, they finish less than 40 *B* cycles after it starts. A later leaf that has
+finished by the stall then started within 26 cycles of leaf 2 *i* + 2, so a position holds at
+most one finished and one running later leaf, and the position of the last input none that has
+finished. Six later leaves leave room for only one waiting position at a time, and the waiting
+stretches of the four positions add up to at most 31 / 4 + 4 passes. This holds without a
+level-1 group and with one whose rows run in stream order and are no longer than a leaf. P_q
+is 11 passes per stall there and 28 elsewhere, where a level-1 row is held (leaves of more
+than 80 blocks) or longer than a leaf.
+
+The parent (1, *i*) also needs its own queue-1 entry, which the preparation of
+(2, floor((*i* - 8) / 2)) frees. That parent and the ones above it may still wait to be
+prepared when the stall begins. Each is prepared once in the batch and costs at most 9 cycles
+inside a stall, so P_c is 4 passes per parent at level 2 or more with one waiting position and
+12 with four. The same count as above shows that a row of a group at level 2 or more that
+runs where it comes has finished by then, because four later rows of its group have been
+picked. A held or spread row need not have run. In ``5:202, 5:256, 7:228, 7:69`` (19-block
+leaves, a spread group of 29-block rows at level 2) leaf 68 waits in cycle 18,296 for (1, 30),
+whose leaves finished 1,600 cycles earlier. Its queue-1 entry waits for (2, 11), and that for
+row 11, which ends on the waiting position itself while rows 12, 15 and 16 run on the other
+three. One visit per leaf end cannot keep up with four visits per row every four leaves, so
+spread rows fall behind their leaves until no leaf is ready. Such a row is claimed
+or resumed at once when the stall begins (the oldest held row on the flag of a waiting arming,
+another after one empty pass, a parked one because no new message is ready) and runs to its
+end, after an older held row of another group at most. Up to three positions wait meanwhile,
+so P_g is 3 ceil((40 (*R* + *R*\ :sub:`o`) + 34) / 4) passes per row of the held and spread
+groups at level 2 or more, with *R*\ :sub:`o` the longest row of the other such groups. This
+term makes the deduction weak for every batch with such a group. A cascade reaches a group at
+level 2 only after 21 more leaves have started, and a held row of up to one chunk would be
+picked in time if it waited no longer than 60 *B* + 1,280 cycles. That follows if a position
+behind on filler reaches a leaf end without a prepared parent within 16 parents, but we have
+not shown this, so P_g keeps the held groups. Without them the median of the deduction for
+groups at level 2 or more with rows of up to 16 blocks would be 0.06 of the plain bound
+instead of 0.20.
+
+A row has queues of its own. Row *j* + 8 of a group at level *L* arrives after leaf
+(*j* + 9) 2\ :sup:`L` - 1. A leaf *n* that has been armed implies that (1, floor((*n* - 8) / 2))
+was prepared, and a prepared (*l*, *m*) implies that (*l* + 1, floor((*m* - 8) / 2)) was, for
+the parent's own queue entry. Following these from leaf (*j* + 9) 2\ :sup:`L` - 1 reaches
+(*L*, *j* + 4) for *L* = 1, (*L*, *j* + 2) for *L* = 2 and (*L*, *j* + 1) above, so (*L*, *j*)
+was picked earlier and only its row refill can be pending. P_rq is 12 passes per row from the
+ninth on, for groups at level 2 or more. At level 1 the refill is long done.
+
+*Context entries.* A preparation needs two free pool entries and an arming one. At a pass
+that waits, at most three jobs run on the other positions. Chains hold one entry each and a
+group-level parent two, nothing is armed and a prepared parent is taken by the open position,
+so the pool runs out only while three group-level parents run, and the first of them to end
+frees two entries within 80 cycles. With one position empty meanwhile, P_e is 20 passes per
+group row, each group-level parent ending at most one such wait.
+
+*Arming.* After a pick of a new message the next message can be picked four cycles later, so
+each other position loses at most one pass. A message of more than one block also needs a pool
+entry to arm, which a finishing chain or a picked parent may give back up to four cycles late,
+and the loss is then two passes. P_a is 3 or 6 passes per leaf and group row, by their length,
+and 6 per extra visit of a spread row.
+
+*Held level-1 rows.* With leaves of more than 80 blocks the rows of a level-1 group are held,
+and a row is then itself an input of its parent. We have not derived how long a held row can
+wait. It goes to a position that is behind on filler unless a prepared parent comes first, or
+after an empty pass, but while the filler counts are equal it can wait until leaf 2 *i* + 8
+waits for its parent. Then the oldest held row is claimed at the next open pass, and the stall
+lasts until that row, an older held row of another group before it and the parent have gone.
+That is at most 40 (*R*\ :sub:`1` + *R*\ :sub:`o`) + 34 cycles, during which each of the three
+other positions ends at most one leaf, since a leaf of more than 80 blocks runs for more than
+3,240 cycles. P_h is 3 ceil((40 (*R*\ :sub:`1` + *R*\ :sub:`o`) + 34) / 4) passes per stall.
+It never occurred in the search.
+
+*Short leaves and the stream.* With leaves of more than one chunk the packer is ahead of the
+loop by a written message, or it waits for a chunk and the chunk terms count the wait. With
+leaves of 16 blocks or fewer and a group, the loop can catch up with the stream while the
+stream writes a row, at 2.2 cycles a block at worst (a write loses the port to a read at most
+once in ten cycles) and 8 cycles to announce and arm the next message. Three positions wait
+for the row and then for the next three leaves, one leaf's stream time each for three, two
+and one positions, so P_u is 3 ceil((2.2 *R* + 8) / 4) + 6 ceil((2.2 *B* + 8) / 4) passes per
+row. Without a group the stream writes a leaf about 18 times as fast as a position uses one,
+so after the window opens it stays ahead.
+
+*Figures.* The model search of run record 12 (4,286 gap-free batches) was run again under
+release 1.2's rules, that is ``model/mtb_schedule.py`` with the switches
+``names,rel11,spread11,parentfirst,ctx8,spread2,passleaf,hold6,slotleaf``, and the deduction was
+computed from each batch's shape alone:
+
+=======================================  =======  =================  ============  ================  =================  =======
+Class                                    Batches  Below plain bound  Worst margin  Least margin + D  D / plain, median  Largest
+=======================================  =======  =================  ============  ================  =================  =======
+one height, leaves over 16 blocks        182      0                  +1            1                 0.00               0.00
+groups at level 2 or more, rows <= 16    554      15                 -27           224               0.20               1.53
+groups at level 2 or more, a row > 16    445      2                  -61           1,039             0.73               2.86
+a level-1 group, rows <= 16              1,006    18                 -18           80                0.24               1.65
+a level-1 group, rows > 16               237      0                  +1            84                0.09               0.97
+leaves <= 16, one height                 321      0                  +1            19                0.27               0.94
+leaves <= 16, groups at level 2 or more  570      2                  -1            158               0.39               1.11
+leaves <= 16, a level-1 group            971      18                 -25           116               0.63               1.77
+all                                      4,286    55                 -61           1
+=======================================  =======  =================  ============  ================  =================  =======
+
+Every batch meets the bound with its deduction. With every term left out the check fails on
+the 55 batches below the plain bound, and with the chunk terms alone it fails on 18, all with
+short leaves and a level-1 group. No single term is needed on its own, because the terms
+overlap. The deduction is loose wherever it goes beyond the chunk waits, and the search
+measured far fewer passes per event than the terms allow:
+
+=========================================  ======================  ==================
+Event                                      Passes allowed          Largest measured
+=========================================  ======================  ==================
+chunk wait, on one position                160 ceil(*k* / 3) + 4   110 (560 cycles)
+queue stall of a leaf on a level-1 parent  11 or 28, 7 a position  3 on one position
+queue stall through a held or spread row   P_g or P_h per row      3 on one position
+arming after a new-message pick            3 or 6                  1
+stream with short leaves, per row          P_u per row             12 in a row
+pool wait                                  20                      none beyond arming
+=========================================  ======================  ==================
+
+The queue stalls measured are all stalls of a leaf on a level-1 parent, each on one position.
+All but four end at most 5 cycles after the parent's last input, as in ``8:185, 8:249, 9:25,
+8:256, 9:13, 9:8, 8:256, 9:43`` (6-block leaves, a level-1 group of 60-block rows, 25 under the
+plain bound), where every stall is three passes on the position whose row has just ended. The
+four others wait for a spread row as described above and last at most three passes. No pool
+wait lasted longer than the arming term allows, and no leaf chain parked.
+
+*What is argued.* Each term rests on a count and a length. The lengths come from the
+registers. These steps of the counts are argued rather than proved:
+
+* one chunk wait per held row and per visit, and one position per chunk wait (release 1.1's
+  argument),
+* that chains never park in a batch fed without gaps,
+* that a stall waits only for the upper-level preparations counted in P_c and for the held or
+  spread rows counted in P_g and P_h, each claimed or resumed as soon as the stall begins,
+* that output credits never run out while the digest stream is drained at once,
+* the catch-up of the loop with the stream with short leaves, at most once per row.
+
+Two gaps keep the deduction weak. For batches with a held or spread group, the missing piece
+is a bound on how far such a row can lag behind its leaves, which P_g and P_h stand in for.
+For leaves of 16 blocks or fewer the terms count every level-1 parent, upper parent and
+message as an event, because nothing bounds how often the positions bunch. The deduction then
+has a median of 0.27 to 0.63 of the plain bound in the search and exceeds it on the smallest
+batches, where the bound says nothing.
+
+Release 1.1's allowance D_g, taken from measured stalls on a pool of six entries, is gone.
 
 
 Clocks, resets and modes

@@ -341,26 +341,223 @@ index a7a090e..a7ca88d 100644
                  order_recv <= order_recv + 5'd1;
              end
 diff --git a/tb/caribou_mtb_tb.sv b/tb/caribou_mtb_tb.sv
-index 7067cfe..bf976f2 100644
+index 7067cfe..5f3cbb4 100644
 --- a/tb/caribou_mtb_tb.sv
 +++ b/tb/caribou_mtb_tb.sv
-@@ -1180,11 +1180,14 @@ module caribou_mtb_tb;
+@@ -1085,30 +1085,45 @@ module caribou_mtb_tb;
+   endtask
+ 
+   // Rate bound: the least COMPRESSIONS for a window of CYCLES in a batch fed and drained
+-  // without a gap, or -1 for a batch whose leaves fit in one chunk (1,024 bytes). Three
+-  // deductions come off 4 floor(CYCLES / 40):
+-  //   D_g, stalls on the context pool, one pass per ten group rows with two or more groups
+-  //   D_r, a wait for a free chunk after each group row longer than one chunk
+-  //   D_s, a wait after each held row when the held rows leave fewer than three spare chunks
+-  // The terms are kept in rate_terms for the check line.
++  // without a gap. Each term counts the empty passes of the slot positions that the shape
++  // allows, events times the passes one event can cost, and P passes take ceil(P / 10) + 3
++  // off 4 floor(CYCLES / 40). The terms are kept in rate_terms for the check line.
+   string rate_terms;
+ 
++  function automatic longint arm_passes(longint blocks);
++    return (blocks > 1) ? 6 : 3;
++  endfunction
++
+   function automatic longint rate_bound(batch_t b, bit [31:0] cycles);
+     int top;
+     longint group_columns[32];
++    longint row_blocks[32];
++    longint rows[32];
++    bit present[32];
++    bit held[32];
++    bit spread[32];
++    bit whole[32];
+     longint leaf_blocks;
+     longint chunks;
++    bit long_leaf;
+     int groups;
+-    int short_groups;
+-    int held;
+-    longint short_rows;
+-    longint long_rows;
+-    longint row_blocks;
+-    longint deficit;
++    int waiting;
++    int held_chunks;
++    longint held_rows;
++    longint spread_rows;
++    longint whole_rows;
++    longint group_rows;
++    longint whole_chunks;
+     longint spare;
+-    longint deduct_groups;
+-    longint deduct_long;
+-    longint deduct_spare;
++    longint deficit;
++    longint deficit_whole;
++    bit one_position;
++    longint stalls;
++    longint other;
++    longint run;
++    longint leaf_time;
++    longint passes;
++    longint deduction;
+     longint least;
+ 
+     top = 0;
+@@ -1119,47 +1134,109 @@ module caribou_mtb_tb;
+       if (b.log2_height[m] == top) leaf_blocks += b.columns[m];
+       else group_columns[b.log2_height[m]] += b.columns[m];
+     leaf_blocks = (leaf_blocks + 15) / 16;
+-    rate_terms = "";
+-    if (leaf_blocks <= 16) return -1;
++    chunks = (leaf_blocks + 15) / 16;
++    long_leaf = leaf_blocks > 16;
+ 
+-    // Groups by row length
++    // Group rows held short, spread or run whole
+     groups = 0;
+-    short_groups = 0;
+-    short_rows = 0;
+-    long_rows = 0;
+-    for (int h = 0; h < top; h++) begin
+-      if (group_columns[h] == 0) continue;
+-      row_blocks = (group_columns[h] + 15) / 16;
+-      groups++;
+-      if (row_blocks <= 16) begin
+-        short_groups++;
+-        short_rows += longint'(1) << h;
+-      end else begin
+-        long_rows += longint'(1) << h;
++    waiting = 0;
++    for (int h = 0; h < 32; h++) begin
++      present[h] = h < top && group_columns[h] != 0;
++      row_blocks[h] = (group_columns[h] + 15) / 16;
++      rows[h] = longint'(1) << h;
++      held[h] = present[h] && long_leaf && row_blocks[h] <= 16 && (top - h >= 2 || leaf_blocks > 80);
++      spread[h] = present[h] && long_leaf && row_blocks[h] > 16 && top - h >= 2;
++      whole[h] = present[h] && (!long_leaf || (top - h == 1 && !held[h]));
++      groups += present[h];
++      waiting += held[h] + spread[h];
++    end
++
++    // Two rows can be held, so with three groups waiting the third one's rows run where
++    // they come. They are counted whole on top of their own terms.
++    if (waiting > 2)
++      for (int h = 0; h < 32; h++) whole[h] = whole[h] || held[h] || spread[h];
++
++    held_chunks = 0;
++    held_rows = 0;
++    spread_rows = 0;
++    whole_rows = 0;
++    group_rows = 0;
++    whole_chunks = chunks;
++    for (int h = 0; h < 32; h++) begin
++      if (held[h]) begin
++        held_chunks = 2;
++        held_rows += rows[h];
+       end
++      if (spread[h]) spread_rows += rows[h];
++      if (whole[h]) begin
++        whole_rows += rows[h];
++        if ((row_blocks[h] + 15) / 16 > whole_chunks) whole_chunks = (row_blocks[h] + 15) / 16;
++      end
++      if (present[h]) group_rows += rows[h];
+     end
+-    chunks = (leaf_blocks + 15) / 16;
+ 
+-    deduct_groups = (groups >= 2) ? (short_rows + long_rows + 9) / 10 : 0;
++    // Chunk waits, each up to 160 passes for every three chunks short and 4 more
++    spare = 16 - 1 - held_chunks;
++    for (int j = 1; j <= 3; j++) spare -= chunks - (j * leaf_blocks / 4) / 16;
++    deficit = 3 * chunks - 15 + held_chunks;
++    deficit_whole = 3 * whole_chunks - 15 + held_chunks;
++    passes = 0;
++    if (held_rows != 0 && spare < 3) passes += 164 * held_rows;
++    if (deficit > 0) passes += 4 * (160 * ((deficit + 2) / 3) + 4) * spread_rows;
++    else passes += 8 * spread_rows;
++    if (deficit_whole > 0) passes += (160 * ((deficit_whole + 2) / 3) + 4) * whole_rows;
++
++    // One height with long leaves keeps its stagger, so only the chunk waits count there
++    if (!long_leaf || groups != 0) begin
++      // Queue-0 stalls and the preparations above level 1
++      stalls = (longint'(1) << (top - 1)) - 4;
++      if (stalls < 0) stalls = 0;
++      one_position = !held[top - 1] && (!present[top - 1] || row_blocks[top - 1] <= leaf_blocks);
++      passes += (one_position ? 11 : 28) * stalls;
++      passes += (one_position ? 4 : 12) * ((longint'(1) << (top - 1)) - 1);
++
++      // Pool entries and row queues
++      passes += 20 * group_rows;
++      for (int h = 0; h < top - 1; h++)
++        if (present[h] && rows[h] > 8) passes += 12 * (rows[h] - 8);
++
++      // Held or spread rows that a stall's preparations reach before they have run
++      for (int h = 0; h < top - 1; h++) begin
++        if (!held[h] && !spread[h]) continue;
++        other = 0;
++        for (int g = 0; g < top; g++)
++          if (g != h && (held[g] || spread[g]) && row_blocks[g] > other) other = row_blocks[g];
++        run = 40 * (row_blocks[h] + other) + 34;
++        passes += 3 * ((run + 3) / 4) * rows[h];
++      end
++      if (held[top - 1]) begin
++        other = 0;
++        for (int g = 0; g < top - 1; g++)
++          if (held[g] && row_blocks[g] > other) other = row_blocks[g];
++        run = 40 * (row_blocks[top - 1] + other) + 34;
++        passes += 3 * ((run + 3) / 4) * stalls;
++      end
+ 
+-    // Up to two rows of up to one chunk can be held, of one group or of two
+-    held = (short_groups > 0) ? 2 : 0;
+-    deficit = 3 * chunks - 15 + held;
+-    deduct_long = (deficit > 0) ? 16 * ((deficit + 2) / 3) * long_rows : 0;
++      // Short leaves, where the loop can catch up with the row stream
++      if (!long_leaf) begin
++        leaf_time = (22 * leaf_blocks + 80 + 39) / 40;
++        for (int h = 0; h < top; h++)
++          if (present[h])
++            passes += (3 * ((22 * row_blocks[h] + 80 + 39) / 40) + 6 * leaf_time) * rows[h];
++      end
+ 
+-    // Chunks left over when a leaf starts: the three chains at a quarter stagger, the
+-    // next leaf's first chunk and the held rows
+-    spare = 16 - 1 - held;
+-    for (int j = 1; j <= 3; j++) spare -= chunks - (j * leaf_blocks / 4) / 16;
+-    deduct_spare = 0;
+-    if (short_groups > 0 && spare < 3)
+-      deduct_spare = 16 * ((3 - spare + 2) / 3) * short_rows;
+-
+-    least = 4 * (longint'(cycles) / 40) - deduct_groups - deduct_long - deduct_spare;
+-    rate_terms = $sformatf("leaf %0d blocks, %0d groups, %0d short rows, %0d long rows",
+-                           leaf_blocks, groups, short_rows, long_rows);
+-    rate_terms = $sformatf("%s, deficit %0d, spare %0d, D_g %0d D_r %0d D_s %0d", rate_terms,
+-                           deficit, spare, deduct_groups, deduct_long, deduct_spare);
++      // Arming after each new-message pick
++      passes += arm_passes(leaf_blocks) * (longint'(1) << top) + 18 * spread_rows;
++      for (int h = 0; h < top; h++)
++        if (present[h]) passes += arm_passes(row_blocks[h]) * rows[h];
++    end
++
++    deduction = (passes != 0) ? (passes + 9) / 10 + 3 : 0;
++    least = 4 * (longint'(cycles) / 40) - deduction;
++    rate_terms = $sformatf("leaf %0d blocks, held %0d spread %0d whole %0d rows, spare %0d",
++                           leaf_blocks, held_rows, spread_rows, whole_rows, spare);
++    rate_terms = $sformatf("%s, k %0d %0d, passes %0d, D %0d", rate_terms, deficit,
++                           deficit_whole, passes, deduction);
+     return (least < 0) ? 0 : least;
+   endfunction
+ 
+@@ -1180,7 +1257,6 @@ module caribou_mtb_tb;
      rate_bound_last = -1;
      if (!rate_streams_free()) return;
      least = rate_bound(model.batch, cycles);
 -    if (least < 0) return;
-+    if (least < 0 && !rate_plain) return;
  
      // With +plain_bound the shapes are held to the bound without deductions, on batches
      // that reach it, to catch a loss of the filler balance. Other tests of the run keep it.
-+    // A shape whose leaves fit in one chunk has no bound of its own, and is held to the
-+    // plain one only when it is listed with +plain_bound.
-     if (rate_plain) begin
-+      if (least < 0) rate_terms = "leaves of one chunk or less";
-       least = 4 * (longint'(cycles) / 40);
-       rate_terms = {rate_terms, ", held to the plain bound"};
-     end
-@@ -1477,7 +1480,7 @@ module caribou_mtb_tb;
+@@ -1477,7 +1553,7 @@ module caribou_mtb_tb;
      bit over;
  
      shape_names(names);
@@ -369,7 +566,7 @@ index 7067cfe..bf976f2 100644
      if (names.size() == 0) fail("no +shapes");
      foreach (names[n])
        if (names[n] != "plusargs" && !named_shape(names[n], b))
-@@ -3202,7 +3205,7 @@ module caribou_mtb_tb;
+@@ -3202,7 +3278,7 @@ module caribou_mtb_tb;
      shape_names(names);
      total = 100_000;
      foreach (names[n]) if (named_shape(names[n], b)) total += 20 * spec_compressions(b);
