@@ -412,8 +412,8 @@ cycles later, in this order:
 7. the first block of the oldest armed message, once that block is written and the message
    is due,
 8. the first block of the oldest held group row that may go: its first block is written,
-   and it has a context entry, or this slot position may claim one and no held row was
-   picked in the cycle before (see Filler balance),
+   and it has a context entry (a row of one block needs none), or this slot position may
+   claim one and no held row was picked in the cycle before (see Filler balance),
 9. a prepared parent,
 10. once the window is open, the first block of the oldest armed message even if it is not
     due, once that block is written,
@@ -429,15 +429,28 @@ and parks with its chaining value in its context entry. Parked chains come befor
 messages because they hold buffer chunks. A parked long group row is the exception. It
 gives way to a new message that is ready and otherwise waits for a leaf end. Parents at a
 level issue in index order, and a parent (*L*, *i*) is ready when (*L* - 1, 2 *i*),
-(*L* - 1, 2 *i* + 1) and, at group *g*'s level, row digest (*g*, *i*) are finished. One
+(*L* - 1, 2 *i* + 1) and, at group *g*'s level, row digest (*g*, *i*) are finished, and its
+own level-queue entry is free, that is (*L*, *i* - 8) has been read by its parent and sent.
+A parent is therefore never prepared while its result would have nowhere to go, and the one
+preparation engine is never held by a parent that waits for another one's progress. One
 parent at a time is prepared: its two children are read from the level queues into context
 entries through W1.
 
 Every job reserves at issue what its result will need: a context entry, a level-queue
 entry and, for a node digest, an output credit. A slot that leaves the loop therefore
-always has somewhere to write, and a full queue stops issue rather than the loop. Context
-entries are allocated only when a job is prepared or armed, and each one is freed by
-progress of the loop, so allocation cannot deadlock at any legal CTX_ENTRIES.
+always has somewhere to write, and a full queue stops issue rather than the loop.
+
+Context entries are taken by arming a message of more than one block, by preparing a
+parent (two), and by claiming a held row. Each holder needs only a slot to go on: an armed
+message or a claimed row is picked as soon as its first block is written, a chain gives its
+entry back at its finalization, a prepared parent at its issue, and a parked chain resumes
+when its next block is written. A parked long row keeps its entry, and it resumes under
+rule 6 whenever no new message is armed with its first block written, which is the case
+when the pool is too short to arm one. Every message ahead of the packer's current one is
+written in full, so no holder waits for the stream, and the pool cannot block every issue.
+This is an argument, not a proof. The RTL ran without a hang at CTX_ENTRIES 6 and 12 on a
+long-row batch at levels 2 and 3 and on a short-leaf batch with a level-1 group of 60-block
+rows, and on 60 stress batches at each size (run record 13).
 
 New messages and parents
 ------------------------
@@ -505,7 +518,7 @@ group at level 2 or more may be held, including one longer than a chunk (see Lon
 rows). A row of a level-1 group may be held only when it fits in one chunk and the leaves
 are longer than 80 blocks. If the message behind the row is a leaf longer than a chunk,
 armed, written and due, it passes the row in the same pick. A group row behind it never
-passes it, so no row is held on a batch of short leaves. Otherwise the row is set aside
+passes it. Otherwise the row is set aside
 in a cycle whose deciding position is not open, and the next cycle picks no new message.
 Held rows keep their order of arrival. A behind position takes the oldest held row that
 may go, and a row of up to one chunk runs to its end there. With two shorter groups a row
@@ -531,8 +544,9 @@ entry of its own, as it finishes into the scratch entry. Arming counts one held 
 against its limit of two messages ahead of the picks.
 
 A table clear (abort, a packer error, a core reset and the end of every batch) empties
-the held rows with their claim flags, and the four filler counts stay at zero while the
-window is closed.
+the held rows with their claim flags, frees every context entry of the pool, those of
+parked and claimed rows included, and the four filler counts stay at zero while the window
+is closed.
 
 The filler counts and the behind flag run in every window, whatever the length of the
 leaves. On a batch whose leaves fit in one chunk only a group row can be longer than 16
@@ -562,8 +576,10 @@ a leaf longer than a chunk that is armed, written and due for this position. The
 parks with its chaining value in its context entry, and the slot goes to the next rule
 that has a job, which is usually that leaf. A parked row resumes at a later leaf end ahead
 of any other job (rule 3), or under rule 6 while no new message is armed with its first
-block written. A row whose next block is not written parks as any chain
-does. A row that the held places had no room for is spread the same way once it runs.
+block written. Of the parked chains whose next block is written, the one in the lowest
+message-table entry is the resume candidate, which need not be the oldest, and rule 3
+takes it only when it is a group row. A row whose next block is not written parks as any
+chain does. A row that the held places had no room for is spread the same way once it runs.
 
 The quarter flag is registered one cycle ahead for the position that decides next, whose
 count cannot change in that cycle, so the pick stays a choice among flags. A leaf end is
@@ -959,7 +975,8 @@ input passes a two-flop reset synchronizer (``mtb_reset_sync``) that asserts and
 on its own clock, so the clock must run during reset. Every clock gate is an
 ``ICGx2_ASAP7_75t_L`` behind ``mtb_clock_gate`` with its test enable on ``scan_en``. The
 pclk flops have their own scan chain (chain 15), so no chain crosses a clock. Fifteen clk
-chains of about 1,048 flops and the pclk chain of 493 shift in about 10.5 us.
+chains of 1,064 or 1,065 flops and the pclk chain of 493 shift in about 10.7 us (release
+1.2, run 19).
 
 All crossings are two-flop synchronizers (``mtb_sync``) or data held stable and qualified
 by one. The start and abort requests cross into clk. The acknowledge, busy, done and the
@@ -1207,6 +1224,9 @@ It is laid out anew and not carried in as a functional ECO. The eighth context e
 256 flops and a clock gate, and the ECO stage stops on a new clock gate (section
 Functional ECO of release 1.1). Release 1.0's whole flow therefore runs on the patched
 copy, from synthesis to the GDS, with release 1.0's floorplan, grid and trunk scripts. The
+floorplan script takes the outline frozen at RTL freeze (636 rows of 4,770 sites) and not
+the one that the cell area asks for, so release 1.2's larger cell area raises the
+utilization only from 54.3% to 54.5% (run 19). The
 outline, pins, macros, power grid and clock entry come out as in release 1.0, so a cluster
 that placed release 1.0 takes release 1.2 in the same place, while the cells and signal
 wires differ. ``scripts/same_floorplan.py`` compares the macros and the clock entry of the
