@@ -579,7 +579,19 @@ of any other job (rule 3), or under rule 6 while no new message is armed with it
 block written. Of the parked chains whose next block is written, the one in the lowest
 message-table entry is the resume candidate, which need not be the oldest, and rule 3
 takes it only when it is a group row. A row whose next block is not written parks as any
-chain does. A row that the held places had no room for is spread the same way once it runs.
+chain does.
+
+A row does not yield on a position that is behind on filler, because a long leaf is never
+due there, and the blocks of a long row do not count as filler. A position that runs a
+long row falls behind while the others take parents, so the row often runs on to its end
+there after all. We tried two changes in the model (run record 13): yielding to the leaf on
+a behind position too (switch ``yieldbehind``) and counting the row's blocks as filler
+(``countlong``). Each brought the two worst long-row batches of the search and one long-row
+shape back to the plain bound, but parked rows then ran later, their parents held
+level-queue entries, and the next leaves waited to be armed. Of the 515 searched batches
+where spreading acts, 94, 14 and 13 (with both changes) fell below the plain bound
+against 2, and two more shapes of run record 11's long-row class did, so the rule stays as
+it is. A row that the held places had no room for is spread the same way once it runs.
 
 The quarter flag is registered one cycle ahead for the position that decides next, whose
 count cannot change in that cycle, so the pick stays a choice among flags. A leaf end is

@@ -51,6 +51,10 @@ POLICIES = {
                 "is held on batches of short leaves",
     "spreadlong": "with spread, group rows longer than a chunk are passed and shared out too",
     "eager": "in the window a prepared parent goes before any new message or parked chain",
+    "yieldbehind": "with spread11: a spread row yields to an armed and written long leaf also on a position "
+                   "behind on filler, and the slot then goes to that leaf (experiment)",
+    "countlong": "with spread11: blocks of a spread row count as filler of their position, like a short "
+                 "row's (experiment)",
 }
 
 
@@ -480,8 +484,13 @@ class Model:
                 quarter = -(-self.m_count[self.msg_now] // 4)
                 row_yield = (chain_more and self.cont_ok and self.m_row[self.msg_now]
                              and self.m_count[self.msg_now] > 16
-                             and ("spread2" not in policy or self.group_level.get(self.m_grp[self.msg_now], 0) >= 2) and new_ok and new_due and next_long
+                             and ("spread2" not in policy or self.group_level.get(self.m_grp[self.msg_now], 0) >= 2) and new_ok
+                             and (new_due or "yieldbehind" in policy) and next_long
                              and self.visit[phase] >= quarter)
+                if row_yield and not new_due:
+                    # A position behind on filler would give the slot to a parent or held row,
+                    # not to the leaf the row yielded for
+                    first = PICK_NEW
                 if leaf_end and resume_ok and self.resume_row:
                     first = PICK_RESUME
                 elif leaf_end and held_ok and self.held[held_sel]["long"]:
@@ -729,6 +738,11 @@ class Model:
             filler = (self.d1_pick in (PICK_PARENT, PICK_GROUP)
                       or (self.d1_pick in (PICK_CONT, PICK_RESUME, PICK_NEW) and self.m_count[d1["msg"]] <= 16
                           and (self.m_row[d1["msg"]] or "short" not in policy)))
+            if "countlong" in policy and self.d1_pick in (PICK_CONT, PICK_RESUME, PICK_NEW):
+                row_msg = d1["msg"]
+                filler = filler or (spread11 and self.m_row[row_msg] and self.m_count[row_msg] > 16
+                                    and ("spread2" not in policy
+                                         or self.group_level.get(self.m_grp[row_msg], 0) >= 2))
         if rel11:
             # Held rows: a new one goes behind the others, a picked one leaves
             idle_pass = run and slot_open and pick == PICK_NONE
