@@ -414,16 +414,111 @@ the functional ECO) gave rows W1 to W12.
        clock-tree check runs on the result.
      - clock-tree check of run 12
 
+Release 1.2 changed the scheduler again: a context pool of 7 entries, group rows longer
+than a chunk held and spread over the positions in quarter visits at level 2 or more,
+level-1 rows held only with leaves over 80 blocks, a row passed only by a long leaf, and a
+prepared parent ahead of a due leaf while another parent waits (specification, sections
+Scheduler, Filler balance, Long group rows and Message table and arming). A review of that
+plan against the requirements, without the rate sections, gave rows X1 to X11. Model
+figures come from ``model/mtb_schedule.py`` with release 1.2's switches and the batch
+search of ``model/batch_search.py`` (run record 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - A long row on a position that is behind on filler never yields, because a long
+       leaf is never due there and the row's blocks do not raise the position's count
+       (``7:256 x 6, 5:256 x 2``). The row then runs whole, which spreading was meant to
+       prevent.
+     - serious
+     - The behaviour is real in the RTL and the model. Yielding on a behind position too,
+       counting the row's blocks as filler, or both put 94, 14 and 13 of the 515 searched
+       batches where spreading acts below the plain bound, against 2, and two more long-row
+       shapes of run record 11, so the rule stays. The plan now says what it does and why.
+     - model runs of run record 13 (switches ``yieldbehind``, ``countlong``); extra bench
+       long-row shapes held to the deducted bound
+   * - X2
+     - A parent prepared while its own level-queue entry is still held by a node whose
+       parent waits for a late spread row would keep the one preparation engine, and the
+       batch would hang.
+     - serious
+     - Not possible in the design: a parent is ready only when its own level-queue entry
+       is free, so it is never prepared ahead of its result's place. The plan did not say
+       so and now does.
+     - stress runs of run record 13 (300 batches at CTX_ENTRIES 8, 60 each at 6 and 12, no
+       hang); model search (4,286 batches, no hang)
+   * - X3
+     - The argument that allocation cannot deadlock left out claims and parked long rows.
+     - minor
+     - Rewritten with every holder of a context entry and what frees it, labelled an
+       argument.
+     - RTL runs at CTX_ENTRIES 6 and 12 (run record 13)
+   * - X4
+     - Read literally, a held one-block row claims a pool entry that nothing frees.
+     - minor
+     - A one-block row is held without a claim (it needs no entry) and finishes into the
+       scratch entry, as the RTL does. Rule 8 now says so.
+     - none (document)
+   * - X5
+     - The chunk count behind the spare and the rate deduction counts a held row as one
+       chunk, but held and parked long rows keep their written blocks in the buffer (81-block
+       leaves with two held rows of 32 blocks fill all 16 chunks).
+     - minor
+     - The Block buffer and Rate bound sections count the chunks of held and parked long rows.
+     - rate bound check of run record 13 (``model/rate_bound.py``, 4,286 batches)
+   * - X6
+     - The plan did not say which parked row resumes when several are parked.
+     - minor
+     - The lowest message-table entry among those ready is the resume candidate, and a leaf
+       end takes it only when it is a row.
+     - none (document)
+   * - X7
+     - Three sentences of the plan did not follow from the rules (the oldest held row at a
+       leaf end, the count of held rows in arming, no row held with short leaves).
+     - minor
+     - Reworded; rows are held only with leaves longer than a chunk.
+     - none (document)
+   * - X8
+     - The table clear did not say that it frees the pool entries of parked and claimed
+       rows.
+     - minor
+     - It does in the RTL, and the plan says so.
+     - abort test of run record 13 (every new register 0 after a clear)
+   * - X9
+     - Release 1.0's floorplan script would size the core from release 1.2's larger cell
+       area.
+     - minor
+     - The script keeps the outline frozen at RTL freeze. Release 1.2's utilization is 54.5%.
+     - frozen check of sign-off (outline, pins, ports)
+   * - X10
+     - No test or model run covered any CTX_ENTRIES other than 8.
+     - minor
+     - RTL bench runs at 6 and 12 (a long-row batch at levels 2 and 3, a short-leaf batch
+       with a level-1 group) and 60 stress batches at each size passed without a hang.
+     - run record 13
+   * - X11
+     - The scan chain length in the plan was release 1.1's.
+     - minor
+     - Corrected to 1,064 and 1,065 flops, 10.7 us.
+     - scan shift check
+
 Not reviewed
 ============
 
-Neither review reached these points, so the specification and the testbench cover them
+No review reached these points, so the specification and the testbench cover them
 without a review finding:
 
 * the 350 ps insertion cap against the clock pin position, the trunk and the clock gates,
 * the static IR drop with the stated macro power,
 * scan: chain balance, the separate pclk chain and the shift simulation,
 * context-entry allocation at CTX_ENTRIES = 6 with a long injected group (the bench passes
-  at 6 but misses the rate there; the size chosen is 7),
+  at 6 but misses the rate there; the size chosen is 8 since release 1.2),
 * the scheduler's priorities and their effect on the sustained rate,
 * the timing of an abort while the DMA holds ``dig_tready`` low.

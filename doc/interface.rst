@@ -339,16 +339,18 @@ rounded up, in blocks. Each group is one of these:
 * whole, otherwise. When more than two groups are held or spread, their rows count as whole
   too.
 
-Let *h* be 2 if a group is held and 0 otherwise, *k* = 3 *c* - 15 + *h*, and *k*\ :sub:`w` the
-same with *c* replaced by the largest of *c* and the chunks of the whole rows,
-ceil(*R* / 16). The spare is *S* = 13 - *H*, where *H* is the sum over *j* = 1, 2, 3 of
+Let *r* be the chunks of the longest row of the held and spread groups, ceil(*R* / 16), or 0
+without such a group, and *h* = 2 *r* (two held rows). Let *c*\ :sub:`s` be the largest of
+*c* and the chunks of the spread rows, *k* = 3 *c*\ :sub:`s` - 15 + *h*, and *k*\ :sub:`w`
+the same with *c*\ :sub:`s` replaced by the largest of *c*\ :sub:`s` and the chunks of the
+whole rows. The spare is *S* = 15 - *h* - *H*, where *H* is the sum over *j* = 1, 2, 3 of
 *c* - floor(floor(*j* *B* / 4) / 16).
 
 ====  ================================  =================================  ==================================
 Term  Applies when                      Events                             Passes per event
 ====  ================================  =================================  ==================================
-P_s   a group is held and *S* < 3       rows of the held groups            164
-P_r   a group is spread                 rows of the spread groups          4 (160 ceil(*k* / 3) + 4) if
+P_s   a group is held and *S* < 3       rows of the held groups            160 ceil((3 - *S*) / 3) + 4
+P_r   a group is spread                 rows of the spread groups          4 (160 ceil(*k* / 3) + 4) + 8 if
                                                                            *k* > 0, else 8
 P_w   *k*\ :sub:`w` > 0                 whole rows                         160 ceil(*k*\ :sub:`w` / 3) + 4
 P_q   a group, or *B* <= 16             2^(*T* - 1) - 4, if positive       11 or 28 (see below)
@@ -371,7 +373,7 @@ longest row of the other held or spread groups, or 0. In P_h, *R*\ :sub:`1` is t
 and *R*\ :sub:`o` the longest row of the other held groups, or 0.
 
 *D* is 0 for a batch of one height with leaves longer than 16 blocks. Elsewhere the deduction
-is loose. With a group that is held or spread it is a fifth to three quarters of the plain bound
+is loose. With a group that is held or spread it is a fifth to four fifths of the plain bound
 for typical shapes, and with leaves of 16 blocks or fewer a quarter to two thirds. For some
 small batches it exceeds the plain bound, so there the bound says nothing. The *Caribou-MTB
 specification* (section Rate bound) derives every term and gives the measured figures against

@@ -348,28 +348,49 @@ all. The older leaves sit at chunk boundaries at that moment, so the chunks in u
 arrival order instead of by chunk would hold every leaf whole and stall the stream. The
 packer holds ``row_tready`` low whenever it cannot get a chunk.
 
-With a shorter group, the scheduler holds a group row of up to one chunk aside while the
-chains run (see Scheduler). We count the chunks in use when a leaf starts, that is when the
-oldest chain has just ended. The three chains still running have issued at least a
-quarter, a half and three quarters of their blocks:
+With a shorter group, the scheduler holds up to two group rows aside while the chains run,
+and on batches with leaves longer than a chunk it spreads a row longer than a chunk over
+several visits (see Filler balance and Long group rows). A held row is written in full
+while it waits, so it takes ceil(*R* / 16) chunks for *R* blocks, one for a row of up to 16
+blocks and two for a row of 32. Leaves and groups share the eight matrices of at most 256
+columns, so leaves of more than 16 *m* blocks leave at most 8 - *m* matrices to the groups.
+A long row is therefore possible only with leaves of up to 96 blocks, and there it is at
+most 32 blocks. We count the chunks in use when a leaf starts, that is when the oldest chain
+has just ended. The three chains still running have issued at least a quarter, a half and
+three quarters of their blocks, and the spare is what is left of the 16 chunks after those
+chains, the next leaf's first chunk and the held rows:
 
-==============  ===============  =========================  ===========================
-Leaf blocks     Three chains at  With the next leaf's       Shortest gap between leaf
-                quarter stagger  first chunk and the held   starts that still fits in 16
-                                 row                        chunks (nominal gap)
-==============  ===============  =========================  ===========================
-64              6                8                          any
-96              10               12                         640 cycles (960)
-112             12               14                         854 cycles (1,120)
-128             12               13, no group possible      1,067 cycles (1,280)
-==============  ===============  =========================  ===========================
+==============  ===============  =============  =============  ==============  ==============
+Leaf blocks     Three chains at  Spare, one     Spare, two     Spare, one      Spare, two
+                quarter stagger  row of up to   rows of up to  longest row     longest rows
+                                 one chunk      one chunk      (chunks)
+==============  ===============  =============  =============  ==============  ==============
+64              6                8              7              5 (4)           1
+81              12               2              1              1 (2)           -1
+96              10               4              3              3 (2)           1
+112             12               2              1              no long row     no long row
+128             12               no group       no group       no group        no group
+==============  ===============  =============  =============  ==============  ==============
 
 A leaf of 128 blocks takes eight matrices of 256 columns, so that batch has no group and
-holds no row. With a group the leaf is at most 112 blocks, and the buffer holds the chains,
-the held row and the next leaf's first chunk with two chunks to spare. Those two chunks are
-the stagger error that the scheduler may make: for leaves of 112 blocks the gap between
-two leaf starts may shrink from 1,120 to 854 cycles before the next leaf waits for a
-chunk.
+holds no row. With held rows of up to one chunk the chains, two held rows and the next
+leaf's first chunk fit at the exact stagger, with 0 to 9 chunks to spare (0 for leaves of
+97 to 106 blocks). The spare is the stagger error that the scheduler may make: for leaves
+of 112 blocks and one held row the gap between two leaf starts may shrink from 1,120 to 854
+cycles before the next leaf waits for a chunk.
+Two held long rows can leave no spare at all, even at the exact stagger. The review's case
+of 81-block leaves with a level-2 group of 32-block rows fills all 16 chunks with the chains
+and two held rows of two chunks, so the next leaf waits for the chains to free one.
+
+A spread row that parks between its visits keeps the chunks of its blocks not yet run. It
+has run at least its first quarter, so a parked row of *R* blocks holds
+ceil(*R* / 16) - floor(ceil(*R* / 4) / 16) chunks. It also keeps its context entry, and the
+pool of 7 has three entries left beside the three running chains and the starting leaf, so
+up to three parked rows can add to the held ones. We leave them out of the spare, because a
+leaf that waits for its first chunk is not written, and the position whose chain has ended
+then resumes a parked row (rules 3 and 6 of section Scheduler). The rows run and free their
+chunks on that position while the leaf waits, so they add no empty pass beyond the one in
+which the row is taken (see Rate bound).
 
 Level queues
 ------------
@@ -791,36 +812,62 @@ the parent of leaves 2 *i* and 2 *i* + 1 has been prepared, and no two leaf ends
 the few cycles of the arming pipeline. *D* is 0.
 
 *Chunk waits.* The next leaf can start only when its first chunk is free. With *a*\ :sub:`i`
-the blocks the three running chains have issued, *c* the chunks of a leaf and *h* the rows of
-up to one chunk that can be held (2 when such a group is held, else 0), it waits while
+the blocks that the other three positions have issued of the chain or row that each runs,
+*c*\ :sub:`s` the chunks that one of them can hold and *h* the chunks of the held rows, it
+waits while
 
-    floor(*a*\ :sub:`1` / 16) + floor(*a*\ :sub:`2` / 16) + floor(*a*\ :sub:`3` / 16) < 3 *c* - 15 + *h*.
+    floor(*a*\ :sub:`1` / 16) + floor(*a*\ :sub:`2` / 16) + floor(*a*\ :sub:`3` / 16) < 3 *c*\ :sub:`s` - 15 + *h*.
 
-The left side grows by 3 every 640 cycles, so a wait lasts at most 640 ceil(*k* / 3) cycles
-with *k* = 3 *c* - 15 + *h*, and the leaf is picked 15 cycles after its chunk frees. One wait
-costs 160 ceil(*k* / 3) + 4 passes on the position whose chain ended, counted over all its
-stretches, since a waiting position takes any parent that becomes ready meanwhile. A second
-chain that ends frees a chunk and so shortens the wait. A chain never waits for its own next
-block, because the packer writes it into chunks that the other chains free at least as fast as
-the chain reads. Three kinds of row cause waits.
+A position runs a leaf chain of *c* chunks or the visit of a spread row, so *c*\ :sub:`s` is
+the larger of *c* and the spread rows' ceil(*R* / 16). Two rows can be held and each is
+written in full (see Block buffer), so *h* = 2 *r*, where *r* is the chunks of the longest
+row of the held and spread groups (1 for rows of up to one chunk) and 0 without such a
+group. A held row stays in the buffer through the wait, because claiming it needs a free
+pool entry, and three chains, the waiting leaf, an armed message and parked rows can hold
+them all.
+
+Parked rows are not in *h*. A leaf that waits for its first chunk is not written, so the
+exception of rule 6 does not hold, and the position whose chain has ended resumes a parked
+row at its leaf end (rule 3) or one pass later, when the resume candidate is registered
+(rule 6). Its blocks are all written, because every message ahead of the packer's current
+one is. The resumed row does not yield either, as no long leaf is written, so it runs until
+its end or until the leaf starts. The waiting position therefore stands empty only once no
+parked row is left, and from then on the buffer holds the chains, the held rows and nothing
+parked. No row parks during the wait, since a row yields only to a written leaf.
+
+The left side grows by 3 every 640 cycles, so the empty stretch lasts at most
+640 ceil(*k* / 3) cycles with *k* = 3 *c*\ :sub:`s` - 15 + *h*, and the leaf is picked 15
+cycles after its chunk frees. One wait costs 160 ceil(*k* / 3) + 4 passes on the position
+whose chain ended, counted over all its stretches, since a waiting position takes any parent
+that becomes ready meanwhile. Resuming a parked row costs that position at most two more
+passes before the stretch, once per visit of the row. A second chain that ends frees a chunk
+and so shortens the wait. A chain never waits for its own next block, because the packer
+writes it into chunks that the other chains free at least as fast as the chain reads. Three
+kinds of row cause waits.
 
 * A held row of up to one chunk (groups at level 2 or more, and the level-1 group with leaves
   of more than 80 blocks) moves one position by at most 16 blocks, because the filler balance
   keeps every position within one held row of the mean. The next leaf then waits only where the
-  spare *S* of section Block buffer, counted with two held rows, is below 3, and the wait
-  lacks at most 3 - *S* chunks, which the three chains free within 640 cycles. One wait per
-  held row gives P_s = 164 passes per row of the held groups where *S* < 3. *S* is 4 or more
-  for leaves of 17 to 80 blocks, 1 for 81 to 85, 2 for 86 to 95, 3 for 96, 0 for 97 to 106
-  and 1 for 107 to 112.
+  spare *S* = 15 - *h* - *H* is below 3, with *H* the chunks of the three chains at the quarter
+  stagger (see Block buffer). The wait lacks at most 3 - *S* chunks, which the three chains free
+  within 640 ceil((3 - *S*) / 3) cycles. One wait per held row gives
+  P_s = 160 ceil((3 - *S*) / 3) + 4 passes per row of the held groups where *S* < 3, which is
+  164 where *S* is 0 or more. With rows of up to one chunk alone, *S* is 4 or more for leaves
+  of 17 to 80 blocks, 1 for 81 to 85, 2 for 86 to 95, 3 for 96, 0 for 97 to 106 and 1 for 107
+  to 112. A spread group beside them makes *h* larger, and *S* is -1 for leaves of 81 blocks
+  with rows of 32.
 * A spread row (longer than a chunk, at level 2 or more) runs ceil(*R* / 4) blocks at each
   leaf end and parks while a long leaf is due, so it has at most four visits. With one wait a
-  visit, P_r = 4 (160 ceil(*k* / 3) + 4) passes per row where *k* > 0. Where *k* <= 0 the
-  chains and the next leaf's first chunk always fit, and a visit costs at most the two passes
-  in which the waiting position takes the held or parked row, 8 passes per row.
+  visit and the two passes of resuming the row in each, P_r = 4 (160 ceil(*k* / 3) + 4) + 8
+  passes per row where *k* > 0. Where *k* <= 0 the three positions' chunks, both held rows and
+  the next leaf's first chunk fit in 16 chunks whatever the positions have issued. The leaf
+  then waits only for chunks of parked rows, which the waiting position runs meanwhile, and a
+  visit costs at most the two passes in which the waiting position takes the held or parked
+  row, 8 passes per row.
 * A row that runs where it comes (level-1 rows that are not held, every row with leaves of 16
   blocks or fewer, and the rows of a third held group while two rows are held) moves its
-  position by its whole length. With *c* taken as the largest of the leaf's and these rows'
-  chunks, P_w = 160 ceil(*k* / 3) + 4 passes per row where *k* > 0.
+  position by its whole length. With *c*\ :sub:`s` taken as the largest of *c*\ :sub:`s` and
+  these rows' chunks, P_w = 160 ceil(*k* / 3) + 4 passes per row where *k* > 0.
 
 *Queue stalls.* Leaf 2 *i* + 8 takes the queue-0 entry of leaf 2 *i*, which the preparation of
 parent (1, *i*) frees. A pass that waits for it has nothing armed, so every message ahead of
@@ -917,9 +964,9 @@ Class                                    Batches  Below plain bound  Worst margi
 =======================================  =======  =================  ============  ================  =================  =======
 one height, leaves over 16 blocks        182      0                  +1            1                 0.00               0.00
 groups at level 2 or more, rows <= 16    554      15                 -27           224               0.20               1.53
-groups at level 2 or more, a row > 16    445      2                  -61           1,039             0.73               2.86
-a level-1 group, rows <= 16              1,006    18                 -18           80                0.24               1.65
-a level-1 group, rows > 16               237      0                  +1            84                0.09               0.97
+groups at level 2 or more, a row > 16    445      2                  -61           1,039             0.80               4.21
+a level-1 group, rows <= 16              1,006    18                 -18           80                0.24               3.22
+a level-1 group, rows > 16               237      0                  +1            84                0.09               1.94
 leaves <= 16, one height                 321      0                  +1            19                0.27               0.94
 leaves <= 16, groups at level 2 or more  570      2                  -1            158               0.39               1.11
 leaves <= 16, a level-1 group            971      18                 -25           116               0.63               1.77
@@ -929,8 +976,11 @@ all                                      4,286    55                 -61        
 Every batch meets the bound with its deduction. With every term left out the check fails on
 the 55 batches below the plain bound, and with the chunk terms alone it fails on 18, all with
 short leaves and a level-1 group. No single term is needed on its own, because the terms
-overlap. The deduction is loose wherever it goes beyond the chunk waits, and the search
-measured far fewer passes per event than the terms allow:
+overlap. Counting a held row longer than a chunk by its chunks, and a position by a spread
+row's chunks where they exceed a leaf's, raised *D* on 189 of the 4,286 batches, every one
+with a spread group. Two of them are below the plain bound (by 51 and 61), and both met the
+smaller deduction already. The deduction is loose wherever it goes beyond the chunk waits,
+and the search measured far fewer passes per event than the terms allow:
 
 =========================================  ======================  ==================
 Event                                      Passes allowed          Largest measured
@@ -955,7 +1005,10 @@ registers. These steps of the counts are argued rather than proved:
 
 * one chunk wait per held row and per visit, and one position per chunk wait (release 1.1's
   argument),
-* that chains never park in a batch fed without gaps,
+* that chains, group rows included, never park for an unwritten block in a batch fed
+  without gaps, so a parked row has run its first quarter,
+* that the other three positions each read a block every 40 cycles while a leaf waits for a
+  chunk, and that the waiting position resumes every parked row before it stands empty,
 * that a stall waits only for the upper-level preparations counted in P_c and for the held or
   spread rows counted in P_g and P_h, each claimed or resumed as soon as the stall begins,
 * that output credits never run out while the digest stream is drained at once,

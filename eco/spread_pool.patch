@@ -341,10 +341,10 @@ index a7a090e..a7ca88d 100644
                  order_recv <= order_recv + 5'd1;
              end
 diff --git a/tb/caribou_mtb_tb.sv b/tb/caribou_mtb_tb.sv
-index 7067cfe..5f3cbb4 100644
+index 7067cfe..d64f1c1 100644
 --- a/tb/caribou_mtb_tb.sv
 +++ b/tb/caribou_mtb_tb.sv
-@@ -1085,30 +1085,45 @@ module caribou_mtb_tb;
+@@ -1085,30 +1085,46 @@ module caribou_mtb_tb;
    endtask
  
    // Rate bound: the least COMPRESSIONS for a window of CYCLES in a batch fed and drained
@@ -384,6 +384,7 @@ index 7067cfe..5f3cbb4 100644
 -    longint deficit;
 +    int waiting;
 +    int held_chunks;
++    longint run_chunks;
 +    longint held_rows;
 +    longint spread_rows;
 +    longint whole_rows;
@@ -405,7 +406,7 @@ index 7067cfe..5f3cbb4 100644
      longint least;
  
      top = 0;
-@@ -1119,47 +1134,109 @@ module caribou_mtb_tb;
+@@ -1119,47 +1135,118 @@ module caribou_mtb_tb;
        if (b.log2_height[m] == top) leaf_blocks += b.columns[m];
        else group_columns[b.log2_height[m]] += b.columns[m];
      leaf_blocks = (leaf_blocks + 15) / 16;
@@ -452,30 +453,38 @@ index 7067cfe..5f3cbb4 100644
 +    whole_rows = 0;
 +    group_rows = 0;
 +    whole_chunks = chunks;
++    run_chunks = chunks;
 +    for (int h = 0; h < 32; h++) begin
 +      if (held[h]) begin
-+        held_chunks = 2;
++        if (held_chunks < 2) held_chunks = 2;
 +        held_rows += rows[h];
-       end
-+      if (spread[h]) spread_rows += rows[h];
++      end
++      if (spread[h]) begin
++        spread_rows += rows[h];
++        if (2 * ((row_blocks[h] + 15) / 16) > held_chunks) held_chunks = 2 * ((row_blocks[h] + 15) / 16);
++        if ((row_blocks[h] + 15) / 16 > run_chunks) run_chunks = (row_blocks[h] + 15) / 16;
++      end
 +      if (whole[h]) begin
 +        whole_rows += rows[h];
 +        if ((row_blocks[h] + 15) / 16 > whole_chunks) whole_chunks = (row_blocks[h] + 15) / 16;
-+      end
+       end
 +      if (present[h]) group_rows += rows[h];
      end
 -    chunks = (leaf_blocks + 15) / 16;
- 
--    deduct_groups = (groups >= 2) ? (short_rows + long_rows + 9) / 10 : 0;
-+    // Chunk waits, each up to 160 passes for every three chunks short and 4 more
++    if (run_chunks > whole_chunks) whole_chunks = run_chunks;
++
++    // Chunk waits, each up to 160 passes for every three chunks short and 4 more. The two
++    // held rows count with all their chunks, and a position with a spread row's visit
++    // instead of a chain. Parked rows are left out, because the waiting position resumes
++    // them, which costs 2 passes a visit.
 +    spare = 16 - 1 - held_chunks;
 +    for (int j = 1; j <= 3; j++) spare -= chunks - (j * leaf_blocks / 4) / 16;
-+    deficit = 3 * chunks - 15 + held_chunks;
++    deficit = 3 * run_chunks - 15 + held_chunks;
 +    deficit_whole = 3 * whole_chunks - 15 + held_chunks;
 +    passes = 0;
-+    if (held_rows != 0 && spare < 3) passes += 164 * held_rows;
++    if (held_rows != 0 && spare < 3) passes += (160 * ((3 - spare + 2) / 3) + 4) * held_rows;
 +    if (deficit > 0) passes += 4 * (160 * ((deficit + 2) / 3) + 4) * spread_rows;
-+    else passes += 8 * spread_rows;
++    passes += 8 * spread_rows;
 +    if (deficit_whole > 0) passes += (160 * ((deficit_whole + 2) / 3) + 4) * whole_rows;
 +
 +    // One height with long leaves keeps its stagger, so only the chunk waits count there
@@ -509,10 +518,7 @@ index 7067cfe..5f3cbb4 100644
 +        passes += 3 * ((run + 3) / 4) * stalls;
 +      end
  
--    // Up to two rows of up to one chunk can be held, of one group or of two
--    held = (short_groups > 0) ? 2 : 0;
--    deficit = 3 * chunks - 15 + held;
--    deduct_long = (deficit > 0) ? 16 * ((deficit + 2) / 3) * long_rows : 0;
+-    deduct_groups = (groups >= 2) ? (short_rows + long_rows + 9) / 10 : 0;
 +      // Short leaves, where the loop can catch up with the row stream
 +      if (!long_leaf) begin
 +        leaf_time = (22 * leaf_blocks + 80 + 39) / 40;
@@ -520,6 +526,16 @@ index 7067cfe..5f3cbb4 100644
 +          if (present[h])
 +            passes += (3 * ((22 * row_blocks[h] + 80 + 39) / 40) + 6 * leaf_time) * rows[h];
 +      end
+ 
+-    // Up to two rows of up to one chunk can be held, of one group or of two
+-    held = (short_groups > 0) ? 2 : 0;
+-    deficit = 3 * chunks - 15 + held;
+-    deduct_long = (deficit > 0) ? 16 * ((deficit + 2) / 3) * long_rows : 0;
++      // Arming after each new-message pick
++      passes += arm_passes(leaf_blocks) * (longint'(1) << top) + 18 * spread_rows;
++      for (int h = 0; h < top; h++)
++        if (present[h]) passes += arm_passes(row_blocks[h]) * rows[h];
++    end
  
 -    // Chunks left over when a leaf starts: the three chains at a quarter stagger, the
 -    // next leaf's first chunk and the held rows
@@ -534,12 +550,6 @@ index 7067cfe..5f3cbb4 100644
 -                           leaf_blocks, groups, short_rows, long_rows);
 -    rate_terms = $sformatf("%s, deficit %0d, spare %0d, D_g %0d D_r %0d D_s %0d", rate_terms,
 -                           deficit, spare, deduct_groups, deduct_long, deduct_spare);
-+      // Arming after each new-message pick
-+      passes += arm_passes(leaf_blocks) * (longint'(1) << top) + 18 * spread_rows;
-+      for (int h = 0; h < top; h++)
-+        if (present[h]) passes += arm_passes(row_blocks[h]) * rows[h];
-+    end
-+
 +    deduction = (passes != 0) ? (passes + 9) / 10 + 3 : 0;
 +    least = 4 * (longint'(cycles) / 40) - deduction;
 +    rate_terms = $sformatf("leaf %0d blocks, held %0d spread %0d whole %0d rows, spare %0d",
@@ -549,7 +559,7 @@ index 7067cfe..5f3cbb4 100644
      return (least < 0) ? 0 : least;
    endfunction
  
-@@ -1180,7 +1257,6 @@ module caribou_mtb_tb;
+@@ -1180,7 +1267,6 @@ module caribou_mtb_tb;
      rate_bound_last = -1;
      if (!rate_streams_free()) return;
      least = rate_bound(model.batch, cycles);
@@ -557,7 +567,7 @@ index 7067cfe..5f3cbb4 100644
  
      // With +plain_bound the shapes are held to the bound without deductions, on batches
      // that reach it, to catch a loss of the filler balance. Other tests of the run keep it.
-@@ -1477,7 +1553,7 @@ module caribou_mtb_tb;
+@@ -1477,7 +1563,7 @@ module caribou_mtb_tb;
      bit over;
  
      shape_names(names);
@@ -566,7 +576,7 @@ index 7067cfe..5f3cbb4 100644
      if (names.size() == 0) fail("no +shapes");
      foreach (names[n])
        if (names[n] != "plusargs" && !named_shape(names[n], b))
-@@ -3202,7 +3278,7 @@ module caribou_mtb_tb;
+@@ -3202,7 +3288,7 @@ module caribou_mtb_tb;
      shape_names(names);
      total = 100_000;
      foreach (names[n]) if (named_shape(names[n], b)) total += 20 * spec_compressions(b);

@@ -42,11 +42,16 @@ def uses(top, B, groups):
     if len(held_short) + len(spread) > 2:
         whole += [g for g in held_short + spread if g not in whole]
 
-    h = 2 if held_short else 0
+    # Two held rows, each written in full. Parked rows keep their entries and are resumed
+    # by the waiting position, so they add no empty pass beyond taking them.
+    h = 2 * max([1 for g in held_short] + [cdiv(g["row"], 16) for g in spread], default=0)
+
+    # A position may run a spread row's visit instead of a chain
+    c_run = max([c] + [cdiv(g["row"], 16) for g in spread])
     spare = 16 - 1 - h - sum(c - (j * B // 4) // 16 for j in (1, 2, 3))
-    chunks = max([c] + [cdiv(g["row"], 16) for g in whole])
+    chunks = max([c_run] + [cdiv(g["row"], 16) for g in whole])
     return dict(groups=groups, held_short=held_short, spread=spread, whole=whole, spare=spare,
-                k=3 * c - 15 + h, k_whole=3 * chunks - 15 + h,
+                k=3 * c_run - 15 + h, k_whole=3 * chunks - 15 + h,
                 n_held=sum(g["rows"] for g in held_short), n_spread=sum(g["rows"] for g in spread),
                 n_whole=sum(g["rows"] for g in whole))
 
@@ -60,8 +65,8 @@ def terms(top, B, groups):
     out = {}
 
     # Chunk waits
-    out["P_s"] = (160 + wait_tail) * u["n_held"] if held_short and u["spare"] < 3 else 0
-    out["P_r"] = 4 * (160 * cdiv(u["k"], 3) + wait_tail) * u["n_spread"] if u["k"] > 0 else 8 * u["n_spread"]
+    out["P_s"] = (160 * cdiv(3 - u["spare"], 3) + wait_tail) * u["n_held"] if held_short and u["spare"] < 3 else 0
+    out["P_r"] = (4 * (160 * cdiv(u["k"], 3) + wait_tail) if u["k"] > 0 else 0) * u["n_spread"] + 8 * u["n_spread"]
     out["P_w"] = (160 * cdiv(u["k_whole"], 3) + wait_tail) * u["n_whole"] if u["k_whole"] > 0 else 0
     if long_leaf and not groups:
         return out

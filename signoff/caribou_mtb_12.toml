@@ -83,6 +83,8 @@ reason = "release 1.2 is placed and routed anew, so its cells and signal wires d
 # to its 30 s of RTL simulation and double its gate-level time; W2 runs there, after the
 # mixed test): V1 and W1 reach the plain bound and are held to it, V2, W3 and the two that
 # showed a spare of two chunks with one held row too few are held to their deducted bound.
+# The last is release 1.2's review case X5 (81-block leaves and a spread group of 32-block
+# rows at level 2), 94 under the plain bound and held to its deducted bound.
 # Every run starts from random register values, as the reset runs do.
 [[extra_bench]]
 top = "caribou_mtb_tb"
@@ -96,7 +98,8 @@ plusargs = [
   "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=128 +m7=6 +c7=256 +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +m7=6 +c7=256 +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=8 +m6=8 +c6=176 +m7=6 +c7=256 +verilator+rand+reset+2",
-  "+test=shape +seed=1 +tall_log2=10 +matrices=8 +m4=8 +c4=256 +m5=8 +c5=256 +m6=6 +c6=256 +m7=6 +c7=256 +verilator+rand+reset+2"
+  "+test=shape +seed=1 +tall_log2=10 +matrices=8 +m4=8 +c4=256 +m5=8 +c5=256 +m6=6 +c6=256 +m7=6 +c7=256 +verilator+rand+reset+2",
+  "+test=shape +seed=1 +tall_log2=8 +matrices=8 +m0=8 +c0=256 +m1=8 +c1=256 +m2=8 +c2=256 +m3=8 +c3=256 +m4=8 +c4=256 +m5=8 +c5=16 +m6=6 +c6=256 +m7=6 +c7=256 +shape_name=x5 +verilator+rand+reset+2"
 ]
 
 # Sustained rate of each widest-row shape and of W2, from the main bench
