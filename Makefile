@@ -153,10 +153,10 @@ eco-signoff-ci: $(ECO_DIR)/design.json
 # The parts run in three lanes side by side, each with a log of its own, which is
 # printed when all have ended. Every part runs even when an earlier one fails, and any
 # failure fails the target.
-CI_LANES ?= "signoff-ci ci-flow early" "eco-signoff-ci" "eco-ci-flow"
+CI_LANES ?= "signoff-ci ci-flow early" "rel12-signoff-ci" "eco-signoff-ci eco-ci-flow"
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci-flow eco-ci-flow eco-signoff-ci
-ci: $(ECO_DIR)/design.json
+ci: $(ECO_DIR)/design.json $(REL12_DIR)/design.json
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	lane=0; for parts in $(CI_LANES); do \
@@ -179,8 +179,7 @@ ci: $(ECO_DIR)/design.json
 # Whole sign-off of the releases; the configurations name the files under build/.
 # Release 1.0 is its own layout with its own checks. Release 1.1 is the functional ECO
 # on that layout, with its own checks, its equivalence proofs and the hand-off views.
-# The candidate for release 1.2 is a layout of its own again, by release 1.0's flow, and
-# has a target of its own until it is a release (flow/release_1_2.mk).
+# Release 1.2 is a layout of its own again, by release 1.0's flow (flow/release_1_2.mk).
 # Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 # Sign-off's cores can differ from THREADS, which the layout's result depends on
@@ -200,11 +199,8 @@ signoff-1.1: functional-eco-signoff-inputs
 		functional-eco-own-checks handoff || status=1; \
 	exit $$status
 
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	exit $$status
+# The newest release, with the databases it starts from
+signoff: signoff-1.2
 
 # Release: the same with the release bars, which also hold the figures to those that
 # runs/signoff.csv records. A run of its own writes that file first:

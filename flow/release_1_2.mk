@@ -98,3 +98,9 @@ release-1.2-stress: $(REL12_SOURCE)/applied
 		--jobs $(STRESS_JOBS) --out $(REL12_DIR)/stress
 
 .PHONY: release-1.2-sim release-1.2-stress
+
+# The sign-off command's checks that need no layout, for CI
+REL12_SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+rel12-signoff-ci: $(REL12_DIR)/design.json
+	signoff run $(REL12_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rel12_ci --only $(REL12_SIGNOFF_CI_CHECKS)
+.PHONY: rel12-signoff-ci

@@ -31,24 +31,24 @@ caribou_mtb_12,bench_cycles_per_compression_7_256x7_6_64,9.99937
 caribou_mtb_12,bench_cycles_per_compression_7_256x8,9.99944
 caribou_mtb_12,bench_cycles_per_compression_8_256x7_4_40,9.99968
 caribou_mtb_12,bench_cycles_per_compression_8_256x8,9.99972
-caribou_mtb_12,bench_cycles_per_compression_l03,10.0025
+caribou_mtb_12,bench_cycles_per_compression_l03,9.99859
 caribou_mtb_12,bench_cycles_per_compression_oneblock,9.976
-caribou_mtb_12,bench_cycles_per_compression_q07,10.0001
+caribou_mtb_12,bench_cycles_per_compression_q07,9.9988
 caribou_mtb_12,bench_cycles_per_compression_seed146,10.0208
 caribou_mtb_12,bench_cycles_per_compression_w2,9.99963
-caribou_mtb_12,cell_area_um2,13214.2
+caribou_mtb_12,cell_area_um2,13200.2
 caribou_mtb_12,core_area_um2,44231.6
 caribou_mtb_12,die_area_um2,46485.1
 caribou_mtb_12,excepted_endpoints,1800
 caribou_mtb_12,exceptions,8
-caribou_mtb_12,hold_slack_ns,0.006999
+caribou_mtb_12,hold_slack_ns,0.006555
 caribou_mtb_12,max_delays_ns,1
 caribou_mtb_12,period_ns,1
-caribou_mtb_12,power_mw,82.3997
-caribou_mtb_12,setup_slack_ns,0.034177
-caribou_mtb_12,synth_cells,75716
-caribou_mtb_12,timed_endpoints,69712
-caribou_mtb_12,wire_length_um,931489
+caribou_mtb_12,power_mw,82.4077
+caribou_mtb_12,setup_slack_ns,0.039295
+caribou_mtb_12,synth_cells,75221
+caribou_mtb_12,timed_endpoints,69752
+caribou_mtb_12,wire_length_um,929952
 caribou_mtb_eco,bench_cycles_per_compression,9.999
 caribou_mtb_eco,bench_cycles_per_compression_6_248x7_4_40,9.99865
 caribou_mtb_eco,bench_cycles_per_compression_6_250x7_4_255,9.99869
