@@ -1413,7 +1413,8 @@ Mutants that the ports cannot show
 The mutation check of sign-off left three mutants in release 1.0's draw that no legal
 stimulus separates from the design at the ports, or separates only by making the block
 faster. Release 1.1's draw, over the patched RTL, leaves the first two again (its numbers
-105 and 16) and one in the new logic (28). A fourth, the held-row set-aside stuck at 0 (a
+105 and 16) and one in the new logic (28). Release 1.2's draw leaves the same three,
+numbered 104, 15 and 27 there (run 19), and none in its new logic. A fourth, the held-row set-aside stuck at 0 (a
 row is then held only when a ready leaf passes it, and two groups of short rows lose 124
 compressions against the plain bound), survived until the shape runs were held to the
 bound without deductions, and survived again at the release bars of run 14, which count

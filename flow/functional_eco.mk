@@ -227,6 +227,5 @@ $(ECO_LAYOUT_DIR)/layout.png: $(ECO_FINAL).gds flow/picture_gds.py
 	cat $(ECO_LAYOUT_DIR)/layout_picture.log
 	test -s $@
 
-layout-picture: $(ECO_LAYOUT_DIR)/layout.png
-	cp $< doc/images/layout.png
-.PHONY: layout-picture
+layout-picture-1.1: $(ECO_LAYOUT_DIR)/layout.png
+.PHONY: layout-picture-1.1

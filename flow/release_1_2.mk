@@ -104,3 +104,17 @@ REL12_SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 rel12-signoff-ci: $(REL12_DIR)/design.json
 	signoff run $(REL12_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rel12_ci --only $(REL12_SIGNOFF_CI_CHECKS)
 .PHONY: rel12-signoff-ci
+
+# Picture of the final layout, drawn as release 1.1's, for the README
+$(REL12_DIR)/layout/layout.png: $(REL12_DIR)/layout/final.gds flow/picture_gds.py
+	klayout -zz -r flow/picture_gds.py -rd gds=$(REL12_DIR)/layout/final.gds -rd def_file=$(REL12_DIR)/layout/final.def \
+		-rd lef="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef" \
+		-rd png=$@ -rd width=1000 > $(REL12_DIR)/layout/layout_picture.log 2>&1 \
+		|| { cat $(REL12_DIR)/layout/layout_picture.log; exit 1; }
+	cat $(REL12_DIR)/layout/layout_picture.log
+	test -s $@
+
+layout-picture: $(REL12_DIR)/layout/layout.png
+	cp $< doc/images/layout.png
+.PHONY: layout-picture
