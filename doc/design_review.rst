@@ -509,6 +509,94 @@ search of ``model/batch_search.py`` (run record 13).
      - Corrected to 1,064 and 1,065 flops, 10.7 us.
      - scan shift check
 
+A second review of release 1.2's plan covered the rate guarantee alone (the interface's
+section Rate and the specification's sections Block buffer, Rate counters and Rate bound),
+with the scheduler's sections as the rules it rests on. It gave rows Y1 to Y11. It found
+no batch that breaks the bound, and checked the pass lemma at both ends of the window, both
+worked examples, the spare table and the conversions of latencies to passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The row-queue term took 12 cycles from a group-level parent's pick to the next row of
+       its group, while section Level queues said that a row digest keeps its entry until
+       the parent's second block issues, 46 cycles after the pick.
+     - serious
+     - The RTL frees the row entry at the row refill, four to seven cycles after the issue,
+       so the 12-cycle path stands. Section Level queues was wrong and is corrected, and the
+       path is written out.
+     - rate bound check of run record 13
+   * - Y2
+     - The stream term took 2.2 cycles a block, but every matrix row is a packet of its own,
+       so a block can take up to 9 beats (seven matrices of one column with a level-1 group:
+       33 passes a row, not 27).
+     - serious
+     - The stream is counted in beats from every matrix's columns, in the specification,
+       the interface, ``model/rate_bound.py`` and the testbench.
+     - rate bound check; testbench function equal on 4,286 shapes
+   * - Y3
+     - Positions within one held row of the mean can be 32 blocks apart, so a leaf can lack
+       up to 6 - *S* chunks, not 3 - *S*, and spares of 3 to 5 got no chunk term.
+     - serious
+     - P_s is 160 ceil((6 - *S*) / 3) + 4 passes per held row where *S* < 6, and the premise
+       is listed among the argued steps.
+     - rate bound check
+   * - Y4
+     - One height with leaves of 113 to 127 blocks has a spare of 0, and nothing bounds how
+       far the parents' filler counts drift apart, yet *D* was 0.
+     - serious
+     - A term P_l of one chunk wait per leaf where *S* < 3 at one height (0 for 128-block
+       leaves, so ``6:256 x 8`` is still held to the plain bound). The example
+       ``6:256 x 7, 6:4`` runs 68,361 cycles with 6,837 compressions, one over the plain
+       bound.
+     - rate bound check; bench run oneblock (plain bound)
+   * - Y5
+     - The interface counted every other held or spread group in P_g, the specification only
+       those at level 2 or more.
+     - minor
+     - The specification now counts every other group, as the interface and the model did.
+     - none (document)
+   * - Y6
+     - Section Level queues and the rate sections disagreed on when a node's queue entry is
+       freed.
+     - minor
+     - At its parent's preparation, as the RTL does. No path changes.
+     - none (document)
+   * - Y7
+     - The text said that *D* exceeds the plain bound on some small batches, but it can exceed
+       the whole batch's work at any size (2.53 times for two spread groups at LOG2_HEIGHT 20).
+     - minor
+     - Both documents say so, with examples.
+     - none (document)
+   * - Y8
+     - A row set aside with the next cycle's pick suppressed can cost a position one pass,
+       which no term named.
+     - minor
+     - P_a adds one pass per row of the held and spread groups.
+     - rate bound check
+   * - Y9
+     - Long leaves leave at most 7 - *m* matrices for groups, not 8 - *m*.
+     - minor
+     - Corrected.
+     - none (document)
+   * - Y10
+     - Parents are 1 / (*B* + 1) of the work, not about 1%.
+     - minor
+     - Corrected.
+     - none (document)
+   * - Y11
+     - The window reaches 2\ :sup:`32` cycles with leaves of 25 blocks, not 26.
+     - minor
+     - Corrected.
+     - none (document)
+
 Not reviewed
 ============
 

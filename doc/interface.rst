@@ -194,7 +194,7 @@ an accepted START until the next capture. A core reset changes none of them. Aft
 batch that ended with an error the root and the two counters have no defined value. When
 the four slots of the loop are never busy together in a batch (a very small tree), CYCLES
 and COMPRESSIONS read 0. Both count modulo 2^32, which a window of more than 2^32 cycles
-(tallest height 2^24 with leaves of 26 blocks or more, for example) passes.
+(tallest height 2^24 with leaves of 25 blocks or more, for example) passes.
 
 
 APB transfers
@@ -329,10 +329,12 @@ Such a batch gives::
 
 with *D* = 0 where *P* is 0. *P* counts empty passes of the loop's slot positions and is the
 sum of the terms in the table below. There *T* is the largest LOG2_HEIGHT, *B* the leaf
-length in blocks (the tallest matrices' bytes over 64, rounded up) and *c* = ceil(*B* / 16)
-its chunks. A group is a set of shorter matrices of one height. It sits at level
-*L* = *T* - LOG2_HEIGHT, has 2^LOG2_HEIGHT rows, and its row *R* is the group's bytes over 64,
-rounded up, in blocks. Each group is one of these:
+length in blocks (the tallest matrices' bytes over 64, rounded up), *c* = ceil(*B* / 16)
+its chunks and *W*\ :sub:`l` its beats, the sum of ceil(COLUMNS / 8) over the tallest
+matrices. A group is a set of shorter matrices of one height. It sits at level
+*L* = *T* - LOG2_HEIGHT, has 2^LOG2_HEIGHT rows, its row *R* is the group's bytes over 64,
+rounded up, in blocks, and its beats *W*\ :sub:`r` are the sum of ceil(COLUMNS / 8) over its
+matrices. Each group is one of these:
 
 * held, when *B* > 16, *R* <= 16, and *L* >= 2 or *B* > 80,
 * spread, when *B* > 16, *R* > 16 and *L* >= 2,
@@ -349,7 +351,8 @@ whole rows. The spare is *S* = 15 - *h* - *H*, where *H* is the sum over *j* = 1
 ====  ================================  =================================  ==================================
 Term  Applies when                      Events                             Passes per event
 ====  ================================  =================================  ==================================
-P_s   a group is held and *S* < 3       rows of the held groups            160 ceil((3 - *S*) / 3) + 4
+P_l   no group, *B* > 16 and *S* < 3    2\ :sup:`T` leaves                 160 ceil((3 *c* - 15) / 3) + 4
+P_s   a group is held and *S* < 6       rows of the held groups            160 ceil((6 - *S*) / 3) + 4
 P_r   a group is spread                 rows of the spread groups          4 (160 ceil(*k* / 3) + 4) + 8 if
                                                                            *k* > 0, else 8
 P_w   *k*\ :sub:`w` > 0                 whole rows                         160 ceil(*k*\ :sub:`w` / 3) + 4
@@ -361,10 +364,12 @@ P_g   a held or spread group with       rows of those groups               3 cei
       *L* >= 2                                                             34) / 4)
 P_h   the level-1 group is held         2^(*T* - 1) - 4, if positive       3 ceil((40 (*R*\ :sub:`1` +
                                                                            *R*\ :sub:`o`) + 34) / 4)
-P_u   *B* <= 16 and a group             rows of every group                3 ceil((2.2 *R* + 8) / 4) +
-                                                                           6 ceil((2.2 *B* + 8) / 4)
+P_u   *B* <= 16 and a group             rows of every group                3 ceil((1.1 *W*\ :sub:`r` + 8) / 4)
+                                                                           + 6 ceil((1.1 *W*\ :sub:`l` + 8)
+                                                                           / 4)
 P_a   a group, or *B* <= 16             2\ :sup:`T` leaves, every group    3 for a message of one block,
-                                        row, 3 per spread row              else 6
+                                        row, 3 per spread row              else 6, and 1 more for a row of
+                                                                           a held or spread group
 ====  ================================  =================================  ==================================
 
 P_q and P_c take the smaller figure when there is no level-1 group, or when the level-1 group
@@ -372,21 +377,26 @@ is whole and its row is no longer than a leaf (*R* <= *B*). In P_g, *R*\ :sub:`o
 longest row of the other held or spread groups, or 0. In P_h, *R*\ :sub:`1` is the level-1 row
 and *R*\ :sub:`o` the longest row of the other held groups, or 0.
 
-*D* is 0 for a batch of one height with leaves longer than 16 blocks. Elsewhere the deduction
-is loose. With a group that is held or spread it is a fifth to four fifths of the plain bound
-for typical shapes, and with leaves of 16 blocks or fewer a quarter to two thirds. For some
-small batches it exceeds the plain bound, so there the bound says nothing. The *Caribou-MTB
-specification* (section Rate bound) derives every term and gives the measured figures against
-them.
+*D* is 0 for a batch of one height with leaves longer than 16 blocks, except for leaves of 97
+to 106 and of 113 to 127 blocks, where *S* is below 3. Elsewhere the deduction is loose. With a
+group that is held or spread its median is a tenth to four fifths of the plain bound for the
+searched shapes, and with leaves of 16 blocks or fewer a quarter to two thirds. For some shape
+classes it exceeds the whole batch's work at any size, so the bound says nothing there. For
+example, 20:256, 20:16, 18:256 x 2, 17:256 x 2 (LOG2_HEIGHT:COLUMNS) has *D* = 80.5 million
+against 31.9 million compressions in the batch, and 20:1, 18:1 has 1.04 times its
+compressions. The *Caribou-MTB specification* (section Rate bound) derives every term and
+gives the measured figures against them.
 
 For example, four matrices of 256 columns with LOG2_HEIGHT 7 give CYCLES = 80,561 and
 COMPRESSIONS = 8,057, one above the bound of 8,056 (*D* = 0). Six matrices of 256 columns and
 one of 128 at LOG2_HEIGHT 8 with one of 256 at 6 have 104-block leaves (*S* = 0) and a held
-group of 64 rows of 16 blocks, so P_s = 10,496, P_g = 32,448 and *D* = 4,872 with the other
-terms. They give 275,101 and 27,507, one under the plain bound of 27,508 and 4,871 over the
-deducted one. The bound does not depend on the data or on the phase of ``pclk``. It does not
-make the ratio 10.0 or less: with CYCLES just below a multiple of 40 a batch can meet it at
-about 10.005.
+group of 64 rows of 16 blocks, so P_s = 20,736, P_g = 32,448 and *D* = 5,903 with the other
+terms. They give 275,101 and 27,507, one under the plain bound of 27,508 and 5,902 over the
+deducted one. Seven matrices of 256 columns and one of 4 at LOG2_HEIGHT 6 have 113-block
+leaves (*S* = 0, *c* = 8) and no group, so P_l = 64 x 484 = 30,976 and *D* = 3,101. They give
+68,361 and 6,837, one above the plain bound of 6,836. The bound does not depend on the data or
+on the phase of ``pclk``. It does not make the ratio 10.0 or less: with CYCLES just below a
+multiple of 40 a batch can meet it at about 10.005.
 
 Batches with gaps in the row stream or with a stalled digest stream are not covered, because
 the loop can then wait for a row or for a queue entry for a time that is not bounded here.

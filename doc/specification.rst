@@ -353,10 +353,10 @@ and on batches with leaves longer than a chunk it spreads a row longer than a ch
 several visits (see Filler balance and Long group rows). A held row is written in full
 while it waits, so it takes ceil(*R* / 16) chunks for *R* blocks, one for a row of up to 16
 blocks and two for a row of 32. Leaves and groups share the eight matrices of at most 256
-columns, so leaves of more than 16 *m* blocks leave at most 8 - *m* matrices to the groups.
-A long row is therefore possible only with leaves of up to 96 blocks, and there it is at
-most 32 blocks. We count the chunks in use when a leaf starts, that is when the oldest chain
-has just ended. The three chains still running have issued at least a quarter, a half and
+columns, so leaves of more than 16 *m* blocks leave at most 7 - *m* matrices to the groups.
+A long row is therefore possible only with leaves of up to 96 blocks, and with leaves of more
+than 80 blocks it is at most 32 blocks. We count the chunks in use when a leaf starts, that is
+when the oldest chain has just ended. The three chains still running have issued at least a quarter, a half and
 three quarters of their blocks, and the spare is what is left of the 16 chunks after those
 chains, the next leaf's first chunk and the held rows:
 
@@ -402,9 +402,11 @@ last queue ends exactly at word 63 of bank 3. Spreading neighbouring levels over
 banks keeps a parent's refill, the output read and a write of a new digest mostly in
 different banks. A write has priority in its bank.
 
-A node digest keeps its entry until it has been sent and, except for the root, consumed
-by its parent's issue. A row digest keeps its entry until the second block of its parent
-has been issued. Because entries are indexed by index mod 8, both children of a parent
+A node digest keeps its entry until it has been sent and, except for the root, read by
+the preparation of its parent, which copies it into a context entry. A row digest keeps its
+entry until it is refilled into the right entry of its parent, one to four cycles after the
+parent's first block has been issued (the refill loses its cycle to a write in the same
+bank). Because entries are indexed by index mod 8, both children of a parent
 always fall into one window of 8, so a level can never fill with digests that wait for a
 sibling that has no room. Row digests have queues of their own for the same reason: a
 row digest can finish long before its node, and parked in the node queue of its level it
@@ -759,9 +761,14 @@ less a deduction *D* for every batch fed without gaps and drained at once, whate
 leaves, heights and groups. Here we derive *D* by counting empty passes. Each term below names
 an event that the scheduler's rules allow, how often the batch's shape allows it, and how many
 passes one event can cost at most, taken from the latencies of the scheduler's registers. In
-such a batch the stream writes a block every two cycles, five times as fast as the loop reads
-one, so a position stands empty only while its next job waits for a chunk, a level-queue entry,
-a context entry or the arming of the next message, or, with short leaves, for the stream itself.
+such a batch the stream moves one beat a cycle, and each matrix row is a packet of its own
+of ceil(*C* / 8) beats, so a block takes 2 beats of full-width rows and more of narrow ones. A
+row of *R* blocks from at most eight matrices has at most 2 *R* + 7 beats, 9 for one block (a
+matrix of 9 columns and seven of one). A write that loses the buffer port to a read costs the
+stream at most one cycle in ten, so such a row is written within 1.1 (2 *R* + 7) cycles, less
+than the 10 *R* cycles in which the loop reads *R* blocks. A position therefore stands empty
+only while its next job waits for a chunk, a level-queue entry, a context entry or the arming
+of the next message, or, with short leaves, for the stream itself.
 
 *Passes and compressions.* A position has at least floor(CYCLES / 4) passes in the window. Up
 to 9 of them can belong to a compression that started before the window, and the rest are
@@ -803,13 +810,34 @@ four cycles. In a trace of ``6:59, 4:90, 6:10, 6:7, 6:10, 6:30`` a leaf is picke
 1,388, the pool has no free entry until cycle 1,393, and the position deciding in 1,393 passes
 empty.
 
-*One height with long leaves.* The four chains keep the quarter stagger of the loop fill,
-parents are the only filler (about 1% of the work) and the buffer holds the chains with two to
-four chunks to spare (see Block buffer). The rules added in release 1.2 act on group rows, and
-a parent that goes first moves its position by one compression, which the filler counts see.
-With the stagger, leaf 2 *i* + 8 starts about 70 *B* cycles after leaf 2 *i* + 1, long after
-the parent of leaves 2 *i* and 2 *i* + 1 has been prepared, and no two leaf ends come within
-the few cycles of the arming pipeline. *D* is 0.
+The fifth row follows a group-level parent picked in cycle *d*. It is issued in *d* + 3, and
+its row digest is refilled in *d* + 4, or up to three cycles later when finishing jobs of the
+other three positions write the same bank first. The row digest's entry is free from then on
+(see Level queues), so row *j* + 8 arms two cycles after the refill, as a leaf does, unless a
+preparation starting in that cycle holds the arming back for one cycle, and it can be picked
+from two cycles later, by *d* + 12.
+
+*One height with long leaves.* The four chains start at the quarter stagger of the loop fill,
+and parents are the only filler, 1 / (*B* + 1) of the work (5.6% at 17 blocks). At the exact
+stagger the buffer holds the three chains and the next leaf's first chunk with *S* = 15 - *H*
+chunks to spare, where *H* is the three chains' chunks (see Block buffer). *S* is 3 to 11 for
+leaves of 17 to 96 and of 107 to 112 blocks, 2 for 97 to 106, 0 for 113 to 127 and 3 for
+128. For 113 blocks (seven matrices of 256 columns and one of 4) the chains have issued 28,
+56 and 84 blocks and hold 7 + 5 + 3 = 15 chunks, so the next leaf's first chunk is the
+sixteenth. The oldest chain five compressions late (79 blocks issued instead of 84) then holds
+a fourth chunk, and the leaf waits.
+
+A parent that goes first moves its position by one compression, which the filler counts see,
+but we have not bounded how far the counts of the four positions drift apart when parents
+are the only filler. Where *S* is 3 or more we take it that they stay close enough for no leaf
+to wait, and this is listed among the argued steps below. With the stagger, leaf 2 *i* + 8
+starts about 70 *B* cycles after leaf 2 *i* + 1, long after the parent of leaves 2 *i* and
+2 *i* + 1 has been prepared, and no two leaf ends come within the few cycles of the arming
+pipeline, so *D* is 0 there, the 128-block leaves of eight matrices of 256 columns included.
+Where *S* is below 3 we count a chunk wait for every leaf, with the length that the chains
+allow whatever their stagger (see Chunk waits, with *c*\ :sub:`s` = *c* and *h* = 0):
+P_l = 160 ceil((3 *c* - 15) / 3) + 4 passes per leaf, that is 324 for leaves of 97 to 106
+blocks and 484 for 113 to 127.
 
 *Chunk waits.* The next leaf can start only when its first chunk is free. With *a*\ :sub:`i`
 the blocks that the other three positions have issued of the chain or row that each runs,
@@ -847,15 +875,19 @@ kinds of row cause waits.
 
 * A held row of up to one chunk (groups at level 2 or more, and the level-1 group with leaves
   of more than 80 blocks) moves one position by at most 16 blocks, because the filler balance
-  keeps every position within one held row of the mean. The next leaf then waits only where the
-  spare *S* = 15 - *h* - *H* is below 3, with *H* the chunks of the three chains at the quarter
-  stagger (see Block buffer). The wait lacks at most 3 - *S* chunks, which the three chains free
-  within 640 ceil((3 - *S*) / 3) cycles. One wait per held row gives
-  P_s = 160 ceil((3 - *S*) / 3) + 4 passes per row of the held groups where *S* < 3, which is
-  164 where *S* is 0 or more. With rows of up to one chunk alone, *S* is 4 or more for leaves
-  of 17 to 80 blocks, 1 for 81 to 85, 2 for 86 to 95, 3 for 96, 0 for 97 to 106 and 1 for 107
-  to 112. A spread group beside them makes *h* larger, and *S* is -1 for leaves of 81 blocks
-  with rows of 32.
+  keeps every position within one held row of the mean. Two positions can then be 32 blocks
+  apart, one on each side of the mean, so against the quarter stagger each of the three chains
+  lags the waiting position by at most 32 blocks. A lag of *l* blocks keeps at most
+  ceil(*l* / 16) more chunks, so the chains hold at most 6 chunks more than at the stagger
+  (lags of 21, 21 and 22 blocks can do it, and 32, 16 and 16 keep 4). With the
+  spare *S* = 15 - *h* - *H*, where *H* is the chunks of the three chains at the quarter
+  stagger (see Block buffer), the wait lacks at most 6 - *S* chunks, which the three chains
+  free within 640 ceil((6 - *S*) / 3) cycles. One wait per held row gives
+  P_s = 160 ceil((6 - *S*) / 3) + 4 passes per row of the held groups where *S* < 6, which is
+  164 for *S* of 3 to 5 and 324 for 0 to 2. With rows of up to one chunk alone, *S* is 4 or
+  more for leaves of 17 to 80 blocks (4 for 49 to 63 and 65 to 80), 1 for 81 to 85, 2 for 86 to
+  95, 3 for 96, 0 for 97 to 106 and 1 for 107 to 112. A spread group beside them makes *h*
+  larger, and *S* is -1 for leaves of 81 blocks with rows of 32.
 * A spread row (longer than a chunk, at level 2 or more) runs ceil(*R* / 4) blocks at each
   leaf end and parks while a long leaf is due, so it has at most four visits. With one wait a
   visit and the two passes of resuming the row in each, P_r = 4 (160 ceil(*k* / 3) + 4) + 8
@@ -889,28 +921,28 @@ than 80 blocks) or longer than a leaf.
 
 The parent (1, *i*) also needs its own queue-1 entry, which the preparation of
 (2, floor((*i* - 8) / 2)) frees. That parent and the ones above it may still wait to be
-prepared when the stall begins. Each is prepared once in the batch and costs at most 9 cycles
-inside a stall, so P_c is 4 passes per parent at level 2 or more with one waiting position and
-12 with four. The same count as above shows that a row of a group at level 2 or more that
-runs where it comes has finished by then, because four later rows of its group have been
-picked. A held or spread row need not have run. In ``5:202, 5:256, 7:228, 7:69`` (19-block
-leaves, a spread group of 29-block rows at level 2) leaf 68 waits in cycle 18,296 for (1, 30),
-whose leaves finished 1,600 cycles earlier. Its queue-1 entry waits for (2, 11), and that for
-row 11, which ends on the waiting position itself while rows 12, 15 and 16 run on the other
-three. One visit per leaf end cannot keep up with four visits per row every four leaves, so
-spread rows fall behind their leaves until no leaf is ready. Such a row is claimed
-or resumed at once when the stall begins (the oldest held row on the flag of a waiting arming,
-another after one empty pass, a parked one because no new message is ready) and runs to its
-end, after an older held row of another group at most. Up to three positions wait meanwhile,
-so P_g is 3 ceil((40 (*R* + *R*\ :sub:`o`) + 34) / 4) passes per row of the held and spread
-groups at level 2 or more, with *R*\ :sub:`o` the longest row of the other such groups. This
-term makes the deduction weak for every batch with such a group. A cascade reaches a group at
-level 2 only after 21 more leaves have started, and a held row of up to one chunk would be
-picked in time if it waited no longer than 60 *B* + 1,280 cycles. That follows if a position
-behind on filler reaches a leaf end without a prepared parent within 16 parents, but we have
-not shown this, so P_g keeps the held groups. Without them the median of the deduction for
-groups at level 2 or more with rows of up to 16 blocks would be 0.06 of the plain bound
-instead of 0.20.
+prepared when the stall begins. Each is prepared once in the batch and costs at most 9 cycles inside a stall, so P_c is
+4 passes per parent at level 2 or more with one waiting position and 12 with four. The same
+count as above shows that a row of a group at level 2 or more that runs where it comes has
+finished by then, because four later rows of its group have been picked. A held or spread row
+need not have run. In ``5:202, 5:256, 7:228, 7:69`` (19-block leaves, a spread group of
+29-block rows at level 2) leaf 68 waits in cycle 18,296 for (1, 30), whose leaves finished
+1,600 cycles earlier. Its queue-1 entry waits for (2, 11), and that for row 11, which ends on
+the waiting position itself while rows 12, 15 and 16 run on the other three. One visit per leaf
+end cannot keep up with four visits per row every four leaves, so spread rows fall behind their
+leaves until no leaf is ready. Such a row is claimed or resumed at once when the stall begins
+(the oldest held row on the flag of a waiting arming, another after one empty pass, a parked
+one because no new message is ready) and runs to its end, after an older held row of another
+group at most. Up to three positions wait meanwhile, so P_g is
+3 ceil((40 (*R* + *R*\ :sub:`o`) + 34) / 4) passes per row of the held and spread groups at level 2 or more, with *R*\ :sub:`o`
+the longest row of the other held or spread groups, a held level-1 group included, because the
+older row that goes first can be of any held group. This term makes the deduction weak for
+every batch with such a group. A cascade reaches a group at level 2 only after 21 more leaves
+have started, and a held row of up to one chunk would be picked in time if it waited no longer
+than 60 *B* + 1,280 cycles. That follows if a position behind on filler reaches a leaf end
+without a prepared parent within 16 parents, but we have not shown this, so P_g keeps the held
+groups. Without them the median of the deduction for groups at level 2 or more with rows of up
+to 16 blocks would be 0.08 of the plain bound instead of 0.24.
 
 A row has queues of its own. Row *j* + 8 of a group at level *L* arrives after leaf
 (*j* + 9) 2\ :sup:`L` - 1. A leaf *n* that has been armed implies that (1, floor((*n* - 8) / 2))
@@ -930,8 +962,11 @@ group row, each group-level parent ending at most one such wait.
 *Arming.* After a pick of a new message the next message can be picked four cycles later, so
 each other position loses at most one pass. A message of more than one block also needs a pool
 entry to arm, which a finishing chain or a picked parent may give back up to four cycles late,
-and the loss is then two passes. P_a is 3 or 6 passes per leaf and group row, by their length,
-and 6 per extra visit of a spread row.
+and the loss is then two passes. A row that is set aside in a cycle whose deciding position is
+not open makes the next cycle pick no new message (see Filler balance), and if that cycle is a
+leaf end with the next leaf armed, written and due and no parent ready, its position passes
+empty once. P_a is 3 or 6 passes per leaf and group row, by their length, 6 per extra visit of
+a spread row, and 1 more per row of the held and spread groups.
 
 *Held level-1 rows.* With leaves of more than 80 blocks the rows of a level-1 group are held,
 and a row is then itself an input of its parent. We have not derived how long a held row can
@@ -947,12 +982,16 @@ It never occurred in the search.
 *Short leaves and the stream.* With leaves of more than one chunk the packer is ahead of the
 loop by a written message, or it waits for a chunk and the chunk terms count the wait. With
 leaves of 16 blocks or fewer and a group, the loop can catch up with the stream while the
-stream writes a row, at 2.2 cycles a block at worst (a write loses the port to a read at most
-once in ten cycles) and 8 cycles to announce and arm the next message. Three positions wait
-for the row and then for the next three leaves, one leaf's stream time each for three, two
-and one positions, so P_u is 3 ceil((2.2 *R* + 8) / 4) + 6 ceil((2.2 *B* + 8) / 4) passes per
-row. Without a group the stream writes a leaf about 18 times as fast as a position uses one,
-so after the window opens it stays ahead.
+stream writes a row. A message of *W* beats, the sum of ceil(*C* / 8) over its matrices, is
+written within 1.1 *W* cycles (a write loses the port to a read at most once in ten cycles),
+and 8 more cycles announce and arm the next message. Three positions wait for the row and
+then for the next three leaves, one leaf's stream time each for three, two and one positions,
+so P_u is 3 ceil((1.1 *W*\ :sub:`r` + 8) / 4) + 6 ceil((1.1 *W*\ :sub:`l` + 8) / 4) passes
+per row, with *W*\ :sub:`r` the beats of the group's row and *W*\ :sub:`l` those of a leaf.
+For leaves of seven matrices of one column and a level-1 group of one matrix of one column
+that is 3 x 3 + 6 x 4 = 33 passes per row. Without a group the stream writes a leaf of *B*
+blocks within 1.1 (2 *B* + 7) cycles, and the four positions use one every 10 *B* cycles, so
+after the window opens it stays ahead.
 
 *Figures.* The model search of run record 12 (4,286 gap-free batches) was run again under
 release 1.2's rules, that is ``model/mtb_schedule.py`` with the switches
@@ -962,25 +1001,27 @@ computed from each batch's shape alone:
 =======================================  =======  =================  ============  ================  =================  =======
 Class                                    Batches  Below plain bound  Worst margin  Least margin + D  D / plain, median  Largest
 =======================================  =======  =================  ============  ================  =================  =======
-one height, leaves over 16 blocks        182      0                  +1            1                 0.00               0.00
-groups at level 2 or more, rows <= 16    554      15                 -27           224               0.20               1.53
-groups at level 2 or more, a row > 16    445      2                  -61           1,039             0.80               4.21
-a level-1 group, rows <= 16              1,006    18                 -18           80                0.24               3.22
+one height, leaves over 16 blocks        182      0                  +1            1                 0.00               0.44
+groups at level 2 or more, rows <= 16    554      15                 -27           225               0.24               1.53
+groups at level 2 or more, a row > 16    445      2                  -61           1,041             0.82               4.21
+a level-1 group, rows <= 16              1,006    18                 -18           80                0.26               3.22
 a level-1 group, rows > 16               237      0                  +1            84                0.09               1.94
 leaves <= 16, one height                 321      0                  +1            19                0.27               0.94
 leaves <= 16, groups at level 2 or more  570      2                  -1            158               0.39               1.11
-leaves <= 16, a level-1 group            971      18                 -25           116               0.63               1.77
+leaves <= 16, a level-1 group            971      18                 -25           116               0.63               1.75
 all                                      4,286    55                 -61           1
 =======================================  =======  =================  ============  ================  =================  =======
 
-Every batch meets the bound with its deduction. With every term left out the check fails on
-the 55 batches below the plain bound, and with the chunk terms alone it fails on 18, all with
-short leaves and a level-1 group. No single term is needed on its own, because the terms
-overlap. Counting a held row longer than a chunk by its chunks, and a position by a spread
-row's chunks where they exceed a leaf's, raised *D* on 189 of the 4,286 batches, every one
-with a spread group. Two of them are below the plain bound (by 51 and 61), and both met the
-smaller deduction already. The deduction is loose wherever it goes beyond the chunk waits,
-and the search measured far fewer passes per event than the terms allow:
+Every batch meets the bound with its deduction. With every term left out the check fails on the
+55 batches below the plain bound, and with the chunk terms alone (P_l, P_s, P_r and P_w) it
+fails on 18, all with short leaves and a level-1 group. No single term is needed on its own,
+because the terms overlap. Against the previous form of the deduction, the wait per leaf at one
+height, the held rows' wait of up to 6 - *S* chunks and the pass per held row raised *D* on
+1,951 batches, and the stream counted in beats lowered it on 372 with short leaves and matrices
+narrower than 8 columns. Only two batches of one height changed, with leaves of 97 to 106
+blocks, and their *D* of 522 and 1,040 is 0.44 and 0.37 of the plain bound. The deduction is
+loose wherever it goes beyond the chunk waits, and the search measured far fewer passes per
+event than the terms allow:
 
 =========================================  ======================  ==================
 Event                                      Passes allowed          Largest measured
@@ -1005,6 +1046,10 @@ registers. These steps of the counts are argued rather than proved:
 
 * one chunk wait per held row and per visit, and one position per chunk wait (release 1.1's
   argument),
+* that the filler balance keeps every position within one held row of the mean, so that two
+  positions are at most 32 blocks apart,
+* that at one height the filler counts of parents stay close enough for no leaf to wait
+  where the spare *S* is 3 or more,
 * that chains, group rows included, never park for an unwritten block in a batch fed
   without gaps, so a parked row has run its first quarter,
 * that the other three positions each read a block every 40 cycles while a leaf waits for a
@@ -1012,14 +1057,23 @@ registers. These steps of the counts are argued rather than proved:
 * that a stall waits only for the upper-level preparations counted in P_c and for the held or
   spread rows counted in P_g and P_h, each claimed or resumed as soon as the stall begins,
 * that output credits never run out while the digest stream is drained at once,
-* the catch-up of the loop with the stream with short leaves, at most once per row.
+* the catch-up of the loop with the stream with short leaves, at most once per row, and that
+  a block write that loses the port costs the stream at most one cycle,
+* the paths of the queue stalls and the row queues, which leave out the cycles in which a
+  held row may be claimed and the cycle after its pick, when arming and preparation stand
+  aside (see Filler balance). This happens only on batches with held rows, where P_g and P_h
+  count the wait for the row but not these cycles.
 
 Two gaps keep the deduction weak. For batches with a held or spread group, the missing piece
 is a bound on how far such a row can lag behind its leaves, which P_g and P_h stand in for.
 For leaves of 16 blocks or fewer the terms count every level-1 parent, upper parent and
 message as an event, because nothing bounds how often the positions bunch. The deduction then
-has a median of 0.27 to 0.63 of the plain bound in the search and exceeds it on the smallest
-batches, where the bound says nothing.
+has a median of 0.27 to 0.63 of the plain bound in the search. For some shape classes it
+exceeds the whole batch's work at any size, so the bound says nothing there. At *T* = 20,
+``20:256, 20:16, 18:256 x 2, 17:256 x 2`` has *D* = 80.5 million against 31.9 million
+compressions in the batch (2.53 times), ``20:256, 20:16, 18:256, 17:256`` 1.63 times,
+``20:8, 19:8`` 1.18 times and ``20:1, 18:1`` 1.04 times, and the same shapes at *T* = 10 give
+the same ratios to two places.
 
 Release 1.1's allowance D_g, taken from measured stalls on a pool of six entries, is gone.
 

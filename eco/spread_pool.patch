@@ -341,10 +341,10 @@ index a7a090e..a7ca88d 100644
                  order_recv <= order_recv + 5'd1;
              end
 diff --git a/tb/caribou_mtb_tb.sv b/tb/caribou_mtb_tb.sv
-index 7067cfe..d64f1c1 100644
+index 7067cfe..86b0668 100644
 --- a/tb/caribou_mtb_tb.sv
 +++ b/tb/caribou_mtb_tb.sv
-@@ -1085,30 +1085,46 @@ module caribou_mtb_tb;
+@@ -1085,81 +1085,185 @@ module caribou_mtb_tb;
    endtask
  
    // Rate bound: the least COMPRESSIONS for a window of CYCLES in a batch fed and drained
@@ -366,6 +366,7 @@ index 7067cfe..d64f1c1 100644
    function automatic longint rate_bound(batch_t b, bit [31:0] cycles);
      int top;
      longint group_columns[32];
++    longint group_beats[32];
 +    longint row_blocks[32];
 +    longint rows[32];
 +    bit present[32];
@@ -373,6 +374,7 @@ index 7067cfe..d64f1c1 100644
 +    bit spread[32];
 +    bit whole[32];
      longint leaf_blocks;
++    longint leaf_beats;
      longint chunks;
 +    bit long_leaf;
      int groups;
@@ -406,9 +408,24 @@ index 7067cfe..d64f1c1 100644
      longint least;
  
      top = 0;
-@@ -1119,47 +1135,118 @@ module caribou_mtb_tb;
-       if (b.log2_height[m] == top) leaf_blocks += b.columns[m];
-       else group_columns[b.log2_height[m]] += b.columns[m];
+     for (int m = 0; m < b.matrices; m++) if (b.log2_height[m] > top) top = b.log2_height[m];
+     leaf_blocks = 0;
+-    for (int h = 0; h < 32; h++) group_columns[h] = 0;
++    leaf_beats = 0;
++    for (int h = 0; h < 32; h++) begin
++      group_columns[h] = 0;
++      group_beats[h] = 0;
++    end
+     for (int m = 0; m < b.matrices; m++)
+-      if (b.log2_height[m] == top) leaf_blocks += b.columns[m];
+-      else group_columns[b.log2_height[m]] += b.columns[m];
++      if (b.log2_height[m] == top) begin
++        leaf_blocks += b.columns[m];
++        leaf_beats += (b.columns[m] + 7) / 8;
++      end else begin
++        group_columns[b.log2_height[m]] += b.columns[m];
++        group_beats[b.log2_height[m]] += (b.columns[m] + 7) / 8;
++      end
      leaf_blocks = (leaf_blocks + 15) / 16;
 -    rate_terms = "";
 -    if (leaf_blocks <= 16) return -1;
@@ -467,22 +484,26 @@ index 7067cfe..d64f1c1 100644
 +      if (whole[h]) begin
 +        whole_rows += rows[h];
 +        if ((row_blocks[h] + 15) / 16 > whole_chunks) whole_chunks = (row_blocks[h] + 15) / 16;
-       end
++      end
 +      if (present[h]) group_rows += rows[h];
-     end
--    chunks = (leaf_blocks + 15) / 16;
++    end
 +    if (run_chunks > whole_chunks) whole_chunks = run_chunks;
 +
 +    // Chunk waits, each up to 160 passes for every three chunks short and 4 more. The two
 +    // held rows count with all their chunks, and a position with a spread row's visit
 +    // instead of a chain. Parked rows are left out, because the waiting position resumes
-+    // them, which costs 2 passes a visit.
++    // them, which costs 2 passes a visit. Two positions can be a held row apart on either
++    // side of the mean, so held rows count up to 6 chunks short. At one height every leaf
++    // counts where the spare is under 3 chunks, since nothing bounds the drift of the
++    // parents' filler counts there.
 +    spare = 16 - 1 - held_chunks;
 +    for (int j = 1; j <= 3; j++) spare -= chunks - (j * leaf_blocks / 4) / 16;
 +    deficit = 3 * run_chunks - 15 + held_chunks;
 +    deficit_whole = 3 * whole_chunks - 15 + held_chunks;
 +    passes = 0;
-+    if (held_rows != 0 && spare < 3) passes += (160 * ((3 - spare + 2) / 3) + 4) * held_rows;
++    if (long_leaf && groups == 0 && spare < 3)
++      passes += (160 * ((3 * chunks - 15 + 2) / 3) + 4) * (longint'(1) << top);
++    if (held_rows != 0 && spare < 6) passes += (160 * ((6 - spare + 2) / 3) + 4) * held_rows;
 +    if (deficit > 0) passes += 4 * (160 * ((deficit + 2) / 3) + 4) * spread_rows;
 +    passes += 8 * spread_rows;
 +    if (deficit_whole > 0) passes += (160 * ((deficit_whole + 2) / 3) + 4) * whole_rows;
@@ -516,15 +537,17 @@ index 7067cfe..d64f1c1 100644
 +          if (held[g] && row_blocks[g] > other) other = row_blocks[g];
 +        run = 40 * (row_blocks[top - 1] + other) + 34;
 +        passes += 3 * ((run + 3) / 4) * stalls;
-+      end
+       end
+-    end
+-    chunks = (leaf_blocks + 15) / 16;
  
 -    deduct_groups = (groups >= 2) ? (short_rows + long_rows + 9) / 10 : 0;
-+      // Short leaves, where the loop can catch up with the row stream
++      // Short leaves, where the loop can catch up with the row stream of one beat a cycle
 +      if (!long_leaf) begin
-+        leaf_time = (22 * leaf_blocks + 80 + 39) / 40;
++        leaf_time = (11 * leaf_beats + 80 + 39) / 40;
 +        for (int h = 0; h < top; h++)
 +          if (present[h])
-+            passes += (3 * ((22 * row_blocks[h] + 80 + 39) / 40) + 6 * leaf_time) * rows[h];
++            passes += (3 * ((11 * group_beats[h] + 80 + 39) / 40) + 6 * leaf_time) * rows[h];
 +      end
  
 -    // Up to two rows of up to one chunk can be held, of one group or of two
@@ -533,6 +556,7 @@ index 7067cfe..d64f1c1 100644
 -    deduct_long = (deficit > 0) ? 16 * ((deficit + 2) / 3) * long_rows : 0;
 +      // Arming after each new-message pick
 +      passes += arm_passes(leaf_blocks) * (longint'(1) << top) + 18 * spread_rows;
++      passes += held_rows + spread_rows;
 +      for (int h = 0; h < top; h++)
 +        if (present[h]) passes += arm_passes(row_blocks[h]) * rows[h];
 +    end
@@ -559,7 +583,7 @@ index 7067cfe..d64f1c1 100644
      return (least < 0) ? 0 : least;
    endfunction
  
-@@ -1180,7 +1267,6 @@ module caribou_mtb_tb;
+@@ -1180,7 +1284,6 @@ module caribou_mtb_tb;
      rate_bound_last = -1;
      if (!rate_streams_free()) return;
      least = rate_bound(model.batch, cycles);
@@ -567,7 +591,7 @@ index 7067cfe..d64f1c1 100644
  
      // With +plain_bound the shapes are held to the bound without deductions, on batches
      // that reach it, to catch a loss of the filler balance. Other tests of the run keep it.
-@@ -1477,7 +1563,7 @@ module caribou_mtb_tb;
+@@ -1477,7 +1580,7 @@ module caribou_mtb_tb;
      bit over;
  
      shape_names(names);
@@ -576,7 +600,7 @@ index 7067cfe..d64f1c1 100644
      if (names.size() == 0) fail("no +shapes");
      foreach (names[n])
        if (names[n] != "plusargs" && !named_shape(names[n], b))
-@@ -3202,7 +3288,7 @@ module caribou_mtb_tb;
+@@ -3202,7 +3305,7 @@ module caribou_mtb_tb;
      shape_names(names);
      total = 100_000;
      foreach (names[n]) if (named_shape(names[n], b)) total += 20 * spec_compressions(b);

@@ -19,19 +19,46 @@ CASCADE_STEP = 9
 ROW_REFILL = 12
 ARM_PIPE = 4
 ARM_TAIL = 8
-STREAM_BLOCK_TENTHS = 22
+STREAM_BEAT_TENTHS = 11
 STREAM_EXTRA = 8
 
-TERMS = ["P_s", "P_r", "P_w", "P_q", "P_c", "P_e", "P_rq", "P_g", "P_h", "P_u", "P_a"]
+TERMS = ["P_l", "P_s", "P_r", "P_w", "P_q", "P_c", "P_e", "P_rq", "P_g", "P_h", "P_u", "P_a"]
 
 
 def cdiv(a, b):
     return -(-a // b)
 
 
+def beats_bound(blocks):
+    """Beats of a row of this many blocks when its matrices are not known, at most eight of them."""
+    return 2 * blocks + 7
+
+
+def from_shape(text):
+    """Top level, leaf blocks, groups and leaf beats of a shape such as '7:256 x 4, 5:16'."""
+    matrices = []
+    for item in text.split(","):
+        item = item.strip()
+        count = 1
+        if " x " in item:
+            item, number = item.split(" x ")
+            count = int(number)
+        log2_height, columns = (int(field) for field in item.split(":"))
+        matrices += [(log2_height, columns)] * count
+    top = max(log2_height for log2_height, _ in matrices)
+    columns, beats = collections.Counter(), collections.Counter()
+    for log2_height, width in matrices:
+        columns[log2_height] += width
+        beats[log2_height] += cdiv(width, 8)
+    groups = [(top - log2_height, cdiv(columns[log2_height], 16), 1 << log2_height, beats[log2_height])
+              for log2_height in sorted(columns, reverse=True) if log2_height != top]
+    return top, cdiv(columns[top], 16), groups, beats[top]
+
+
 def uses(top, B, groups):
     """What release 1.2 does with each group's rows: held, spread or run whole where they come."""
-    groups = [dict(level=level, row=row, rows=rows) for level, row, rows in groups]
+    groups = [dict(level=g[0], row=g[1], rows=g[2], beats=g[3] if len(g) > 3 else beats_bound(g[1]))
+              for g in groups]
     long_leaf = B > 16
     c = cdiv(B, 16)
     held_short = [g for g in groups if long_leaf and g["row"] <= 16 and (g["level"] >= 2 or B > 80)]
@@ -56,7 +83,7 @@ def uses(top, B, groups):
                 n_whole=sum(g["rows"] for g in whole))
 
 
-def terms(top, B, groups):
+def terms(top, B, groups, leaf_beats=None):
     """Empty passes that each term allows, by name."""
     u = uses(top, B, groups)
     groups, held_short, spread = u["groups"], u["held_short"], u["spread"]
@@ -64,8 +91,11 @@ def terms(top, B, groups):
     wait_tail = cdiv(CHUNK_TAIL, 4)
     out = {}
 
-    # Chunk waits
-    out["P_s"] = (160 * cdiv(3 - u["spare"], 3) + wait_tail) * u["n_held"] if held_short and u["spare"] < 3 else 0
+    # Chunk waits. At one height the filler counts of parents have no bound that we can show,
+    # so where the spare is under 3 chunks every leaf may wait as long as the chains allow.
+    one_height = long_leaf and not groups and u["spare"] < 3
+    out["P_l"] = (160 * cdiv(3 * cdiv(B, 16) - 15, 3) + wait_tail) * (1 << top) if one_height else 0
+    out["P_s"] = (160 * cdiv(6 - u["spare"], 3) + wait_tail) * u["n_held"] if held_short and u["spare"] < 6 else 0
     out["P_r"] = (4 * (160 * cdiv(u["k"], 3) + wait_tail) if u["k"] > 0 else 0) * u["n_spread"] + 8 * u["n_spread"]
     out["P_w"] = (160 * cdiv(u["k_whole"], 3) + wait_tail) * u["n_whole"] if u["k_whole"] > 0 else 0
     if long_leaf and not groups:
@@ -101,21 +131,24 @@ def terms(top, B, groups):
 
     # The stream with short leaves
     if not long_leaf:
-        leaf_time = cdiv(STREAM_BLOCK_TENTHS * B + 10 * STREAM_EXTRA, 40)
-        out["P_u"] = sum((3 * cdiv(STREAM_BLOCK_TENTHS * g["row"] + 10 * STREAM_EXTRA, 40) + 6 * leaf_time)
-                         * g["rows"] for g in groups)
+        def stream(beats):
+            return cdiv(STREAM_BEAT_TENTHS * beats + 10 * STREAM_EXTRA, 40)
+
+        leaf_time = stream(beats_bound(B) if leaf_beats is None else leaf_beats)
+        out["P_u"] = sum((3 * stream(g["beats"]) + 6 * leaf_time) * g["rows"] for g in groups)
 
     # Arming after each new-message pick
     def per_pick(blocks):
         return 3 * (cdiv(ARM_TAIL, 4) if blocks > 1 else cdiv(ARM_PIPE, 4))
 
+    # A row set aside makes the next cycle pick no new message, one more pass per held row
     out["P_a"] = (per_pick(B) * (1 << top) + sum(per_pick(g["row"]) * g["rows"] for g in groups)
-                  + per_pick(17) * 3 * u["n_spread"])
+                  + per_pick(17) * 3 * u["n_spread"] + u["n_held"] + u["n_spread"])
     return out
 
 
-def deduction(top, B, groups, drop=()):
-    passes = sum(value for name, value in terms(top, B, groups).items() if name not in drop)
+def deduction(top, B, groups, drop=(), leaf_beats=None):
+    passes = sum(value for name, value in terms(top, B, groups, leaf_beats).items() if name not in drop)
     return cdiv(passes, 10) + 3 if passes else 0
 
 
@@ -144,11 +177,13 @@ def check(arguments):
     for row in rows:
         if not row[prefix + "margin"]:
             sys.exit(f"rate_bound: no figure for {row['shape']}")
-        top, B = int(row["top"]), int(row["leaf_blocks"])
-        groups = parse_groups(row["groups(level:row_blocks:rows)"])
+        top, B, groups, leaf_beats = from_shape(row["shape"])
+        if (top, B, [g[:3] for g in groups]) != (int(row["top"]), int(row["leaf_blocks"]),
+                                                 sorted(parse_groups(row["groups(level:row_blocks:rows)"]))):
+            sys.exit(f"rate_bound: shape {row['shape']} does not give its groups column")
         cycles, compressions = int(row[prefix + "cycles"]), int(row[prefix + "compressions"])
         plain = 4 * (cycles // 40)
-        D = deduction(top, B, groups, drop)
+        D = deduction(top, B, groups, drop, leaf_beats)
         entry = per_class.setdefault(row["class"], dict(batches=0, below=0, missed=0, worst=None, least=None,
                                                         ratios=[]))
         margin = compressions - plain
@@ -178,9 +213,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     one = commands.add_parser("deduction", help="D of one batch")
-    one.add_argument("--top", type=int, required=True)
-    one.add_argument("--leaf-blocks", type=int, required=True)
+    one.add_argument("--top", type=int)
+    one.add_argument("--leaf-blocks", type=int)
     one.add_argument("--groups", default="", help="'level:row_blocks:rows' separated by spaces")
+    one.add_argument("--shape", help="the matrices as 'log2_height:columns', which give the beats")
     every = commands.add_parser("check", help="hold every batch of a search CSV to its bound")
     every.add_argument("--csv", required=True)
     every.add_argument("--policy", default="EL")
@@ -188,10 +224,15 @@ def main():
     arguments = parser.parse_args()
 
     if arguments.command == "deduction":
-        groups = parse_groups(arguments.groups)
-        parts = terms(arguments.top, arguments.leaf_blocks, groups)
+        if arguments.shape:
+            top, B, groups, leaf_beats = from_shape(arguments.shape)
+        elif arguments.top is None or arguments.leaf_blocks is None:
+            parser.error("deduction needs --shape, or --top and --leaf-blocks")
+        else:
+            top, B, groups, leaf_beats = arguments.top, arguments.leaf_blocks, parse_groups(arguments.groups), None
+        parts = terms(top, B, groups, leaf_beats)
         print(" ".join(f"{name} {value}" for name, value in parts.items()))
-        print(f"D {deduction(arguments.top, arguments.leaf_blocks, groups)}")
+        print(f"D {deduction(top, B, groups, leaf_beats=leaf_beats)}")
         return 0
     return check(arguments)
 
