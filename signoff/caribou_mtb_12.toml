@@ -170,3 +170,13 @@ max = 10.0
 [[goal]]
 figure = "bench_cycles_per_compression_w2"
 max = 10.0
+
+# The worst batches of record 11's classes that reach 10.0 in release 1.2, from the main
+# bench (seed 146, one-block leaves with a level-1 group, stays at 10.021 and has no goal)
+[[goal]]
+figure = "bench_cycles_per_compression_q07"
+max = 10.0
+
+[[goal]]
+figure = "bench_cycles_per_compression_l03"
+max = 10.0
