@@ -200,6 +200,30 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 13,214 (57% of the core)
      - `12_release_1_2_candidate.rst`
+   * - 19
+     - aa24022 (release 1.2), figures recorded at 90fe1c8
+     - make release-1.2-gds, then make signoff-1.2 with --record: SIGNOFF PASS (29 passed),
+       own checks and hand-off views pass
+     - +39.3 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,200 (57% of the core)
+     - `13_release_1_2.rst`
+   * - 20
+     - d3bb400, fresh clone
+     - make release: SIGNOFF PASS with the release bars (30 passed), final DEF equal to
+       run 19's, own checks, hand-off views and floorplan comparison pass; release 1.2
+       signed off
+     - +39.3 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 13,200 (57% of the core)
+     - `13_release_1_2.rst`
 
 The sustained-rate figures come from the bench and are recorded in
-`03_sustained_rate.rst` and, for release 1.1, in `10_rate_fix_eco.rst`.
+`03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
+`13_release_1_2.rst`.
