@@ -196,7 +196,11 @@ cycles (the wall budget of 900 s ran out), the same with registers that no reset
 chosen after it (1,800 s), and with registers allowed to merge (mode settled). The sign-off
 command's own equivalence check of the same netlist passed (6 of 6 items, one compare
 point on 20,000 random cycles), and so did gate-level simulation of the main bench (24 of
-24). Synthesis that keeps every register would need a new layout and was not tried.
+24). Synthesis that keeps every register would need a new layout and was not tried. The
+second half of the project's proof, the placed netlist with its scan chains stitched
+against the synthesized one, passes on run 19's layout::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register
 
 ==================================  ====================  ====================  ====================
 Figure                              Release 1.1 (run 16)  Candidate (run 18)    Release 1.2 (run 19)
