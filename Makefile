@@ -153,7 +153,7 @@ eco-signoff-ci: $(ECO_DIR)/design.json
 # The parts run in three lanes side by side, each with a log of its own, which is
 # printed when all have ended. Every part runs even when an earlier one fails, and any
 # failure fails the target.
-CI_LANES ?= "signoff-ci ci-flow early" "rel12-signoff-ci" "eco-signoff-ci eco-ci-flow"
+CI_LANES ?= "signoff-ci ci-flow early" "rel12-signoff-ci release-1.2-rate-bound" "eco-signoff-ci eco-ci-flow"
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci-flow eco-ci-flow eco-signoff-ci
 ci: $(ECO_DIR)/design.json $(REL12_DIR)/design.json

@@ -118,3 +118,15 @@ $(REL12_DIR)/layout/layout.png: $(REL12_DIR)/layout/final.gds flow/picture_gds.p
 layout-picture: $(REL12_DIR)/layout/layout.png
 	cp $< doc/images/layout.png
 .PHONY: layout-picture
+
+# The rate bound on every batch of the model search, and the testbench's bound against the
+# model's on each
+release-1.2-rate-bound: private BENCH_FILES :=
+release-1.2-rate-bound: private RTL_FILES :=
+release-1.2-rate-bound: private BENCH_INCLUDES :=
+release-1.2-rate-bound: $(REL12_SOURCE)/applied
+	python3 model/rate_bound.py check --csv model/search_1_2.csv
+	python3 scripts/rate_bound_harness.py --testbench $(REL12_SOURCE)/tb/caribou_mtb_tb.sv \
+		--csv model/search_1_2.csv --out $(REL12_DIR)/rate_bound \
+		--simulate "$(POPPY) sim --seed 1 --threads 1 --build-threads 1" $(RATE_BOUND_FLAGS)
+.PHONY: release-1.2-rate-bound

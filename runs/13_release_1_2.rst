@@ -110,8 +110,10 @@ of section Level queues. The terms were corrected, and they became looser.
 ``model/rate_bound.py check --csv model/search_1_2.csv`` holds all 4,286 searched batches
 to the final deduction (none under), and with every term dropped it fails on the 55 under
 the plain bound. The testbench's ``rate_bound()`` gives the same deduction on all 4,286
-shapes (a scratch harness that runs the function's own text, seen to fail with any of 8
-lines dropped). Per class:
+shapes: ``make release-1.2-rate-bound`` runs the function's own text over the search's
+batches in the simulator (``scripts/rate_bound_harness.py``, part of CI), and it failed on
+501 batches with the held-row line of P_s left out. A scratch copy of the same harness
+failed with each of 8 lines left out. Per class:
 
 ===================================  =======  =================  ==================
 Class                                Batches  D / plain, median  Largest D / plain
