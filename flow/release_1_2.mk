@@ -124,9 +124,10 @@ layout-picture: $(REL12_DIR)/layout/layout.png
 release-1.2-rate-bound: private BENCH_FILES :=
 release-1.2-rate-bound: private RTL_FILES :=
 release-1.2-rate-bound: private BENCH_INCLUDES :=
+release-1.2-rate-bound: private BENCH_TOP := rate_harness
 release-1.2-rate-bound: $(REL12_SOURCE)/applied
 	python3 model/rate_bound.py check --csv model/search_1_2.csv
 	python3 scripts/rate_bound_harness.py --testbench $(REL12_SOURCE)/tb/caribou_mtb_tb.sv \
 		--csv model/search_1_2.csv --out $(REL12_DIR)/rate_bound \
-		--simulate "$(POPPY) sim --seed 1 --threads 1 --build-threads 1" $(RATE_BOUND_FLAGS)
+		--simulate "$(STRESS_SIMULATE)" $(RATE_BOUND_FLAGS)
 .PHONY: release-1.2-rate-bound

@@ -79,7 +79,7 @@ def main():
     parser.add_argument("--testbench", required=True, help="the patched copy's tb/caribou_mtb_tb.sv")
     parser.add_argument("--csv", required=True, help="the model search's figures (model/search_1_2.csv)")
     parser.add_argument("--policy", default="EL")
-    parser.add_argument("--simulate", required=True, help="simulation command; the harness file and plusargs are appended")
+    parser.add_argument("--simulate", required=True, help="simulation command with the top rate_harness; the harness file and plusargs are appended")
     parser.add_argument("--out", required=True)
     parser.add_argument("--drop", default="", help="a line of rate_bound() to leave out, for the fail run")
     arguments = parser.parse_args()
@@ -105,7 +105,7 @@ def main():
     with open(source, "w") as stream:
         stream.write(harness(arguments.testbench, arguments.drop))
     log = os.path.join(arguments.out, "harness.log")
-    command = f"{arguments.simulate} {source} --top rate_harness +shape_file={shapes}"
+    command = f"{arguments.simulate} {source} +shape_file={shapes}"
     with open(log, "w") as stream:
         status = subprocess.run(command, shell=True, stdout=stream, stderr=subprocess.STDOUT).returncode
     if status != 0:
