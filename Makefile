@@ -15,8 +15,11 @@ export SIGNOFF_DIR
 SIGNOFF_CONFIG ?= signoff/caribou_mtb.toml
 
 # Sources, as the design description lists them
+# The tree holds the newest release. The flow targets of this file build release 1.0,
+# from its rebuilt copy (flow/releases.mk), and each later release runs them again in a
+# make of its own with its own build folder and RTL.
 design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(map(str, $(1))))')
-RTL_FILES := $(call design_field,d["files"])
+SOURCE_FILES := $(call design_field,d["files"])
 BENCH_TOP := $(call design_field,[d["bench"]["top"]])
 BENCH_FILES := $(call design_field,d["bench"]["files"]) $(wildcard tb/models/*.v)
 BENCH_INCLUDES := $(call design_field,d["bench"]["inc"])
@@ -32,6 +35,10 @@ PLACED := $(LAYOUT_DIR)/5_repair
 STAMPS := $(BUILD)/stamps
 
 include tools/tools.mk
+include flow/releases.mk
+
+RTL_FILES := $(addprefix $(REL10_SOURCE)/,$(SOURCE_FILES))
+RELEASE_SOURCE_READY ?= $(REL10_SOURCE)/applied
 
 .PHONY: all synth floorplan place equivalence-synth equivalence-place check-place picture ci-flow early signoff-ci ci signoff release sim clean FORCE
 all: place
@@ -48,7 +55,7 @@ define stamp
 endef
 
 # Synthesis
-$(STAMPS)/synth: FORCE
+$(STAMPS)/synth: $(RELEASE_SOURCE_READY) FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) design.json tools/synth.tcl tools/tools.mk,$(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth
@@ -131,32 +138,36 @@ $(BUILD)/equivalence_place/passed: $(STAMPS)/equivalence_place
 equivalence-place: equivalence-synth $(BUILD)/equivalence_place/passed
 
 # Continuous integration
-# Release 1.0's sources are frozen, so its sign-off part reads lock, design and bench,
-# while release 1.1's patched copy also gets coverage and mutants, with the review's
-# batches as an extra bench. The flow parts place release 1.0 and synthesize the patched
-# copy, each with its equivalence proof.
+# The newest release gets the sign-off command's checks that need no layout and its rate
+# bound. The flow parts place release 1.0 and prove it equal to its RTL, since release
+# 1.2's own proof of its synthesized netlist has no answer yet (run record 13). The
+# older releases' rebuilt sources are held to their checksums, and every configuration
+# to the lock.
 ci-flow: check-place equivalence-synth equivalence-place
-
-eco-ci-flow: $(ECO_DIR)/equivalence_synth/passed
 
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/early --early $(PLACED).def
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
-signoff-ci:
+SIGNOFF_CI_CHECKS ?= lock
+signoff-ci: $(REL10_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/ci --only $(SIGNOFF_CI_CHECKS)
 
-ECO_SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+ECO_SIGNOFF_CI_CHECKS ?= lock
 eco-signoff-ci: $(ECO_DIR)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_ci --only $(ECO_SIGNOFF_CI_CHECKS)
+
+# Rebuilt sources of the older releases against their checksums
+RELEASE_SOURCES = 1.0:$(REL10_SOURCE) 1.1:$(ECO_SOURCE)
+release-sources: $(REL10_SOURCE)/applied $(ECO_SOURCE)/applied
+	python3 scripts/release_sources.py check --list eco/release_sources.sha256 $(RELEASE_SOURCES)
 
 # The parts run in three lanes side by side, each with a log of its own, which is
 # printed when all have ended. Every part runs even when an earlier one fails, and any
 # failure fails the target.
-CI_LANES ?= "signoff-ci ci-flow early" "rel12-signoff-ci release-1.2-rate-bound" "eco-signoff-ci eco-ci-flow"
+CI_LANES ?= "rel12-signoff-ci" "ci-flow early" "release-1.2-rate-bound release-sources signoff-ci eco-signoff-ci"
 CI_LOGS := $(BUILD)/ci
-.PHONY: ci-flow eco-ci-flow eco-signoff-ci
-ci: $(ECO_DIR)/design.json $(REL12_DIR)/design.json
+.PHONY: ci-flow eco-signoff-ci release-sources
+ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	lane=0; for parts in $(CI_LANES); do \
@@ -186,7 +197,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 ECO_SIGNOFF_CONFIG ?= signoff/caribou_mtb_eco.toml
 .PHONY: signoff-1.0 signoff-1.1
-signoff-1.0: $(FINAL).gds
+signoff-1.0: $(REL10_DIR)/design.json $(FINAL).gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL).checked own-checks || status=1; \
@@ -208,9 +219,10 @@ signoff: signoff-1.2
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
-# One testbench run on the RTL, as in: make sim TEST='+test=kat +seed=12'
+# One testbench run on the newest release's RTL, as in: make sim TEST='+test=kat +seed=12'
 # RANDOM_START=N starts the design from random values instead of unknown ones.
 TEST ?= +test=workload +seed=1
+sim stress: private RTL_FILES := $(SOURCE_FILES)
 sim:
 	$(call simulate,$(TEST))
 

@@ -1,13 +1,12 @@
 # Functional ECO on the routed database of release 1.0, included by the Makefile
 
-# The rate fix changes RTL and tests. It is applied to a copy of rtl/, tb/ and tests/
-# under $(ECO_DIR), so the release sources and their database stay as they are. Release
-# 1.1 takes this patch alone, and later patches in eco/ belong to release 1.2.
+# Release 1.1's RTL and tests are rebuilt in a copy under $(ECO_DIR) from the tree,
+# with release 1.2's patch taken back (flow/releases.mk). Release 1.1 is its own patch
+# (eco/rate_fix.patch) on release 1.0's.
 ECO_DIR := $(BUILD)/eco
-ECO_PATCH ?= eco/rate_fix.patch
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_BENCH := eco/rate_fix_bench.json
-ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(SOURCE_FILES))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_LAYOUT_DIR := $(ECO_DIR)/layout
@@ -15,17 +14,7 @@ ECO_FINAL := $(ECO_LAYOUT_DIR)/final
 ECO_CHAINS := $(ECO_LAYOUT_DIR)/scan_chains.txt
 ECO_THREADS ?= 4
 
-# Patched copy of the sources
-$(STAMPS)/eco_source: FORCE
-	$(call stamp,$(ECO_PATCH) $(shell git ls-files rtl tb tests),)
-
-$(ECO_SOURCE)/applied: $(STAMPS)/eco_source
-	$(if $(ECO_PATCH),,$(error no patch in eco/))
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb tests $(ECO_SOURCE)/
-	for patch in $(ECO_PATCH); do patch -p1 --forward --batch -d $(ECO_SOURCE) < $$patch; done
-	touch $@
+$(eval $(call release_source,$(ECO_DIR),$(PATCH_1_2)))
 
 # Synthesis of the patched copy, with the release's script and constraints
 $(STAMPS)/eco_synth: $(ECO_SOURCE)/applied FORCE
@@ -167,18 +156,8 @@ functional-eco: functional-eco-close
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) functional-eco-gds functional-eco-check-final \
 		functional-eco-own-checks
 
-# Design description of the patched copy for sign-off: the release's, with the RTL,
-# testbench and test inputs taken from the copy and the bench runs of $(ECO_BENCH)
-$(ECO_DIR)/design.json: $(ECO_SOURCE)/applied design.json $(ECO_BENCH)
-	python3 -c 'import json, sys; \
-		source = sys.argv[2]; design = json.load(open("design.json")); \
-		design["files"] = [source + "/" + name for name in design["files"]]; \
-		bench = design["bench"]; \
-		bench["plusargs"] = json.load(open(sys.argv[3]))["plusargs"]; \
-		bench["files"] = [source + "/" + name for name in bench["files"]]; \
-		bench["inc"] = [source + "/" + name for name in bench["inc"]]; \
-		bench["data"] = [source + "/" + name for name in bench["data"]]; \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(ECO_SOURCE) $(ECO_BENCH)
+# Design description of the copy for sign-off, with the bench runs of $(ECO_BENCH)
+$(eval $(call release_design,$(ECO_DIR)/design.json,$(ECO_SOURCE),$(ECO_BENCH)))
 
 # Cells that the ECO removed or moved, for the sign-off's frozen placement. The list is
 # committed as eco/frozen_except.toml, and sign-off stops when the ECO's own list

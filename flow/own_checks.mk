@@ -20,7 +20,7 @@ $(OWN_DIR)/scan_shift/passed: $(STAMPS)/scan_shift
 # No unknown control output after reset, on the RTL
 RESET_X_RTL ?= $(RTL_FILES)
 
-$(STAMPS)/reset_x: FORCE
+$(STAMPS)/reset_x: $(RELEASE_SOURCE_READY) FORCE
 	$(call stamp,$(RESET_X_RTL) $(wildcard tb/models/*.v) tests/own/reset_x_tb.sv tools/tools.mk,)
 
 $(OWN_DIR)/reset_x/passed: $(STAMPS)/reset_x

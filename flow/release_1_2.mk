@@ -1,29 +1,14 @@
-# Release 1.2, laid out anew from its patched RTL, included by the Makefile
+# Release 1.2, laid out anew from the tree, included by the Makefile
 
 # Release 1.2 adds a context entry and changes the scheduler, too much for an ECO on the
-# routed database. Its patches go in order onto a copy of rtl/, tb/ and tests/, and the
-# copy runs through release 1.0's whole flow in a make of its own with the build folder
-# $(REL12_DIR). The floorplan, grid and trunk scripts are the release's, so the outline,
-# pins, macros, grid and clock entry come out as in release 1.0.
+# routed database. Its RTL is the tree's, and it runs through release 1.0's whole flow in
+# a make of its own with the build folder $(REL12_DIR). The floorplan, grid and trunk
+# scripts are the release's, so the outline, pins, macros, grid and clock entry come out
+# as in release 1.0.
 REL12_DIR := $(BUILD)/rel12
-REL12_PATCHES ?= eco/rate_fix.patch eco/spread_pool.patch
-REL12_SOURCE := $(REL12_DIR)/source
-REL12_RTL_FILES := $(addprefix $(REL12_SOURCE)/,$(RTL_FILES))
-REL12_BENCH := eco/spread_pool_bench.json
 REL12_SIGNOFF_CONFIG ?= signoff/caribou_mtb_12.toml
 
-# Patched copy of the sources
-$(REL12_DIR)/stamps/source: FORCE
-	$(call stamp,$(REL12_PATCHES) $(shell git ls-files rtl tb tests),)
-
-$(REL12_SOURCE)/applied: $(REL12_DIR)/stamps/source
-	rm -rf $(REL12_SOURCE)
-	mkdir -p $(REL12_SOURCE)
-	cp -r rtl tb tests $(REL12_SOURCE)/
-	for patch in $(REL12_PATCHES); do patch -p1 --forward --batch -d $(REL12_SOURCE) < $$patch; done
-	touch $@
-
-# Release 1.0's targets on the copy
+# Release 1.0's targets on the tree
 # Synthesis, every layout stage, the GDS, the own checks and the hand-off views keep
 # their rules and take their paths from BUILD, so each lands under $(REL12_DIR).
 # The recipes name $(MAKE) themselves, so that make -n and the job server reach the inner make.
@@ -31,47 +16,34 @@ $(REL12_SOURCE)/applied: $(REL12_DIR)/stamps/source
 # it holds for the routing stages too.
 REL12_THREADS ?= 4
 REL12_ARGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BUILD=$(REL12_DIR) THREADS=$(REL12_THREADS) \
-	RTL_FILES="$(REL12_RTL_FILES)" HANDOFF_FINAL=$(REL12_DIR)/layout/final
+	RTL_FILES="$(SOURCE_FILES)" RELEASE_SOURCE_READY= HANDOFF_FINAL=$(REL12_DIR)/layout/final
 
-.PHONY: release-1.2-source release-1.2-synth release-1.2-place release-1.2-gds release-1.2-checks \
+.PHONY: release-1.2-synth release-1.2-place release-1.2-gds release-1.2-checks \
 	release-1.2-equivalence release-1.2-handoff release-1.2-signoff-inputs signoff-1.2
-release-1.2-source: $(REL12_SOURCE)/applied
-
-release-1.2-synth: $(REL12_SOURCE)/applied
+release-1.2-synth:
 	$(MAKE) $(REL12_ARGS) synth
 
-release-1.2-place: $(REL12_SOURCE)/applied
+release-1.2-place:
 	$(MAKE) $(REL12_ARGS) place
 
-release-1.2-gds: $(REL12_SOURCE)/applied
+release-1.2-gds:
 	$(MAKE) $(REL12_ARGS) gds
 
 # Own checks as release 1.0's, and its macros and clock entry kept
 REL12_SAME_FLOORPLAN = python3 scripts/same_floorplan.py --start $(FINAL).def --final $(REL12_DIR)/layout/final.def
 
-release-1.2-checks: $(REL12_SOURCE)/applied $(FINAL).odb
+release-1.2-checks: $(FINAL).odb
 	$(MAKE) $(REL12_ARGS) -k check-final own-checks
 	$(REL12_SAME_FLOORPLAN)
 
-release-1.2-equivalence: $(REL12_SOURCE)/applied
+release-1.2-equivalence:
 	$(MAKE) $(REL12_ARGS) equivalence-place
 
-release-1.2-handoff: $(REL12_SOURCE)/applied
+release-1.2-handoff:
 	$(MAKE) $(REL12_ARGS) handoff
 
-# Design description of the patched copy for sign-off, as for release 1.1, with the
-# bench runs of $(REL12_BENCH)
-$(REL12_DIR)/design.json: $(REL12_SOURCE)/applied design.json $(REL12_BENCH)
-	python3 -c 'import json, sys; \
-		source = sys.argv[2]; design = json.load(open("design.json")); \
-		design["files"] = [source + "/" + name for name in design["files"]]; \
-		bench = design["bench"]; \
-		bench["plusargs"] = json.load(open(sys.argv[3]))["plusargs"]; \
-		bench.update({key: [source + "/" + name for name in bench[key]] for key in ("files", "inc", "data")}); \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $@ $(REL12_SOURCE) $(REL12_BENCH)
-
 # Sign-off reads release 1.0's final DEF as the start of its frozen check.
-release-1.2-signoff-inputs: $(REL12_DIR)/design.json $(FINAL).odb release-1.2-gds
+release-1.2-signoff-inputs: $(FINAL).odb release-1.2-gds
 
 # The sign-off command and the inner make stand on lines of their own, because make -n
 # runs every line that names $(MAKE). Every part runs even when an earlier one fails, and
@@ -84,16 +56,14 @@ signoff-1.2: release-1.2-signoff-inputs
 	$(REL12_SAME_FLOORPLAN) || touch $(REL12_DIR)/signoff.failed
 	test ! -e $(REL12_DIR)/signoff.failed
 
-# Simulation and stress of the patched copy:
+# Simulation and stress of the tree, as make sim and make stress:
 # make release-1.2-sim TEST='+test=shape +seed=1 +shapes=6_256x7_4_128'
-release-1.2-sim release-1.2-stress: private RTL_FILES := $(REL12_RTL_FILES)
-release-1.2-sim release-1.2-stress: private BENCH_FILES := $(REL12_SOURCE)/tb/caribou_mtb_tb.sv $(wildcard tb/models/*.v)
-release-1.2-sim release-1.2-stress: private BENCH_INCLUDES := $(REL12_SOURCE)/tb
+release-1.2-sim release-1.2-stress: private RTL_FILES := $(SOURCE_FILES)
 
-release-1.2-sim: $(REL12_SOURCE)/applied
+release-1.2-sim:
 	$(call simulate,$(TEST))
 
-release-1.2-stress: $(REL12_SOURCE)/applied
+release-1.2-stress:
 	python3 scripts/stress.py --simulate "$(STRESS_SIMULATE)" --seed $(STRESS_SEED) --count $(STRESS_COUNT) \
 		--jobs $(STRESS_JOBS) --out $(REL12_DIR)/stress
 
@@ -101,7 +71,7 @@ release-1.2-stress: $(REL12_SOURCE)/applied
 
 # The sign-off command's checks that need no layout, for CI
 REL12_SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-rel12-signoff-ci: $(REL12_DIR)/design.json
+rel12-signoff-ci:
 	signoff run $(REL12_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/rel12_ci --only $(REL12_SIGNOFF_CI_CHECKS)
 .PHONY: rel12-signoff-ci
 
@@ -125,9 +95,9 @@ release-1.2-rate-bound: private BENCH_FILES :=
 release-1.2-rate-bound: private RTL_FILES :=
 release-1.2-rate-bound: private BENCH_INCLUDES :=
 release-1.2-rate-bound: private BENCH_TOP := rate_harness
-release-1.2-rate-bound: $(REL12_SOURCE)/applied
+release-1.2-rate-bound:
 	python3 model/rate_bound.py check --csv model/search_1_2.csv
-	python3 scripts/rate_bound_harness.py --testbench $(REL12_SOURCE)/tb/caribou_mtb_tb.sv \
+	python3 scripts/rate_bound_harness.py --testbench tb/caribou_mtb_tb.sv \
 		--csv model/search_1_2.csv --out $(REL12_DIR)/rate_bound \
 		--simulate "$(STRESS_SIMULATE)" $(RATE_BOUND_FLAGS)
 .PHONY: release-1.2-rate-bound

@@ -1,6 +1,6 @@
 // Caribou-MTB top level: Blake2s-256 Merkle tree builder
 module caribou_mtb #(
-    parameter CTX_ENTRIES = 7
+    parameter CTX_ENTRIES = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -160,10 +160,6 @@ module caribou_mtb #(
     wire         pk_rows_done;
 
     wire         alloc_req;
-    wire         alloc_first;
-    wire [3:0]   alloc_owner;
-    wire         writing_valid;
-    wire [3:0]   writing_id;
     wire         alloc_gnt;
     wire [3:0]   alloc_chunk;
     wire         link_we;
@@ -212,10 +208,6 @@ module caribou_mtb #(
         .pk_error_code   (pk_error_code),
         .pk_rows_done    (pk_rows_done),
         .alloc_req       (alloc_req),
-        .alloc_first     (alloc_first),
-        .alloc_owner     (alloc_owner),
-        .writing_valid   (writing_valid),
-        .writing_id      (writing_id),
         .alloc_gnt       (alloc_gnt),
         .alloc_chunk     (alloc_chunk),
         .link_we         (link_we),
@@ -232,10 +224,6 @@ module caribou_mtb #(
         .rst_n         (core_rst_n),
         .clear         (batch_clear),
         .alloc_req     (alloc_req),
-        .alloc_first   (alloc_first),
-        .alloc_owner   (alloc_owner),
-        .writing_valid (writing_valid),
-        .writing_id    (writing_id),
         .alloc_gnt     (alloc_gnt),
         .alloc_chunk   (alloc_chunk),
         .link_we       (link_we),

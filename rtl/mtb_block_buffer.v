@@ -1,18 +1,13 @@
 // Message block buffer: 256 blocks of 512 bits in 16 chunks, which the packer
 // takes and links per message and the scheduler frees once their last block has
-// been read. A message is named by its first chunk, so a chunk is not given out as
-// a first chunk again while any chunk of the message of that name is still held.
-// The four macros share one address and one port, and a read always wins it.
+// been read. Any free chunk can start or continue a message. The four macros
+// share one address and one port, and a read always wins it.
 module mtb_block_buffer (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         clear,
 
     input  wire         alloc_req,
-    input  wire         alloc_first,
-    input  wire [3:0]   alloc_owner,
-    input  wire         writing_valid,
-    input  wire [3:0]   writing_id,
     output wire         alloc_gnt,
     output reg  [3:0]   alloc_chunk,
 
@@ -37,49 +32,20 @@ module mtb_block_buffer (
 
     reg [15:0] chunk_free;
     reg [3:0]  next_chunk [0:15];
-    reg [3:0]  owner [0:15];
-    reg [15:0] name_held;
 
     integer i;
 
-    // Names still in use, one cycle late, which only delays a reuse
-    reg [15:0] held;
-
-    always @(*) begin
-        held = 16'd0;
-        for (i = 0; i < 16; i = i + 1) begin
-            if (!chunk_free[i]) begin
-                held[owner[i]] = 1'b1;
-            end
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n || clear) begin
-            name_held <= 16'd0;
-        end else begin
-            name_held <= held;
-        end
-    end
-
-    // Lowest free chunk that may be taken. A message continues preferably in a
-    // chunk whose name is held anyway, to keep the other free chunks for the
-    // first chunks of later messages.
-    wire [15:0] writing_name = writing_valid ? (16'd1 << writing_id) : 16'd0;
-    wire [15:0] nameless = chunk_free & ~name_held & ~writing_name;
-    wire [15:0] named = chunk_free & ~nameless;
-    wire [15:0] candidates = alloc_first ? nameless : ((named != 16'd0) ? named : chunk_free);
-
+    // Lowest free chunk
     always @(*) begin
         alloc_chunk = 4'd0;
         for (i = 15; i >= 0; i = i - 1) begin
-            if (candidates[i]) begin
+            if (chunk_free[i]) begin
                 alloc_chunk = i[3:0];
             end
         end
     end
 
-    assign alloc_gnt = |candidates;
+    assign alloc_gnt = |chunk_free;
 
     wire take = alloc_req && alloc_gnt;
 
@@ -90,7 +56,6 @@ module mtb_block_buffer (
         end else begin
             if (take) begin
                 chunk_free[alloc_chunk] <= 1'b0;
-                owner[alloc_chunk] <= alloc_first ? alloc_chunk : alloc_owner;
             end
             if (free_req) begin
                 chunk_free[free_chunk] <= 1'b1;

@@ -40,10 +40,6 @@ module mtb_row_packer (
     output reg          pk_rows_done,
 
     output wire         alloc_req,
-    output wire         alloc_first,
-    output wire [3:0]   alloc_owner,
-    output reg          writing_valid,
-    output wire [3:0]   writing_id,
     input  wire         alloc_gnt,
     input  wire [3:0]   alloc_chunk,
     output wire         link_we,
@@ -308,7 +304,20 @@ module mtb_row_packer (
 
     wire [2:0]  cur_kind = pos_kind[seq_pos];
     wire        cur_tall = cur_kind == TALL;
-    wire [23:0] cur_row = cur_tall ? seq_row : group_row[cur_kind];
+
+    // Row of the current shorter group, read with constant indexes only
+    reg  [23:0] cur_group_row;
+
+    always @(*) begin
+        cur_group_row = group_row[0];
+        for (i = 1; i < 7; i = i + 1) begin
+            if (cur_kind == i[2:0]) begin
+                cur_group_row = group_row[i];
+            end
+        end
+    end
+
+    wire [23:0] cur_row = cur_tall ? seq_row : cur_group_row;
     wire [26:0] expected_user = {pos_matrix[seq_pos], cur_row};
     wire        row_end = words_left <= 9'd8;
     wire [3:0]  beat_words = row_end ? words_left[3:0] : 4'd8;
@@ -509,7 +518,7 @@ module mtb_row_packer (
                 if (row_end) begin
                     row_first <= 1'b1;
                     if (pos_last[seq_pos] && !cur_tall) begin
-                        group_row[cur_kind] <= group_row[cur_kind] + 24'd1;
+                        group_row[cur_kind] <= cur_group_row + 24'd1;
                     end
                     if (leaf_done) begin
                         seq_pos <= 3'd0;
@@ -568,9 +577,6 @@ module mtb_row_packer (
     assign wr_addr = {write_chunk, write_offset};
     assign wr_data = fifo_data[fifo_rd];
     assign alloc_req = need_chunk && wr_gnt;
-    assign alloc_first = head_first;
-    assign alloc_owner = current_message;
-    assign writing_id = current_message;
     assign link_we = need_chunk && !head_first && wr_gnt;
     assign link_from = chunk;
     assign link_to = alloc_chunk;
@@ -580,7 +586,6 @@ module mtb_row_packer (
             chunk <= 4'd0;
             chunk_offset <= 4'd0;
             current_message <= 4'd0;
-            writing_valid <= 1'b0;
             blk_written <= 1'b0;
             blk_msg <= 4'd0;
             msg_start <= 1'b0;
@@ -599,7 +604,6 @@ module mtb_row_packer (
                 blk_msg <= head_first ? alloc_chunk : current_message;
                 if (head_first) begin
                     current_message <= alloc_chunk;
-                    writing_valid <= 1'b1;
                     msg_id <= alloc_chunk;
                     msg_group_row <= head_kind != TALL;
                     msg_group <= (head_kind == TALL) ? 3'd0 : head_kind;

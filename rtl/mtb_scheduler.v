@@ -1,9 +1,11 @@
 // Scheduler of the compression loop. Every cycle we decide what enters the
 // loop four cycles later in the slot now entering stage 1: the slot's own next
-// block or group block, a prepared parent, a parked chain or the next new
-// message. Messages, slots, context entries, level-queue entries and output
-// credits are tracked in tables here, and every resource a job needs is taken
-// before the job is issued, so a finished slot always has somewhere to go.
+// block or group block, a prepared parent, a parked chain, a new message or the
+// group row held aside. Long leaves keep their stagger because each slot
+// position takes an equal share of the parents and rows. Messages, slots,
+// context entries, level-queue entries and output credits are tracked in tables
+// here, and every resource a job needs is taken before the job is issued, so a
+// finished slot always has somewhere to go.
 module mtb_scheduler #(
     parameter CTX_ENTRIES = 8
 ) (
@@ -275,6 +277,24 @@ module mtb_scheduler #(
 
     reg [4:0] credit_count;
 
+    // Group rows held aside, and the share of filler per slot position
+    localparam HELD_ROWS = 2;
+    reg [HELD_ROWS-1:0] held_valid;
+    reg [3:0]           held_msg [0:HELD_ROWS-1];
+    reg [HELD_ROWS-1:0] held_last;
+    reg [HELD_ROWS-1:0] held_long;
+    reg [HELD_ROWS-1:0] held_unarmed;
+    reg [HELD_ROWS-1:0] held_starve;
+    reg                 held_alloc;
+    reg        slot_behind;
+    reg        parent_urgent;
+
+    // Pace of new messages, and the rate window
+    reg [10:0] pace_count;
+    reg        window_on;
+    reg        leaf_long;
+    reg        leaf_over80;
+
     // Parents
     reg [23:0] level_next [1:24];
     reg [24:1] level_ready;
@@ -325,8 +345,11 @@ module mtb_scheduler #(
     reg [3:0]  prep_right;
     reg        row_wait;
 
-    reg [4:0] ready_level;
-    reg       any_ready;
+    reg [4:0]  ready_level;
+    reg        any_ready;
+    reg [23:0] ready_index;
+    reg        ready_group;
+    reg [2:0]  ready_g;
 
     always @(*) begin : find_ready
         integer level;
@@ -336,6 +359,21 @@ module mtb_scheduler #(
             if (level_ready[level]) begin
                 ready_level = level[4:0];
                 any_ready = 1'b1;
+            end
+        end
+    end
+
+    // State of the ready level, an AND-OR select over the 24 levels
+    always @(*) begin : select_ready
+        integer level;
+        ready_index = 24'd0;
+        ready_group = 1'b0;
+        ready_g = 3'd0;
+        for (level = 1; level <= 24; level = level + 1) begin
+            if (ready_level == level[4:0]) begin
+                ready_index = ready_index | level_next[level];
+                ready_group = ready_group | level_group_at[level];
+                ready_g = ready_g | level_group[level];
             end
         end
     end
@@ -356,18 +394,40 @@ module mtb_scheduler #(
             next_ready <= any_ready;
         end
         next_level <= ready_level;
-        next_index <= level_next[ready_level];
-        next_group <= level_group_at[ready_level];
-        next_g <= level_group[ready_level];
+        next_index <= ready_index;
+        next_group <= ready_group;
+        next_g <= ready_g;
     end
 
     wire        prep_idle = !prep_busy && !parent_valid;
     wire        prep_entries = free_seen >= 2'd2;
-    wire        prep_start = run && prep_idle && !row_wait && next_ready && credit_ok && prep_entries;
+
+    // A held row gives its context entry back and takes one again when a slot
+    // position claims it. Preparation and arming stand aside in the cycle of a
+    // claim and in the next, so the entry found free at the pick is still free
+    // when it is taken a cycle later. A held row longer than a chunk is also
+    // claimed at the end of a leaf, where it goes ahead of the next leaf.
+    wire                 long_claim;
+    wire [HELD_ROWS-1:0] held_claims = held_valid & held_unarmed
+                                     & ({HELD_ROWS{slot_behind}} | held_starve | {{(HELD_ROWS-1){1'b0}}, parent_urgent}
+                                        | (held_long & {HELD_ROWS{long_claim}}));
+    wire        held_claim = held_claims != {HELD_ROWS{1'b0}};
+    wire        prep_start = run && prep_idle && !row_wait && next_ready && credit_ok && prep_entries
+                          && !held_claim && !held_alloc;
 
     // A ready parent short of entries holds back new chains, which would
     // otherwise take every entry that the loop returns.
     wire prep_waiting = run && prep_idle && next_ready && !prep_entries;
+
+    // Groups whose rows join the tree at level 1
+    reg [6:0] group_level1;
+
+    always @(posedge clk) begin : level1_groups
+        integer g;
+        for (g = 0; g < 7; g = g + 1) begin
+            group_level1[g] <= !table_clear && cfg_group_valid[g] && (cfg_group_level[5 * g +: 5] == 5'd1);
+        end
+    end
 
     // Per-level readiness, one cycle ahead, and the group injected there
     genvar lv;
@@ -445,13 +505,19 @@ module mtb_scheduler #(
     // The slot record is copied a cycle early. The copy misses only a record
     // written at the same edge, and the slot then holds a job in its first
     // round or no job, so it is not finishing and the copy is not used.
+    //
+    // A leaf end is told by the slot's own leaf bit. The message table would
+    // not do, because a chain's entry is free from the pick of its last block
+    // and may hold a later message by the time the chain ends.
     reg [2:0] slot_kind_now;
     reg       slot_last_now;
+    reg       slot_leaf_now;
     reg [3:0] slot_msg_now;
 
     always @(posedge clk) begin
         slot_kind_now <= slot_kind[next_slot];
         slot_last_now <= slot_last[next_slot];
+        slot_leaf_now <= !table_clear && (slot_kind[next_slot] == JOB_CHAIN) && slot_node[next_slot];
         slot_msg_now <= next_msg;
     end
 
@@ -463,6 +529,26 @@ module mtb_scheduler #(
         cont_ok <= (slot_kind[next_slot] == JOB_CHAIN) && !slot_last[next_slot] && msg_ready[next_msg];
         cont_addr <= {msg_chunk[next_msg], msg_offset[next_msg]};
         cont_last <= (msg_issued[next_msg] + 8'd1) == msg_count[next_msg];
+    end
+
+    // Blocks of a group row that each slot position has run in the row's
+    // current visit, up to 63. The visit has run its quarter of the row once
+    // four times the count reaches the row's length (112 blocks at most). The
+    // flag is registered a cycle ahead for the position that decides next,
+    // whose count cannot change in that cycle. Rows of a level-1 group never
+    // finish a quarter, so they run whole.
+    reg  [5:0] row_visit [0:3];
+    reg        row_quarter_done;
+
+    wire [7:0] next_count = msg_count[next_msg];
+
+    always @(posedge clk) begin
+        if (table_clear) begin
+            row_quarter_done <= 1'b0;
+        end else begin
+            row_quarter_done <= msg_row[next_msg] && !group_level1[msg_grp[next_msg]] && (next_count > 8'd16)
+                             && ({row_visit[next_slot], 2'd0} >= next_count);
+        end
     end
 
     // Parked chain whose next block is in the buffer
@@ -484,12 +570,15 @@ module mtb_scheduler #(
     reg [3:0] resume_msg;
     reg [7:0] resume_addr;
     reg       resume_last;
+    reg       resume_row;
 
     always @(posedge clk) begin
         if (table_clear) begin
             resume_valid <= 1'b0;
+            resume_row <= 1'b0;
         end else begin
             resume_valid <= |resumable;
+            resume_row <= (|resumable) && msg_row[resume_pick];
         end
         resume_msg <= resume_pick;
         resume_addr <= {msg_chunk[resume_pick], msg_offset[resume_pick]};
@@ -507,24 +596,34 @@ module mtb_scheduler #(
     reg [3:0] new0_msg;
     reg       new0_last;
     reg       new0_long;
-    reg       new0_heavy;
+    reg       new0_row;
+    reg       new0_level1;
+    reg       new0_fits;
+    reg [3:0] new0_entry;
     reg       new1_ok;
     reg [3:0] new1_msg;
     reg       new1_last;
     reg       new1_long;
+    reg       new1_row;
 
     always @(posedge clk) begin
         if (table_clear) begin
             new0_ok <= 1'b0;
+            new0_level1 <= 1'b0;
             new1_ok <= 1'b0;
+            new1_row <= 1'b0;
         end else begin
             new0_ok <= (armed_count != 5'd0) && (msg_written[head0] != 8'd0);
+            new0_level1 <= (armed_count != 5'd0) && group_level1[msg_grp[head0]];
             new1_ok <= (armed_count >= 5'd2) && (msg_written[head1] != 8'd0);
+            new1_row <= (armed_count >= 5'd2) && msg_row[head1];
         end
         new0_msg <= head0;
         new0_last <= msg_count[head0] == 8'd1;
         new0_long <= msg_count[head0] > 8'd16;
-        new0_heavy <= msg_count[head0] > 8'd3;
+        new0_row <= msg_row[head0];
+        new0_fits <= ({msg_count[head0], 5'd0} + {2'd0, msg_count[head0], 3'd0}) < {2'd0, pace_count};
+        new0_entry <= msg_entry[head0];
         new1_msg <= head1;
         new1_last <= msg_count[head1] == 8'd1;
         new1_long <= msg_count[head1] > 8'd16;
@@ -592,31 +691,113 @@ module mtb_scheduler #(
 
     reg [2:0]  pick_prev;
     reg        pass_prev;
-    reg        held_valid;
-    reg [3:0]  held_msg;
-    reg        held_last;
-    reg [10:0] pace_count;
-    reg        parent_urgent;
-    reg        window_on;
+
+    reg        d1_write;
+    reg [2:0]  d1_pick;
+    reg [3:0]  d1_msg;
+    reg        d1_last;
+    reg        d1_group;
+    reg [3:0]  d1_left;
+    reg [3:0]  d1_right;
+    reg [3:0]  d1_row;
+    reg [4:0]  d1_queue;
+    reg [23:0] d1_index;
 
     wire       finishing = s1_in_valid && (s1_in_round == 4'd10);
     wire       slot_open = !s1_in_valid || finishing;
     wire       chain_more = finishing && (slot_kind_now == JOB_CHAIN) && !slot_last_now;
     wire       group_more = finishing && (slot_kind_now == JOB_GROUP_FIRST);
-    wire       resume_ok = resume_valid && (pick_prev != PICK_RESUME);
+    wire       resume_any = resume_valid && (pick_prev != PICK_RESUME);
     wire       new_popped = pick_prev == PICK_NEW;
-    // Group row passed by a leaf
-    // Once the loop is full, a group row of more than three blocks that is
-    // next in stream order is set aside for the leaf behind it. The held row
-    // then takes a slot that finds no leaf, like a parent, instead of delaying
-    // the next leaf by up to 640 cycles and with it the stagger of the chains.
-    // The pick pointer moves past both messages, and the cycle after a pass
-    // picks no new message, because the head registers are two messages late.
-    wire       new_pass = window_on && !new_popped && !pass_prev && !held_valid
-                       && new0_ok && new1_ok && !new0_long && new0_heavy && new1_long;
-    wire       new_due = !new_popped && ((pace_count == 11'd0) || (window_on && new0_ok && (new0_long || new_pass)));
-    wire       new_ok = (new_popped ? new1_ok : new0_ok) && !pass_prev && (window_on || new_due);
 
+    // Group row held aside
+    // Once the loop is full and the leaves are longer than one chunk, a group
+    // row that is next in stream order is held aside, so that it goes to a
+    // slot position that is short of filler instead of to whichever slot ends
+    // next. A row with a long leaf due right behind it is passed by that leaf
+    // in the same pick, otherwise it is set aside in a cycle in which no slot
+    // is open. The pick pointer moves past it, and the next cycle picks no new
+    // message, because the head registers are then a message late. Two rows
+    // can be held, so that a batch with two shorter groups can hold a row of
+    // each, and the older pickable one goes first.
+    //
+    // Rows of a level-1 group longer than a chunk are never held, and shorter
+    // ones only with leaves over 80 blocks. While such a row is held its
+    // parent cannot go, and the leaf digests under that parent stay in queue
+    // 0. With shorter leaves the queue fills before the row goes, and the
+    // next leaf stalls for a queue-0 entry.
+    wire       held_room = !held_valid[HELD_ROWS-1];
+    wire       row_holdable = new0_row && (!new0_long || (leaf_long && !new0_level1))
+                           && (!new0_level1 || leaf_over80);
+    wire       new_pass = window_on && !new_popped && !pass_prev && held_room
+                       && new0_ok && new1_ok && row_holdable && new1_long && !new1_row && !slot_behind;
+
+    // A long message is due in the window unless its slot position is short of
+    // filler. While the loop fills, a group row that is not due yet still goes
+    // if it ends before the next message is due, so that the four slots first
+    // become busy with four leaves.
+    wire       new_due = !new_popped && ((window_on && (new0_long || new_pass)) ? !slot_behind
+                                         : ((pace_count == 11'd0) || (!window_on && leaf_long && new0_row && new0_fits)));
+    wire       new_ok = (new_popped ? new1_ok : new0_ok) && !pass_prev && (window_on || new_due);
+    wire [HELD_ROWS-1:0] held_oks = held_valid & (~held_unarmed
+                                    | (held_claims & {HELD_ROWS{(ctx_free != {POOL{1'b0}}) && !held_alloc}}));
+    wire       held_ok = held_oks != {HELD_ROWS{1'b0}};
+
+    // Lowest pickable held row, and the first free place
+    reg [HELD_ROWS-1:0] held_sel;
+    reg [3:0]           held_sel_msg;
+    reg                 held_sel_last;
+    reg                 held_sel_long;
+    reg                 held_sel_unarmed;
+    reg [HELD_ROWS-1:0] held_into;
+
+    always @(*) begin : held_select
+        integer e;
+        held_sel = {HELD_ROWS{1'b0}};
+        held_sel_msg = 4'd0;
+        held_sel_last = 1'b0;
+        held_sel_long = 1'b0;
+        held_sel_unarmed = 1'b0;
+        held_into = {HELD_ROWS{1'b0}};
+        for (e = HELD_ROWS - 1; e >= 0; e = e - 1) begin
+            if (held_oks[e]) begin
+                held_sel = {HELD_ROWS{1'b0}};
+                held_sel[e] = 1'b1;
+            end
+            if (!held_valid[e]) begin
+                held_into = {HELD_ROWS{1'b0}};
+                held_into[e] = 1'b1;
+            end
+        end
+        for (e = 0; e < HELD_ROWS; e = e + 1) begin
+            if (held_sel[e]) begin
+                held_sel_msg = held_sel_msg | held_msg[e];
+                held_sel_last = held_sel_last | held_last[e];
+                held_sel_long = held_sel_long | held_long[e];
+                held_sel_unarmed = held_sel_unarmed | held_unarmed[e];
+            end
+        end
+    end
+
+    // Group rows longer than a chunk
+    // With long leaves such a row of a group at level 2 or more is held like a
+    // short one. It goes at the end of a leaf, ahead of the next leaf, and
+    // runs a quarter of its blocks in that visit. It then parks with its
+    // context entry as soon as a long leaf is due, and resumes only at a leaf
+    // end or while no new message is ready. Its slot position thus moves by a
+    // quarter row instead of a whole one.
+    wire       spread_on = window_on && leaf_long;
+    wire       leaf_end = finishing && (slot_kind_now == JOB_CHAIN) && slot_last_now && slot_leaf_now;
+    wire       row_yield = spread_on && chain_more && cont_ok && row_quarter_done
+                        && new_ok && new_due && !new_popped && new0_long && !new0_row;
+    wire       resume_first = spread_on && leaf_end && resume_any && resume_row;
+    wire       held_first = spread_on && leaf_end && held_ok && held_sel_long;
+    wire       resume_ok = resume_any && !(spread_on && resume_row && new_ok);
+
+    assign long_claim = spread_on && leaf_end;
+
+    // In the window a prepared parent also goes ahead of a due leaf while the
+    // next parent is ready, which frees the one preparation engine for it.
     reg [2:0] pick;
 
     always @(*) begin
@@ -624,25 +805,34 @@ module mtb_scheduler #(
             pick = PICK_NONE;
         end else if (group_more) begin
             pick = PICK_GROUP;
-        end else if (chain_more && cont_ok) begin
+        end else if (chain_more && cont_ok && !row_yield) begin
             pick = PICK_CONT;
-        end else if (parent_valid && (!new_due || parent_urgent)) begin
+        end else if (resume_first) begin
+            pick = PICK_RESUME;
+        end else if (held_first) begin
+            pick = PICK_HELD;
+        end else if (parent_valid && (!new_due || parent_urgent || (window_on && next_ready))) begin
             pick = PICK_PARENT;
         end else if (resume_ok) begin
             pick = PICK_RESUME;
-        end else if (new_ok) begin
+        end else if (new_ok && new_due) begin
             pick = PICK_NEW;
-        end else if (held_valid) begin
+        end else if (held_ok) begin
             pick = PICK_HELD;
         end else if (parent_valid) begin
             pick = PICK_PARENT;
+        end else if (new_ok) begin
+            pick = PICK_NEW;
         end else begin
             pick = PICK_NONE;
         end
     end
 
-    wire park = run && chain_more && !cont_ok;
+    wire park = run && chain_more && (!cont_ok || row_yield);
     wire pick_message = (pick == PICK_CONT) || (pick == PICK_RESUME) || (pick == PICK_NEW) || (pick == PICK_HELD);
+    wire row_set_aside = window_on && leaf_long && !new_popped && !pass_prev && held_room
+                      && new0_ok && row_holdable && !slot_open;
+    wire row_hold = ((pick == PICK_NEW) && new_pass) || row_set_aside;
 
     reg [3:0] pick_msg;
     reg [7:0] pick_addr;
@@ -661,9 +851,9 @@ module mtb_scheduler #(
                 pick_last = resume_last;
             end
             PICK_HELD: begin
-                pick_msg = held_msg;
-                pick_addr = {msg_chunk[held_msg], 4'd0};
-                pick_last = held_last;
+                pick_msg = held_sel_msg;
+                pick_addr = {msg_chunk[held_sel_msg], 4'd0};
+                pick_last = held_sel_last;
             end
             default: begin
                 pick_msg = (new_popped || new_pass) ? new1_msg : new0_msg;
@@ -673,16 +863,31 @@ module mtb_scheduler #(
         endcase
     end
 
-    // Chain stagger
+    wire pick_row = msg_row[pick_msg];
+
+    always @(posedge clk) begin : visit_update
+        integer i;
+        if (table_clear) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                row_visit[i] <= 6'd0;
+            end
+        end else if (pick_message && pick_row && (pick == PICK_CONT)) begin
+            row_visit[phase] <= row_visit[phase] + {5'd0, row_visit[phase] != 6'd63};
+        end else if (pick_message && pick_row) begin
+            row_visit[phase] <= 6'd1;
+        end else if (slot_open) begin
+            row_visit[phase] <= 6'd0;
+        end
+    end
+
+    // Pace of new messages
     // A new message is due ten cycles per block after the longest message
     // started before it, so that four long chains end a quarter of a chain
     // apart. Chains that end together stall, because the buffer cannot hold
-    // the next message of each. Until all four slots have been busy a
-    // message waits until it is due. After that a message of more than one
-    // chunk is always due, so a chain that ends hands its slot straight to
-    // the next leaf and the stagger is kept, and parents fill only the slots
-    // that find no leaf in the buffer. A shorter message never waits either,
-    // but a parent takes the slot first while the message would be early.
+    // the next message of each. Until all four slots have been busy a message
+    // waits until it is due. After that a shorter message never waits for a
+    // slot that nothing else takes, but a parent or the held row goes first
+    // while the message would be early.
     wire [10:0] pace_message = {msg_count[d1_msg], 3'd0} + {2'd0, msg_count[d1_msg], 1'b0};
     wire [10:0] pace_left = (pace_count != 11'd0) ? pace_count - 11'd1 : 11'd0;
 
@@ -696,43 +901,69 @@ module mtb_scheduler #(
         end
     end
 
-    // Decision register
-    reg        d1_write;
-    reg [2:0]  d1_pick;
-    reg [3:0]  d1_msg;
-    reg        d1_last;
-    reg        d1_group;
-    reg [3:0]  d1_left;
-    reg [3:0]  d1_right;
-    reg [3:0]  d1_row;
-    reg [4:0]  d1_queue;
-    reg [23:0] d1_index;
+    // Filler per slot position
+    // In the window a slot position runs a long leaf, some filler (parents,
+    // group blocks, rows and short leaves) and its next leaf, so its leaf
+    // starts move by the filler it takes. The positions keep their stagger
+    // only if each takes the same share. We count the filler compressions of
+    // each position, and one whose count is below the mean prefers filler to
+    // the next long leaf. All four counts drop together once each is above
+    // one, and a count stops at 63. A pick is counted two cycles after it is
+    // made, to keep the message length off the counters' input path.
+    reg  [5:0] filler_count [0:3];
+    reg        filler_all;
+    reg        filler_take;
+    reg  [1:0] filler_slot;
 
+    wire [1:0] d1_slot = phase - 2'd1;
+    wire       d1_short = msg_count[d1_msg] <= 8'd16;
+    wire       d1_filler = (d1_pick == PICK_PARENT) || (d1_pick == PICK_GROUP)
+                        || (((d1_pick == PICK_CONT) || (d1_pick == PICK_RESUME) || (d1_pick == PICK_NEW)) && d1_short);
+    wire [7:0] filler_sum = {2'd0, filler_count[0]} + {2'd0, filler_count[1]}
+                          + {2'd0, filler_count[2]} + {2'd0, filler_count[3]};
+
+    always @(posedge clk) begin : filler_update
+        integer i;
+        if (table_clear || !window_on) begin
+            for (i = 0; i < 4; i = i + 1) begin
+                filler_count[i] <= 6'd0;
+            end
+            filler_all <= 1'b0;
+            filler_take <= 1'b0;
+            slot_behind <= 1'b0;
+        end else begin
+            filler_take <= d1_filler;
+            for (i = 0; i < 4; i = i + 1) begin
+                filler_count[i] <= filler_count[i]
+                                 + {5'd0, filler_take && (filler_slot == i[1:0]) && (filler_count[i] != 6'd63)}
+                                 - {5'd0, filler_all};
+            end
+            filler_all <= (filler_count[0] > 6'd1) && (filler_count[1] > 6'd1)
+                       && (filler_count[2] > 6'd1) && (filler_count[3] > 6'd1);
+            slot_behind <= {filler_count[next_slot], 2'd0} < filler_sum;
+        end
+        filler_slot <= d1_slot;
+    end
+
+    // Decision register
     always @(posedge clk) begin
         if (table_clear) begin
             pick_prev <= PICK_NONE;
             pass_prev <= 1'b0;
-            held_valid <= 1'b0;
+            held_alloc <= 1'b0;
             d1_write <= 1'b0;
             d1_pick <= PICK_NONE;
             rd_req <= 1'b0;
             issue_free <= 1'b0;
         end else begin
             pick_prev <= pick;
-            pass_prev <= (pick == PICK_NEW) && new_pass;
-            if ((pick == PICK_NEW) && new_pass) begin
-                held_valid <= 1'b1;
-            end else if (pick == PICK_HELD) begin
-                held_valid <= 1'b0;
-            end
+            pass_prev <= row_hold;
+            held_alloc <= (pick == PICK_HELD) && held_sel_unarmed;
+
             d1_write <= run && slot_open;
             d1_pick <= (pick == PICK_HELD) ? PICK_NEW : pick;
             rd_req <= pick_message;
             issue_free <= pick_message && pick_last;
-        end
-        if ((pick == PICK_NEW) && new_pass) begin
-            held_msg <= new0_msg;
-            held_last <= new0_last;
         end
         rd_addr <= pick_addr;
         issue_free_chunk <= pick_addr[7:4];
@@ -755,13 +986,65 @@ module mtb_scheduler #(
         end
     end
 
+    // Held rows
+    // A row is added behind the last one held. A picked row leaves, and the
+    // rows behind it move up by one. A held row of more than one block has no
+    // context entry. A slot position short of filler claims it, and so does
+    // any position once a pass has found nothing else to do. While the next
+    // message waits for a queue entry, which may wait for a held row's digest,
+    // only the oldest row is claimed, because the parent that frees the queue
+    // entry needs two free entries.
+    always @(posedge clk) begin : held_update
+        integer e;
+        reg [HELD_ROWS-1:0] starve;
+        reg [HELD_ROWS-1:0] below;
+        starve = held_valid & held_unarmed & (held_starve | {HELD_ROWS{run && slot_open && (pick == PICK_NONE)}});
+        below = {HELD_ROWS{1'b0}};
+        for (e = 1; e < HELD_ROWS; e = e + 1) begin
+            below[e] = below[e-1] | held_sel[e-1];
+        end
+        if (table_clear) begin
+            held_valid <= {HELD_ROWS{1'b0}};
+            held_starve <= {HELD_ROWS{1'b0}};
+            held_unarmed <= {HELD_ROWS{1'b0}};
+            held_long <= {HELD_ROWS{1'b0}};
+        end else if (row_hold) begin
+            held_valid <= held_valid | held_into;
+            held_starve <= starve & ~held_into;
+        end else if (pick == PICK_HELD) begin
+            for (e = 0; e < HELD_ROWS; e = e + 1) begin
+                if (below[e] || held_sel[e]) begin
+                    held_valid[e] <= (e < HELD_ROWS - 1) ? held_valid[(e + 1) % HELD_ROWS] : 1'b0;
+                    held_starve[e] <= (e < HELD_ROWS - 1) ? starve[(e + 1) % HELD_ROWS] : 1'b0;
+                    held_msg[e] <= held_msg[(e + 1) % HELD_ROWS];
+                    held_last[e] <= held_last[(e + 1) % HELD_ROWS];
+                    held_long[e] <= held_long[(e + 1) % HELD_ROWS];
+                    held_unarmed[e] <= held_unarmed[(e + 1) % HELD_ROWS];
+                end else begin
+                    held_starve[e] <= starve[e];
+                end
+            end
+        end else begin
+            held_starve <= starve;
+        end
+        for (e = 0; e < HELD_ROWS; e = e + 1) begin
+            if (!table_clear && row_hold && held_into[e]) begin
+                held_msg[e] <= new0_msg;
+                held_last[e] <= new0_last;
+                held_long[e] <= new0_long;
+                held_unarmed[e] <= !new0_last;
+            end
+        end
+    end
+
     // -------------------------------------------------------------------------
     // Issue record, built in the cycle after the decision
     // -------------------------------------------------------------------------
 
     wire [13:0] block_end = {msg_issued[d1_msg], 6'd0};
     wire [13:0] message_t = (block_end < msg_length[d1_msg]) ? block_end : msg_length[d1_msg];
-    wire        message_scratch = msg_entry[d1_msg] == SCRATCH;
+    wire [3:0]  d1_entry = held_alloc ? alloc0 : msg_entry[d1_msg];
+    wire        message_scratch = d1_entry == SCRATCH;
 
     reg        b_valid;
     reg        b_cont;
@@ -817,8 +1100,8 @@ module mtb_scheduler #(
                 b_block = 1'b1;
                 b_t = {2'd0, message_t};
                 b_final = d1_last;
-                b_entry = msg_entry[d1_msg];
-                b_r0 = msg_entry[d1_msg];
+                b_entry = d1_entry;
+                b_r0 = d1_entry;
                 b_leaf = !msg_row[d1_msg];
                 b_kind = JOB_CHAIN;
                 b_queue = msg_row[d1_msg] ? 5'd25 + {2'd0, msg_grp[d1_msg]} : 5'd0;
@@ -1031,13 +1314,24 @@ module mtb_scheduler #(
     reg       arm_queue_free;
     reg       arm_chain;
 
+    wire       arm_entry_ok = !arm_chain || ((free_seen != 2'd0) && (!prep_waiting || (armed_count == 5'd0)));
+    wire       arm_fire = run
+                       && !prep_start
+                       && !held_claim
+                       && !held_alloc
+                       && arm_valid
+                       && !arm_fired
+                       && arm_queue_free
+                       && (!arm_leaf || credit_ok)
+                       && arm_entry_ok;
+
     always @(posedge clk) begin
         if (table_clear) begin
             arm_valid <= 1'b0;
             arm_fired <= 1'b0;
             parent_urgent <= 1'b0;
         end else begin
-            arm_valid <= (order_arm != order_tail) && (armed_count + {4'd0, held_valid} < 5'd2);
+            arm_valid <= (order_arm != order_tail) && (armed_count + {4'd0, held_valid[0]} < 5'd2);
             arm_fired <= arm_fire;
             // The next message waits for a queue entry that a parent frees
             parent_urgent <= arm_valid && !arm_queue_free;
@@ -1048,15 +1342,6 @@ module mtb_scheduler #(
         arm_queue_free <= !lq_unsent[arm_next_bit] && !lq_unread[arm_next_bit];
         arm_chain <= msg_count[arm_next] != 8'd1;
     end
-
-    wire       arm_entry_ok = !arm_chain || ((free_seen != 2'd0) && (!prep_waiting || (armed_count == 5'd0)));
-    wire       arm_fire = run
-                       && !prep_start
-                       && arm_valid
-                       && !arm_fired
-                       && arm_queue_free
-                       && (!arm_leaf || credit_ok)
-                       && arm_entry_ok;
 
     // -------------------------------------------------------------------------
     // Message table updates
@@ -1085,10 +1370,18 @@ module mtb_scheduler #(
             order_recv <= 5'd0;
             order_arm <= 5'd0;
             order_pick <= 5'd0;
+            leaf_long <= 1'b0;
+            leaf_over80 <= 1'b0;
         end else begin
             if (msg_start) begin
                 order[order_tail[3:0]] <= new_entry;
                 order_tail <= order_tail + 5'd1;
+            end
+            if (msg_start && !msg_group_row && (msg_blocks > 8'd16)) begin
+                leaf_long <= 1'b1;
+            end
+            if (msg_start && !msg_group_row && (msg_blocks > 8'd80)) begin
+                leaf_over80 <= 1'b1;
             end
             if (blk_written && recv_written == recv_count) begin
                 order_recv <= order_recv + 5'd1;
@@ -1098,6 +1391,8 @@ module mtb_scheduler #(
             end
             if (pick == PICK_NEW) begin
                 order_pick <= order_pick + (new_pass ? 5'd2 : 5'd1);
+            end else if (row_set_aside) begin
+                order_pick <= order_pick + 5'd1;
             end
 
             for (i = 0; i < 16; i = i + 1) begin
@@ -1120,6 +1415,9 @@ module mtb_scheduler #(
                 end
                 if (arm_fire && arm_msg == i[3:0]) begin
                     msg_entry[i] <= arm_chain ? alloc0 : SCRATCH;
+                end
+                if (held_alloc && d1_msg == i[3:0]) begin
+                    msg_entry[i] <= alloc0;
                 end
                 if (pick_message && pick_msg == i[3:0]) begin
                     msg_issued[i] <= msg_issued[i] + 8'd1;
@@ -1182,6 +1480,12 @@ module mtb_scheduler #(
                 end
                 if (arm_fire && arm_chain && alloc0 == i[3:0]) begin
                     ctx_free[i] <= 1'b0;
+                end
+                if (held_alloc && alloc0 == i[3:0]) begin
+                    ctx_free[i] <= 1'b0;
+                end
+                if (row_hold && !new0_last && new0_entry == i[3:0]) begin
+                    ctx_free[i] <= 1'b1;
                 end
                 if (issue_load && d3_release1 && ctx_ra1 == i[3:0]) begin
                     ctx_free[i] <= 1'b1;

@@ -1,6 +1,7 @@
-# Sign-off configuration of caribou_mtb (flat hard macro)
+# Sign-off configuration of release 1.0 of caribou_mtb (flat hard macro). Its sources are
+# rebuilt from the tree, and make writes their design description.
 include = "signoff/caribou_mtb.limits.toml"
-design = "design.json"
+design = "build/rel10/design.json"
 
 [files]
 synth = "build/synth/caribou_mtb.v"

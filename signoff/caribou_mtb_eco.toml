@@ -1,6 +1,6 @@
 # Sign-off configuration of release 1.1: the rate fix carried into release 1.0's routed
 # database as a functional ECO, under the same locked limits. make writes the design
-# description of the patched copy; eco/frozen_except.toml lists the cells that the ECO
+# description of its rebuilt sources; eco/frozen_except.toml lists the cells that the ECO
 # removed or moved.
 include = ["signoff/caribou_mtb.limits.toml", "eco/frozen_except.toml"]
 design = "build/eco/design.json"

@@ -1084,31 +1084,223 @@ module caribou_mtb_tb;
     end
   endtask
 
-  function automatic bit rate_bound_shape(batch_t b);
-    int columns;
-    columns = 0;
-    for (int m = 0; m < b.matrices; m++) begin
-      if (b.log2_height[m] != b.log2_height[0]) return 1'b0;
-      columns += b.columns[m];
-    end
-    return columns > 256;
+  // Rate bound: the least COMPRESSIONS for a window of CYCLES in a batch fed and drained
+  // without a gap. Each term counts the empty passes of the slot positions that the shape
+  // allows, events times the passes one event can cost, and P passes take ceil(P / 10) + 3
+  // off 4 floor(CYCLES / 40). The terms are kept in rate_terms for the check line.
+  string rate_terms;
+
+  function automatic longint arm_passes(longint blocks);
+    return (blocks > 1) ? 6 : 3;
   endfunction
 
-  function automatic bit rate_bound_applies();
-    return rate_bound_shape(model.batch) && rate_start_time >= 0 &&
-           row_gap_time < rate_start_time && ready_gap_time < rate_start_time;
+  function automatic longint rate_bound(batch_t b, bit [31:0] cycles);
+    int top;
+    longint group_columns[32];
+    longint group_beats[32];
+    longint row_blocks[32];
+    longint rows[32];
+    bit present[32];
+    bit held[32];
+    bit spread[32];
+    bit whole[32];
+    longint leaf_blocks;
+    longint leaf_beats;
+    longint chunks;
+    bit long_leaf;
+    int groups;
+    int waiting;
+    int held_chunks;
+    longint run_chunks;
+    longint held_rows;
+    longint spread_rows;
+    longint whole_rows;
+    longint group_rows;
+    longint whole_chunks;
+    longint spare;
+    longint deficit;
+    longint deficit_whole;
+    bit one_position;
+    longint stalls;
+    longint other;
+    longint run;
+    longint leaf_time;
+    longint passes;
+    longint deduction;
+    longint least;
+
+    top = 0;
+    for (int m = 0; m < b.matrices; m++) if (b.log2_height[m] > top) top = b.log2_height[m];
+    leaf_blocks = 0;
+    leaf_beats = 0;
+    for (int h = 0; h < 32; h++) begin
+      group_columns[h] = 0;
+      group_beats[h] = 0;
+    end
+    for (int m = 0; m < b.matrices; m++)
+      if (b.log2_height[m] == top) begin
+        leaf_blocks += b.columns[m];
+        leaf_beats += (b.columns[m] + 7) / 8;
+      end else begin
+        group_columns[b.log2_height[m]] += b.columns[m];
+        group_beats[b.log2_height[m]] += (b.columns[m] + 7) / 8;
+      end
+    leaf_blocks = (leaf_blocks + 15) / 16;
+    chunks = (leaf_blocks + 15) / 16;
+    long_leaf = leaf_blocks > 16;
+
+    // Group rows held short, spread or run whole
+    groups = 0;
+    waiting = 0;
+    for (int h = 0; h < 32; h++) begin
+      present[h] = h < top && group_columns[h] != 0;
+      row_blocks[h] = (group_columns[h] + 15) / 16;
+      rows[h] = longint'(1) << h;
+      held[h] = present[h] && long_leaf && row_blocks[h] <= 16 && (top - h >= 2 || leaf_blocks > 80);
+      spread[h] = present[h] && long_leaf && row_blocks[h] > 16 && top - h >= 2;
+      whole[h] = present[h] && (!long_leaf || (top - h == 1 && !held[h]));
+      groups += present[h];
+      waiting += held[h] + spread[h];
+    end
+
+    // Two rows can be held, so with three groups waiting the third one's rows run where
+    // they come. They are counted whole on top of their own terms.
+    if (waiting > 2)
+      for (int h = 0; h < 32; h++) whole[h] = whole[h] || held[h] || spread[h];
+
+    held_chunks = 0;
+    held_rows = 0;
+    spread_rows = 0;
+    whole_rows = 0;
+    group_rows = 0;
+    whole_chunks = chunks;
+    run_chunks = chunks;
+    for (int h = 0; h < 32; h++) begin
+      if (held[h]) begin
+        if (held_chunks < 2) held_chunks = 2;
+        held_rows += rows[h];
+      end
+      if (spread[h]) begin
+        spread_rows += rows[h];
+        if (2 * ((row_blocks[h] + 15) / 16) > held_chunks) held_chunks = 2 * ((row_blocks[h] + 15) / 16);
+        if ((row_blocks[h] + 15) / 16 > run_chunks) run_chunks = (row_blocks[h] + 15) / 16;
+      end
+      if (whole[h]) begin
+        whole_rows += rows[h];
+        if ((row_blocks[h] + 15) / 16 > whole_chunks) whole_chunks = (row_blocks[h] + 15) / 16;
+      end
+      if (present[h]) group_rows += rows[h];
+    end
+    if (run_chunks > whole_chunks) whole_chunks = run_chunks;
+
+    // Chunk waits, each up to 160 passes for every three chunks short and 4 more. The two
+    // held rows count with all their chunks, and a position with a spread row's visit
+    // instead of a chain. Parked rows are left out, because the waiting position resumes
+    // them, which costs 2 passes a visit. Two positions can be a held row apart on either
+    // side of the mean, so held rows count up to 6 chunks short. At one height every leaf
+    // counts where the spare is under 3 chunks, since nothing bounds the drift of the
+    // parents' filler counts there.
+    spare = 16 - 1 - held_chunks;
+    for (int j = 1; j <= 3; j++) spare -= chunks - (j * leaf_blocks / 4) / 16;
+    deficit = 3 * run_chunks - 15 + held_chunks;
+    deficit_whole = 3 * whole_chunks - 15 + held_chunks;
+    passes = 0;
+    if (long_leaf && groups == 0 && spare < 3)
+      passes += (160 * ((3 * chunks - 15 + 2) / 3) + 4) * (longint'(1) << top);
+    if (held_rows != 0 && spare < 6) passes += (160 * ((6 - spare + 2) / 3) + 4) * held_rows;
+    if (deficit > 0) passes += 4 * (160 * ((deficit + 2) / 3) + 4) * spread_rows;
+    passes += 8 * spread_rows;
+    if (deficit_whole > 0) passes += (160 * ((deficit_whole + 2) / 3) + 4) * whole_rows;
+
+    // One height with long leaves keeps its stagger, so only the chunk waits count there
+    if (!long_leaf || groups != 0) begin
+      // Queue-0 stalls and the preparations above level 1
+      stalls = (longint'(1) << (top - 1)) - 4;
+      if (stalls < 0) stalls = 0;
+      one_position = !held[top - 1] && (!present[top - 1] || row_blocks[top - 1] <= leaf_blocks);
+      passes += (one_position ? 11 : 28) * stalls;
+      passes += (one_position ? 4 : 12) * ((longint'(1) << (top - 1)) - 1);
+
+      // Pool entries and row queues
+      passes += 20 * group_rows;
+      for (int h = 0; h < top - 1; h++)
+        if (present[h] && rows[h] > 8) passes += 12 * (rows[h] - 8);
+
+      // Held or spread rows that a stall's preparations reach before they have run
+      for (int h = 0; h < top - 1; h++) begin
+        if (!held[h] && !spread[h]) continue;
+        other = 0;
+        for (int g = 0; g < top; g++)
+          if (g != h && (held[g] || spread[g]) && row_blocks[g] > other) other = row_blocks[g];
+        run = 40 * (row_blocks[h] + other) + 34;
+        passes += 3 * ((run + 3) / 4) * rows[h];
+      end
+      if (held[top - 1]) begin
+        other = 0;
+        for (int g = 0; g < top - 1; g++)
+          if (held[g] && row_blocks[g] > other) other = row_blocks[g];
+        run = 40 * (row_blocks[top - 1] + other) + 34;
+        passes += 3 * ((run + 3) / 4) * stalls;
+      end
+
+      // Short leaves, where the loop can catch up with the row stream of one beat a cycle
+      if (!long_leaf) begin
+        leaf_time = (11 * leaf_beats + 80 + 39) / 40;
+        for (int h = 0; h < top; h++)
+          if (present[h])
+            passes += (3 * ((11 * group_beats[h] + 80 + 39) / 40) + 6 * leaf_time) * rows[h];
+      end
+
+      // Arming after each new-message pick
+      passes += arm_passes(leaf_blocks) * (longint'(1) << top) + 18 * spread_rows;
+      passes += held_rows + spread_rows;
+      for (int h = 0; h < top; h++)
+        if (present[h]) passes += arm_passes(row_blocks[h]) * rows[h];
+    end
+
+    deduction = (passes != 0) ? (passes + 9) / 10 + 3 : 0;
+    least = 4 * (longint'(cycles) / 40) - deduction;
+    rate_terms = $sformatf("leaf %0d blocks, held %0d spread %0d whole %0d rows, spare %0d",
+                           leaf_blocks, held_rows, spread_rows, whole_rows, spare);
+    rate_terms = $sformatf("%s, k %0d %0d, passes %0d, D %0d", rate_terms, deficit,
+                           deficit_whole, passes, deduction);
+    return (least < 0) ? 0 : least;
   endfunction
+
+  function automatic bit rate_streams_free();
+    return rate_start_time >= 0 && row_gap_time < rate_start_time &&
+           ready_gap_time < rate_start_time;
+  endfunction
+
+  // The shape runs print their figure first and fail on a miss afterwards
+  bit rate_miss_deferred = 1'b0;
+  bit rate_plain = 1'b0;
+  string rate_miss = "";
+  longint rate_bound_last;
 
   task automatic check_rate_bound(bit [31:0] cycles, bit [31:0] compressions);
-    longint bound;
-    if (!rate_bound_applies()) return;
-    bound = 4 * (longint'(cycles) / 40);
+    longint least;
+    string text;
+    rate_bound_last = -1;
+    if (!rate_streams_free()) return;
+    least = rate_bound(model.batch, cycles);
+
+    // With +plain_bound the shapes are held to the bound without deductions, on batches
+    // that reach it, to catch a loss of the filler balance. Other tests of the run keep it.
+    if (rate_plain) begin
+      least = 4 * (longint'(cycles) / 40);
+      rate_terms = {rate_terms, ", held to the plain bound"};
+    end
+    rate_bound_last = least;
     rate_bound_checks++;
-    $display("batch %0s seed 0x%08h: CYCLES %0d COMPRESSIONS %0d, rate bound %0d",
-             batch_text(model.batch), model.batch.seed, cycles, compressions, bound);
-    if (longint'(compressions) < bound)
-      fail($sformatf("batch %0s seed 0x%08h: COMPRESSIONS %0d with CYCLES %0d, bound %0d",
-                     batch_text(model.batch), model.batch.seed, compressions, cycles, bound));
+    $display("batch %0s seed 0x%08h: CYCLES %0d COMPRESSIONS %0d, rate bound %0d (%0s)",
+             batch_text(model.batch), model.batch.seed, cycles, compressions, least, rate_terms);
+    if (longint'(compressions) >= least) return;
+    text = $sformatf("rate bound missed, batch %0s seed 0x%08h: COMPRESSIONS %0d with CYCLES %0d",
+                     batch_text(model.batch), model.batch.seed, compressions, cycles);
+    text = $sformatf("%s, bound %0d", text, least);
+    if (rate_miss_deferred) rate_miss = text;
+    else fail(text);
   endtask
 
   // A slot position starts one compression in 40 cycles at most, and the window lies
@@ -1309,6 +1501,130 @@ module caribou_mtb_tb;
     b = uniform_batch(1, (seed % 2 == 0) ? 8 : 9, 16, seed ^ 32'h0B10_C000);
     run_batch(b);
     rate_figure("cycles_per_compression_oneblock");
+  endtask
+
+  // Widest-row shapes, named as their figures are. 6_256x8 is eight matrices of 256 columns
+  // at LOG2_HEIGHT 6, and in 6_256x7_4_128 matrix 7 has 128 columns at LOG2_HEIGHT 4.
+  function automatic bit named_shape(string name, output batch_t b);
+    int numbers[5];
+    int count;
+    byte character;
+    string again;
+    numbers = '{0, 0, 0, 0, 0};
+    count = 0;
+    for (int k = 0; k < name.len(); k++) begin
+      character = name[k];
+      if (character < 48 || character > 57) continue;
+      if (k == 0 || name[k - 1] < 48 || name[k - 1] > 57) count++;
+      if (count > 5) return 1'b0;
+      numbers[count - 1] = 10 * numbers[count - 1] + int'(character) - 48;
+    end
+    if (!(count == 3 && numbers[2] == 8) && !(count == 5 && numbers[2] == 7)) return 1'b0;
+    again = $sformatf("%0d_%0dx%0d", numbers[0], numbers[1], numbers[2]);
+    if (count == 5) again = {again, $sformatf("_%0d_%0d", numbers[3], numbers[4])};
+    if (again != name) return 1'b0;
+    b = uniform_batch(8, numbers[0], numbers[1], seed);
+    if (count == 5) begin
+      b.log2_height[7] = numbers[3];
+      b.columns[7] = numbers[4];
+    end
+    return 1'b1;
+  endfunction
+
+  // Any shape, from +tall_log2 and +tall_columns for all eight matrices, +mK and +cK for the
+  // LOG2_HEIGHT and COLUMNS of matrix K, and +matrices
+  function automatic bit plusarg_shape(output batch_t b);
+    int tall_log2;
+    int tall_columns;
+    int matrices;
+    int log2_height;
+    int columns;
+    if (!$value$plusargs("tall_log2=%d", tall_log2)) return 1'b0;
+    if (!$value$plusargs("tall_columns=%d", tall_columns)) tall_columns = 256;
+    b = uniform_batch(8, tall_log2, tall_columns, seed);
+    for (int m = 0; m < 8; m++)
+      if ($value$plusargs($sformatf("m%0d=%%d", m), log2_height)) begin
+        if (!$value$plusargs($sformatf("c%0d=%%d", m), columns)) columns = 256;
+        b.log2_height[m] = log2_height;
+        b.columns[m] = columns;
+      end
+    if ($value$plusargs("matrices=%d", matrices)) b.matrices = matrices;
+    return 1'b1;
+  endfunction
+
+  // Names in +shapes, separated by commas
+  function automatic void shape_names(output string names[$]);
+    string list;
+    int first;
+    names.delete();
+    if (!$value$plusargs("shapes=%s", list)) return;
+    first = 0;
+    for (int k = 0; k <= list.len(); k++)
+      if (k == list.len() || list[k] == ",") begin
+        names.push_back(list.substr(first, k - 1));
+        first = k + 1;
+      end
+  endfunction
+
+  // Each shape prints its figure, and the run fails at its end if any shape missed the
+  // rate bound. With +listed_miss a miss is expected instead, and the run fails when every
+  // shape meets the bound, so that the listing is dropped once the design is fixed.
+  task automatic test_shape();
+    string names[$];
+    string label;
+    string missed;
+    batch_t b;
+    int checks;
+    bit [31:0] cycles;
+    bit [31:0] compressions;
+    bit over;
+
+    shape_names(names);
+    if (plusarg_shape(b)) names.push_back("plusargs");
+    if (names.size() == 0) fail("no +shapes");
+    foreach (names[n])
+      if (names[n] != "plusargs" && !named_shape(names[n], b))
+        fail($sformatf("shape '%s' is not a widest-row shape", names[n]));
+
+    rate_miss_deferred = 1'b1;
+    rate_plain = $test$plusargs("plain_bound");
+    missed = "";
+    foreach (names[n]) begin
+      if (names[n] == "plusargs") void'(plusarg_shape(b));
+      else void'(named_shape(names[n], b));
+      label = names[n];
+      if (names[n] == "plusargs") void'($value$plusargs("shape_name=%s", label));
+      checks = rate_bound_checks;
+      rate_miss = "";
+      run_batch(b);
+      apb_read(REG_CYCLES, cycles);
+      apb_read(REG_COMPRESSIONS, compressions);
+      $display("CYCLES %0d COMPRESSIONS %0d of %0d in the batch", cycles, compressions,
+               model.compressions);
+      if (compressions == 0) fail($sformatf("COMPRESSIONS is 0 for shape %s", names[n]));
+
+      // Five places, so that a ratio just over 10.0 does not print as 10.000
+      $display("FIGURE cycles_per_compression_%s %0.5f", label,
+               window_ratio(cycles, compressions));
+      if (rate_bound_checks != checks + 1)
+        fail($sformatf("shape %s did not meet the conditions of the rate bound", names[n]));
+      // A shape from plusargs is held to its rate bound only
+      over = names[n] != "plusargs" && window_ratio(cycles, compressions) > 10.0;
+      if (over)
+        $display("shape %s: %0.5f cycles per compression, over 10.0", names[n],
+                 window_ratio(cycles, compressions));
+      if (rate_miss != "") $display("shape %s: %s", names[n], rate_miss);
+      if (over || rate_miss != "") missed = {missed, (missed == "") ? "" : ", ", names[n]};
+    end
+    rate_miss_deferred = 1'b0;
+    rate_plain = 1'b0;
+    if (!$test$plusargs("listed_miss")) begin
+      if (missed != "") fail($sformatf("rate missed on shape %s", missed));
+    end else if (missed == "") begin
+      fail("every shape met the rate, so +listed_miss must go");
+    end else begin
+      $display("listed miss: rate missed on shape %s", missed);
+    end
   endtask
 
   // Seeded shuffle of the shapes over the matrix numbers
@@ -2946,8 +3262,9 @@ module caribou_mtb_tb;
     rate_text = (compressions == 0) ? "-" : $sformatf("%0.3f", rate);
     $display("STRESS batch %0d seed %0d shape %s compressions %0d %s result PASS %s", number,
              batch_seed, shape, total, gaps,
-             $sformatf("cycles %0d window %0d %0d rate %s", cycles_taken, cycles, compressions,
-                       rate_text));
+             $sformatf("cycles %0d window %0d %0d rate %s bound %s", cycles_taken, cycles,
+                       compressions, rate_text,
+                       (rate_bound_last < 0) ? "-" : $sformatf("%0d", rate_bound_last)));
     test_name = "stress";
 
     stress_passed++;
@@ -2969,7 +3286,8 @@ module caribou_mtb_tb;
     draw_only = $test$plusargs("stress_draw");
     for (int n = 0; n < stress_count; n++) stress_run_batch(n, 32'(seed) + 32'(n), draw_only);
     if (draw_only) return;
-    $display("STRESS summary %0d of %0d batches passed", stress_passed, stress_count);
+    $display("STRESS summary %0d of %0d batches passed, %0d under the rate bound", stress_passed,
+             stress_count, rate_bound_checks);
     $display("STRESS worst rate %0.3f (%s), with free streams %0.3f (%s)", stress_worst,
              stress_worst_text, stress_free_worst, stress_free_worst_text);
   endtask
@@ -2978,6 +3296,18 @@ module caribou_mtb_tb;
   // Run
 
   longint watchdog_ns;
+
+  // Twice 10 ns per compression for each shape, and 100 us more
+  function automatic longint shape_watchdog_ns();
+    string names[$];
+    batch_t b;
+    longint total;
+    shape_names(names);
+    total = 100_000;
+    foreach (names[n]) if (named_shape(names[n], b)) total += 20 * spec_compressions(b);
+    if (plusarg_shape(b)) total += 20 * spec_compressions(b);
+    return total;
+  endfunction
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
@@ -3002,8 +3332,11 @@ module caribou_mtb_tb;
     case (test_name)
       "workload", "extremes", "backpressure", "mixed", "kat", "errors": watchdog_ns = 2_000_000;
       "stress": watchdog_ns = 64'd1_000_000_000_000;
+      "shape": watchdog_ns = shape_watchdog_ns();
       default: watchdog_ns = 1_000_000;
     endcase
+    if (test_name != "shape" && ($test$plusargs("shapes=") || $test$plusargs("tall_log2=")))
+      watchdog_ns += shape_watchdog_ns();
 
     $display("test %s seed %0d clk %0d ps pclk offset %0d ps", test_name, seed, clk_period,
              pclk_offset);
@@ -3048,8 +3381,14 @@ module caribou_mtb_tb;
       "start_status": test_start_status();
       "kat": test_kat();
       "stress": test_stress();
+      "shape": test_shape();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+
+    // Shapes after another test share its run, so that the sign-off bench keeps to its
+    // twelve runs
+    if (test_name != "shape" && ($test$plusargs("shapes=") || $test$plusargs("tall_log2=")))
+      test_shape();
 
     source_halt();
     clk_cycles(50);

@@ -40,10 +40,6 @@ module periph_packer_tb;
   wire          pk_rows_done;
 
   wire          alloc_req;
-  wire          alloc_first;
-  wire [3:0]    alloc_owner;
-  wire          writing_valid;
-  wire [3:0]    writing_id;
   wire          alloc_gnt;
   wire [3:0]    alloc_chunk;
   wire          link_we;
@@ -65,8 +61,7 @@ module periph_packer_tb;
 
   mtb_block_buffer buffer (
     .clk(clk), .rst_n(rst_n), .clear(batch_clear),
-    .alloc_req(alloc_req), .alloc_first(alloc_first), .alloc_owner(alloc_owner),
-    .writing_valid(writing_valid), .writing_id(writing_id), .alloc_gnt(alloc_gnt), .alloc_chunk(alloc_chunk),
+    .alloc_req(alloc_req), .alloc_gnt(alloc_gnt), .alloc_chunk(alloc_chunk),
     .link_we(link_we), .link_from(link_from), .link_to(link_to),
     .link_rd_chunk(link_rd_chunk), .link_rd_next(link_rd_next),
     .wr_req(wr_req), .wr_addr(wr_addr), .wr_data(wr_data), .wr_gnt(wr_gnt),
@@ -211,13 +206,17 @@ module periph_packer_tb;
     end
   end
 
-  // Scheduler model: takes message and block events, reads every block back
-  message_t by_id[16];
-  int       id_blocks[16];
-  int       id_written[16];
-  int       id_read[16];
-  int       id_chunk[16];
-  bit       id_open[16];
+  // Scheduler model: takes message and block events, reads every block back.
+  // Messages are kept in a ring by arrival, as a first chunk can start a new
+  // message while an older message of that first chunk is still being read.
+  message_t by_id[32];
+  int       id_blocks[32];
+  int       id_written[32];
+  int       id_read[32];
+  int       id_chunk[32];
+  int       id_first[32];
+  bit       id_open[32];
+  int       writing_id = 0;
   int       message_count = 0;
   int       block_count = 0;
   int       read_order[$];
@@ -312,24 +311,26 @@ module periph_packer_tb;
           fail($sformatf("message %0d: got group_row %0d group %0d index %0d len %0d blocks %0d, expected %0d %0d %0d %0d %0d",
                          message_count, msg_group_row, msg_group, msg_index, msg_len, msg_blocks,
                          msg.group_row, msg.group, msg.index, 4 * msg.words, (msg.words + 15) / 16));
-        if (id_open[msg_id]) fail($sformatf("message id %0d reused while open", msg_id));
-        by_id[msg_id] = msg;
-        id_blocks[msg_id] = (msg.words + 15) / 16;
-        id_written[msg_id] = 0;
-        id_read[msg_id] = 0;
-        id_chunk[msg_id] = msg_id;
-        id_open[msg_id] = 1;
+        writing_id = message_count % 32;
+        if (id_open[writing_id]) fail("more than 32 messages open");
+        by_id[writing_id] = msg;
+        id_blocks[writing_id] = (msg.words + 15) / 16;
+        id_written[writing_id] = 0;
+        id_read[writing_id] = 0;
+        id_chunk[writing_id] = msg_id;
+        id_first[writing_id] = msg_id;
+        id_open[writing_id] = 1;
         message_count++;
       end
     end
 
     if (rst_n && blk_written) begin
-      if (!id_open[blk_msg]) begin
-        fail($sformatf("block of unknown message %0d", blk_msg));
+      if (!id_open[writing_id] || blk_msg != 4'(id_first[writing_id])) begin
+        fail($sformatf("block of message %0d, which is not the one written", blk_msg));
       end else begin
-        id_written[blk_msg]++;
-        if (id_written[blk_msg] > id_blocks[blk_msg]) fail("too many blocks in a message");
-        read_order.push_back(blk_msg);
+        id_written[writing_id]++;
+        if (id_written[writing_id] > id_blocks[writing_id]) fail("too many blocks in a message");
+        read_order.push_back(writing_id);
       end
     end
 
@@ -348,7 +349,7 @@ module periph_packer_tb;
     @(posedge clk);
     batch_clear <= 1'b0;
     repeat (3) @(posedge clk);
-    for (int i = 0; i < 16; i++) id_open[i] = 0;
+    for (int i = 0; i < 32; i++) id_open[i] = 0;
     read_order.delete();
   endtask
 
