@@ -142,17 +142,17 @@ equivalence-place: equivalence-synth $(BUILD)/equivalence_place/passed
 # bound. The flow parts place release 1.0 and prove it equal to its RTL, since release
 # 1.2's own proof of its synthesized netlist has no answer yet (run record 13). The
 # older releases' rebuilt sources are held to their checksums, and every configuration
-# to the lock.
+# to the lock and its design check.
 ci-flow: check-place equivalence-synth equivalence-place
 
 early: $(PLACED).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/early --early $(PLACED).def
 
-SIGNOFF_CI_CHECKS ?= lock
+SIGNOFF_CI_CHECKS ?= lock,design
 signoff-ci: $(REL10_DIR)/design.json
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/ci --only $(SIGNOFF_CI_CHECKS)
 
-ECO_SIGNOFF_CI_CHECKS ?= lock
+ECO_SIGNOFF_CI_CHECKS ?= lock,design
 eco-signoff-ci: $(ECO_DIR)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_ci --only $(ECO_SIGNOFF_CI_CHECKS)
 
