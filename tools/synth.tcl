@@ -64,7 +64,19 @@ read_constraints
 # 1.3% more cells and 0.2% more area.
 set_timing_derate -late -cell_delay 1.10
 
+# Clock gates for register enables
+# SYNTH_CLOCK_GATING gives the fewest register bits that share an enable to get a
+# gate. The gates come with their test enable tied low, which the layout's scan swap
+# moves onto scan_en. The hints let the equivalence check follow the gated registers.
+set gating_bits [expr {[info exists ::env(SYNTH_CLOCK_GATING)] ? $::env(SYNTH_CLOCK_GATING) : ""}]
+if {$gating_bits ne ""} {
+    set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits $gating_bits
+}
+
 synthesize -stages $out/stages
+if {$gating_bits ne ""} {
+    write_hints $out/stages
+}
 
 # Netlist and reference
 write_netlist $out/$::env(SYNTH_TOP).v

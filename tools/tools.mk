@@ -11,12 +11,16 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $
 # Synthesis
 # A constraint that synthesis cannot apply is only a warning (SDC-002), so the log
 # is searched for it.
-SYNTH_SETTINGS = top=$(TOP) threads=$(THREADS) sdc=$(SDC_FUNC) platform=$(PLATFORM_DIR)
+# SYNTH_CLOCK_GATING, when set, is the fewest register bits that get a clock gate.
+SYNTH_CLOCK_GATING ?=
+SYNTH_SETTINGS = top=$(TOP) threads=$(THREADS) sdc=$(SDC_FUNC) platform=$(PLATFORM_DIR) \
+	$(if $(SYNTH_CLOCK_GATING),clock_gating=$(SYNTH_CLOCK_GATING))
 define synthesize
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC="$(SDC_FUNC)" \
 	SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	! grep -h 'SDC-002' $(SYNTH_DIR)/synth.log
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
@@ -24,10 +28,13 @@ define synthesize
 endef
 
 # Layout: $(1) is the stage script in flow/, run in a fresh session
-LAYOUT_SETTINGS = threads=$(THREADS) sdc=$(SDC_FUNC) platform=$(PLATFORM_DIR)
+# LAYOUT_ENV holds NAME=VALUE settings of a release for the layout stages, reports and
+# checks, which pass them on to the scripts.
+LAYOUT_ENV ?=
+LAYOUT_SETTINGS = threads=$(THREADS) sdc=$(SDC_FUNC) platform=$(PLATFORM_DIR) $(LAYOUT_ENV)
 define layout_stage
 	mkdir -p $(LAYOUT_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	$(LAYOUT_ENV) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	FLOW_SDC=$(SDC_FUNC) FLOW_THREADS=$(THREADS) \
 	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null \
 		|| { tail -20 $(LAYOUT_DIR)/$(1).log; exit 1; }
@@ -35,7 +42,7 @@ endef
 
 # Report script on a layout database: $(1) script, $(2) database, $(3) SPEF, $(4) log
 define layout_report
-	REPORT_DB=$(2) REPORT_SPEF=$(3) HOLD_DB=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+	$(LAYOUT_ENV) REPORT_DB=$(2) REPORT_SPEF=$(3) HOLD_DB=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
 	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(4) $(1) > /dev/null \
 		|| { tail -20 $(4); exit 1; }
 endef
@@ -44,7 +51,7 @@ endef
 # timing gaps too. A constraint that names nothing shows only as a warning of the
 # timer, so its log is searched.
 define layout_check
-	CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_TIMING=$(4) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+	$(LAYOUT_ENV) CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_TIMING=$(4) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
 	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(3) scripts/check_layout.tcl > /dev/null \
 		|| { grep -h -E "check_layout|ERROR" $(3); exit 1; }
 	! grep -h -E '^\[(ERROR|WARNING) (STA|ORD|ODB)-[0-9]+\].*(not found|no matches|matches nothing|does nothing)' $(3)
@@ -54,7 +61,7 @@ endef
 # Clock tree of a routed database: $(1) database, $(2) SDC, $(3) log, $(4) 1 to fail
 # on sinks that see no clock
 define clock_tree_check
-	CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_UNCLOCKED=$(4) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
+	$(LAYOUT_ENV) CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_UNCLOCKED=$(4) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \
 	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(3) scripts/check_clock_tree.tcl > /dev/null \
 		|| { grep -h -E "check_clock_tree|ERROR" $(3); exit 1; }
 	grep -h 'check_clock_tree:' $(3)
@@ -90,7 +97,12 @@ define equiv_run
 endef
 
 # Synthesized netlist against the RTL: $(1) folder, $(2) reference of the
-# synthesis run, $(3) netlist, $(4) its inner stages as hints
+# synthesis run, $(3) netlist, $(4) its inner stages as hints. Keys that the hints
+# name as needed (clock_gates: as_enables after clock gating) join the job. Where the
+# RTL gives x, such as a read past the end of an array, EQUIV_GOLDEN_X=dont_care lets
+# the netlist hold any value there; free asks for one value that fits every x.
+EQUIV_GOLDEN_X ?= free
+EQUIV_RTL_SETTINGS = golden_x=$(EQUIV_GOLDEN_X)
 # Inputs of each job besides the netlists, for the content stamps
 EQUIV_RTL_INPUTS = tools/eqcheck_rtl.yaml.in tools/tools.mk
 EQUIV_LAYOUT_INPUTS = tools/eqcheck_layout.yaml.in tools/tools.mk
@@ -102,7 +114,10 @@ define equiv_rtl
 	cp $(2).boxes $(1)/in/reference.v.boxes
 	cp $(3) $(1)/in/netlist.v
 	cp -r $(4) $(1)/in/stages
-	$(call equiv_run,$(1),tools/eqcheck_rtl.yaml.in,)
+	sed -n 's/^# the job needs //p' $(1)/in/stages/hints.lec > $(1)/in/keys.yaml
+	sed -e '/^hints:/r $(1)/in/keys.yaml' -e 's/^golden_x: .*/golden_x: $(EQUIV_GOLDEN_X)/' \
+		tools/eqcheck_rtl.yaml.in > $(1)/in/job.yaml.in
+	$(call equiv_run,$(1),$(1)/in/job.yaml.in,)
 endef
 
 # Layout netlist against the synthesized one, register by register, with scan
