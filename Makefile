@@ -89,6 +89,7 @@ include flow/own_checks.mk
 include flow/functional_eco.mk
 include flow/handoff.mk
 include flow/release_1_2.mk
+include flow/release_1_3.mk
 
 # Checks of the placed database
 # Functional mode is checked whole. Shift is read for constraints that name
@@ -115,7 +116,7 @@ picture: $(LAYOUT_DIR)/placed.png
 
 # Equivalence of the synthesized netlist with the RTL
 $(STAMPS)/equivalence_synth: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(EQUIV_RTL_INPUTS),$(THREADS))
+	$(call stamp,$(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(EQUIV_RTL_INPUTS),$(THREADS) $(EQUIV_RTL_SETTINGS))
 
 $(BUILD)/equivalence_synth/passed: $(STAMPS)/equivalence_synth
 	$(call equiv_rtl,$(BUILD)/equivalence_synth,$(SYNTH_DIR)/reference.v,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
@@ -138,11 +139,11 @@ $(BUILD)/equivalence_place/passed: $(STAMPS)/equivalence_place
 equivalence-place: equivalence-synth $(BUILD)/equivalence_place/passed
 
 # Continuous integration
-# The newest release gets the sign-off command's checks that need no layout and its rate
-# bound. The flow parts place release 1.0 and prove it equal to its RTL, since release
-# 1.2's own proof of its synthesized netlist has no answer yet (run record 13). The
-# older releases' rebuilt sources are held to their checksums, and every configuration
-# to the lock and its design check.
+# The newest release, 1.3, gets the sign-off command's checks that need no layout, its
+# flow through placement with the placed checks and both proofs (flow/release_1_3.mk),
+# and the early sign-off of its placed DEF. The rate bound checks the testbench. The
+# older releases' rebuilt sources are held to their checksums, and their configurations
+# to the lock and the design check. ci-flow and early do the same for release 1.0.
 ci-flow: check-place equivalence-synth equivalence-place
 
 early: $(PLACED).odb
@@ -157,17 +158,31 @@ eco-signoff-ci: $(ECO_DIR)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_ci --only $(ECO_SIGNOFF_CI_CHECKS)
 
 # Rebuilt sources of the older releases against their checksums
-RELEASE_SOURCES = 1.0:$(REL10_SOURCE) 1.1:$(ECO_SOURCE)
-release-sources: $(REL10_SOURCE)/applied $(ECO_SOURCE)/applied
+RELEASE_SOURCES = 1.0:$(REL10_SOURCE) 1.1:$(ECO_SOURCE) 1.2:$(REL12_SOURCE)
+release-sources: $(REL10_SOURCE)/applied $(ECO_SOURCE)/applied $(REL12_SOURCE)/applied
 	python3 scripts/release_sources.py check --list eco/release_sources.sha256 $(RELEASE_SOURCES)
+
+# The rate bound on every batch of the model search, and the testbench's bound against the
+# model's on each
+rate-bound: private BENCH_FILES :=
+rate-bound: private RTL_FILES :=
+rate-bound: private BENCH_INCLUDES :=
+rate-bound: private BENCH_TOP := rate_harness
+rate-bound:
+	python3 model/rate_bound.py check --csv model/search_1_2.csv
+	python3 scripts/rate_bound_harness.py --testbench tb/caribou_mtb_tb.sv \
+		--csv model/search_1_2.csv --out $(BUILD)/rate_bound \
+		--simulate "$(STRESS_SIMULATE)" $(RATE_BOUND_FLAGS)
+.PHONY: rate-bound
 
 # The parts run in three lanes side by side, each with a log of its own, which is
 # printed when all have ended. Every part runs even when an earlier one fails, and any
 # failure fails the target.
-CI_LANES ?= "rel12-signoff-ci" "ci-flow early" "release-1.2-rate-bound release-sources signoff-ci eco-signoff-ci"
+CI_LANES ?= "rel13-signoff-ci" "release-1.3-ci-flow release-1.3-early" \
+	"rate-bound release-sources signoff-ci eco-signoff-ci rel12-signoff-ci"
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci-flow eco-signoff-ci release-sources
-ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json
+ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json $(REL12_DIR)/design.json
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	lane=0; for parts in $(CI_LANES); do \
@@ -190,7 +205,8 @@ ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json
 # Whole sign-off of the releases; the configurations name the files under build/.
 # Release 1.0 is its own layout with its own checks. Release 1.1 is the functional ECO
 # on that layout, with its own checks, its equivalence proofs and the hand-off views.
-# Release 1.2 is a layout of its own again, by release 1.0's flow (flow/release_1_2.mk).
+# Releases 1.2 and 1.3 are layouts of their own again, by release 1.0's flow
+# (flow/release_1_2.mk, flow/release_1_3.mk).
 # Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 # Sign-off's cores can differ from THREADS, which the layout's result depends on
@@ -211,7 +227,7 @@ signoff-1.1: functional-eco-signoff-inputs
 	exit $$status
 
 # The newest release, with the databases it starts from
-signoff: signoff-1.2
+signoff: signoff-1.3
 
 # Release: the same with the release bars, which also hold the figures to those that
 # runs/signoff.csv records. A run of its own writes that file first:

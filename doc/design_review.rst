@@ -597,6 +597,58 @@ worked examples, the spare table and the conversions of latencies to passes.
      - Corrected.
      - none (document)
 
+A review of release 1.3's power plan (section Power, and the sentences it changed in
+Clocks, resets and modes, Clock tree and Memory clocks) looked for faults at limits and
+mode changes: scan shift, reset and abort, the gated memory clocks against their lead and
+hold, the gates' enable timing, glitches, reads of a disabled bank and the figures. It gave
+rows Z1 to Z4. It found nothing in scan shift, reset and abort, glitches and crossings, or
+reads of a disabled bank: read data is used only in the cycle after a read, which the gate
+clocks, and nothing reads the level queue write data outside a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - Section Memory clocks still put each bank's own clock pin on a leaf and its lead
+       buffer beside that pin. Followed as written, the four block buffer banks would take
+       their clock from a level-3 net past their gates, which would then drive nothing, and
+       8.7 mW of the saving would be lost.
+     - minor
+     - The gate takes the bank's place: it hangs on a leaf or on the bank's own lead
+       buffer, and the stage stops unless each bank's clock pin is driven by its own gate.
+     - clock-tree stage, power run of run record 14
+   * - Z2
+     - The 45 ps cap on a bank's lead ignored the gate's own delay *d*. The bank now clocks
+       *d* after the gate's pin, so a direct register-to-bank path needs 44 + 1.05 *d* of
+       lead at the gate, over the cap for *d* of 10 ps, and a level queue bank that needed
+       no lead can need one.
+     - minor
+     - The lead is measured at the bank's clock pin, through the gate, and capped there.
+     - hold at the bank inputs, run record 14
+   * - Z3
+     - The plan did not say where the level queue write data is zeroed. At the banks it would
+       save nothing, since the 409 repair buffers upstream would still toggle; before the
+       fork to the context file write port it would store zero chaining values (block 6 of
+       the 400-byte example would finish from zero).
+     - minor
+     - The zero is applied in the scheduler on the queue's branch alone
+       (``lq_wr_data``), and the context file still takes the loop's digest.
+     - bench (kat and workload on RTL and netlists), power run of run record 14
+   * - Z4
+     - The savings were partly not derived: the memory gates give 19.4 mW, not 19.5, before
+       their own clock power, and the 8 to 10 mW of the gates that synthesis adds came from
+       counts, without the gates' own power. Without it the goal rested on a 1.3 mW margin.
+     - minor
+     - The figure for the added gates is the timer's what-if (10.1 mW on the flops' clock
+       pins) less about 1 mW for 600 gates, an estimate, and the layout's power run decides.
+     - power run of run record 14
+
 Not reviewed
 ============
 

@@ -1092,7 +1092,9 @@ The modes are functional and scan shift. In shift, ``scan_en`` is 1 and both clo
 100 MHz. Every flop is a scan flop, and every reset is synchronous. Each domain's reset
 input passes a two-flop reset synchronizer (``mtb_reset_sync``) that asserts and deasserts
 on its own clock, so the clock must run during reset. Every clock gate is an
-``ICGx2_ASAP7_75t_L`` behind ``mtb_clock_gate`` with its test enable on ``scan_en``. The
+``ICGx2_ASAP7_75t_L`` with its test enable on ``scan_en``: the context file's and the
+memories' gates stand behind ``mtb_clock_gate``, and in release 1.3 synthesis adds the
+gates of the other registers (section Power). The
 pclk flops have their own scan chain (chain 15), so no chain crosses a clock. Fifteen clk
 chains of 1,064 or 1,065 flops and the pclk chain of 493 shift in about 10.7 us (release
 1.2, run 19).
@@ -1198,7 +1200,10 @@ loop in the south-east quarter, not under the pin, so the tree's tap stands at t
 of all clk sinks (about 129, 85 um) and a placed trunk of about 88 um on M7, with M6 jogs
 and double-width, double-spaced wires, carries the clock there from the pin. The tree
 builder takes over at the tap. The tree targets 300 ps, which leaves 50 ps for routing and
-extraction, and skew at the port registers is held to what sign-off allows. pclk drives
+extraction, and skew at the port registers is held to what sign-off allows. From release
+1.3 the builder may use LVT buffers alone and the tap buffer is an SLVT cell: with the
+builder's own choice of RVT buffers, release 1.2's largest insertion delay was 361.1 ps at
+SS with the late derate, and the same layout rebuilt this way gave 278.8 ps. pclk drives
 only the APB block and the pclk side of the crossings, a few hundred flops near the north
 edge, and gets a small tree of its own.
 
@@ -1209,6 +1214,12 @@ The SRAM clock pins hang on the register tree, not on a separate macro tree, whi
 clock them 150 ps or more before the registers. The tree builder first gives each memory
 a leaf of its own (the clock-tree stage stops with an error if a memory is clocked from
 anywhere else), and a memory whose inputs need it is then moved ahead of its registers.
+From release 1.3 each memory sits behind its own clock gate (section Power), and the gate
+takes the memory's place: the gate's clock pin hangs on the leaf, and a lead moves that
+pin. The builder puts one buffer between a gate and its memory, since the gate alone gave
+the memory's clock pin about 120 ps of slew, and the stage walks through that buffer to
+the gate. Hold and the lead are still read at the memory's own pins, through the gate, so
+the gate's delay counts against the lead (design review Z2).
 
 A memory input needs 50 ps of hold at every corner (typical-only model, an estimate). A
 register on the same leaf launches with about 22 ps of clock-to-output at FF into a short
@@ -1251,6 +1262,70 @@ routed layout, hold slack moved by less than 6 ps on 99% of shift paths and by l
 13 ps on 99% of other register paths, and each later stage repairs what the earlier one
 left. The extracted hold of the routed layout was within 1 ps of sign-off's in run 05.
 
+
+Power
+=====
+
+Power is judged on the bench's ``+test=workload +seed=1`` run, whole, at TT with the
+extracted layout. Release 1.2 drew 82.4 mW there (run 19). Of that, 18.0 mW is the fixed
+figure that sign-off adds for the memories (2.0 mW for each 256x128 bank and 2.5 mW for
+each 64x256 bank, the figures that the specification gives for IR drop), and the design
+cannot change it. The other 64.4 mW comes from Liberty. Summed by unit
+(``scripts/power_by_unit.py`` on sign-off's instance table of run 19):
+
+=====================================  ========  ==========
+Unit                                   mW        Share
+=====================================  ========  ==========
+compression loop                       19.1      23%
+block buffer banks (Liberty)           11.4      14%
+level queue banks (Liberty)            11.3      14%
+memory figure added by sign-off        18.0      22%
+clock tree buffers                     7.2       9%
+scheduler                              4.8       6%
+row packer                             4.4       5%
+repair buffers other than hold         4.2       5%
+everything else                        2.0       2%
+=====================================  ========  ==========
+
+The memories' Liberty charges 1.345 pJ on each edge of their clock pin whether the bank
+is enabled or not, so each bank costs 2.69 mW of clock power at 1 GHz. The block buffer
+banks are enabled in 19% of the workload's cycles and the level queue banks in under
+0.4%. Of the 16,462 flops only the context file's 2,048 sit behind clock gates. Every
+other load enable is a multiplexer in front of a flop that is clocked in every cycle,
+and 9,459 flops change in fewer than one cycle in ten. The 256-bit digest that the loop
+finishes goes to the four level queue banks in every cycle, and 409 repair buffers on
+those wires toggle at half the clock rate, while a bank takes a digest in 0.24% of cycles.
+
+Release 1.3 makes four changes, each off in the earlier releases' builds:
+
+* Each SRAM wrapper has its own clock gate, enabled by the bank's chip enable, with its
+  test enable on ``scan_en``. A bank acts only on a rising edge with its chip enable high
+  and holds its read data otherwise, so nothing changes at its pins. Predicted saving
+  19.4 mW, less the gates' own few microwatts.
+* The level queue write data is zero in every cycle without a write. The scheduler
+  applies the zero on the queue's branch alone (``lq_wr_data``), so the context file
+  still takes the loop's digest, and the wires and buffers to the banks stay still. A
+  bank samples the data only on a write. Predicted saving 2.2 mW.
+* Synthesis turns the load enables of registers into clock gates (``ICGx2_ASAP7_75t_L``)
+  for every set of 8 bits or more that shares an enable, and drops their multiplexers: in
+  a trial on release 1.2's RTL about 600 gates over 8,000 bits, and 9,400 fewer cells.
+  Synthesis ties their test enable low, and the layout flow puts it on ``scan_en`` when it
+  swaps in the scan flops. The timer's what-if with the gated flops' clock pins at their
+  enables' duty gave 10.1 mW, less about 1 mW for the gates themselves, so about 9 mW, an
+  estimate.
+* The clock tree is built from LVT buffers below an SLVT tap buffer (section Clock tree).
+
+The total predicted is about 52 mW against the 62.0 mW goal.
+
+A gated bank's clock reaches the bank through its gate, which stands beside the bank's
+clock pin and takes the bank's place on the register tree. The lead that a bank gets for
+the hold of its inputs (section Memory clocks) moves the gate's clock pin up the tree, and
+the hold is still read at the bank's inputs. The chip enable must reach the gate's enable
+before the gate's clock edge, which comes up to 45 ps ahead of the registers. In release
+1.2 the chip enables had at least 193 ps of setup slack at SS, and the read paths from the
+banks at least 137 ps, which lose the gate's delay. The gates that synthesis adds close
+on the registers' own load enables, and a synchronous reset opens a gate as it reloads the
+registers behind it. In shift every gate is open.
 
 Budgets
 =======

@@ -39,12 +39,15 @@ set tap_y [expr {$sum_y / $sinks / $dbu}]
 # Trunk from the north pin to the tap
 # The entry buffer stands just inside the core below the pin. Its output runs
 # straight down on M7 to the tap buffer, which drives the root of the tree.
+# CLOCK_TAP_CELL can name another tap buffer. The entry buffer keeps its cell, since
+# the floorplan comparison holds it to release 1.0's.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
 set entry_y [expr {$core_top - 2.0}]
 
-set tap_buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net clk \
+set tap_cell [env_or CLOCK_TAP_CELL BUFx24_ASAP7_75t_L]
+set tap_buffer [insert_buffer -buffer_cell $tap_cell -net clk \
     -location [list $tap_x $tap_y] -buffer_name clock_tap -net_name clock_tree_root]
 set entry_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk \
     -location [list $pin_x $entry_y] -buffer_name clock_entry -net_name clock_trunk]
@@ -62,27 +65,69 @@ assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 # Register tree and pclk tree
 # The builder keeps the placed trunk and starts below the tap buffer. The skew
 # bound keeps the port registers within 30 ps of their mean arrival.
-clock_tree_synthesis -max_skew 50
+# CLOCK_BUFFERS, a list parted by commas, limits the builder to those buffers. With
+# its own pick of RVT cells, release 1.2's tree reached 361 ps at SS with the late
+# derate, and an LVT tree under an SLVT tap brought it to 279 ps.
+set clock_buffers [split [env_or CLOCK_BUFFERS ""] ,]
+if {[llength $clock_buffers]} {
+    clock_tree_synthesis -max_skew 50 -buf_list $clock_buffers
+} else {
+    clock_tree_synthesis -max_skew 50
+}
 detailed_placement
 
 # Memories on the register tree
 # The builder gives each memory a leaf of its own within the register tree. A memory
-# behind any other driver would mean a tree of its own, which is stopped here.
+# behind a clock gate of its own hangs there by the gate's clock pin instead, and the
+# pin that hangs on the leaf is the one that a lead below moves. The builder puts a
+# buffer between such a gate and its memory, since the gate alone gave the memory's
+# clock pin 120 ps of slew. A memory behind any other driver would mean a tree of its
+# own, which is stopped here.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Clock pin of the gate in front of a pin, through at most one buffer, where each
+# drives that pin alone; else ""
+proc own_gate {pin} {
+    foreach step {buffer gate} {
+        set net [$pin getNet]
+        set driver [net_driver $net]
+        if {$driver eq "" || [llength [$net getITerms]] != 2} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst findITerm CLK]
+        }
+        set pin [$inst findITerm A]
+        if {$pin eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 set memories {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set driver ""
-    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
+    set hung [$inst findITerm clk]
+    set gate_clock [own_gate $hung]
+    if {$gate_clock ne ""} {
+        set hung $gate_clock
     }
-    if {$driver eq "" || ![string match clkbuf_leaf_*_[$root_net getName] [$driver getName]]} {
+    set driver [net_driver [$hung getNet]]
+    if {$driver eq "" || ![string match clkbuf_leaf_*_[$root_net getName] [[$driver getInst] getName]]} {
         error "[$inst getName] is not clocked from a leaf of the register tree"
     }
-    lappend memories $inst
+    lappend memories [list $inst $hung]
 }
 
 # Memory clock branches
@@ -93,21 +138,13 @@ foreach inst [$block getInsts] {
 # buffer of its own from a point higher up the register tree, early enough for that
 # input and by at most memory_clock_lead. The target allows for these wires being
 # estimates: with 5 ps, two banks that stayed on their leaves took 320 hold buffers
-# once routed.
+# once routed. Behind a gate of its own the buffer drives the gate's clock pin, and
+# the lead and hold are still read at the memory's own pins.
 source [file join $flow_dir corners.tcl]
 set memory_clock_lead 45.0
 set memory_hold_target 20.0
 set memory_clock_reach 50.0
 estimate_parasitics -placement
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
 
 proc fast_arrival {pin_name} {
     return [get_property [get_pins $pin_name] arrival_min_rise]
@@ -125,9 +162,10 @@ proc worst_hold {pins} {
 }
 
 set branch 0
-foreach inst $memories {
+foreach memory $memories {
+    lassign $memory inst clock_pin
     set name [$inst getName]
-    set clock_pin [$inst findITerm clk]
+    set clock_pin_name [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName]
     set leaf_net [$clock_pin getNet]
     set leaf_master [[[net_driver $leaf_net] getInst] getMaster]
     set inputs [get_pins -quiet [list $name/wd_in* $name/addr_in* $name/we_in $name/ce_in]]
@@ -172,7 +210,7 @@ foreach inst $memories {
         $clock_pin disconnect
         $clock_pin connect [lindex $points 0]
         set buffer [insert_buffer -buffer_cell [$leaf_master getName] -net [[lindex $points 0] getName] \
-            -load_pins [get_pins $name/clk] -location [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]] \
+            -load_pins [get_pins $clock_pin_name] -location [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]] \
             -buffer_name memory_clock_buffer_$branch -net_name memory_clock_$branch]
         set buffer_inst [$block findInst [get_full_name $buffer]]
         set buffer_input [$buffer_inst findITerm A]
@@ -212,11 +250,11 @@ foreach inst $memories {
         }
         estimate_parasitics -placement
     }
-    puts [format "memory clock: %s from %s, worst input hold %.1f ps on its leaf, lead %.1f ps wanted, %.1f ps given" \
-        $name [$chosen getName] $leaf_hold $lead [expr {$leaf_arrival - $chosen_arrival}]]
+    puts [format "memory clock: %s from %s at %s, worst input hold %.1f ps on its leaf, lead %.1f ps wanted, %.1f ps given" \
+        $name [$chosen getName] $clock_pin_name $leaf_hold $lead [expr {$leaf_arrival - $chosen_arrival}]]
 }
-foreach inst $memories {
-    set name [$inst getName]
+foreach memory $memories {
+    set name [[lindex $memory 0] getName]
     set inputs [get_pins -quiet [list $name/wd_in* $name/addr_in* $name/we_in $name/ce_in]]
     puts [format "memory clock: %s worst input hold %.1f ps, FF arrival %.1f ps" $name [worst_hold $inputs] [fast_arrival $name/clk]]
 }

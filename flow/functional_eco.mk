@@ -1,8 +1,8 @@
 # Functional ECO on the routed database of release 1.0, included by the Makefile
 
 # Release 1.1's RTL and tests are rebuilt in a copy under $(ECO_DIR) from the tree,
-# with release 1.2's patch taken back (flow/releases.mk). Release 1.1 is its own patch
-# (eco/rate_fix.patch) on release 1.0's.
+# with the later releases' patches taken back (flow/releases.mk). Release 1.1 is its own
+# patch (eco/rate_fix.patch) on release 1.0's.
 ECO_DIR := $(BUILD)/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_BENCH := eco/rate_fix_bench.json
@@ -14,7 +14,7 @@ ECO_FINAL := $(ECO_LAYOUT_DIR)/final
 ECO_CHAINS := $(ECO_LAYOUT_DIR)/scan_chains.txt
 ECO_THREADS ?= 4
 
-$(eval $(call release_source,$(ECO_DIR),$(PATCH_1_2)))
+$(eval $(call release_source,$(ECO_DIR),$(PATCH_1_3) $(PATCH_1_2)))
 
 # Synthesis of the patched copy, with the release's script and constraints
 $(STAMPS)/eco_synth: $(ECO_SOURCE)/applied FORCE

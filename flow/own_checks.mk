@@ -31,3 +31,28 @@ $(OWN_DIR)/reset_x/passed: $(STAMPS)/reset_x
 scan-shift: $(OWN_DIR)/scan_shift/passed
 reset-x: $(OWN_DIR)/reset_x/passed
 own-checks: scan-shift reset-x
+
+# Core reset and packer error in a batch with held or spread rows
+# The testbench cuts only batches without held or spread rows, so each run cuts one by
+# force once the rows are there (tests/own/scheduler_clear_force.sv), and the monitor
+# bound into the scheduler checks that the clear leaves every register idle and that
+# nothing of the cut batch issues after it. It fails a run whose clear met no such row.
+SCHEDULER_CLEAR_HELD := +test=shape +seed=1 +tall_log2=7 +matrices=8 +m6=6 +c6=40 +m7=6 +c7=40 +shape_name=held1
+SCHEDULER_CLEAR_SPREAD := +test=shape +seed=1 +tall_log2=8 +matrices=8 +m0=8 +c0=256 +m1=8 +c1=256 +m2=8 +c2=256 \
+	+m3=8 +c3=256 +m4=8 +c4=256 +m5=8 +c5=16 +m6=6 +c6=256 +m7=6 +c7=256 +shape_name=x5
+SCHEDULER_CLEAR_DIR := $(BUILD)/scheduler_clear
+
+scheduler-clear: private RTL_FILES := $(SOURCE_FILES)
+scheduler-clear: private BENCH_FILES += tests/own/scheduler_clear_monitor.sv tests/own/scheduler_clear_force.sv
+scheduler-clear:
+	mkdir -p $(SCHEDULER_CLEAR_DIR)
+	for clear in core_reset packer_error; do \
+		for rows in held spread; do \
+			shape="$(SCHEDULER_CLEAR_HELD)"; test $$rows = held || shape="$(SCHEDULER_CLEAR_SPREAD)"; \
+			log=$(SCHEDULER_CLEAR_DIR)/$${clear}_$$rows.log; \
+			$(call simulate,$$shape +clear_case=$$clear +clear_rows=$$rows +force_clear=$$clear +force_rows=$$rows) \
+				> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+			grep -h '^scheduler_clear: .* rows .*, cleared' $$log; \
+		done; \
+	done
+.PHONY: scheduler-clear

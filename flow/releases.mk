@@ -5,6 +5,7 @@
 # tests/ by taking the later patches back, newest first.
 PATCH_1_1 := eco/rate_fix.patch
 PATCH_1_2 := eco/spread_pool.patch
+PATCH_1_3 := eco/power_gating.patch
 
 # Copy of the tree with patches taken back: $(1) folder, $(2) patches, newest first
 define release_source
@@ -38,7 +39,7 @@ endef
 # frozen checks of the later releases find it, so the top-level flow targets build it.
 REL10_DIR := $(BUILD)/rel10
 REL10_SOURCE := $(REL10_DIR)/source
-$(eval $(call release_source,$(REL10_DIR),$(PATCH_1_2) $(PATCH_1_1)))
+$(eval $(call release_source,$(REL10_DIR),$(PATCH_1_3) $(PATCH_1_2) $(PATCH_1_1)))
 $(eval $(call release_design,$(REL10_DIR)/design.json,$(REL10_SOURCE),eco/release_1_0_bench.json))
 
 .PHONY: release-1.0-source

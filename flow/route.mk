@@ -35,7 +35,7 @@ $(FINAL).gds: $(STAMPS)/final_gds
 # Insertion delay at every sink in both modes, clock slew where the SDC bounds it,
 # and the SLVT share
 $(STAMPS)/check_final: $(FINAL).odb FORCE
-	$(call stamp,$(FINAL).odb $(FINAL).def $(SDC_FILES) scripts/check_clock_tree.tcl scripts/slvt_share.py flow/common.tcl flow/corners.tcl,)
+	$(call stamp,$(FINAL).odb $(FINAL).def $(SDC_FILES) scripts/check_clock_tree.tcl scripts/slvt_share.py flow/common.tcl flow/corners.tcl,$(LAYOUT_SETTINGS))
 
 $(FINAL).checked: $(STAMPS)/check_final
 	$(if $(value clock_tree_check),,$(error clock_tree_check is not defined in tools/tools.mk))

@@ -43,3 +43,56 @@ foreach {inst twin_name} $plain_flops {
     }
 }
 puts "scan swap: [expr {[llength $plain_flops] / 2}] flops"
+
+# Test enables of the clock gates
+# Synthesis ties the test enable of a gate that it infers low, but scan shift needs
+# every gate open, so each such enable moves onto scan_en. A tie cell left without a
+# load goes with its net.
+set moved_gates 0
+set tied_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL" && [$net getName] eq [$scan_enable getName]} {
+        continue
+    }
+    if {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+            }
+        }
+        if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+            error "clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor tied low"
+        }
+        $test_enable disconnect
+        lappend tied_nets $net
+    }
+    $test_enable connect $scan_enable
+    incr moved_gates
+}
+set removed_ties 0
+foreach net [lsort -unique $tied_nets] {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads || [llength [$net getBTerms]]} {
+        continue
+    }
+    if {$driver ne ""} {
+        odb::dbInst_destroy $driver
+        incr removed_ties
+    }
+    odb::dbNet_destroy $net
+}
+puts "scan swap: $moved_gates clock gates moved onto scan_en, $removed_ties tie cells removed"

@@ -222,6 +222,7 @@ module caribou_mtb #(
     mtb_block_buffer u_block_buffer (
         .clk           (clk),
         .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
         .clear         (batch_clear),
         .alloc_req     (alloc_req),
         .alloc_gnt     (alloc_gnt),
@@ -423,6 +424,7 @@ module caribou_mtb #(
     mtb_level_queue u_level_queue (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .scan_en    (scan_en),
         .wr_valid   (lq_wr_valid),
         .wr_queue   (lq_wr_queue),
         .wr_slot    (lq_wr_slot),

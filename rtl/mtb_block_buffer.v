@@ -5,6 +5,7 @@
 module mtb_block_buffer (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         clear,
 
     input  wire         alloc_req,
@@ -81,6 +82,7 @@ module mtb_block_buffer (
 
     mtb_sram_256x128 u_bank0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (bank_ce),
         .we    (bank_we),
         .addr  (bank_addr),
@@ -90,6 +92,7 @@ module mtb_block_buffer (
 
     mtb_sram_256x128 u_bank1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (bank_ce),
         .we    (bank_we),
         .addr  (bank_addr),
@@ -99,6 +102,7 @@ module mtb_block_buffer (
 
     mtb_sram_256x128 u_bank2 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (bank_ce),
         .we    (bank_we),
         .addr  (bank_addr),
@@ -108,6 +112,7 @@ module mtb_block_buffer (
 
     mtb_sram_256x128 u_bank3 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (bank_ce),
         .we    (bank_we),
         .addr  (bank_addr),

@@ -6,6 +6,7 @@
 module mtb_level_queue (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         wr_valid,
     input  wire [4:0]   wr_queue,
@@ -74,6 +75,7 @@ module mtb_level_queue (
 
     mtb_sram_64x256 u_bank0 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (bank_write[0] || bank_fill[0] || bank_out[0]),
         .we    (bank_write[0]),
         .addr  (bank_address[5:0]),
@@ -83,6 +85,7 @@ module mtb_level_queue (
 
     mtb_sram_64x256 u_bank1 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (bank_write[1] || bank_fill[1] || bank_out[1]),
         .we    (bank_write[1]),
         .addr  (bank_address[11:6]),
@@ -92,6 +95,7 @@ module mtb_level_queue (
 
     mtb_sram_64x256 u_bank2 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (bank_write[2] || bank_fill[2] || bank_out[2]),
         .we    (bank_write[2]),
         .addr  (bank_address[17:12]),
@@ -101,6 +105,7 @@ module mtb_level_queue (
 
     mtb_sram_64x256 u_bank3 (
         .clk   (clk),
+        .scan_en (scan_en),
         .ce    (bank_write[3] || bank_fill[3] || bank_out[3]),
         .we    (bank_write[3]),
         .addr  (bank_address[23:18]),

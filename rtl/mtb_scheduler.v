@@ -1287,7 +1287,10 @@ module mtb_scheduler #(
     assign lq_wr_valid = job_done;
     assign lq_wr_queue = fin_queue;
     assign lq_wr_slot = fin_index[2:0];
-    assign lq_wr_data = done_digest;
+
+    // The digest changes in most cycles, but the level queue takes it only on a
+    // write. Zero in between keeps its long wires to the four banks still.
+    assign lq_wr_data = job_done ? done_digest : 256'b0;
 
     assign out_push = job_done && fin_node;
     assign out_push_level = fin_queue;

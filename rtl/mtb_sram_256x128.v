@@ -1,6 +1,7 @@
-// Block buffer bank: one 256x128 macro
+// Block buffer bank: one 256x128 macro behind its own clock gate
 module mtb_sram_256x128 (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         ce,
     input  wire         we,
     input  wire [7:0]   addr,
@@ -8,12 +9,23 @@ module mtb_sram_256x128 (
     output wire [127:0] rdata
 );
 
+    // The macro draws clock power on every edge, enabled or not, so its clock
+    // runs only in the cycles that access it. Its read data holds in between.
+    wire macro_clk;
+
+    mtb_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (ce),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
     fakeram_256x128 u_macro (
         .rd_out  (rdata),
         .addr_in (addr),
         .we_in   (we),
         .wd_in   (wdata),
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce)
     );
 

@@ -16,70 +16,179 @@ read_sdc $::env(CHECK_SDC)
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set result_dir [file dirname [file normalize $::env(CHECK_DB)]]
-extract_wires [file rootname [file tail $::env(CHECK_DB)]]_clock_check
 
-# Sinks of the trees: register and memory clock pins
-# The insertion delay of a sink is the arrival of the clock edge that it uses,
-# less the time of that edge at the source, midway between the early and late
-# derates. A sink that sees no clock edge is a fault unless CHECK_UNCLOCKED is 0.
-set sinks [all_registers -clock_pins]
+# Parasitics
+# CHECK_SPEF can name the database's own extraction, which is read instead of
+# extracting afresh into the database's folder.
+if {[env_or CHECK_SPEF ""] ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} else {
+    set result_dir [file dirname [file normalize $::env(CHECK_DB)]]
+    extract_wires [file rootname [file tail $::env(CHECK_DB)]]_clock_check
+}
+
+# Sinks of the trees
+# The walk goes from each clock source through every cell that passes the clock on
+# (buffers, inverters and clock gates), and each clock pin where a clock ends is a
+# sink: register and memory clock pins, behind a gate or not. The register clock pins
+# are added to them, so that a register that no clock reaches is still counted.
+set sinks {}
+set gated {}
+set gate_count 0
+set queue {}
+foreach clock [all_clocks] {
+    foreach source [$clock sources] {
+        lappend queue [list $source ""]
+    }
+}
+set visited {}
+while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item driver gate
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq "" || [dict exists $visited [get_full_name $net]]} {
+        continue
+    }
+    dict set visited [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [$pin instance]
+        set outputs {}
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} {
+                lappend outputs $output
+            }
+        }
+        if {[llength $outputs] == 0} {
+            dict set sinks [get_full_name $pin] $pin
+            if {$gate ne ""} {
+                dict set gated [get_full_name $pin] $gate
+            }
+            continue
+        }
+        set behind $gate
+        if {[get_property $cell is_clock_gate]} {
+            set behind [get_full_name $cell]
+            incr gate_count
+        }
+        foreach output $outputs {
+            lappend queue [list $output $behind]
+        }
+    }
+}
+set walked [dict size $sinks]
+foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+}
+set memories 0
+dict for {name pin} $sinks {
+    if {[get_property [$pin instance] is_memory] || [get_property [$pin instance] is_macro]} {
+        incr memories
+    }
+}
+puts [format "check_clock_tree: %d sinks: %d on the trees, %d memories, %d behind %d clock gates, %d registers off the trees" \
+    [dict size $sinks] $walked $memories [dict size $gated] $gate_count [expr {[dict size $sinks] - $walked}]]
+
+# Insertion delay
+# The insertion delay of a sink is the arrival of a clock edge less the time of that
+# edge at the source, for both edges of each clock that reaches it. It is judged at SS
+# against the limit, midway between the derates, or with the late derate where
+# CLOCK_CHECK_LATE is 1. Releases up to 1.2 were signed off on the midpoint. Both
+# figures and those at FF are printed. A sink that sees no clock edge is a fault
+# unless CHECK_UNCLOCKED is 0.
+proc sink_arrivals {pin scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} {
+            continue
+        }
+        if {$edge eq "^"} {
+            set early $rise_early
+            set late $rise_late
+            set offset [lindex [[get_clocks $clock] waveform] 0]
+        } else {
+            set early $fall_early
+            set late $fall_late
+            set offset [lindex [[get_clocks $clock] waveform] 1]
+        }
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            continue
+        }
+        set offset [sta::time_sta_ui $offset]
+        lappend found [list $clock $edge [expr {$late - $offset}] [expr {($early + $late) / 2.0 - $offset}]]
+    }
+    return $found
+}
+
 set judge_unclocked [expr {[env_or CHECK_UNCLOCKED 1] != 0}]
+set judge_late [expr {[env_or CLOCK_CHECK_LATE 0] != 0}]
+set judged_as [expr {$judge_late ? "with the late derate" : "midway between the derates"}]
 foreach scene {ss ff} {
-    set worst 0.0
-    set worst_late 0.0
-    set worst_pin ""
+    set largest_late {0.0 "" ""}
+    set largest_middle {0.0 ""}
+    set smallest_middle {1e30 ""}
+    set largest_memory 0.0
+    set largest_gated 0.0
     set total 0.0
     set counted 0
     set unclocked {}
-    foreach pin $sinks {
-        with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-        set found 0
-        set insertion 0.0
-        set late 0.0
-        foreach line [split $text "\n"] {
-            if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock edge rise_early rise_late fall_early fall_late]} {
-                continue
-            }
-            if {$edge eq "^"} {
-                set early $rise_early
-                set latest $rise_late
-                set offset [lindex [[get_clocks $clock] waveform] 0]
-            } else {
-                set early $fall_early
-                set latest $fall_late
-                set offset [lindex [[get_clocks $clock] waveform] 1]
-            }
-            if {![string is double -strict $early] || ![string is double -strict $latest]} {
-                continue
-            }
-            set offset [sta::time_sta_ui $offset]
-            set middle [expr {($early + $latest) / 2.0 - $offset}]
-            set found 1
-            set insertion [expr {max($insertion, $middle)}]
-            set late [expr {max($late, $latest - $offset)}]
-        }
-        if {!$found} {
-            lappend unclocked [get_full_name $pin]
+    set over {}
+    dict for {name pin} $sinks {
+        set found [sink_arrivals $pin $scene]
+        if {[llength $found] == 0} {
+            lappend unclocked $name
             continue
         }
-        incr counted
-        set total [expr {$total + $insertion}]
-        if {$insertion > $worst} {
-            set worst $insertion
-            set worst_pin [get_full_name $pin]
+        set late 0.0
+        set middle 0.0
+        set late_edge ""
+        foreach arrival $found {
+            lassign $arrival clock edge edge_late edge_middle
+            if {$edge_late > $late} {
+                set late $edge_late
+                set late_edge "$clock $edge"
+            }
+            set middle [expr {max($middle, $edge_middle)}]
         }
-        set worst_late [expr {max($worst_late, $late)}]
-        if {$scene eq "ss" && $insertion > $insertion_limit} {
-            fault [format "%s: %.1f ps of insertion at %s" $scene $insertion [get_full_name $pin]]
+        incr counted
+        set total [expr {$total + $middle}]
+        if {$late > [lindex $largest_late 0]} {
+            set largest_late [list $late $name $late_edge]
+        }
+        if {$middle > [lindex $largest_middle 0]} {
+            set largest_middle [list $middle $name]
+        }
+        if {$middle < [lindex $smallest_middle 0]} {
+            set smallest_middle [list $middle $name]
+        }
+        if {[get_property [$pin instance] is_memory] || [get_property [$pin instance] is_macro]} {
+            set largest_memory [expr {max($largest_memory, $late)}]
+        }
+        if {[dict exists $gated $name]} {
+            set largest_gated [expr {max($largest_gated, $late)}]
+        }
+        set judged [expr {$judge_late ? $late : $middle}]
+        if {$scene eq "ss" && $judged > $insertion_limit} {
+            lappend over [list $judged $name $late_edge $late $middle]
         }
     }
     if {$counted == 0} {
         fault "$scene: no sink sees a clock"
         continue
     }
-    puts [format "check_clock_tree: %s: %d sinks, insertion mean %.1f ps, largest %.1f ps at %s (late derate %.1f ps)" \
-        $scene $counted [expr {$total / $counted}] $worst $worst_pin $worst_late]
+    puts [format "check_clock_tree: %s: %d sinks judged %s, late derate largest %.1f ps at %s (%s), midpoint largest %.1f ps at %s, mean %.1f ps, smallest %.1f ps at %s" \
+        $scene $counted $judged_as {*}$largest_late {*}$largest_middle [expr {$total / $counted}] {*}$smallest_middle]
+    puts [format "check_clock_tree: %s: late derate largest %.1f ps at a memory, %.1f ps behind a clock gate" \
+        $scene $largest_memory $largest_gated]
+    if {[llength $over] > 0} {
+        set over [lsort -real -decreasing -index 0 $over]
+        fault [format "%s: %d sinks over %.0f ps %s, largest %.1f ps" \
+            $scene [llength $over] $insertion_limit $judged_as [lindex $over 0 0]]
+        foreach item [lrange $over 0 4] {
+            lassign $item judged name edge late middle
+            puts [format "check_clock_tree:   late derate %.1f ps, midpoint %.1f ps (%s) at %s" $late $middle $edge $name]
+        }
+    }
     if {[llength $unclocked] > 0} {
         set text "$scene: [llength $unclocked] sinks see no clock, first [join [lrange $unclocked 0 4] {, }]"
         if {$judge_unclocked} {
@@ -92,7 +201,7 @@ foreach scene {ss ff} {
 
 # Clock slew
 # Judged only where the SDC sets a limit on clock paths. The worst slew at the
-# register clock pins is printed either way.
+# sinks is printed either way.
 set slew_limit ""
 set sdc_folder [file dirname [file normalize $::env(CHECK_SDC)]]
 foreach sdc [glob -nocomplain [file join $sdc_folder *.sdc]] {
@@ -121,11 +230,11 @@ proc pin_slew {pin} {
 }
 set worst 0.0
 set worst_pin ""
-foreach pin $sinks {
+dict for {name pin} $sinks {
     set slew [pin_slew $pin]
     if {$slew > $worst} {
         set worst $slew
-        set worst_pin [get_full_name $pin]
+        set worst_pin $name
     }
 }
 puts [format "check_clock_tree: largest slew at a sink %.1f ps at %s" $worst $worst_pin]

@@ -1,7 +1,8 @@
 # Sign-off configuration of release 1.2: the context file at eight entries and the new
-# scheduler, laid out anew from the tree by release 1.0's flow, under the same locked limits
+# scheduler, laid out anew by release 1.0's flow, under the same locked limits. Its sources
+# are rebuilt from the tree, and make writes their design description.
 include = "signoff/caribou_mtb.limits.toml"
-design = "design.json"
+design = "build/rel12/design.json"
 
 [files]
 synth = "build/rel12/synth/caribou_mtb.v"
@@ -87,8 +88,8 @@ reason = "release 1.2 is placed and routed anew, so its cells and signal wires d
 # Every run starts from random register values, as the reset runs do.
 [[extra_bench]]
 top = "caribou_mtb_tb"
-files = ["tb/caribou_mtb_tb.sv"]
-inc = ["tb"]
+files = ["build/rel12/source/tb/caribou_mtb_tb.sv"]
+inc = ["build/rel12/source/tb"]
 plusargs = [
   "+test=shape +seed=1 +tall_log2=7 +matrices=8 +m0=6 +c0=163 +m1=7 +c1=256 +m2=4 +c2=28 +m3=7 +c3=89 +m4=6 +c4=256 +m5=7 +c5=79 +m6=7 +c6=110 +m7=6 +c7=76 +shape_name=level1_long +plain_bound +verilator+rand+reset+2",
   "+test=shape +seed=1 +tall_log2=10 +matrices=7 +m0=8 +c0=112 +m1=5 +c1=204 +m2=6 +c2=174 +m3=8 +c3=226 +m4=7 +c4=82 +m5=10 +c5=11 +m6=9 +c6=178 +shape_name=level1_short_leaves +plain_bound +verilator+rand+reset+2",
