@@ -92,16 +92,19 @@ include flow/release_1_2.mk
 include flow/release_1_3.mk
 
 # Checks of the placed database
+# A later release laid out at release 1.0's frozen outline sets FLOORPLAN_CHECK_FLAGS to
+# --frozen-outline, since its netlist may start under the utilization target.
+FLOORPLAN_CHECK_FLAGS ?=
 # Functional mode is checked whole. Shift is read for constraints that name
 # nothing, since the timer leaves registers behind held-open clock gates unclocked.
 $(STAMPS)/check_place: $(PLACED).odb FORCE
-	$(call stamp,$(PLACED).odb $(SDC_FILES) scripts/check_layout.tcl flow/common.tcl scripts/check_floorplan.py,)
+	$(call stamp,$(PLACED).odb $(SDC_FILES) scripts/check_layout.tcl flow/common.tcl scripts/check_floorplan.py,$(FLOORPLAN_CHECK_FLAGS))
 
 $(PLACED).checked: $(STAMPS)/check_place
 	$(call layout_check,$(PLACED).odb,$(SDC_FUNC),$(PLACED).check_func.log,1)
 	$(call layout_check,$(PLACED).odb,$(SDC_SHIFT),$(PLACED).check_shift.log,0)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
-		--placed $(PLACED).def --chains $(LAYOUT_DIR)/scan_chains.txt
+		--placed $(PLACED).def --chains $(LAYOUT_DIR)/scan_chains.txt $(FLOORPLAN_CHECK_FLAGS)
 	touch $@
 
 check-place: $(PLACED).checked

@@ -349,6 +349,9 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--lef", action="append", default=None,
                         help="LEF files (default: every LEF of the platform)")
+    parser.add_argument("--frozen-outline", action="store_true",
+                        help="a later release at release 1.0's frozen outline: its smaller netlist may "
+                             "start under the target, never over it")
     args = parser.parse_args()
 
     lefs = args.lef or sorted(glob.glob(os.path.join(platform_dir, "lef", "*.lef")))
@@ -374,8 +377,12 @@ def main():
     # Utilization and aspect at the floorplan
     used, core = utilization(floorplan, masters, tech["sites"])
     print(f"utilization at the floorplan: {used:.2f}% (target {UTILIZATION_TARGET}%)")
-    failures.check(abs(used - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                   f"utilization {used:.2f}% is not within {UTILIZATION_TOLERANCE} point of {UTILIZATION_TARGET}%")
+    if args.frozen_outline:
+        failures.check(used <= UTILIZATION_TARGET + UTILIZATION_TOLERANCE,
+                       f"utilization {used:.2f}% is over {UTILIZATION_TARGET}% by more than {UTILIZATION_TOLERANCE} point")
+    else:
+        failures.check(abs(used - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                       f"utilization {used:.2f}% is not within {UTILIZATION_TOLERANCE} point of {UTILIZATION_TARGET}%")
     die = floorplan["die"]
     for name, box in (("die", die), ("core", core)):
         ratio = (box[2] - box[0]) / (box[3] - box[1])
