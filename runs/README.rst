@@ -223,6 +223,29 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 13,200 (57% of the core)
      - `13_release_1_2.rst`
+   * - 21
+     - 4c361b9, fresh clone (the tree holds release 1.2)
+     - make functional-eco-gds release-1.2-gds: final DEFs of releases 1.0, 1.1 and 1.2
+       rebuilt from the tree with the patches taken back, each equal by SHA-256 to the
+       earlier runs' (11, 16, 20)
+     - (not run)
+     - (not run)
+     - (not run)
+     - 0
+     - 0 (router)
+     - as runs 11, 16 and 20
+     - `14_release_1_3.rst`
+   * - 22
+     - 8373f3c, fresh clone, empty HOME
+     - make ci: 7 of 7 parts passed in 18 minutes (lock and design on the older
+       configurations)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `14_release_1_3.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
