@@ -56,3 +56,21 @@ scheduler-clear:
 		done; \
 	done
 .PHONY: scheduler-clear
+
+# Memory clock gates and the level queue write data in functional mode
+# A monitor bound into each bank wrapper counts the bank's clock edges against its enabled
+# cycles, and one bound into the level queue checks the write data outside writes. Both
+# are invisible to the testbench, which sees only the function.
+CLOCK_GATE_RUNS := "+test=kat +seed=12" "+test=workload +seed=1"
+CLOCK_GATE_DIR := $(BUILD)/clock_gate
+
+clock-gate-check: private RTL_FILES := $(SOURCE_FILES)
+clock-gate-check: private BENCH_FILES += tests/own/clock_gate_monitor.sv
+clock-gate-check:
+	mkdir -p $(CLOCK_GATE_DIR)
+	for run in $(CLOCK_GATE_RUNS); do \
+		log=$(CLOCK_GATE_DIR)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
+		$(call simulate,$$run) > $$log 2>&1 || { grep -h -E 'ERROR|FAIL' $$log | head -20; exit 1; }; \
+		grep -h -E '^(clock_gate|queue_data):' $$log; \
+	done
+.PHONY: clock-gate-check

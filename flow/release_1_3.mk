@@ -59,7 +59,7 @@ signoff-1.3: release-1.3-signoff-inputs
 	signoff run $(REL13_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rel13 $(SIGNOFF_FLAGS) \
 		|| touch $(REL13_DIR)/signoff.failed
 	$(MAKE) $(REL13_ARGS) -k check-final own-checks handoff || touch $(REL13_DIR)/signoff.failed
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scheduler-clear || touch $(REL13_DIR)/signoff.failed
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scheduler-clear clock-gate-check || touch $(REL13_DIR)/signoff.failed
 	$(REL13_SAME_FLOORPLAN) || touch $(REL13_DIR)/signoff.failed
 	test ! -e $(REL13_DIR)/signoff.failed
 

@@ -52,7 +52,7 @@ BUFFER_CELL = re.compile(r"(BUF|INV|CKINV)")
 GATE_CELL = re.compile(r"ICG")
 LOGIC_NAME = re.compile(r"(_\d+_|remap\d+)$")
 HOLD_NAME = re.compile(r"hold\d+$")
-REPAIR_NAME = re.compile(r"(rebuffer|load_slew)\d+$")
+REPAIR_NAME = re.compile(r"(rebuffer|load_slew|max_cap)\d+$")
 PORT_NAME = re.compile(r"(port_buffer\d+|eco_port_buffer_\d+|scan_out_buffer_\d+)$")
 
 # A net with more pins than this carries no unit from one cell to the next, so that
