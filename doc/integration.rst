@@ -7,13 +7,13 @@ signals routed on M2 to M7 and the power grid on M8 and M9. These notes are for 
 the cluster that places it. The ports, registers and protocols are described in the
 *Caribou-MTB interface*, and the design itself in the *Caribou-MTB specification*.
 
-All views are built from the final layout of release 1.2 by ``make release-1.2-handoff``
-(``make signoff`` runs it) and land in ``build/rel12/handoff/``. Release 1.2 is laid out
-anew from its patched RTL, with release 1.0's outline, pins, macros, power grid and clock
-entry, so a cluster that placed release 1.0 or 1.1 takes the new views in the same place.
-Its cells, signal wires and clock tree differ, so the timing models and the clock figures
-below are new. Release 1.1's views still come from ``make handoff`` into
-``build/handoff/``.
+All views are built from the final layout of release 1.3 by ``make release-1.3-handoff``
+(``make signoff`` runs it) and land in ``build/rel13/handoff/``. Releases 1.2 and 1.3 are
+laid out anew with release 1.0's outline, pins, macros, power grid and clock entry, so a
+cluster that placed release 1.0, 1.1 or 1.2 takes the new views in the same place. Their
+cells, signal wires and clock trees differ, so the timing models and the clock figures
+below are new. Release 1.2's views come from ``make release-1.2-handoff`` into
+``build/rel12/handoff/`` and release 1.1's from ``make handoff`` into ``build/handoff/``.
 
 
 Views
@@ -100,27 +100,28 @@ no relation between the two clocks.
 
 The block has its own clock trees. The insertion delay of a register is counted from the
 clock pin, midway between the early and late derates, and the mean is taken over the
-registers as for the port budgets. On release 1.2's layout (run 19) the trees gave the
+registers as for the port budgets. On release 1.3's layout (run 23) the trees gave the
 figures below. ``make handoff`` writes those of the
 current layout, with the earliest and latest sink by name, to ``caribou_mtb_clocks.txt``.
 
 =======  ======  =========  ========  ========  ========
 Clock    Corner  Registers  Mean      Earliest  Latest
 =======  ======  =========  ========  ========  ========
-clk      SS      15,977     283.3 ps  228.8 ps  315.0 ps
-clk      FF      15,977     168.0 ps  138.6 ps  190.9 ps
-pclk     SS      493        233.2 ps  226.5 ps  239.2 ps
-pclk     FF      493        138.2 ps  131.9 ps  145.3 ps
+clk      SS      15,977     250.3 ps  187.4 ps  279.3 ps
+clk      FF      15,977     155.4 ps  120.4 ps  166.1 ps
+pclk     SS      493        208.1 ps  203.9 ps  217.3 ps
+pclk     FF      493        133.0 ps  126.3 ps  135.4 ps
 =======  ======  =========  ========  ========  ========
 
 The mean counts registers only, while the earliest and latest columns count every sink.
-The earliest ``clk`` sink is the first block buffer memory, which is clocked ahead of its
-registers on purpose (228.8 ps at SS, 138.6 ps at FF), as the *Caribou-MTB
-specification* explains in section Memory clocks. In this layout the other three block
-buffer memories needed no lead (277.0 to 278.9 ps at SS), and the level queues took their
-clock between 278.3 and 304.4 ps at SS and between 165.9 and 183.6 ps at FF. The latest
-``clk`` register was ``u_digest_out.dig_tdata[200]`` at SS and ``u_digest_out.fifo[15][1]``
-at FF. Release 1.1's trees (run 13) gave a mean of 276.3 ps at SS and 162.0 ps at FF.
+Each memory's clock passes its own clock gate, which opens only in the cycles that access
+the memory. The earliest ``clk`` sink is the third block buffer memory, which is clocked
+ahead of its registers on purpose (187.4 ps at SS, 120.4 ps at FF), as the *Caribou-MTB
+specification* explains in section Memory clocks. The other memories took their clock
+between 222.9 and 249.0 ps at SS and between 141.8 and 157.0 ps at FF. The latest ``clk``
+register was ``u_compress_loop.ir_v[232]`` at SS, behind a clock gate, and
+``u_digest_out.dig_tdata[231]`` at FF. Release 1.2's trees (run 19) gave a mean of 283.3 ps
+at SS and 168.0 ps at FF, and release 1.1's (run 13) 276.3 ps and 162.0 ps.
 
 A cluster tree builder should put the block's clock pins early by about the mean, so that
 the block's registers line up with the cluster's own. Each model also carries minimum and
@@ -169,15 +170,14 @@ corner per session and the block's own constraints, counted from the clock pin a
 uncertainty. The table is written to ``model_check.txt``. A difference over 5 ps fails the
 check unless it is listed below, and then only outside the range given.
 
-On release 1.2's layout (run 19) every figure was within 3.3 ps of the block's. The
-largest differences were pessimistic setup figures, ``dig_tready`` by 3.3 ps and
-``row_tvalid`` by 3.2 ps at SS, and the largest optimistic one was the hold of
-``dig_tready`` at SS, 2.9 ps short of the block. The FF model gave 371.7 ps of late
-clock-to-output on the digest stream against 371.9 ps in the block, and the SS model
-721.2 ps against 721.5 ps, so the FF model does carry the fast clock-to-output. On the
-first candidate's layout (run 18) the setup of ``dig_tready`` at SS was 5.2 ps over the
-block's, pessimistic, and failed the check. Release 1.1's layout (run 13) was within
-2.6 ps everywhere.
+On release 1.3's layout (run 23) every figure was within 2.9 ps of the block's. The
+largest difference was the hold of ``row_tdata[21]`` at SS, 2.9 ps optimistic, and the
+largest pessimistic one the setup of ``dig_tready`` at SS, 1.4 ps. The FF model gave
+313.1 ps of late clock-to-output on the digest stream against 313.0 ps in the block, and
+the SS model 597.0 ps against 596.7 ps. On release 1.2's layout (run 19) every figure was
+within 3.3 ps. On the first candidate's layout (run 18) the setup of ``dig_tready`` at SS
+was 5.2 ps over the block's, pessimistic, and failed the check. Release 1.1's layout (run
+13) was within 2.6 ps everywhere.
 ``model_check.txt`` in the hand-off folder holds the whole table.
 
 ==========  =====  ======  ==========  ==========
@@ -205,12 +205,12 @@ Scan
 ====
 
 There are 16 scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chains 0 to
-14 hold the 15,968 ``clk`` scan flops of release 1.2, 1,064 or 1,065 each, and chain 15 the 493 ``pclk``
+14 hold the 15,968 ``clk`` scan flops of releases 1.2 and 1.3, 1,064 or 1,065 each, and chain 15 the 493 ``pclk``
 registers, so chain 15 is shifted on ``pclk`` and the others on ``clk``. No chain crosses
 between the clocks, so in shift the two need no relation either. Every scan flop passes
 the chain on from its inverted output, so a chain of odd length returns its bits inverted.
-The layout flow writes the order of every chain to ``build/rel12/layout/scan_chains.txt``
-(release 1.1: ``build/layout/scan_chains.txt``).
+The layout flow writes the order of every chain to ``build/rel13/layout/scan_chains.txt``
+(release 1.2: ``build/rel12/layout/scan_chains.txt``, release 1.1: ``build/layout/scan_chains.txt``).
 
 For shift the cluster must do the following:
 

@@ -1315,7 +1315,8 @@ Release 1.3 makes four changes, each off in the earlier releases' builds:
   estimate.
 * The clock tree is built from LVT buffers below an SLVT tap buffer (section Clock tree).
 
-The total predicted is about 52 mW against the 62.0 mW goal.
+The total predicted is about 52 mW against the 62.0 mW goal, and release 1.3's layout drew
+50.4 mW (run record 14).
 
 A gated bank's clock reaches the bank through its gate, which stands beside the bank's
 clock pin and takes the bank's place on the register tree. The lead that a bank gets for

@@ -273,3 +273,124 @@ Copies with ``held_long`` left out of the clear, and with the issue pipeline not
 synchronized reset right after a pick was tried too. The monitor also runs on a whole
 bench run with ``+clear_case=none``, where it checks every clear without asking for a row
 (all twelve main runs passed so in the simulator), but that is not part of sign-off.
+
+Layout and sign-off
+-------------------
+
+Run 23 was ``make signoff-1.3 THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at 6a1d119
+(final DEF e73b54c7, equal to the layout that the trials built), 85 minutes, sign-off's
+rtl part the longest at 78. Its figures were committed as d923d28::
+
+    PASS  goals        23 of 23 items passed
+    PASS  mutants      2 of 2 items passed   (93.3% and 95%; survivors 15 and 27 as in release 1.2)
+    PASS  power        4 of 4 items passed
+    SIGNOFF PASS caribou_mtb_13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    slvt_share: 7.3% of 76740 cells (LVT 9612, RVT 61489, SLVT 5639), limit 28%
+    same_floorplan: 8 macros compared, clock entry BUFx16f_ASAP7_75t_L at (131.382, 171.990) um, moved by 0.000 um
+    model check: all 24 figures within 5 ps or explained
+
+The own checks (the clock tree at the late derate, scan shift through 16 chains, the
+four-state reset check, the SLVT share), the hand-off views with their check against the
+block, the forced clears of the scheduler and the floorplan comparison passed in the same
+target.
+
+==================================  ======================  ======================
+Figure                              Release 1.2 (run 19)    Release 1.3 (run 23)
+==================================  ======================  ======================
+synthesized cells, registers        75,221, 16,462          66,328, 16,462
+clock gates                         8                       621
+setup WNS at SS, functional         +39.3 ps                +37.7 ps
+hold WNS at FF                      +6.6 ps                 +6.8 ps
+hold WNS at SS                      +21.6 ps                +21.7 ps
+placed cells, cell area             84,197, 13,200 um2      76,740, 12,487 um2
+utilization (cells and macros)      56.6%                   55.0%
+hold buffers                        2,414                   2,487
+clock tree buffers                  514                     1,400
+power (workload)                    82.4 mW                 50.4 mW
+internal, switching, leakage        47.0, 16.3, 1.1 mW      18.8, 12.5, 1.1 mW
+clock, sequential, combinational,   7.2, 22.2, 12.4,        5.6, 13.8, 9.8,
+macro                               40.7 mW                 21.2 mW
+static IR drop                      0.38%                   0.33%
+clock skew, port skew               44.2, 33.9 ps           49.3, 17.1 ps
+insertion at SS, late derate        361.1 ps                309.7 ps
+insertion at SS, midpoint           337.2 ps                289.2 ps
+insertion at FF, late derate        215.8 ps                189.0 ps
+SLVT share                          5.9%                    7.3%
+lines, branches covered             99.4%, 99.1%            99.4%, 99.1%
+==================================  ======================  ======================
+
+Power by unit, before (run 19) and after (run 23), from ``make power-by-unit``:
+
+=================================  ========  ========  =============================
+Unit                               1.2 mW    1.3 mW    Change and its prediction
+=================================  ========  ========  =============================
+compression loop                   19.094    17.334    -1.8, enables of ir_v, ir_m
+                                                       and bs_block gated
+context file                       0.517     0.427
+row packer                         4.408     0.969     -3.4, gated (about -4.6)
+block buffer logic                 0.112     0.096
+block buffer banks                 11.431    2.699     -8.7 by the bank gates (8.7)
+level queue logic                  0.103     0.016
+level queue banks                  11.278    0.537     -10.7 by the bank gates (10.7)
+scheduler                          4.804     2.440     -2.4, gated (about -4.2)
+digest output                      0.925     0.043     -0.9, gated (about -1.15)
+APB registers and crossings        0.069     0.019
+clock tree buffers                 7.159     5.239     -1.9, fewer loads at the leaves
+clock gates                        0.004     0.340     +0.3, 613 more gates (about +1)
+hold buffers                       0.305     0.206
+other repair buffers               4.195     2.046     -2.1, the write data held at
+                                                       zero (-2.2)
+figures added by sign-off          18.000    18.000
+total                              82.408    50.412    -32.0 (predicted about -31)
+=================================  ========  ========  =============================
+
+The bank gates saved 19.5 mW against 19.4 predicted. Synthesis's gates saved about 10.1 mW
+net on the packer, scheduler, digest output, loop and tree, against about 9 mW predicted,
+and the write data 2.1 mW against 2.2.
+
+The insertion delay fell by 51 ps at its worst. The LVT buffers and the SLVT tap took the
+upper tree from 80.8 ps at the tap output and about 206 ps at the fourth level in release
+1.2 to 68.5 ps and 166 ps. The worst sink is now behind a gate that synthesis added, a
+loop issue register whose gate drives a BUFx3 and a BUFx2 at 89 ps of slew (the rising
+edge at 303.6 ps, the falling edge at 309.7 ps)::
+
+    clock_entry11416       BUFx16f_L  fo 1                   29.5
+    clock_tap11415         BUFx24_SL  fo 3   38.9            68.5
+    clkbuf_2_1_0           BUFx16f_L  fo 4   38.1           106.6
+    clkbuf_3_4__f          BUFx12f_L  fo 1   31.0           137.6
+    clkbuf_leaf_15         BUFx12f_L  fo 6   28.2           165.9
+    clockgate$_325/GCLK    ICGx2_L    fo 1   32.4           198.3
+    clkbuf_0__018339_      BUFx3_L    fo 4   52.8 (slew 89) 251.1
+    clkbuf_leaf_2__018339_ BUFx2_L    fo 6   52.0           303.1
+    u_compress_loop.ir_v[232]/CLK                           303.6
+
+The three worst setup paths at SS (sign-off, functional mode)::
+
+    +37.7 ps  u_row_packer.desc_level[0][1] -> u_row_packer.pos_used[7]
+              launch behind clockgate$_600 and a BUFx3 at 275.9 ps, capture behind
+              clockgate$_479 at 214.5 ps; 24 logic stages, an FA and the position compare
+    +42.0 ps  u_scheduler.order[3][3] -> u_scheduler.new0_fits
+              both on ungated leaves (271.2 and 232.3 ps); the pick's fit test
+    +42.4 ps  u_compress_loop.s1_m[164] -> u_compress_loop.s2_v[200]
+              both on ungated leaves (274.2 and 232.9 ps); one round's adders
+
+The worst hold path at FF is a scan hop inside one leaf::
+
+    +6.8 ps   u_core_reset.rst_out_n -> u_scheduler.lq_written[37]/SI
+              clkbuf_leaf_214 on both sides (144.7 and 167.8 ps), 25.1 ps clock-to-output,
+              10 ps uncertainty, 22.9 ps of pessimism removed
+
+Setup is limited, as before, by the scheduler's pick and the loop's round adders, and now
+also by the packer's position compare when it launches from a gated branch that arrives
+60 ps after the capture. The gated branches that end in BUFx2 and BUFx3 cells also set the
+largest insertion delay, the skew (49.3 ps) and the latest sinks. A trial without those two
+buffer sizes brought the register spread from 53 to 45 ps but took hold buffers from 2,487
+to 3,073 and clock buffers to 1,552, and was not taken.
+
+The scheduling model (release 1.2's switches) gives the RTL's CYCLES and COMPRESSIONS on
+all 108 shapes of ``model/shapes_1_2.txt`` (a run of the locked testbench per shape, 47 s).
+The pass-by-pass comparison of run record 13 was not repeated. ``make stress
+STRESS_SEED=1 STRESS_COUNT=300 STRESS_JOBS=3`` on the tree passed 300 of 300 batches in 227 s,
+with the rate bound asserted on 96 gap-free batches and none under it, as in release 1.2. The only scheduler change
+is the zeroed write data, which no scheduler register reads, and the 22 bench figures equal
+release 1.2's.

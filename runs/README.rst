@@ -246,6 +246,27 @@ records beside this file give the cause and the fix for each deciding run.
      - (not run)
      - (not run)
      - `14_release_1_3.rst`
+   * - 23
+     - 6a1d119 (release 1.3), figures recorded at d923d28
+     - make signoff-1.3 with --record: SIGNOFF PASS (29 passed, goals 23 of 23, power
+       50.4 mW), own checks, hand-off views, forced clears and floorplan comparison pass
+     - +37.7 (sign-off)
+     - 0
+     - +6.8 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,487 (55% of the core)
+     - `14_release_1_3.rst`
+   * - 24
+     - d923d28, fresh clone
+     - make release: in progress at this commit
+     - (not ended)
+     - (not ended)
+     - (not ended)
+     - (not ended)
+     - (not ended)
+     - 12,487 (55% of the core)
+     - `14_release_1_3.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
