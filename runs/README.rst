@@ -257,6 +257,16 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 12,487 (55% of the core)
      - `14_release_1_3.rst`
+   * - 25
+     - d923d28, fresh clone, empty HOME
+     - make ci: 8 of 8 parts passed in 19 minutes, beside run 24 at low priority
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `14_release_1_3.rst`
    * - 24
      - d923d28, fresh clone
      - make release: in progress at this commit
