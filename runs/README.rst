@@ -257,16 +257,6 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 12,487 (55% of the core)
      - `14_release_1_3.rst`
-   * - 25
-     - d923d28, fresh clone, empty HOME
-     - make ci: 8 of 8 parts passed in 19 minutes, beside run 24 at low priority
-     - (not run)
-     - (not run)
-     - (not run)
-     - (not run)
-     - (not run)
-     - (not run)
-     - `14_release_1_3.rst`
    * - 24
      - d923d28, fresh clone
      - make release: in progress at this commit
@@ -278,6 +268,16 @@ records beside this file give the cause and the fix for each deciding run.
      - 12,487 (55% of the core)
      - `14_release_1_3.rst`
 
+   * - 25
+     - d923d28, fresh clone, empty HOME
+     - make ci: 8 of 8 parts passed in 19 minutes, beside run 24 at low priority
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `14_release_1_3.rst`
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
 `13_release_1_2.rst`.
