@@ -278,6 +278,7 @@ records beside this file give the cause and the fix for each deciding run.
      - (not run)
      - (not run)
      - `14_release_1_3.rst`
+
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
 `13_release_1_2.rst`.
