@@ -26,14 +26,14 @@ DEFs in a fresh clone of 4c361b9 (``make functional-eco-gds release-1.2-gds THRE
 13 minutes with both side by side) and compared them by SHA-256 with the DEFs kept from the
 earlier runs:
 
-==========  ==============================================  =====================  ======
-Release     Reference DEF                                   SHA-256 (first 16)     Equal
-==========  ==============================================  =====================  ======
-1.0         run 20's build of release 1.0 (equal to run 11)  34af14e0ba8b5865      yes
-1.1         the build of release 1.1 kept since run 13       4fe93c0a8b2bbbb4      yes
+==========  ===============================================  ==================  ======
+Release     Reference DEF                                    SHA-256 (first 16)  Equal
+==========  ===============================================  ==================  ======
+1.0         run 20's build of release 1.0 (equal to run 11)  34af14e0ba8b5865    yes
+1.1         the build of release 1.1 kept since run 13       4fe93c0a8b2bbbb4    yes
             (equal to run 16's)
-1.2         run 20                                          871236444c7da78e      yes
-==========  ==============================================  =====================  ======
+1.2         run 20                                           871236444c7da78e    yes
+==========  ===============================================  ==================  ======
 
 Synthesis gives the same netlist from a copy of the RTL at another path (tried on release
 1.0 and release 1.2 before the move), so the folder of a copy does not matter.
