@@ -132,17 +132,17 @@ Insertion delay of releases 1.0 and 1.2
 Timed with the own check's set-up on the routed databases and their SPEF at SS (both
 corners in one session, as the check does; the figures reproduce the check's logs):
 
-==============================  ========================  ==========================
-Figure                          Release 1.0 (run 11)      Release 1.2 (run 19)
-==============================  ========================  ==========================
-clk sinks                       15,720 (8 memories, 1,792  15,977 (8 memories, 2,048
-                                behind 7 gates)           behind 8 gates)
-tree buffers, clk and pclk      496 and 42                494 and 20
-largest, midpoint and late      312.3 and 335.7 ps         337.2 and 361.1 ps
-smallest, midpoint and late     233.5 and 249.4 ps         243.2 and 259.8 ps
-largest at FF, midpoint         186.0 ps                  201.2 ps
-port-register gap               10.2 ps                   31.7 ps
-==============================  ========================  ==========================
+==============================  ==========================  ==========================
+Figure                          Release 1.0 (run 11)        Release 1.2 (run 19)
+==============================  ==========================  ==========================
+clk sinks                       15,720 (8 memories, 1,792   15,977 (8 memories, 2,048
+                                behind 7 gates)             behind 8 gates)
+tree buffers, clk and pclk      496 and 42                  494 and 20
+largest, midpoint and late      312.3 and 335.7 ps          337.2 and 361.1 ps
+smallest, midpoint and late     233.5 and 249.4 ps          243.2 and 259.8 ps
+largest at FF, midpoint         186.0 ps                    201.2 ps
+port-register gap               10.2 ps                     31.7 ps
+==============================  ==========================  ==========================
 
 The worst sink of release 1.2 is ``dig_tdata[200]`` of the digest output on the east
 edge, on the falling edge of its clock (319.2 ps midpoint and 342.5 ps late on the rising
