@@ -255,5 +255,15 @@ stress:
 	python3 scripts/stress.py --simulate "$(STRESS_SIMULATE)" --seed $(STRESS_SEED) --count $(STRESS_COUNT) \
 		--jobs $(STRESS_JOBS) --out $(BUILD)/stress
 
+# The scheduling model against the tree's RTL: CYCLES and COMPRESSIONS of every batch of
+# model/shapes_1_2.txt, with release 1.2's policy, which release 1.3 keeps
+MODEL_POLICY ?= names,rel11,spread11,parentfirst,ctx8,spread2,passleaf,hold6,slotleaf
+MODEL_JOBS ?= 4
+.PHONY: schedule-check
+schedule-check: private RTL_FILES := $(SOURCE_FILES)
+schedule-check:
+	python3 scripts/model_vs_rtl.py --simulate "$(STRESS_SIMULATE)" --shapes-file model/shapes_1_2.txt \
+		--policy $(MODEL_POLICY) --jobs $(MODEL_JOBS) --out $(BUILD)/schedule_check
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMPS) $(BUILD)/equivalence_synth $(BUILD)/equivalence_place

@@ -1,0 +1,138 @@
+#!/usr/bin/env python3
+"""The scheduling model against the RTL: CYCLES and COMPRESSIONS of every batch of a shapes file.
+
+Each batch runs once in the testbench (+test=shape with its shape given by plusargs, the
+bench's data seed 1) and once in model/mtb_schedule.py with the policy given. The check
+fails if any batch differs, if a simulation fails or prints no CYCLES line, or if the
+model prints no figure for a batch.
+"""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+MODEL = os.path.join(HERE, "..", "model", "mtb_schedule.py")
+
+RTL_LINE = re.compile(r"^CYCLES (\d+) COMPRESSIONS (\d+) of (\d+) in the batch", re.M)
+MODEL_LINE = re.compile(r"CYCLES\s+(\d+) COMPRESSIONS\s+(\d+) figure")
+
+
+def read_shapes(path):
+    """(name, shape) pairs of a shapes file: 'name shape' lines; '#' and 'group' lines skipped."""
+    batches = []
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#") or line.startswith("group "):
+            continue
+        name, _, shape = line.partition(" ")
+        if not shape:
+            sys.exit(f"model_vs_rtl: line without a shape in {path}: {line}")
+        batches.append((name, shape.strip()))
+    if not batches:
+        sys.exit(f"model_vs_rtl: no batches in {path}")
+    return batches
+
+
+def matrices(shape):
+    """'7:256 x 4, 5:16' as a list of (LOG2_HEIGHT, COLUMNS), in matrix order."""
+    out = []
+    for item in shape.split(","):
+        item = item.strip()
+        count = 1
+        if " x " in item:
+            item, times = item.split(" x ")
+            count = int(times)
+        height, columns = item.split(":")
+        out += [(int(height), int(columns))] * count
+    if not 1 <= len(out) <= 8:
+        sys.exit(f"model_vs_rtl: shape '{shape}' has {len(out)} matrices")
+    return out
+
+
+def plusargs(name, shape):
+    shapes = matrices(shape)
+    args = ["+test=shape", "+seed=1", f"+tall_log2={shapes[0][0]}", f"+tall_columns={shapes[0][1]}",
+            f"+matrices={len(shapes)}", f"+shape_name={name}"]
+    for number, (height, columns) in enumerate(shapes):
+        args += [f"+m{number}={height}", f"+c{number}={columns}"]
+    return args
+
+
+def run_rtl(command, out, name, shape):
+    log = os.path.join(out, f"{name}.log")
+    with open(log, "w") as stream:
+        result = subprocess.run(command + plusargs(name, shape), stdout=stream,
+                                stderr=subprocess.STDOUT)
+    text = open(log, errors="replace").read()
+    found = RTL_LINE.findall(text)
+    if result.returncode != 0:
+        return None, f"simulation exited {result.returncode} (see {log})"
+    if len(found) != 1:
+        return None, f"{len(found)} CYCLES lines in {log}"
+    return (int(found[0][0]), int(found[0][1])), ""
+
+
+def run_model(policy, ctx_entries, shape):
+    result = subprocess.run([sys.executable, MODEL, shape, "--policy", policy,
+                             "--ctx-entries", str(ctx_entries)],
+                            capture_output=True, text=True)
+    found = MODEL_LINE.findall(result.stdout)
+    if result.returncode != 0 or len(found) != 1:
+        return None, f"model exited {result.returncode} with {len(found)} figure lines"
+    return (int(found[0][0]), int(found[0][1])), ""
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulate", required=True, help="simulation command, plusargs are appended")
+    parser.add_argument("--shapes-file", required=True)
+    parser.add_argument("--policy", required=True, help="model policy, as for mtb_schedule.py")
+    parser.add_argument("--ctx-entries", type=int, default=8)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--out", required=True, help="folder for the simulation logs and the table")
+    args = parser.parse_args()
+
+    batches = read_shapes(args.shapes_file)
+    os.makedirs(args.out, exist_ok=True)
+    command = shlex.split(args.simulate)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        rtl = {name: pool.submit(run_rtl, command, args.out, name, shape) for name, shape in batches}
+        model = {name: pool.submit(run_model, args.policy, args.ctx_entries, shape)
+                 for name, shape in batches}
+        rows = []
+        for name, shape in batches:
+            rtl_figures, rtl_error = rtl[name].result()
+            model_figures, model_error = model[name].result()
+            if rtl_error or model_error:
+                verdict = "ERROR " + "; ".join(e for e in (rtl_error, model_error) if e)
+            elif rtl_figures == model_figures:
+                verdict = "equal"
+            else:
+                verdict = "DIFFERENT"
+            rows.append((name, shape, rtl_figures, model_figures, verdict))
+
+    table = os.path.join(args.out, "model_vs_rtl.txt")
+    with open(table, "w") as stream:
+        stream.write(f"Generated by scripts/model_vs_rtl.py --shapes-file {args.shapes_file} "
+                     f"--policy {args.policy} --ctx-entries {args.ctx_entries}\n")
+        stream.write(f"{'batch':<24} {'RTL cycles':>10} {'compr.':>7} {'model cycles':>12} "
+                     f"{'compr.':>7}  verdict\n")
+        for name, shape, rtl_figures, model_figures, verdict in rows:
+            rc = rtl_figures or ("-", "-")
+            mc = model_figures or ("-", "-")
+            stream.write(f"{name:<24} {rc[0]:>10} {rc[1]:>7} {mc[0]:>12} {mc[1]:>7}  {verdict}\n")
+    print(open(table).read(), end="")
+
+    equal = sum(1 for row in rows if row[4] == "equal")
+    print(f"model_vs_rtl: {equal} of {len(rows)} batches give the RTL's CYCLES and COMPRESSIONS")
+    if equal != len(rows):
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
