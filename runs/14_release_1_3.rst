@@ -35,6 +35,11 @@ Release     Reference DEF                                    SHA-256 (first 16) 
 1.2         run 20                                           871236444c7da78e    yes
 ==========  ===============================================  ==================  ======
 
+Run 26 rebuilt the three from the final tree of release 1.3, in a fresh clone of eb74505 on
+a new machine of the same kind (``make release-1.2-gds functional-eco-gds gds
+THREADS=4``), and the SHA-256 of each final DEF was again the one in the table. A build of
+releases 1.0 and 1.1 in the working checkout of the same tree gave the same two.
+
 Synthesis gives the same netlist from a copy of the RTL at another path (tried on release
 1.0 and release 1.2 before the move), so the folder of a copy does not matter.
 
@@ -388,8 +393,12 @@ buffer sizes brought the register spread from 53 to 45 ps but took hold buffers 
 to 3,073 and clock buffers to 1,552, and was not taken.
 
 The scheduling model (release 1.2's switches) gives the RTL's CYCLES and COMPRESSIONS on
-all 108 shapes of ``model/shapes_1_2.txt`` (a run of the locked testbench per shape, 47 s).
-The pass-by-pass comparison of run record 13 was not repeated. ``make stress
+all 108 shapes of ``model/shapes_1_2.txt``, one run of the locked testbench per shape. The
+first comparison was a scratch script; ``make schedule-check`` (``scripts/model_vs_rtl.py``,
+commit 79a5b84) now makes it from committed files, and run 27 on that tree gave 108 of 108
+equal. With release 1.1's switches and seven context entries it fails, as it should: given four
+batches of group c and one widest-row shape, it found the four of group c different. The pass-by-pass comparison of run
+record 13 was not repeated. ``make stress
 STRESS_SEED=1 STRESS_COUNT=300 STRESS_JOBS=3`` on the tree passed 300 of 300 batches in 227 s,
 with the rate bound asserted on 96 gap-free batches and none under it, as in release 1.2. The only scheduler change
 is the zeroed write data, which no scheduler register reads, and the 22 bench figures equal

@@ -278,6 +278,28 @@ records beside this file give the cause and the fix for each deciding run.
      - (not run)
      - (not run)
      - `14_release_1_3.rst`
+   * - 26
+     - eb74505, fresh clone, new machine
+     - final DEFs of releases 1.0, 1.1 and 1.2 rebuilt from release 1.3's tree, equal by
+       SHA-256 to runs 11, 16 and 20
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - `14_release_1_3.rst`
+   * - 27
+     - 79a5b84
+     - make schedule-check: the scheduling model gives the RTL's CYCLES and COMPRESSIONS on
+       108 of 108 batches
+     - not a layout run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `14_release_1_3.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
