@@ -300,6 +300,16 @@ records beside this file give the cause and the fix for each deciding run.
      - 
      - 
      - `14_release_1_3.rst`
+   * - 28
+     - 7056b85, fresh clone, empty HOME
+     - make ci: 8 of 8 parts passed in 18.4 minutes, beside run 24 at low priority
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `14_release_1_3.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
