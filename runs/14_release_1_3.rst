@@ -403,3 +403,21 @@ STRESS_SEED=1 STRESS_COUNT=300 STRESS_JOBS=3`` on the tree passed 300 of 300 bat
 with the rate bound asserted on 96 gap-free batches and none under it, as in release 1.2. The only scheduler change
 is the zeroed write data, which no scheduler register reads, and the 22 bench figures equal
 release 1.2's.
+
+Release run
+-----------
+
+Run 24 was ``make release THREADS=4 SIGNOFF_JOBS=10`` in a fresh clone of eb74505 (release
+1.3's design of 6a1d119 with the later own checks and documents) on a new machine of the
+project's kind, 76 minutes with the build of release 1.0's and release 1.3's databases.
+Its final DEF is run 23's (SHA-256 e73b54c7), its figures equal run 23's, and the record
+check held all 37 recorded figures::
+
+    PASS  goals        23 of 23 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS caribou_mtb_13: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    same_floorplan: 8 macros compared, clock entry BUFx16f_ASAP7_75t_L at (131.382, 171.990) um, moved by 0.000 um
+
+The clone stood outside the workspace, so the sign-off command found no lock beside it
+and judged the lock not applicable. In the working checkout the lock and design checks of
+``signoff/caribou_mtb_13.toml`` pass (2 and 14 items).

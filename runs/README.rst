@@ -258,19 +258,21 @@ records beside this file give the cause and the fix for each deciding run.
      - 12,487 (55% of the core)
      - `14_release_1_3.rst`
    * - 24
-     - d923d28, fresh clone
-     - make release: in progress at this commit
-     - (not ended)
-     - (not ended)
-     - (not ended)
-     - (not ended)
-     - (not ended)
+     - eb74505 (design of 6a1d119), fresh clone outside the workspace
+     - make release: SIGNOFF PASS, 29 passed with the release bars, lock not applicable
+       there; final DEF equal to run 23's
+     - +37.7 (sign-off)
+     - 0
+     - +6.8 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
      - 12,487 (55% of the core)
      - `14_release_1_3.rst`
 
    * - 25
      - d923d28, fresh clone, empty HOME
-     - make ci: 8 of 8 parts passed in 19 minutes, beside run 24 at low priority
+     - make ci: 8 of 8 parts passed in 19 minutes, at low priority beside a first start of
+       the release run, which the machine's replacement stopped
      - (not run)
      - (not run)
      - (not run)
