@@ -421,3 +421,20 @@ check held all 37 recorded figures::
 The clone stood outside the workspace, so the sign-off command found no lock beside it
 and judged the lock not applicable. In the working checkout the lock and design checks of
 ``signoff/caribou_mtb_13.toml`` pass (2 and 14 items).
+
+Run 29 repeated the release run in a fresh clone of 84f12b8 that stands beside the lock,
+so that the lock is judged too, 66 minutes with the build. The final DEF is again run 23's
+(e73b54c7), and the own checks, hand-off views, forced clears, clock-gate checks and
+floorplan comparison passed in the same target::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 3351 s
+    PASS  goals        23 of 23 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS caribou_mtb_13: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    check_clock_tree: ss: late derate largest 284.5 ps at a memory, 309.7 ps behind a clock gate
+
+Run 28, ``.ci/run`` in a clean clone of 7056b85 with an empty HOME, passed all eight parts
+in 18.4 minutes at low priority beside run 24. ``make stress STRESS_SEED=1 STRESS_COUNT=300
+STRESS_JOBS=4`` on the tree of 84f12b8 passed 300 of 300 again on the new machine (206 s),
+with 96 batches held to the rate bound and none under it.

@@ -312,6 +312,17 @@ records beside this file give the cause and the fix for each deciding run.
      - (not run)
      - (not run)
      - `14_release_1_3.rst`
+   * - 29
+     - 84f12b8 (design of 6a1d119), fresh clone beside the lock
+     - make release: SIGNOFF PASS, 30 passed with the release bars, lock among them; final
+       DEF equal to run 23's
+     - +37.7 (sign-off)
+     - 0
+     - +6.8 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,487 (55% of the core)
+     - `14_release_1_3.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
