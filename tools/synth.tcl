@@ -73,7 +73,12 @@ if {$gating_bits ne ""} {
     set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits $gating_bits
 }
 
-synthesize -stages $out/stages
+# SYNTH_EFFORT, when set, is the effort of the build (low, medium, high or max).
+set effort_option {}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort_option [list -effort $::env(SYNTH_EFFORT)]
+}
+synthesize {*}$effort_option -stages $out/stages
 if {$gating_bits ne ""} {
     write_hints $out/stages
 }

@@ -12,15 +12,17 @@ TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) --version; $(POPPY) --version; $
 # A constraint that synthesis cannot apply is only a warning (SDC-002), so the log
 # is searched for it.
 # SYNTH_CLOCK_GATING, when set, is the fewest register bits that get a clock gate.
+# SYNTH_EFFORT, when set, is the build's effort.
 SYNTH_CLOCK_GATING ?=
+SYNTH_EFFORT ?=
 SYNTH_SETTINGS = top=$(TOP) threads=$(THREADS) sdc=$(SDC_FUNC) platform=$(PLATFORM_DIR) \
-	$(if $(SYNTH_CLOCK_GATING),clock_gating=$(SYNTH_CLOCK_GATING))
+	$(if $(SYNTH_CLOCK_GATING),clock_gating=$(SYNTH_CLOCK_GATING)) $(if $(SYNTH_EFFORT),effort=$(SYNTH_EFFORT))
 define synthesize
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC="$(SDC_FUNC)" \
 	SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
+	SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 	! grep -h 'SDC-002' $(SYNTH_DIR)/synth.log
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
