@@ -26,7 +26,9 @@ BENCH_INCLUDES := $(call design_field,d["bench"]["inc"])
 
 SDC_FUNC := constraints/caribou_mtb_func.sdc
 SDC_SHIFT := constraints/caribou_mtb_shift.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/caribou_mtb_common.sdc
+# A speed grade's functional constraints read the 1.0 GHz file, which then joins the list.
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/caribou_mtb_common.sdc \
+	$(filter-out $(SDC_FUNC),constraints/caribou_mtb_func.sdc)
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -90,6 +92,7 @@ include flow/functional_eco.mk
 include flow/handoff.mk
 include flow/release_1_2.mk
 include flow/release_1_3.mk
+include flow/release_1_4.mk
 
 # Checks of the placed database
 # A later release laid out at release 1.0's frozen outline sets FLOORPLAN_CHECK_FLAGS to
@@ -142,8 +145,8 @@ $(BUILD)/equivalence_place/passed: $(STAMPS)/equivalence_place
 equivalence-place: equivalence-synth $(BUILD)/equivalence_place/passed
 
 # Continuous integration
-# The newest release, 1.3, gets the sign-off command's checks that need no layout, its
-# flow through placement with the placed checks and both proofs (flow/release_1_3.mk),
+# The newest release, 1.4, gets the sign-off command's checks that need no layout, its
+# flow through placement with the placed checks and both proofs (flow/release_1_4.mk),
 # and the early sign-off of its placed DEF. The rate bound checks the testbench. The
 # older releases' rebuilt sources are held to their checksums, and their configurations
 # to the lock and the design check. ci-flow and early do the same for release 1.0.
@@ -161,8 +164,8 @@ eco-signoff-ci: $(ECO_DIR)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/eco_ci --only $(ECO_SIGNOFF_CI_CHECKS)
 
 # Rebuilt sources of the older releases against their checksums
-RELEASE_SOURCES = 1.0:$(REL10_SOURCE) 1.1:$(ECO_SOURCE) 1.2:$(REL12_SOURCE)
-release-sources: $(REL10_SOURCE)/applied $(ECO_SOURCE)/applied $(REL12_SOURCE)/applied
+RELEASE_SOURCES = 1.0:$(REL10_SOURCE) 1.1:$(ECO_SOURCE) 1.2:$(REL12_SOURCE) 1.3:$(REL13_SOURCE)
+release-sources: $(REL10_SOURCE)/applied $(ECO_SOURCE)/applied $(REL12_SOURCE)/applied $(REL13_SOURCE)/applied
 	python3 scripts/release_sources.py check --list eco/release_sources.sha256 $(RELEASE_SOURCES)
 
 # The rate bound on every batch of the model search, and the testbench's bound against the
@@ -181,11 +184,11 @@ rate-bound:
 # The parts run in three lanes side by side, each with a log of its own, which is
 # printed when all have ended. Every part runs even when an earlier one fails, and any
 # failure fails the target.
-CI_LANES ?= "rel13-signoff-ci" "release-1.3-ci-flow release-1.3-early" \
-	"rate-bound release-sources signoff-ci eco-signoff-ci rel12-signoff-ci"
+CI_LANES ?= "rel14-signoff-ci" "release-1.4-ci-flow release-1.4-early" \
+	"rate-bound release-sources signoff-ci eco-signoff-ci rel12-signoff-ci rel13-signoff-ci"
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci-flow eco-signoff-ci release-sources
-ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json $(REL12_DIR)/design.json
+ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json $(REL12_DIR)/design.json $(REL13_DIR)/design.json
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	lane=0; for parts in $(CI_LANES); do \
@@ -208,8 +211,8 @@ ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json $(REL12_DIR)/design.json
 # Whole sign-off of the releases; the configurations name the files under build/.
 # Release 1.0 is its own layout with its own checks. Release 1.1 is the functional ECO
 # on that layout, with its own checks, its equivalence proofs and the hand-off views.
-# Releases 1.2 and 1.3 are layouts of their own again, by release 1.0's flow
-# (flow/release_1_2.mk, flow/release_1_3.mk).
+# Releases 1.2, 1.3 and 1.4 are layouts of their own again, by release 1.0's flow
+# (flow/release_1_2.mk, flow/release_1_3.mk, flow/release_1_4.mk).
 # Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 # Sign-off's cores can differ from THREADS, which the layout's result depends on
@@ -230,7 +233,7 @@ signoff-1.1: functional-eco-signoff-inputs
 	exit $$status
 
 # The newest release, with the databases it starts from
-signoff: signoff-1.3
+signoff: signoff-1.4
 
 # Release: the same with the release bars, which also hold the figures to those that
 # runs/signoff.csv records. A run of its own writes that file first:
@@ -256,7 +259,7 @@ stress:
 		--jobs $(STRESS_JOBS) --out $(BUILD)/stress
 
 # The scheduling model against the tree's RTL: CYCLES and COMPRESSIONS of every batch of
-# model/shapes_1_2.txt, with release 1.2's policy, which release 1.3 keeps
+# model/shapes_1_2.txt, with release 1.2's policy, which releases 1.3 and 1.4 keep
 MODEL_POLICY ?= names,rel11,spread11,parentfirst,ctx8,spread2,passleaf,hold6,slotleaf
 MODEL_JOBS ?= 4
 .PHONY: schedule-check

@@ -1,6 +1,11 @@
 # Caribou-MTB functional mode (ps and fF)
 
-create_clock -name clk -period 1000 [get_ports clk]
+# The core clock runs at 1000 ps, or at core_period where the speed grade's own
+# constraints set it before reading this file.
+if {![info exists core_period]} {
+    set core_period 1000
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # Scan shift is off in this mode. The layout flow sets scan_en_free so that repair
@@ -37,9 +42,10 @@ set_output_delay {*}$core_edge -min 0 $dig_outputs
 # Scan chains 0 to 14 on clk, 30% of the period
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core_edge -max 300 $core_scan_inputs
+set core_scan_budget [expr {0.3 * $core_period}]
+set_input_delay {*}$core_edge -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_edge -min 0 $core_scan_inputs
-set_output_delay {*}$core_edge -max 300 $core_scan_outputs
+set_output_delay {*}$core_edge -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
 
 # APB on pclk

@@ -68,11 +68,13 @@ assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 # CLOCK_BUFFERS, a list parted by commas, limits the builder to those buffers. With
 # its own pick of RVT cells, release 1.2's tree reached 361 ps at SS with the late
 # derate, and an LVT tree under an SLVT tap brought it to 279 ps.
+# CLOCK_MAX_SKEW can bound the skew tighter.
 set clock_buffers [split [env_or CLOCK_BUFFERS ""] ,]
+set clock_max_skew [env_or CLOCK_MAX_SKEW 50]
 if {[llength $clock_buffers]} {
-    clock_tree_synthesis -max_skew 50 -buf_list $clock_buffers
+    clock_tree_synthesis -max_skew $clock_max_skew -buf_list $clock_buffers
 } else {
-    clock_tree_synthesis -max_skew 50
+    clock_tree_synthesis -max_skew $clock_max_skew
 }
 detailed_placement
 
@@ -143,7 +145,8 @@ foreach inst [$block getInsts] {
 source [file join $flow_dir corners.tcl]
 set memory_clock_lead 45.0
 set memory_hold_target 20.0
-set memory_clock_reach 50.0
+set memory_clock_reach [env_or MEMORY_CLOCK_REACH 50.0]
+set memory_buffer_at_point [env_or MEMORY_CLOCK_BUFFER_AT_POINT 0]
 estimate_parasitics -placement
 
 proc fast_arrival {pin_name} {
@@ -180,7 +183,9 @@ foreach memory $memories {
     # Points above the leaf, lowest first, whose drivers stand near the memory
     # The wire from a point to the memory's buffer loads the point's net, so a
     # point farther than memory_clock_reach would slow its whole subtree against
-    # the rest of the tree.
+    # the rest of the tree. With MEMORY_CLOCK_BUFFER_AT_POINT the buffer stands
+    # beside the point's driver instead, so the point's net takes only its input pin
+    # and the long wire is the memory's own. The reach then bounds that wire.
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set points {}
     set net $leaf_net
@@ -217,6 +222,10 @@ foreach memory $memories {
         foreach point $points {
             $buffer_input disconnect
             $buffer_input connect $point
+            if {$memory_buffer_at_point} {
+                lassign [[net_driver $point] getAvgXY] found driver_x driver_y
+                $buffer_inst setLocation $driver_x $driver_y
+            }
             estimate_parasitics -placement
             set arrival [fast_arrival $name/clk]
             set given [expr {$leaf_arrival - $arrival}]
@@ -246,6 +255,10 @@ foreach memory $memories {
             $clock_pin connect $leaf_net
         } else {
             $buffer_input connect $chosen
+            if {$memory_buffer_at_point} {
+                lassign [[net_driver $chosen] getAvgXY] found driver_x driver_y
+                $buffer_inst setLocation $driver_x $driver_y
+            }
             incr branch
         }
         estimate_parasitics -placement

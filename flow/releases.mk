@@ -21,8 +21,10 @@ $(1)/source/applied: $(1)/stamps/source
 endef
 
 # Design description of a rebuilt copy for sign-off: the tree's, with the RTL, testbench
-# and test inputs taken from the copy and the bench runs of a file in eco/.
+# and test inputs taken from the copy, the bench runs of a file in eco/ and clk at the
+# release's period (1.0 ns up to release 1.3).
 # $(1) description, $(2) the copy, $(3) bench runs
+RELEASE_CLK_PERIOD_NS := 1.0
 define release_design
 $(1): $(2)/applied design.json $(3)
 	python3 -c 'import json, sys; \
@@ -31,7 +33,10 @@ $(1): $(2)/applied design.json $(3)
 		bench = design["bench"]; \
 		bench["plusargs"] = json.load(open(sys.argv[3]))["plusargs"]; \
 		bench.update({key: [source + "/" + name for name in bench[key]] for key in ("files", "inc", "data")}); \
-		json.dump(design, open(sys.argv[1], "w"), indent=2)' $$@ $(2) $(3)
+		period = float(sys.argv[4]); \
+		design["clocks"] = [dict(clock, period_ns=period, target_ns=period) if clock["port"] == "clk" else clock \
+			for clock in design["clocks"]]; \
+		json.dump(design, open(sys.argv[1], "w"), indent=2)' $$@ $(2) $(3) $(RELEASE_CLK_PERIOD_NS)
 endef
 
 # Release 1.0
@@ -44,3 +49,13 @@ $(eval $(call release_design,$(REL10_DIR)/design.json,$(REL10_SOURCE),eco/releas
 
 .PHONY: release-1.0-source
 release-1.0-source: $(REL10_SOURCE)/applied $(REL10_DIR)/design.json
+
+# Release 1.3
+# Release 1.4 changes no source, so release 1.3's copy is the tree's own.
+REL13_DIR := $(BUILD)/rel13
+REL13_SOURCE := $(REL13_DIR)/source
+$(eval $(call release_source,$(REL13_DIR),))
+$(eval $(call release_design,$(REL13_DIR)/design.json,$(REL13_SOURCE),eco/release_1_3_bench.json))
+
+.PHONY: release-1.3-source
+release-1.3-source: $(REL13_SOURCE)/applied $(REL13_DIR)/design.json

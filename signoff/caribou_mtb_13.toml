@@ -2,7 +2,7 @@
 # queue's write data held at zero outside writes and clock gates from synthesis, laid out
 # anew from the tree by release 1.0's flow, under the same locked limits
 include = "signoff/caribou_mtb.limits.toml"
-design = "design.json"
+design = "build/rel13/design.json"
 
 [files]
 synth = "build/rel13/synth/caribou_mtb.v"

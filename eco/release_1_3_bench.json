@@ -1,0 +1,17 @@
+{
+  "comment": "Bench runs of release 1.3's sign-off configuration, the same as release 1.2's. make writes them into the design description of release 1.3's rebuilt sources.",
+  "plusargs": [
+    "+test=workload +seed=1",
+    "+test=oneblock +seed=2 +shapes=8_256x8 +plain_bound",
+    "+test=mixed +seed=3 +tall_log2=8 +matrices=8 +m5=8 +c5=64 +m6=7 +c6=256 +m7=6 +c7=256 +shape_name=w2 +plain_bound",
+    "+test=extremes +seed=4 +tall_log2=8 +matrices=5 +m0=8 +c0=110 +m1=8 +c1=211 +m2=6 +c2=109 +m3=4 +c3=93 +m4=7 +c4=254 +shape_name=q07 +plain_bound",
+    "+test=backpressure +seed=5 +shapes=6_256x7_4_40,6_256x7_4_128 +plain_bound",
+    "+test=errors +seed=6 +shapes=7_256x7_4_100,7_256x7_5_9 +plain_bound",
+    "+test=abort +seed=7 +shapes=7_256x8,7_256x7_4_40 +plain_bound",
+    "+test=core_reset +seed=8 +tall_log2=6 +matrices=8 +m0=6 +c0=256 +m1=6 +c1=256 +m2=6 +c2=256 +m3=6 +c3=256 +m4=6 +c4=256 +m5=6 +c5=256 +m6=5 +c6=150 +m7=5 +c7=150 +shape_name=l03 +plain_bound +verilator+rand+reset+2",
+    "+test=apb_reset +seed=9 +shapes=6_256x7_4_200,6_250x7_4_255,6_256x7_5_3 +plain_bound +verilator+rand+reset+2",
+    "+test=both_resets +seed=10 +shapes=7_256x7_6_64,6_256x8 +plain_bound +verilator+rand+reset+2",
+    "+test=start_status +seed=11 +shapes=8_256x7_4_40 +tall_log2=5 +matrices=8 +m0=4 +c0=12 +m1=4 +c1=90 +m2=4 +c2=195 +m3=4 +c3=48 +m4=4 +c4=256 +m5=4 +c5=35 +m6=5 +c6=8 +m7=4 +c7=9 +shape_name=seed146 +plain_bound",
+    "+test=kat +seed=12 +shapes=6_248x7_4_40,6_255x7_4_40,6_256x7_5_256 +plain_bound"
+  ]
+}
