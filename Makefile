@@ -23,6 +23,9 @@ SOURCE_FILES := $(call design_field,d["files"])
 BENCH_TOP := $(call design_field,[d["bench"]["top"]])
 BENCH_FILES := $(call design_field,d["bench"]["files"]) $(wildcard tb/models/*.v)
 BENCH_INCLUDES := $(call design_field,d["bench"]["inc"])
+# The testbench takes its clock from +period_ns, which sign-off adds from the design
+# description; the own simulations of the newest release add the same.
+BENCH_PERIOD := +period_ns=$(call design_field,[d["clocks"][0]["period_ns"]])
 
 SDC_FUNC := constraints/caribou_mtb_func.sdc
 SDC_SHIFT := constraints/caribou_mtb_shift.sdc
@@ -246,7 +249,7 @@ release:
 TEST ?= +test=workload +seed=1
 sim stress: private RTL_FILES := $(SOURCE_FILES)
 sim:
-	$(call simulate,$(TEST))
+	$(call simulate,$(TEST) $(BENCH_PERIOD))
 
 # Seeded random stress of the scheduler, outside CI. Batch n has seed STRESS_SEED + n,
 # and the batches are shared out over STRESS_JOBS simulations with a log each.
@@ -255,7 +258,7 @@ STRESS_COUNT ?= 60
 STRESS_JOBS ?= 1
 .PHONY: stress
 stress:
-	python3 scripts/stress.py --simulate "$(STRESS_SIMULATE)" --seed $(STRESS_SEED) --count $(STRESS_COUNT) \
+	python3 scripts/stress.py --simulate "$(STRESS_SIMULATE) $(BENCH_PERIOD)" --seed $(STRESS_SEED) --count $(STRESS_COUNT) \
 		--jobs $(STRESS_JOBS) --out $(BUILD)/stress
 
 # The scheduling model against the tree's RTL: CYCLES and COMPRESSIONS of every batch of
@@ -265,7 +268,7 @@ MODEL_JOBS ?= 4
 .PHONY: schedule-check
 schedule-check: private RTL_FILES := $(SOURCE_FILES)
 schedule-check:
-	python3 scripts/model_vs_rtl.py --simulate "$(STRESS_SIMULATE)" --shapes-file model/shapes_1_2.txt \
+	python3 scripts/model_vs_rtl.py --simulate "$(STRESS_SIMULATE) $(BENCH_PERIOD)" --shapes-file model/shapes_1_2.txt \
 		--policy $(MODEL_POLICY) --jobs $(MODEL_JOBS) --out $(BUILD)/schedule_check
 
 clean:

@@ -49,7 +49,7 @@
   "model": "model/mtb_model.py",
   "macros": ["fakeram_256x128", "fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/caribou_mtb_func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/caribou_mtb_func_909.sdc"]},
   "goal": {"figure": "bench_cycles_per_compression", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -50,7 +50,7 @@ scheduler-clear:
 		for rows in held spread; do \
 			shape="$(SCHEDULER_CLEAR_HELD)"; test $$rows = held || shape="$(SCHEDULER_CLEAR_SPREAD)"; \
 			log=$(SCHEDULER_CLEAR_DIR)/$${clear}_$$rows.log; \
-			$(call simulate,$$shape +clear_case=$$clear +clear_rows=$$rows +force_clear=$$clear +force_rows=$$rows) \
+			$(call simulate,$$shape +clear_case=$$clear +clear_rows=$$rows +force_clear=$$clear +force_rows=$$rows $(BENCH_PERIOD)) \
 				> $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 			grep -h '^scheduler_clear: .* rows .*, cleared' $$log; \
 		done; \
@@ -70,7 +70,7 @@ clock-gate-check:
 	mkdir -p $(CLOCK_GATE_DIR)
 	for run in $(CLOCK_GATE_RUNS); do \
 		log=$(CLOCK_GATE_DIR)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
-		$(call simulate,$$run) > $$log 2>&1 || { grep -h -E 'ERROR|FAIL' $$log | head -20; exit 1; }; \
+		$(call simulate,$$run $(BENCH_PERIOD)) > $$log 2>&1 || { grep -h -E 'ERROR|FAIL' $$log | head -20; exit 1; }; \
 		grep -h -E '^(clock_gate|queue_data):' $$log; \
 	done
 .PHONY: clock-gate-check

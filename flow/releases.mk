@@ -21,8 +21,8 @@ $(1)/source/applied: $(1)/stamps/source
 endef
 
 # Design description of a rebuilt copy for sign-off: the tree's, with the RTL, testbench
-# and test inputs taken from the copy, the bench runs of a file in eco/ and clk at the
-# release's period (1.0 ns up to release 1.3).
+# and test inputs taken from the copy, the bench runs of a file in eco/, and clk and the
+# flow's constraints of the 1.0 GHz releases (up to release 1.3).
 # $(1) description, $(2) the copy, $(3) bench runs
 RELEASE_CLK_PERIOD_NS := 1.0
 define release_design
@@ -36,6 +36,7 @@ $(1): $(2)/applied design.json $(3)
 		period = float(sys.argv[4]); \
 		design["clocks"] = [dict(clock, period_ns=period, target_ns=period) if clock["port"] == "clk" else clock \
 			for clock in design["clocks"]]; \
+		design["flow"]["sdc"] = ["constraints/caribou_mtb_func.sdc"]; \
 		json.dump(design, open(sys.argv[1], "w"), indent=2)' $$@ $(2) $(3) $(RELEASE_CLK_PERIOD_NS)
 endef
 
