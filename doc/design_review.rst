@@ -649,6 +649,83 @@ clocks, and nothing reads the level queue write data outside a write.
        pins) less about 1 mW for 600 gates, an estimate, and the layout's power run decides.
      - power run of run record 14
 
+A review of release 1.4's plan (the 1.1 GHz speed grade: clk at 909 ps, synthesis against
+it, no BUFx2 or BUFx3 in the clock tree and the memory lead buffers at their tree points)
+looked for faults at limits and mode changes. It gave rows A1 to A7. It found the resets,
+the START handshake and the APB refill sound at 909 ps: the stated 64 clk cycles of
+``rst_n`` are 58.2 ns, and the APB side sees the core in reset (within 33.6 ns) and a
+dropped START request reaches the core (within about 44.5 ns) with 13.7 ns to spare, against
+19.5 ns at 1.0 GHz. Abort, packer error, the first cycle after start, the fit test, the
+position compare and scan shift are counted in cycles. There is no RTL change in release
+1.4, so no RTL row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The plan gave the memory lead no corner. Over a branch of 150 um a lead of 45 ps at
+       SS would be about 7 ps at FF, too little for hold, and a lead of 19.3 ps at FF would
+       cost about 68 ps of setup at SS on the bank's inputs and gate enable.
+     - serious
+     - The stage chooses and caps the lead at FF, where hold needs it, as before. Its cost
+       at SS is read on the routed layout: in release 1.4 bank 0 takes 37.1 ps at FF and
+       its inputs keep 183.6 ps of setup at SS, the other banks more.
+     - memory timing of ``make release-1.4-hold-report``, sign-off slack (run record 15)
+   * - A2
+     - An unbuffered branch of 150 um on M5 would give the gate's clock pin about 117 ps of
+       slew at SS, over what the plan rejects on the padded branches.
+     - minor
+     - None needed as built: the branch is driven by the leaf's own cell size (BUFx12f) at
+       the tree point and routed by the router, and the bank 0 gate, 126 um away, sees
+       43.4 ps at SS. The sign-off clock checks judge the slew at every clock pin.
+     - own clock check, sign-off clocks (run record 15)
+   * - A3
+     - The plan worked out only the input side of the streams. An output path keeps
+       909 - 450 - 30 = 429 ps on ``row_tready`` and 479 ps on the digest stream for its
+       launch insertion, clock-to-output and route, 9 to 29 ps of route at the 350 ps cap.
+     - serious
+     - Budgets stated in the specification (section Budgets). ``row_tready`` comes from a
+       register. The layout measures +198.7 ps on ``row_tready`` and +170.1 ps on the
+       digest outputs at SS; their registers are within sign-off's port skew.
+     - sign-off slack and clocks (port skew), run record 15
+   * - A4
+     - The loop's budget did not close as written, and the +7 to +29 ps came from the
+       flow's own timing, which might leave out the derates.
+     - serious
+     - The flow's timer reads the same SDC with its 5% derates on extracted wires. The
+       budget is restated in the specification with clock-to-output inside the cell
+       delay, and sign-off's own timing decides.
+     - sign-off slack of trial b (36 of 36) and of release 1.4 (run record 15)
+   * - A5
+     - The memories' typical-only model with a 10% derate may hide about a third of their
+       own delay at SS, more than the loop's margin at 909 ps.
+     - minor
+     - Memory paths are reported apart and marked as estimates: +82.9 ps on the reads and
+       +92.6 ps on the inputs at SS in release 1.4. Listed as open in the README.
+     - run record 15
+   * - A6
+     - The power prediction held the 18.0 mW of memory power fixed, though 1.1 GHz makes
+       10% more accesses a second.
+     - minor
+     - No change: the 18.0 mW is a fixed figure of the locked limits that sign-off adds
+       whatever the clock, and the memories' Liberty power, clock pins and accesses
+       included, is in the part that scales.
+     - power of run record 15
+   * - A7
+     - If the locked testbench fixed its clock at 1,000 ps or its reset lengths in
+       nanoseconds, the power at 1.1 GHz would be 10% low and the reset minimum untested.
+     - minor
+     - The testbench takes ``+period_ns`` and sets the core reset to 64 clk periods (58.2 ns
+       at 909 ps, above 4 pclk cycles). Sign-off adds ``+period_ns=0.909`` from the
+       design description to every run, the workload's included.
+     - bench at 0.909 ns (16 of 16), power of run record 15
+
 Not reviewed
 ============
 

@@ -287,6 +287,11 @@ adds about 50 ps to S4, so the worst stage is near 730 ps and the margin about 6
 loop adders may use SLVT within the 28% share. These figures are estimates until the first
 placed timing confirms or corrects them.
 
+At 909 ps (release 1.4) the same terms leave about 710 ps. In the routed layouts the
+worst loop path carries 904 ps of cell delay, clock-to-output included, in release 1.3's
+netlist and 796 to 815 ps in release 1.4's, which synthesis builds against 909 ps. Wire
+delay is under 15 ps on these paths, and the clock derates and skew take 15 to 40 ps.
+
 
 Context file
 ============
@@ -1084,9 +1089,12 @@ Clocks, resets and modes
 ======= ====== ============================ ============
 Clock   Port   Functional                   Scan shift
 ======= ====== ============================ ============
-clk     clk    1.0 ns                       10 ns
+clk     clk    1.0 ns (0.909 ns in 1.4)     10 ns
 pclk    pclk   10 ns, asynchronous to clk   10 ns
 ======= ====== ============================ ============
+
+Release 1.4 is the 1.1 GHz speed grade: the same design with clk at 909 ps (section
+Release 1.4). Every figure in cycles holds for both grades.
 
 The modes are functional and scan shift. In shift, ``scan_en`` is 1 and both clocks run at
 100 MHz. Every flop is a scan flop, and every reset is synchronous. Each domain's reset
@@ -1124,6 +1132,13 @@ own synchronizer asserts. At the nominal clocks 64 clk cycles are 6.4 pclk cycle
 covers the two clk cycles of the synchronizer, the four pclk cycles and about two pclk
 cycles for the unknown phase between the clocks and the settling of the synchronizer. The
 floor of 4 pclk cycles keeps this true when pclk runs slower than nominal.
+
+At 1.1 GHz the 64 cycles are 58.2 ns, 5.8 pclk cycles. The core is in reset at most
+2.7 ns after ``rst_n`` falls, the APB side sees it within 33.6 ns (three pclk edges for
+the synchronizer and the edge that acts), and a START request that it then drops reaches
+the core's synchronizer within about 44.5 ns, so both happen 13.7 ns before the core can
+leave reset (19.5 ns at 1.0 GHz). The lengths in the interface therefore hold for both
+grades, and the testbench applies them in clk cycles.
 
 ``presetn`` passes its own two-flop synchronizer, so the pclk domain enters reset two or
 three edges after ``presetn`` falls. Holding it for 4 pclk cycles gives every pclk flop at
@@ -1203,7 +1218,12 @@ builder takes over at the tap. The tree targets 300 ps, which leaves 50 ps for r
 extraction, and skew at the port registers is held to what sign-off allows. From release
 1.3 the builder may use LVT buffers alone and the tap buffer is an SLVT cell: with the
 builder's own choice of RVT buffers, release 1.2's largest insertion delay was 361.1 ps at
-SS with the late derate, and the same layout rebuilt this way gave 278.8 ps. pclk drives
+SS with the late derate, and the same layout rebuilt this way gave 278.8 ps. From
+release 1.4 the builder gets no BUFx2 or BUFx3. It used them to pad the branches behind
+the gates that synthesis adds: a gate hung high in the tree and one or two levels of the
+smallest buffers, with slow edges, brought its registers to the others' arrival, and
+those branches held the latest sinks. Without them the gates hang lower (run record 15).
+pclk drives
 only the APB block and the pclk side of the crossings, a few hundred flops near the north
 edge, and gets a small tree of its own.
 
@@ -1245,6 +1265,15 @@ net of the tree with the wire to the memory and slow its whole subtree: a first 
 that hung two memories on the root net and four on a level-1 net raised the hold buffers
 on other register paths from 153 to 3,421. In run 08 the four block buffer memories take
 their clock from level-3 nets, 28 to 31 ps ahead at FF. The level queues need no lead.
+
+In release 1.3 banks 0 and 1 of the block buffer found no point within 50 um and got
+5.1 ps of the 19.3 ps they wanted. From release 1.4 the memory's buffer stands beside the
+driver of the point it takes, so the upper net takes one input pin and the long wire
+belongs to the memory's own branch, and points up to 150 um away are used. The lead is
+still chosen at FF and capped at 45 ps there, and read at the memory's pins through its
+gate. In release 1.4 bank 0 takes its clock from the tap's own net, 126 um away, 37.1 ps
+ahead at FF with 43.4 ps of slew at its gate at SS, and the memory data hold buffers fell
+from 524 to 32 (run record 15, trials c and e).
 
 Scan order and hold repair
 --------------------------
@@ -1345,6 +1374,13 @@ sustained rate                                  at most 10.0 cycles per    testb
 digest back in the context file                 at most 64 cycles          41 cycles by construction
 =============================================== ========================== ===============================
 
+The port budgets are absolute, so they do not scale with the speed grade. At 909 ps the
+row stream's inputs keep 459 ps inside the block (550 ps at 1.0 GHz), and after the 30 ps
+uncertainty ``row_tready`` keeps 429 ps and the digest outputs 479 ps for the launch
+register's clock arrival, its clock-to-output and the route to the pin. ``row_tready`` and
+every digest output come straight from a register. The scan ports keep 30% of the period
+(272.7 ps at 909 ps).
+
 The workload run measures the sustained rate on the widest rows the loop must sustain
 (seven matrices of 256 columns at height 64 with one shorter matrix injected), because long
 chains are where a lost re-entry cycle shows. A second run repeats the check on one-block
@@ -1441,6 +1477,28 @@ Of the 296 new registers, 257 belong to the eighth context entry (256 flops and 
 flag in the pool, as measured in run record 11) and 39 to the new registers of the
 scheduler (section Long group rows).
 
+
+Release 1.4
+===========
+
+Release 1.4 is the 1.1 GHz speed grade of release 1.3. Its RTL, testbench and test inputs
+are release 1.3's, so every cycle of every batch, the rate figures and the scheduling
+model stay as they are. The changes are in the build:
+
+* The functional constraints are ``constraints/caribou_mtb_func_909.sdc``, which sets
+  ``core_period`` to 909 ps and reads the 1.0 GHz file. The port budgets stay in
+  picoseconds, the scan ports keep 30% of the period, and the bounds on the crossings and
+  the reset wires are one functional period. The shift constraints are unchanged.
+* Synthesis runs against those constraints at the tool's high effort. Release 1.3's
+  netlist missed 909 ps by 74.6 ps on its routed layout, in the loop, the scheduler's fit
+  test and the packer's position compare, all from logic depth (run record 15).
+* The clock tree takes no BUFx2 or BUFx3, and the memories' lead buffers stand at their
+  tree points (sections Clock tree and Memory clocks).
+
+It is laid out by release 1.0's flow at release 1.0's outline, pins, macros, power grid
+and clock entry, as releases 1.2 and 1.3 are (``flow/release_1_4.mk``). Release 1.3 is
+rebuilt from a copy of the same tree with clk at 1.0 ns (``flow/releases.mk``), and its
+final DEF is run 23's.
 
 Verification
 ============
