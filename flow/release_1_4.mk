@@ -107,3 +107,22 @@ power-by-unit:
 			print(" ".join("--macro-mw %s=%s" % item for item in limits["power"]["macro_mw"].items()))') \
 		--report $(POWER_RUN)/report.json
 .PHONY: power-by-unit
+
+# Failing paths of a layout at release 1.4's clock, by class (run record 15), as in
+#   make period-report PERIOD_LAYOUT=build/rel13/layout/final
+#   make period-report PERIOD_LAYOUT=build/rel13/layout/5_repair PERIOD_SPEF=
+# A placed database is read with ideal clocks. PERIOD_SLACK (ps) takes in the endpoints
+# under that slack, for a layout that passes.
+PERIOD_LAYOUT ?= $(REL13_DIR)/layout/final
+PERIOD_SPEF ?= $(PERIOD_LAYOUT).spef
+PERIOD_SDC ?= $(REL14_SDC_FUNC)
+PERIOD_SLACK ?= 0
+PERIOD_OUT ?= $(PERIOD_LAYOUT)_period
+period-report: export REPORT_SDC := $(PERIOD_SDC)
+period-report: export REPORT_OUT := $(PERIOD_OUT).tsv
+period-report: export REPORT_SLACK_MAX := $(PERIOD_SLACK)
+period-report:
+	$(call layout_report,scripts/period_paths.tcl,$(PERIOD_LAYOUT).odb,$(PERIOD_SPEF),$(PERIOD_OUT).log)
+	grep -h '^period_paths:' $(PERIOD_OUT).log
+	python3 scripts/period_classes.py $(PERIOD_OUT).tsv
+.PHONY: period-report

@@ -15,6 +15,9 @@ ports at 30% of it (272.7 ps), everything else as signed off. ``scripts/period_p
 reads the database with the flow's extraction at both corners and writes the worst path of
 each failing endpoint, and ``scripts/period_classes.py`` groups them by start and end unit.
 The same was done at placement (``5_repair``, ideal clocks), where later trials are judged.
+``make period-report`` writes both tables (``PERIOD_LAYOUT=build/rel13/layout/5_repair
+PERIOD_SPEF=`` for the placed one); with release 1.4's constraints file the timing is the
+same as with the scratch copy used first.
 
 ==================================  ================  ===================
 Release 1.3 at 909 ps               placed            routed
@@ -166,3 +169,149 @@ for faults at limits and mode changes. The seven findings (A1 to A7) are in
 review found the reset lengths sound at 909 ps: the stated 64 clk cycles are 58.2 ns, and
 the APB side sees the core in reset, and a dropped START request reaches the core, with
 13.7 ns to spare.
+
+Release 1.4
+-----------
+
+Run 30 was ``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at 24ff698,
+which builds release 1.0's database (its final DEF is again 34af14e0), lays out release 1.4
+in ``build/rel14`` (final DEF 34a00e51, trial e's) and signs it off. Its figures were
+committed as 8f99ca1::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        4 of 4 items passed
+    PASS  goals        24 of 24 items passed
+    N/A   record       35 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS caribou_mtb_14: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    slvt_share: 9.9% of 76913 cells (LVT 10344, RVT 58964, SLVT 7605), limit 28%
+    same_floorplan: 8 macros compared, clock entry BUFx16f_ASAP7_75t_L at (131.544, 171.990) um, moved by 0.162 um
+    model check: all 24 figures within 5 ps or explained
+
+The own checks (the clock tree at the late derate in both modes, scan shift through 16
+chains, the four-state reset check, the SLVT share), the hand-off views with their model
+check, ``make scheduler-clear``, ``make clock-gate-check`` and the floorplan comparison
+passed in the same target.
+
+==================================  ======================  ======================
+Figure                              Release 1.3 (run 23)    Release 1.4 (run 30)
+==================================  ======================  ======================
+clk period                          1,000 ps                909 ps
+synthesized cells (sign-off)        66,328                  66,207
+setup WNS at SS, functional         +37.7 ps                +38.6 ps
+hold WNS at FF                      +6.8 ps                 +6.5 ps
+hold WNS at SS                      +21.7 ps                +20.4 ps
+placed cells, cell area             76,740, 12,487 um2      76,913, 12,606 um2
+utilization (cells and macros)      55.0%                   55.6%
+hold buffers                        2,487                   2,456
+clock tree buffers (clk, pclk)      1,327, 68               1,370, 78
+power (workload)                    50.4 mW                 54.8 mW
+internal, switching, leakage        18.8, 12.5, 1.1 mW      21.4, 14.3, 1.1 mW
+static IR drop                      0.33%                   0.42%
+clock skew, port skew               49.3, 17.1 ps           42.1, 15.0 ps
+insertion at SS, late derate        309.7 ps                309.5 ps
+insertion at SS, midpoint           289.2 ps                288.1 ps
+insertion at FF, late derate        189.0 ps                200.1 ps
+SLVT share                          7.3%                    9.9%
+lines, branches covered             99.4%, 99.1%            99.4%, 99.1%
+==================================  ======================  ======================
+
+Each fix against its prediction, in the flow's figures of the trials at 909 ps:
+
+======================================  ========================  ===========================
+Fix                                     Predicted                 Measured
+======================================  ========================  ===========================
+synthesis against 909 ps, high effort   about 90 ps at the worst  +73.8 ps placed (-61.7 to
+                                        path                      +12.1), +81.5 ps routed
+                                                                  (-74.6 to +6.9, trial b)
+no BUFx2 or BUFx3 in the tree           5 to 10 ps on gated       +8.4 ps setup, -9.9 ps
+                                        launches                  insertion, -204 hold
+                                                                  buffers (trial c)
+memory lead buffer at its tree point    fewer memory hold         memory data hold buffers
+                                        buffers                   524 to 32, all 2,787 to
+                                                                  2,456 (trial e)
+======================================  ========================  ===========================
+
+Trial e also gained 13.9 ps of setup over trial c, which no prediction gave and which was
+not traced. The sign-off setup of release 1.4 at 909 ps (+38.6 ps) is slightly above
+release 1.3's at 1,000 ps.
+
+The three worst setup paths at SS and the worst hold path at FF (sign-off, functional)::
+
+    +38.6 ps  u_compress_loop.s2_v[65] -> u_compress_loop.s3_v[237]
+              launch 284.6 ps, capture 239.4 ps after the edge, 18.6 ps of pessimism removed;
+              22 logic stages, five FAx1 and two XOR pairs of one half-layer, all but two SLVT,
+              and a hold buffer (BUFx4, 42 ps) in front of the capture
+    +38.9 ps  u_compress_loop.s4_v[85] -> u_compress_loop.s1_v[210]
+              launch 281.6 ps, capture 236.5 ps; the half-layer of stage 4 into the re-entry
+    +39.1 ps  u_row_packer.desc_level[0][0] -> u_row_packer.pos_height[7][4]
+              launch 276.0 ps, capture 240.3 ps; the packer's position compare
+
+    +6.5 ps   u_compress_loop.take_h_q[0] -> u_compress_loop.s3_m[10]  (hold, FF)
+              launch 148.1 ps, capture 174.6 ps, 10 ps uncertainty, 25.5 ps of pessimism
+              removed
+
+The insertion delay of every clk sink at SS with the late derate is at most 309.5 ps
+(``u_scheduler.window_cycles[20]``, on the falling edge of its clock; the rising edge
+arrives at 297.9 ps), 288.1 ps at the midpoint and 200.1 ps at FF. The latest sink is still
+behind a gate from synthesis, though now below a BUFx6f and a BUFx4 leaf at fanout 2::
+
+    clock_entry10462          BUFx16f_L  fo 1   24.9     29.8
+    clock_tap10461            BUFx24_SL  fo 6   42.0     71.8
+    clkbuf_2_0__f             BUFx16f_L  fo 4   44.7    116.5
+    clkbuf_leaf_4             BUFx12f_L  fo 9   44.7    161.2
+    clockgate$_42/GCLK        ICGx2_L    fo 1   44.6    205.8
+    clkbuf_0__018056_         BUFx6f_L   fo 5   34.9    240.7
+    clkbuf_leaf_0__018056_    BUFx4_L    fo 2   57.1    297.8
+    u_scheduler.window_cycles[20]/CLK                   297.9
+
+Power by unit against release 1.3's (``make power-by-unit`` on run 30 and run 23):
+
+=================================  ========  ========  ==================================
+Unit                               1.3 mW    1.4 mW    Change
+=================================  ========  ========  ==================================
+compression loop                   17.334    20.045    +2.7, clock 1.1 times, more LVT
+context file                       0.427     0.475
+row packer                         0.969     1.086
+block buffer logic                 0.096     0.101
+block buffer banks                 2.699     2.899     +0.2, clock pins at 1.1 GHz
+level queue logic                  0.016     0.013
+level queue banks                  0.537     0.540
+scheduler                          2.440     2.649
+digest output                      0.043     0.051
+APB registers and crossings        0.019     0.020
+clock tree buffers                 5.239     5.888     +0.6, clock 1.1 times
+clock gates                        0.340     0.377
+hold buffers                       0.206     0.228
+other repair buffers               2.046     2.428     +0.4
+figures added by sign-off          18.000    18.000
+total                              50.412    54.802    +4.4 (predicted about +3.6)
+=================================  ========  ========  ==================================
+
+Leakage stayed at 1.1 mW. The 31.3 mW that scale with the clock rose to 35.7 mW, 14% and
+not 10%, most of it in the loop, whose netlist now holds more LVT and SLVT cells.
+
+``make stress STRESS_SEED=1 STRESS_COUNT=300 STRESS_JOBS=3`` at 0.909 ns passed 300 of 300
+batches (193 s) with the rate bound asserted on 96 gap-free batches and none under it, and
+``make schedule-check`` at 0.909 ns gave 108 of 108 batches equal (both with the own
+simulations' ``+period_ns`` taken from the design description, commit a56c256). The bench's
+rate figures are release 1.3's, cycle for cycle.
+
+Release 1.3 from the new tree
+-----------------------------
+
+``make release-1.3-gds`` rebuilt release 1.3 from ``build/rel13/source``, the tree's copy,
+with the constraints that now read ``core_period`` and the new synthesis and tree settings
+unset, and its final DEF is run 23's (SHA-256 e73b54c7). Release 1.0's final DEF was
+rebuilt in run 30 with the same result as before (34af14e0).
+
+Not done or still open
+----------------------
+
+* The gated branches still end the clock distribution, and the builder still pads them,
+  now with BUFx4 and larger cells. The latest sink is 309.5 ps against 309.7 ps before; the
+  skew fell from 49.3 to 42.1 ps and the hold buffers from 2,487 to 2,456.
+* The memories' typical-only model hides their slow-corner delay. Memory reads keep
+  +82.9 ps and memory inputs +92.6 ps at SS in the flow's timing (review row A5).
+* Trials c to f were judged on the flow's timing and the own checks. Only trial b and
+  release 1.4 itself had sign-off's timing.
