@@ -7,10 +7,12 @@ signals routed on M2 to M7 and the power grid on M8 and M9. These notes are for 
 the cluster that places it. The ports, registers and protocols are described in the
 *Caribou-MTB interface*, and the design itself in the *Caribou-MTB specification*.
 
-All views are built from the final layout of release 1.3 by ``make release-1.3-handoff``
-(``make signoff`` runs it) and land in ``build/rel13/handoff/``. Releases 1.2 and 1.3 are
+All views are built from the final layout of release 1.4, the 1.1 GHz speed grade, by
+``make release-1.4-handoff`` (``make signoff`` runs it) and land in
+``build/rel14/handoff/``. Release 1.3 is the 1.0 GHz release, and its views come from
+``make release-1.3-handoff`` into ``build/rel13/handoff/``. Releases 1.2, 1.3 and 1.4 are
 laid out anew with release 1.0's outline, pins, macros, power grid and clock entry, so a
-cluster that placed release 1.0, 1.1 or 1.2 takes the new views in the same place. Their
+cluster that placed an earlier release takes the new views in the same place. Their
 cells, signal wires and clock trees differ, so the timing models and the clock figures
 below are new. Release 1.2's views come from ``make release-1.2-handoff`` into
 ``build/rel12/handoff/`` and release 1.1's from ``make handoff`` into ``build/handoff/``.
@@ -94,34 +96,34 @@ Inputs were driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
 Clocks
 ======
 
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, and the two are asynchronous to each
-other. Every crossing between them is synchronized inside the block, so the cluster needs
+``clk`` runs at 1.1 GHz (909 ps) in release 1.4 and at 1.0 GHz in the earlier releases,
+and ``pclk`` at 100 MHz. The two are asynchronous to each other. Every crossing between them is synchronized inside the block, so the cluster needs
 no relation between the two clocks.
 
 The block has its own clock trees. The insertion delay of a register is counted from the
 clock pin, midway between the early and late derates, and the mean is taken over the
-registers as for the port budgets. On release 1.3's layout (run 23) the trees gave the
+registers as for the port budgets. On release 1.4's layout (run 30) the trees gave the
 figures below. ``make handoff`` writes those of the
 current layout, with the earliest and latest sink by name, to ``caribou_mtb_clocks.txt``.
 
 =======  ======  =========  ========  ========  ========
 Clock    Corner  Registers  Mean      Earliest  Latest
 =======  ======  =========  ========  ========  ========
-clk      SS      15,977     250.3 ps  187.4 ps  279.3 ps
-clk      FF      15,977     155.4 ps  120.4 ps  166.1 ps
-pclk     SS      493        208.1 ps  203.9 ps  217.3 ps
-pclk     FF      493        133.0 ps  126.3 ps  135.4 ps
+clk      SS      15,977     250.8 ps  159.9 ps  273.1 ps
+clk      FF      15,977     155.6 ps  100.5 ps  173.3 ps
+pclk     SS      493        204.5 ps  194.2 ps  212.6 ps
+pclk     FF      493        129.9 ps  120.8 ps  138.7 ps
 =======  ======  =========  ========  ========  ========
 
 The mean counts registers only, while the earliest and latest columns count every sink.
 Each memory's clock passes its own clock gate, which opens only in the cycles that access
-the memory. The earliest ``clk`` sink is the third block buffer memory, which is clocked
-ahead of its registers on purpose (187.4 ps at SS, 120.4 ps at FF), as the *Caribou-MTB
+the memory. The earliest ``clk`` sink is the first block buffer memory, which is clocked
+ahead of its registers on purpose (159.9 ps at SS, 100.5 ps at FF), as the *Caribou-MTB
 specification* explains in section Memory clocks. The other memories took their clock
-between 222.9 and 249.0 ps at SS and between 141.8 and 157.0 ps at FF. The latest ``clk``
-register was ``u_compress_loop.ir_v[232]`` at SS, behind a clock gate, and
-``u_digest_out.dig_tdata[231]`` at FF. Release 1.2's trees (run 19) gave a mean of 283.3 ps
-at SS and 168.0 ps at FF, and release 1.1's (run 13) 276.3 ps and 162.0 ps.
+between 189.8 and 250.5 ps at SS and between 119.3 and 155.6 ps at FF. The latest ``clk``
+register was ``u_scheduler.window_cycles[20]`` at both corners, behind a clock gate.
+Release 1.3's trees (run 23) gave a mean of 250.3 ps at SS and 155.4 ps at FF, release
+1.2's (run 19) 283.3 ps and 168.0 ps, and release 1.1's (run 13) 276.3 ps and 162.0 ps.
 
 A cluster tree builder should put the block's clock pins early by about the mean, so that
 the block's registers line up with the cluster's own. Each model also carries minimum and
@@ -170,11 +172,12 @@ corner per session and the block's own constraints, counted from the clock pin a
 uncertainty. The table is written to ``model_check.txt``. A difference over 5 ps fails the
 check unless it is listed below, and then only outside the range given.
 
-On release 1.3's layout (run 23) every figure was within 2.9 ps of the block's. The
-largest difference was the hold of ``row_tdata[21]`` at SS, 2.9 ps optimistic, and the
-largest pessimistic one the setup of ``dig_tready`` at SS, 1.4 ps. The FF model gave
-313.1 ps of late clock-to-output on the digest stream against 313.0 ps in the block, and
-the SS model 597.0 ps against 596.7 ps. On release 1.2's layout (run 19) every figure was
+On release 1.4's layout (run 30) every figure was within 5 ps of the block's but the
+setup of ``row_tvalid`` at SS, 3.9 ps pessimistic and inside its explained range below.
+The largest optimistic difference was the hold of ``row_tdata[20]`` at SS, 3.1 ps. The FF
+model gave 302.5 ps of late clock-to-output on the digest stream against 302.4 ps in the
+block, and the SS model 547.5 ps against 547.2 ps. On release 1.3's layout (run 23) every
+figure was within 2.9 ps. On release 1.2's layout (run 19) every figure was
 within 3.3 ps. On the first candidate's layout (run 18) the setup of ``dig_tready`` at SS
 was 5.2 ps over the block's, pessimistic, and failed the check. Release 1.1's layout (run
 13) was within 2.6 ps everywhere.
@@ -209,8 +212,9 @@ There are 16 scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Ch
 registers, so chain 15 is shifted on ``pclk`` and the others on ``clk``. No chain crosses
 between the clocks, so in shift the two need no relation either. Every scan flop passes
 the chain on from its inverted output, so a chain of odd length returns its bits inverted.
-The layout flow writes the order of every chain to ``build/rel13/layout/scan_chains.txt``
-(release 1.2: ``build/rel12/layout/scan_chains.txt``, release 1.1: ``build/layout/scan_chains.txt``).
+The layout flow writes the order of every chain to ``build/rel14/layout/scan_chains.txt``
+(release 1.3: ``build/rel13/layout/scan_chains.txt``, release 1.2:
+``build/rel12/layout/scan_chains.txt``, release 1.1: ``build/layout/scan_chains.txt``).
 
 For shift the cluster must do the following:
 
@@ -224,7 +228,7 @@ For shift the cluster must do the following:
 * Change ``scan_en`` a whole shift cycle ahead of the next clock edge.
 
 Sign-off holds ``scan_en`` constant in both modes, so a change of it is never timed there.
-The layout was repaired with ``scan_en`` timed as a ``clk`` input with 300 ps outside the
+The layout was repaired with ``scan_en`` timed as a ``clk`` input with 30% of the period (272.7 ps in release 1.4) outside the
 block, so a whole shift cycle leaves ample room. The models are written for functional mode,
 but their ``scan_in`` and ``scan_out`` arcs belong to the same flops and clock trees that
 shift uses, so the cluster can time shift with them. In functional mode every ``scan_out``
@@ -238,7 +242,8 @@ Resets
 asynchronous at the pins, and each is synchronized by two flops into its own clock, so the
 clock must run while the reset is held. The minimum lengths and the behaviour at the ports
 during a reset are given in the *Caribou-MTB interface*, section Resets. The wires from both
-reset pins to their first synchronizer stage are bounded to 1000 ps.
+reset pins to their first synchronizer stage are bounded to one functional ``clk`` period,
+909 ps in release 1.4 and 1000 ps before.
 
 
 Estimates

@@ -4,7 +4,7 @@ Caribou-MTB interface
 
 This is what the block shows at its ports and registers, written so that a testbench can be
 built from it alone. The hashing rules, the row order and the test data function are in
-the *Caribou-MTB specification*. The block has two clock domains: the core on ``clk`` (1.0 GHz) with
+the *Caribou-MTB specification*. The block has two clock domains: the core on ``clk`` (1.0 GHz, or 1.1 GHz in the speed grade of release 1.4) with
 both streams, and the APB side on ``pclk`` (100 MHz, asynchronous to ``clk``).
 
 
