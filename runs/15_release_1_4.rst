@@ -42,6 +42,12 @@ removed; the Vt shares count the cells on every failing path of the class::
     scheduler -> loop         2     -13.1  -23     6      787   38    -16   24/40/36  0
     level_queue -> loop       1     -9.4   -9      6      749   71    -33   38/38/23  0
 
+On the worst path of each of the three main classes, cell delay (clock-to-output
+included) is about 99% of the data path and wire delay about 1%, and the clock costs 12 to
+37 ps, 1.3 to 4.1% of the period, as skew with the derates. Only the single level queue
+path has 9% of wire. Of the failing endpoints, 166 of the packer's 198 and 107 of the
+loop's 594 launch behind a clock gate from synthesis.
+
 At placement the same three main classes fail: the scheduler by 61.7 ps (10 endpoints),
 the packer by 57.8 ps (45) and the loop by 57.1 ps (301, 79% of their cells SLVT).
 
@@ -297,13 +303,47 @@ batches (193 s) with the rate bound asserted on 96 gap-free batches and none und
 simulations' ``+period_ns`` taken from the design description, commit a56c256). The bench's
 rate figures are release 1.3's, cycle for cycle.
 
+The final layout of release 1.4 (``make layout-picture``, from run 30's GDS):
+
+.. image:: ../doc/images/layout.png
+   :width: 800
+   :alt: Final layout of release 1.4
+
 Release 1.3 from the new tree
 -----------------------------
 
 ``make release-1.3-gds`` rebuilt release 1.3 from ``build/rel13/source``, the tree's copy,
 with the constraints that now read ``core_period`` and the new synthesis and tree settings
-unset, and its final DEF is run 23's (SHA-256 e73b54c7). Release 1.0's final DEF was
-rebuilt in run 30 with the same result as before (34af14e0).
+unset, and its final DEF is run 23's (SHA-256 e73b54c7), first in the working checkout and
+then in run 33, a fresh clone of 77974ac (``make release-1.3-gds THREADS=4``, 6 minutes).
+Release 1.0's final DEF was rebuilt in run 30 with the same result as before (34af14e0).
+
+Run 32, ``.ci/run`` in a clean clone of 77974ac with an empty HOME, passed all nine parts
+in 15.3 minutes at low priority beside run 31, the first lane's mutants setting the time::
+
+    PASS  bench        16 of 16 items passed, 340 s
+    PASS  coverage     3 of 3 items passed, 370 s
+    PASS  mutants      2 of 2 items passed, 913 s
+    9 passed, 0 failed
+
+Release run
+-----------
+
+Run 31 was ``make release THREADS=4 SIGNOFF_JOBS=10`` in a fresh clone of 77974ac that
+stands beside the lock, 74 minutes with the build of release 1.0's and release 1.4's
+databases. Its final DEF is run 30's (34a00e51), and the own checks, hand-off views, forced
+clears, clock-gate checks and floorplan comparison passed in the same target::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 3772 s
+    PASS  goals        24 of 24 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS caribou_mtb_14: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The mutants check printed the two survivors of sign-off's draw, 15 (a ``row_bit`` of the
+scheduler's level state inverted) and 104 (the constant of ``table_clear`` in the logic of
+``d2_write``). Mutant 27, which survived in releases 1.2 and 1.3, was proved to change no
+output in runs 30 and 31 and replaced.
 
 Not done or still open
 ----------------------

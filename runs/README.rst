@@ -323,7 +323,54 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 12,487 (55% of the core)
      - `14_release_1_3.rst`
+   * - 30
+     - 24ff698 (release 1.4), figures recorded at 8f99ca1
+     - make signoff (release 1.4) with --record: SIGNOFF PASS (29 passed, goals 24 of 24,
+       period 0.909 ns, power 54.8 mW), own checks, hand-off views, forced clears,
+       clock-gate checks and floorplan comparison pass; trials a to f before it
+     - +38.6 (sign-off, at 909 ps)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,606 (55.6% of the core)
+     - `15_release_1_4.rst`
+   * - 31
+     - 77974ac (release 1.4), fresh clone beside the lock
+     - make release: SIGNOFF PASS, 30 passed with the release bars, lock among them, goals
+       24 of 24, record 37 of 37; final DEF equal to run 30's (34a00e51); own checks,
+       hand-off views, forced clears, clock-gate checks and floorplan comparison pass
+     - +38.6 (sign-off, at 909 ps)
+     - 0
+     - +6.5 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,606 (55.6% of the core)
+     - `15_release_1_4.rst`
+   * - 32
+     - 77974ac, fresh clone, empty HOME
+     - make ci: 9 of 9 parts passed in 15.3 minutes, release 1.4 in full, beside run 31
+       at low priority
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `15_release_1_4.rst`
+   * - 33
+     - 77974ac, fresh clone
+     - make release-1.3-gds: release 1.3 rebuilt from release 1.4's tree, final DEF equal
+       to run 23's (e73b54c7)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - `15_release_1_4.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
-`13_release_1_2.rst`.
+`13_release_1_2.rst`. Release 1.4's at 909 ps equal release 1.3's, cycle for cycle
+(`15_release_1_4.rst`).
