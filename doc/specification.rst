@@ -1345,7 +1345,9 @@ Release 1.3 makes four changes, each off in the earlier releases' builds:
 * The clock tree is built from LVT buffers below an SLVT tap buffer (section Clock tree).
 
 The total predicted is about 52 mW against the 62.0 mW goal, and release 1.3's layout drew
-50.4 mW (run record 14).
+50.4 mW (run record 14). Release 1.4 keeps the same goal at 1.1 GHz and drew 54.8 mW (run
+30): the 18.0 mW of the memories' fixed figure does not scale with the clock, and the rest
+rose by 14%, most of it in the loop (run record 15).
 
 A gated bank's clock reaches the bank through its gate, which stands beside the bank's
 clock pin and takes the bank's place on the register tree. The lead that a bank gets for
