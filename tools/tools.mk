@@ -72,7 +72,7 @@ endef
 # Netlist of a layout database for equivalence, without the taps and fillers and,
 # with $(3) set, without the scan outputs that the stitched chains drive
 define layout_netlist
-	NETLIST_DB=$(1) NETLIST_OUT=$(2) DROP_PORTS="$(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST_DB=$(1) NETLIST_OUT=$(2) DROP_PORTS="$(3)" DROP_SPARES=$(EQUIV_SPARES) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2).log tools/layout_netlist.tcl > /dev/null
 endef
 
@@ -105,6 +105,9 @@ endef
 # the netlist hold any value there; free asks for one value that fits every x.
 EQUIV_GOLDEN_X ?= free
 EQUIV_RTL_SETTINGS = golden_x=$(EQUIV_GOLDEN_X)
+# A layout with spare cells (EQUIV_SPARES=1) leaves them out of the netlist for the
+# layout proof (tools/layout_netlist.tcl).
+EQUIV_SPARES ?=
 # Inputs of each job besides the netlists, for the content stamps
 EQUIV_RTL_INPUTS = tools/eqcheck_rtl.yaml.in tools/tools.mk
 EQUIV_LAYOUT_INPUTS = tools/eqcheck_layout.yaml.in tools/tools.mk
