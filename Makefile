@@ -69,6 +69,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 synth: $(SYNTH_NETLIST)
 
 # Layout stages
+# A release with spare cells stitches the chains from the spare stage's database
+# (STITCH_START = 3_spares, also in its LAYOUT_ENV).
+STITCH_START ?= 3_place
 # $(1) database, $(2) the database or netlist it starts from, $(3) script in flow/,
 # $(4) further scripts that the stage sources
 define layout_rule
@@ -82,7 +85,8 @@ endef
 $(eval $(call layout_rule,1_floorplan,$(SYNTH_NETLIST),floorplan,flow/scan_swap.tcl))
 $(eval $(call layout_rule,2_pdn,$(LAYOUT_DIR)/1_floorplan.odb,pdn,))
 $(eval $(call layout_rule,3_place,$(LAYOUT_DIR)/2_pdn.odb,place,))
-$(eval $(call layout_rule,4_stitch,$(LAYOUT_DIR)/3_place.odb,scan_stitch,))
+$(eval $(call layout_rule,3_spares,$(LAYOUT_DIR)/3_place.odb,spares,))
+$(eval $(call layout_rule,4_stitch,$(LAYOUT_DIR)/$(STITCH_START).odb,scan_stitch,))
 $(eval $(call layout_rule,5_repair,$(LAYOUT_DIR)/4_stitch.odb,repair,))
 
 floorplan: $(LAYOUT_DIR)/2_pdn.odb
@@ -96,6 +100,7 @@ include flow/handoff.mk
 include flow/release_1_2.mk
 include flow/release_1_3.mk
 include flow/release_1_4.mk
+include flow/release_1_5.mk
 
 # Checks of the placed database
 # A later release laid out at release 1.0's frozen outline sets FLOORPLAN_CHECK_FLAGS to
@@ -135,7 +140,10 @@ equivalence-synth: $(BUILD)/equivalence_synth/passed
 
 # Equivalence of the placed netlist, chains stitched, with the synthesized one.
 # Together with equivalence-synth this carries the proof from the RTL to the layout.
-$(PLACED).v: $(PLACED).odb tools/layout_netlist.tcl
+$(STAMPS)/layout_netlist: FORCE
+	$(call stamp,tools/layout_netlist.tcl,$(EQUIV_SPARES))
+
+$(PLACED).v: $(PLACED).odb tools/layout_netlist.tcl $(STAMPS)/layout_netlist
 	$(call layout_netlist,$(PLACED).odb,$@,scan_out*)
 
 $(STAMPS)/equivalence_place: $(PLACED).v FORCE
@@ -148,8 +156,8 @@ $(BUILD)/equivalence_place/passed: $(STAMPS)/equivalence_place
 equivalence-place: equivalence-synth $(BUILD)/equivalence_place/passed
 
 # Continuous integration
-# The newest release, 1.4, gets the sign-off command's checks that need no layout, its
-# flow through placement with the placed checks and both proofs (flow/release_1_4.mk),
+# The newest release, 1.5, gets the sign-off command's checks that need no layout, its
+# flow through placement with the placed checks and both proofs (flow/release_1_5.mk),
 # and the early sign-off of its placed DEF. The rate bound checks the testbench. The
 # older releases' rebuilt sources are held to their checksums, and their configurations
 # to the lock and the design check. ci-flow and early do the same for release 1.0.
@@ -187,8 +195,8 @@ rate-bound:
 # The parts run in three lanes side by side, each with a log of its own, which is
 # printed when all have ended. Every part runs even when an earlier one fails, and any
 # failure fails the target.
-CI_LANES ?= "rel14-signoff-ci" "release-1.4-ci-flow release-1.4-early" \
-	"rate-bound release-sources signoff-ci eco-signoff-ci rel12-signoff-ci rel13-signoff-ci"
+CI_LANES ?= "rel15-signoff-ci" "release-1.5-ci-flow release-1.5-early" \
+	"rate-bound release-sources signoff-ci eco-signoff-ci rel12-signoff-ci rel13-signoff-ci rel14-signoff-ci"
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci-flow eco-signoff-ci release-sources
 ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json $(REL12_DIR)/design.json $(REL13_DIR)/design.json
@@ -214,8 +222,8 @@ ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json $(REL12_DIR)/design.json $(R
 # Whole sign-off of the releases; the configurations name the files under build/.
 # Release 1.0 is its own layout with its own checks. Release 1.1 is the functional ECO
 # on that layout, with its own checks, its equivalence proofs and the hand-off views.
-# Releases 1.2, 1.3 and 1.4 are layouts of their own again, by release 1.0's flow
-# (flow/release_1_2.mk, flow/release_1_3.mk, flow/release_1_4.mk).
+# Releases 1.2 to 1.5 are layouts of their own again, by release 1.0's flow
+# (flow/release_1_2.mk to flow/release_1_5.mk), release 1.5 with the spare stage.
 # Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 # Sign-off's cores can differ from THREADS, which the layout's result depends on
@@ -236,7 +244,7 @@ signoff-1.1: functional-eco-signoff-inputs
 	exit $$status
 
 # The newest release, with the databases it starts from
-signoff: signoff-1.4
+signoff: signoff-1.5
 
 # Release: the same with the release bars, which also hold the figures to those that
 # runs/signoff.csv records. A run of its own writes that file first:
@@ -262,7 +270,7 @@ stress:
 		--jobs $(STRESS_JOBS) --out $(BUILD)/stress
 
 # The scheduling model against the tree's RTL: CYCLES and COMPRESSIONS of every batch of
-# model/shapes_1_2.txt, with release 1.2's policy, which releases 1.3 and 1.4 keep
+# model/shapes_1_2.txt, with release 1.2's policy, which releases 1.3 to 1.5 keep
 MODEL_POLICY ?= names,rel11,spread11,parentfirst,ctx8,spread2,passleaf,hold6,slotleaf
 MODEL_JOBS ?= 4
 .PHONY: schedule-check

@@ -279,6 +279,13 @@ source [file join $flow_dir scan_reorder.tcl]
 detailed_placement
 global_connect
 
+# Spare flops are held from here, now that the tree and the chain order stand
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # Tree report at SS
 estimate_parasitics -placement
 report_cts

@@ -41,6 +41,7 @@ def role_of(name, roles):
 macros = []
 region_cells = {"loop": [], "context": []}
 buffers = []
+spares = {}
 wires = {"trunk": [], "tree": []}
 die = None
 units = 1000.0
@@ -64,14 +65,18 @@ with open(def_file) as lines:
             name, master = match.group(1), match.group(2)
             macro_role = role_of(name, macro_roles) if master in blocks else None
             region_role = role_of(name, region_roles)
-            if not (macro_role or region_role or name.startswith(clock_cells)):
+            spare = name.startswith("spare_")
+            if not (macro_role or region_role or spare or name.startswith(clock_cells)):
                 continue
             x, y = float(match.group(3)) / units, float(match.group(4)) / units
             w, h = sizes[master]
             if match.group(5) in ("E", "W", "FE", "FW"):
                 w, h = h, w
             box = pya.DBox(x, y, x + w, y + h)
-            if macro_role:
+            if spare:
+                cluster = name.split("_")[1]
+                spares[cluster] = spares[cluster] + box if cluster in spares else box
+            elif macro_role:
                 macros.append((name, macro_role, box))
             elif region_role:
                 region_cells[region_role].append(box)
@@ -92,7 +97,7 @@ with open(def_file) as lines:
 found = {"die": die is not None, "macros": len(macros), "loop cells": len(region_cells["loop"]),
          "context cells": len(region_cells["context"]),
          "clock buffers": len(buffers), "clock trunk wires": len(wires["trunk"])}
-print("picture:", ", ".join(f"{key} {value}" for key, value in found.items()))
+print("picture:", ", ".join(f"{key} {value}" for key, value in found.items()) + f", spare clusters {len(spares)}")
 if not all(found.values()):
     print("picture: the DEF lacks some of the objects drawn")
     sys.exit(1)
@@ -123,6 +128,7 @@ styles = [
     ("context", None, 0xa070ff, 0xa070ff, 0, 0),
     ("block buffer", None, 0x5e3a10, 0xffa640, 0, 2),
     ("level queue", None, 0x184d2f, 0x4fe08a, 0, 2),
+    ("spare", None, 0x00343f, 0x2fe0ff, 0, 2),
     ("trunk", None, 0xfff07a, 0xfff07a, 0, 0),
     ("buffer", None, 0xfff07a, 0xffffff, 0, 1),
     ("label", None, 0xffffff, 0xffffff, 0, 0),
@@ -186,6 +192,9 @@ for name, role, box in macros:
     center = box.center()
     text("label", string, center.x, center.y, size, 1 if box.height() > box.width() else 0)
 
+for box in spares.values():
+    insert("spare", box.enlarged(1.5, 1.5))
+
 for segment in wires["tree"]:
     wire("tree", segment, 0.15)
 trunk = [wire("trunk", segment, 0.6) for segment in wires["trunk"]]
@@ -210,7 +219,7 @@ for name, box in buffers:
 # Legend under the die, in rows
 legend = [("block buffer", "block buffer"), ("level queue", "level queue"), ("loop", "compression loop"),
           ("context", "context file"), ("trunk", "clock trunk"), ("tree", "clock tree"),
-          ("cell swatch", "placed cells")]
+          ("cell swatch", "placed cells")] + ([("spare", "spare cells")] if spares else [])
 size = 4.2
 swatch = 1.6 * size
 gap = 7

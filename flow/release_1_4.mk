@@ -69,7 +69,8 @@ signoff-1.4: release-1.4-signoff-inputs
 
 # CI: the sign-off command's checks that need no layout, the flow through placement with
 # its checks and both proofs, and the early sign-off on the placed DEF
-REL14_SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+# Once release 1.5 is the newest, CI runs lock and design only here.
+REL14_SIGNOFF_CI_CHECKS ?= lock,design
 .PHONY: rel14-signoff-ci release-1.4-ci-flow release-1.4-early
 rel14-signoff-ci:
 	signoff run $(REL14_SIGNOFF_CONFIG) -D build14=$(REL14_DIR) -j $(THREADS) --out $(BUILD)/signoff/rel14_ci \
@@ -93,14 +94,14 @@ $(BUILD)/%/layout/layout.png: $(BUILD)/%/layout/final.gds flow/picture_gds.py
 	cat $(@D)/layout_picture.log
 	test -s $@
 
-layout-picture: $(REL14_DIR)/layout/layout.png
+layout-picture: $(REL15_DIR)/layout/layout.png
 	cp $< doc/images/layout.png
 .PHONY: layout-picture
 
 # Power of the signed-off layout by unit, from the sign-off run's instance table, with the
 # memory figures that sign-off adds from the locked limits
-POWER_RUN ?= $(BUILD)/signoff/rel14
-POWER_NETLIST ?= $(REL14_DIR)/layout/final.v
+POWER_RUN ?= $(BUILD)/signoff/rel15
+POWER_NETLIST ?= $(REL15_DIR)/layout/final.v
 power-by-unit:
 	python3 scripts/power_by_unit.py $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) \
 		$(shell python3 -c 'import tomllib; limits = tomllib.load(open("signoff/caribou_mtb.limits.toml", "rb")); \

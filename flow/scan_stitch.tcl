@@ -1,7 +1,7 @@
 # Scan chains stitched by location after the first placement
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 3_place
+load_stage [env_or STITCH_START 3_place]
 
 set block [ord::get_db_block]
 

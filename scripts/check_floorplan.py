@@ -352,10 +352,13 @@ def main():
     parser.add_argument("--frozen-outline", action="store_true",
                         help="a later release at release 1.0's frozen outline: its smaller netlist may "
                              "start under the target, never over it")
+    parser.add_argument("--spares", default=None,
+                        help="DEF of the spare stage: its spare cells (spare_*) count into the starting "
+                             "utilization, which must then stay at the target or under it")
     args = parser.parse_args()
 
     lefs = args.lef or sorted(glob.glob(os.path.join(platform_dir, "lef", "*.lef")))
-    for path in [args.floorplan, args.placed, args.chains, args.flow] + lefs:
+    for path in [args.floorplan, args.placed, args.chains, args.flow] + lefs + ([args.spares] if args.spares else []):
         if not os.path.exists(path):
             raise CannotRun(f"{path} is missing")
     if not lefs:
@@ -383,6 +386,22 @@ def main():
     else:
         failures.check(abs(used - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
                        f"utilization {used:.2f}% is not within {UTILIZATION_TOLERANCE} point of {UTILIZATION_TARGET}%")
+    if args.spares:
+        spared = read_def(args.spares)
+        spare_area = 0.0
+        for name, component in spared["components"].items():
+            if name.startswith("spare_"):
+                if component["master"] not in masters:
+                    raise CannotRun(f"{args.spares}: {component['master']} has no LEF")
+                size = masters[component["master"]]["size"]
+                spare_area += size[0] * size[1]
+        if spare_area == 0.0:
+            raise CannotRun(f"{args.spares}: no spare cells")
+        core_um2 = area(core) / units / units
+        with_spares = used + 100.0 * spare_area / core_um2
+        print(f"spare cells: {spare_area:.1f} um2, utilization with them: {with_spares:.2f}% (at most {UTILIZATION_TARGET}%)")
+        failures.check(with_spares <= UTILIZATION_TARGET,
+                       f"utilization with the spare cells {with_spares:.2f}% is over {UTILIZATION_TARGET}%")
     die = floorplan["die"]
     for name, box in (("die", die), ("core", core)):
         ratio = (box[2] - box[0]) / (box[3] - box[1])
