@@ -3,8 +3,12 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-# Shift holds every scan flop and clock gate on its test path
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds every scan flop and clock gate on its test path. The shift timing
+# models set scan_en_free so that scan_en keeps its setup and hold arcs, since the
+# cluster times the change between shift and capture.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 source [file join [file dirname [info script]] caribou_mtb_common.sdc]
 

@@ -28,17 +28,20 @@ File                                 Corner       Contents
 ``caribou_mtb.lef``                  all          abstract with pins, supply straps and obstructions
 ``caribou_mtb.v``                    all          final netlist, without fillers and taps
 ``caribou_mtb.spef``                 both         extracted parasitics of the final layout
-``caribou_mtb_ss.lib``               SS           timing model, 0.63 V, 100 C
-``caribou_mtb_ff.lib``               FF           timing model, 0.77 V, 0 C
+``caribou_mtb_ss.lib``               SS           functional timing model, 0.63 V, 100 C
+``caribou_mtb_ff.lib``               FF           functional timing model, 0.77 V, 0 C
+``caribou_mtb_shift_ss.lib``         SS           scan shift timing model, 0.63 V, 100 C
+``caribou_mtb_shift_ff.lib``         FF           scan shift timing model, 0.77 V, 0 C
 ``caribou_mtb.sdc``                  both         functional constraints after the clock tree
 ``constraints/*.sdc``                both         the block's own constraint files
 ``caribou_mtb_clocks.txt``           both         insertion delay of the block's clock trees
-``model_check.txt``                  both         the models against the block's own timing
+``model_check.txt``                  both         the functional models against the block
+``model_check_shift.txt``            both         the shift models against the block
 ===================================  ===========  =============================================
 
 The SRAM macros have no layout in the kit, so they are empty cells in the GDS and must be
 filled from the memory views that the cluster uses. The extraction rules describe a single
-corner, so the one SPEF serves both timing models.
+corner, so the one SPEF serves all four timing models.
 
 ``caribou_mtb.sdc`` is written by the layout tool with propagated clocks. Its port delays
 name a register's clock pin as reference, so it can be read without the sign-off
@@ -138,11 +141,19 @@ Timing models
 Each timing model is written from the final layout with its parasitics, in a session that
 loads only its own corner's libraries. With both corners loaded, the fast model can get
 the slow clock-to-output, which would hide hold misses at the cluster. The models are
-written from a copy of the functional constraints without ``set_driving_cell``, because
-the model writer would otherwise add the driving cell's delay into every arc, and the
-cluster's own drivers take its place. Both models are for functional mode (``scan_en``
-held at 0). The bounds between ``clk`` and ``pclk`` are not in them, which does not matter
-at the ports because every port is timed against one clock.
+written from a copy of the block's constraints without ``set_driving_cell``, because the
+model writer would otherwise add the driving cell's delay into every arc, and the
+cluster's own drivers take its place. There is one pair of models for each mode.
+``caribou_mtb_ss.lib`` and ``caribou_mtb_ff.lib`` (libraries ``caribou_mtb_ss`` and
+``caribou_mtb_ff``) come from the functional constraints, with ``scan_en`` held at 0.
+``caribou_mtb_shift_ss.lib`` and ``caribou_mtb_shift_ff.lib`` (libraries
+``caribou_mtb_shift_ss`` and ``caribou_mtb_shift_ff``) come from
+``constraints/caribou_mtb_shift.sdc`` with both clocks at 10 ns. Shift itself holds
+``scan_en`` at 1, but the shift models are written with ``scan_en`` left free, so that
+they carry its setup and hold arcs and the cluster can time the change between shift and
+capture. Every cell is named ``caribou_mtb``. The bounds between ``clk`` and ``pclk`` are
+not in the models. This does not matter at the ports, because every port is timed against
+one clock, except ``scan_en`` in the shift models, as described below.
 
 An input carries setup and hold constraints against its clock pin, and an output an early
 and a late clock-to-output arc (the early one is the group with an ``sdf_cond``). The
@@ -159,29 +170,85 @@ every level anyway. It must not add a ``-cell_check`` derate, since the constrai
 hold the block's. Every output comes straight from a flop, so no interface path passes a
 memory, whose own 10% would otherwise be lost.
 
+The shift models carry the ``scan_in`` and ``scan_out`` arcs of every chain, the setup
+and hold arcs of ``scan_en``, and also arcs at the stream and APB ports. The data inputs
+of the scan flops are timed in shift as in functional mode, so the stream and APB arcs
+match the functional models'. In shift they are harmless, since every port has 3000 ps
+outside the block.
+
+``scan_en`` reaches the SE pin of every scan flop and the test enable of each of the 621
+clock gates, and 10,027 of the 16,470 registers sit behind a gate. With ``scan_en`` free
+the gates pass the clock as in functional mode, and each gate's test enable has a setup
+and hold check against the gate's clock. On release 1.4's layout the worst setup of
+``scan_en`` was at a clock gate, with 65 ps less slack than at the worst scan flop at SS,
+and the worst hold at a flop behind a gate. The model arcs against ``clk`` cover both. ``scan_en`` also
+reaches the SE pins of the 493 ``pclk`` registers, so the shift models carry its setup and
+hold arcs against ``pclk`` as well. The block's constraints bound that path only as a
+crossing from ``clk`` to ``pclk``, so these two arcs come from the model writer alone.
+
+Some timers drop the rising arc of an ASAP7 clock gate whose test enable is held at 1 by
+case analysis, which leaves every register behind it unclocked (OpenSTA 3.1 on its own
+does this, while the layout tool keeps the arc). With ``scan_en`` free this does not arise,
+but it would silently remove the arcs of chains whose first or last flop is behind a gate,
+which is the case for 11 of the 16 chains in release 1.4. Each shift session therefore
+stops if any register clock pin sees no rising clock edge, and the check below fails if a
+scan arc is missing.
+
 Check against the block
 -----------------------
 
-``make handoff`` checks both models against the block itself and fails on a difference it
+``make handoff`` checks every model against the block itself and fails on a difference it
 cannot account for. For the worst path of each interface (row stream inputs,
 ``row_tready``, digest stream outputs, ``dig_tready``, APB inputs, APB outputs), on the
 setup and on the hold side, it reads the model's arc at the block's own slews at the clock
 pin and the port and at the 5 fF load, as the cluster's timer would. It compares that with
 the block's own timing of the same path on the final layout, with the final SPEF, one
-corner per session and the block's own constraints, counted from the clock pin and without
-uncertainty. The table is written to ``model_check.txt``. A difference over 5 ps fails the
-check unless it is listed below, and then only outside the range given.
+corner per session and the block's own constraints of the model's mode, counted from the
+clock pin and without uncertainty. The functional table is written to ``model_check.txt``
+and the shift table to ``model_check_shift.txt``. A difference over 5 ps fails the check
+unless it is listed below, and then only outside the range given.
 
-On release 1.4's layout (run 30) every figure was within 5 ps of the block's but the
-setup of ``row_tvalid`` at SS, 3.9 ps pessimistic and inside its explained range below.
-The largest optimistic difference was the hold of ``row_tdata[20]`` at SS, 3.1 ps. The FF
-model gave 302.5 ps of late clock-to-output on the digest stream against 302.4 ps in the
-block, and the SS model 547.5 ps against 547.2 ps. On release 1.3's layout (run 23) every
-figure was within 2.9 ps. On release 1.2's layout (run 19) every figure was
+The shift check compares every scan bit as well: the setup and hold constraints of each
+``scan_in`` bit and the early and late clock-to-output of each ``scan_out`` bit, on
+``clk`` for bits 0 to 14 and on ``pclk`` for bit 15. It compares the setup and hold
+constraints of ``scan_en`` on ``clk`` too, from the worst path to any scan flop or clock
+gate on ``clk``. It fails when a shift model lacks the rise or fall table of any of these
+arcs, or the block's own figures lack the path. The arcs of ``scan_en`` on ``pclk`` have
+no block figure, and the check says that they were not compared.
+
+On release 1.4's layout (run 30) every functional figure was within 5 ps of the block's
+but the setup of ``row_tvalid`` at SS, 3.9 ps pessimistic and inside its explained range
+below. The largest optimistic difference was the hold of ``row_tdata[20]`` at SS, 3.1 ps.
+The FF model gave 302.5 ps of late clock-to-output on the digest stream against 302.4 ps
+in the block, and the SS model 547.5 ps against 547.2 ps. On release 1.3's layout (run
+23) every figure was within 2.9 ps. On release 1.2's layout (run 19) every figure was
 within 3.3 ps. On the first candidate's layout (run 18) the setup of ``dig_tready`` at SS
 was 5.2 ps over the block's, pessimistic, and failed the check. Release 1.1's layout (run
 13) was within 2.6 ps everywhere.
 ``model_check.txt`` in the hand-off folder holds the whole table.
+
+The shift models were first written from release 1.4's layout, with ``scan_en`` free,
+and the figures below are from that layout. All 156 shift figures were within 3.9 ps. The
+stream and APB figures were those of the functional check. On the scan ports the largest
+differences were the hold of ``scan_in[13]`` at SS, 2.7 ps optimistic, and its setup,
+2.4 ps pessimistic. Every ``scan_out`` figure was within 1.0 ps, and every ``scan_en``
+figure within 0.3 ps. The SS model gave 231.9 ps of setup on ``scan_en`` against 232.1 ps
+in the block, and 154.9 ps of hold against 154.9 ps.
+
+============  ======  ===========  ===========  =========  =========
+Ports         Corner  Setup (ps)   Hold (ps)    Late (ps)  Early (ps)
+============  ======  ===========  ===========  =========  =========
+chain 0       SS      -89.3        170.8        476.6      401.4
+chain 15      SS      -69.4        130.4        498.2      424.7
+``scan_en``   SS      232.1        154.9
+chain 0       FF      -70.3        119.2        269.3      231.7
+chain 15      FF      -57.2        95.9         294.5      257.1
+``scan_en``   FF      121.8        100.0
+============  ======  ===========  ===========  =========  =========
+
+The table gives the block's own figures of two chains and of ``scan_en`` on release 1.4's
+layout, counted from the clock pin. Setup and hold are those of the ``scan_in`` bit or of
+``scan_en`` on ``clk``, late and early the clock-to-output of the ``scan_out`` bit.
 
 ==========  =====  ======  ==========  ==========
 Interface   Check  Corner  Port        Range (ps)
@@ -189,9 +256,9 @@ Interface   Check  Corner  Port        Range (ps)
 row_in      setup  SS      row_tvalid  0 to 8
 ==========  =====  ======  ==========  ==========
 
-The table keeps one explained difference from the layout of run 05, where the setup
-constraint of ``row_tvalid`` was 5.1 ps over the block's own at SS (1.8 ps at FF). On run
-08's layout it was 0.0 ps. ``row_tvalid`` and the output of the ``row_tready`` flop meet
+Both checks read this table of explained differences. It keeps one from the layout of run
+05, where the setup constraint of ``row_tvalid`` was 5.1 ps over the block's own at SS
+(1.8 ps at FF). On run 08's layout it was 0.0 ps. ``row_tvalid`` and the output of the ``row_tready`` flop meet
 in one AND gate, and the timer gives that gate's output the slew of the slower input. The
 model writer times the inputs with ``row_tready`` at its largest load (46 fF) rather than
 at 5 fF, which slows the ``row_tready`` net and, through the gate, the paths of
@@ -229,10 +296,14 @@ For shift the cluster must do the following:
 
 Sign-off holds ``scan_en`` constant in both modes, so a change of it is never timed there.
 The layout was repaired with ``scan_en`` timed as a ``clk`` input with 30% of the period (272.7 ps in release 1.4) outside the
-block, so a whole shift cycle leaves ample room. The models are written for functional mode,
-but their ``scan_in`` and ``scan_out`` arcs belong to the same flops and clock trees that
-shift uses, so the cluster can time shift with them. In functional mode every ``scan_out``
-bit follows the last flop of its chain and toggles, so the cluster must not read it there.
+block, so a whole shift cycle leaves ample room. The cluster should time shift with the
+shift models, ``caribou_mtb_shift_ss.lib`` and ``caribou_mtb_shift_ff.lib``. They are
+written with ``scan_en`` free, as described under Timing models, so they also carry its
+setup and hold against ``clk`` and ``pclk``, and the cluster times the change between
+shift and capture with them. The functional models also carry ``scan_in`` and
+``scan_out`` arcs, but with ``scan_en`` at 0 and no arcs of ``scan_en``. In functional
+mode every ``scan_out`` bit follows the last flop of its chain and toggles, so the
+cluster must not read it there.
 
 
 Resets

@@ -13,12 +13,14 @@ set view [env_or HANDOFF_VIEW ""]
 set output [env_or HANDOFF_OUT ""]
 set database [env_or HANDOFF_DB [file join $repo_dir build layout final.odb]]
 set spef [env_or HANDOFF_SPEF [file rootname $database].spef]
-if {$view ni {lef sdc ss ff block_ss block_ff} || $output eq ""} {
-    error "handoff: HANDOFF_VIEW must be lef, sdc, ss, ff, block_ss or block_ff, and HANDOFF_OUT must name the file"
+set views {lef sdc ss ff block_ss block_ff shift_ss shift_ff block_shift_ss block_shift_ff}
+if {$view ni $views || $output eq ""} {
+    error "handoff: HANDOFF_VIEW must be one of [join $views {, }], and HANDOFF_OUT must name the file"
 }
+set models {ss ff shift_ss shift_ff}
 
 # Libraries of the corner
-set corner [expr {$view in {ff block_ff} ? "ff" : "ss"}]
+set corner [expr {[string match *ff $view] ? "ff" : "ss"}]
 set corner_liberty {}
 foreach liberty $liberty_files {
     if {$corner eq "ff"} {
@@ -46,11 +48,11 @@ if {$view eq "lef"} {
 # model writer adds the port's driving cell into every arc, and the cluster times
 # its own driver anyway.
 set ::clock_tree_built 1
-set constraint_file $sdc_file
-if {$view in {ss ff}} {
+set constraint_file [env_or HANDOFF_SDC $sdc_file]
+if {$view in $models} {
     set copy_dir [file join $result_dir constraints]
     file mkdir $copy_dir
-    foreach source [glob [file join [file dirname $sdc_file] *.sdc]] {
+    foreach source [glob [file join [file dirname $constraint_file] *.sdc]] {
         set stream [open $source]
         set lines [split [read $stream] \n]
         close $stream
@@ -59,21 +61,46 @@ if {$view in {ss ff}} {
         puts -nonewline $stream [join $kept \n]
         close $stream
     }
-    set constraint_file [file join $copy_dir [file tail $sdc_file]]
+    set constraint_file [file join $copy_dir [file tail $constraint_file]]
+}
+# The shift views leave scan_en free, where sign-off holds it at 1, so that the models
+# carry its setup and hold arcs for the switch between shift and capture.
+if {[string match *shift* $view]} {
+    set ::scan_en_free 1
 }
 read_sdc $constraint_file
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# Registers behind the clock gates in shift
+# A timer that drops a gate's rising arc, as some do with the gate's test enable held
+# at 1, leaves every register behind it unclocked, and the model would lose their arcs
+# without a word. The shift sessions therefore stop on any register clock pin that
+# sees no rising clock edge.
+if {[string match *shift* $view]} {
+    set unclocked {}
+    foreach pin [all_registers -clock_pins] {
+        with_output_to_variable text [list report_arrival $pin]
+        if {![regexp {\(\S+ \^\) r -?[0-9.]+:-?[0-9.]+} $text]} {
+            lappend unclocked [get_full_name $pin]
+        }
+    }
+    if {[llength $unclocked]} {
+        error "handoff: [llength $unclocked] register clock pins see no rising clock in shift, such as [lindex $unclocked 0]"
+    }
+    puts "handoff: every one of [llength [all_registers -clock_pins]] register clock pins sees a rising clock"
+}
+
 if {$view eq "sdc"} {
     write_sdc -no_timestamp -digits 3 $output
-} elseif {$view in {ss ff}} {
+} elseif {$view in $models} {
     # The writer keeps the derates in the setup and hold checks but leaves them out
     # of the delay arcs, which the cluster's own cell derate then covers.
     write_timing_model -library_name ${design_top}_$view -cell_name $design_top $output
 } else {
     # The block's own figures, with its original constraints, for the model check
     set figures_file $output
+    set scan_clocks [env_or HANDOFF_SCAN ""]
     source [file join $repo_dir scripts block_figures.tcl]
 }
 

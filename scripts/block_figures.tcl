@@ -10,14 +10,44 @@ set interfaces {
     apb_out    pclk out {apb_prdata[*] apb_pready apb_pslverr}
 }
 
+# Scan chains, one row per bit, where $scan_clocks names the clock of each bit range
+# (clk=0-14 pclk=15)
+if {![info exists scan_clocks]} {
+    set scan_clocks {}
+}
+foreach range $scan_clocks {
+    if {![regexp {^(\w+)=([0-9]+)(?:-([0-9]+))?$} $range -> clock first last]} {
+        error "block_figures: scan clock range $range is not CLOCK=FIRST-LAST"
+    }
+    if {$last eq ""} {
+        set last $first
+    }
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend interfaces scan_in $clock in [list scan_in\[$bit\]] scan_out $clock out [list scan_out\[$bit\]]
+    }
+}
+
+# Scan enable, where the constraints leave it free
+# scan_en also reaches the SE pins of the pclk registers, which the constraints bound
+# only as a clk to pclk crossing (set_max_delay, no hold), so its paths are taken to
+# the clk registers and clock gates alone.
+set own_clock_only {}
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+    lappend interfaces scan_en clk in {scan_en}
+    lappend own_clock_only scan_en
+}
+
 # Worst path of an interface, read from the text of its report (ps)
 # The clock pin's own arrival is taken from the "(in)" line of each clock path,
 # so that the driving cell of the constraints stays outside the figures, as it
 # does in the timing model.
-proc worst_path {name side ports direction} {
-    set filter [expr {$direction eq "in" ? "-from" : "-to"}]
+proc worst_path {name side ports direction {capture ""}} {
+    set filter [list [expr {$direction eq "in" ? "-from" : "-to"}] $ports]
+    if {$capture ne ""} {
+        lappend filter -to [get_clocks $capture]
+    }
     with_output_to_variable text {
-        report_checks $filter $ports -path_delay $side -group_path_count 1 \
+        report_checks {*}$filter -path_delay $side -group_path_count 1 \
             -format full_clock_expanded -digits 4
     }
     set paths {}
@@ -68,7 +98,8 @@ set pin_arrival {}
 foreach {name clock direction patterns} $interfaces {
     set ports [get_ports $patterns]
     foreach side {max min} {
-        set path [worst_path $name $side $ports $direction]
+        set capture [expr {$name in $own_clock_only ? $clock : ""}]
+        set path [worst_path $name $side $ports $direction $capture]
         foreach key {port edge arrival required launch_clock_pin capture_clock_pin launch_edge capture_edge} {
             if {![dict exists $path $key]} {
                 error "block_figures: the $side path of $name has no $key"

@@ -69,6 +69,11 @@ def interpolate(axis, values, x):
     return values[low] + (values[low + 1] - values[low]) * share
 
 
+class MissingArc(KeyError):
+    def __str__(self):
+        return self.args[0]
+
+
 class TimingModel:
     def __init__(self, path):
         with open(path) as stream:
@@ -113,11 +118,11 @@ class TimingModel:
         column = [interpolate(second, row, point[variables[1]]) for row in rows]
         return interpolate(first, column, point[variables[0]])
 
-    def arc(self, pin, related, timing_type, table, point, early=None):
-        """Worst value of the named table over the pin's matching arcs."""
+    def tables(self, pin, related, timing_type, table, early=None):
+        """The named tables of the pin's arcs from the related pin."""
         if pin not in self.pins:
-            raise KeyError(f"{self.path}: no pin {pin}")
-        values = []
+            raise MissingArc(f"no pin {pin}")
+        found = []
         for name, _, attributes, inner in self.pins[pin][1]:
             if name != "timing" or attributes.get("related_pin") != related:
                 continue
@@ -126,9 +131,15 @@ class TimingModel:
             # The writer puts the early arc of an output in the group with an sdf_cond
             if early is not None and ("sdf_cond" in attributes) != early:
                 continue
-            values += [self.lookup(group, point) for group in inner if group[0] == table]
-        if not values:
-            raise KeyError(f"{self.path}: no {timing_type} {table} arc from {related} at {pin}")
+            found += [group for group in inner if group[0] == table]
+        if not found:
+            side = "" if early is None else ("early " if early else "late ")
+            raise MissingArc(f"no {side}{timing_type} {table} arc from {related} at {pin}")
+        return found
+
+    def arc(self, pin, related, timing_type, table, point, early=None):
+        """Worst value of the named table over the pin's matching arcs."""
+        values = [self.lookup(group, point) for group in self.tables(pin, related, timing_type, table, early)]
         return min(values) if early else max(values)
 
 
@@ -216,25 +227,95 @@ def model_figure(model, record, derates):
     return value, value * derates[check]
 
 
+def scan_bits(ranges):
+    """Clock of every scan bit from CLOCK=FIRST-LAST ranges."""
+    clocks = {}
+    for text in ranges:
+        match = re.fullmatch(r"(\w+)=([0-9]+)(?:-([0-9]+))?", text)
+        if not match:
+            raise ValueError(f"scan clock range {text!r} is not CLOCK=FIRST-LAST")
+        first = int(match.group(2))
+        for bit in range(first, int(match.group(3) or first) + 1):
+            clocks[bit] = match.group(1)
+    return clocks
+
+
+def scan_enable(text):
+    """Scan enable port and its clock from PORT=CLOCK."""
+    match = re.fullmatch(r"(\w+)=(\w+)", text)
+    if not match:
+        raise ValueError(f"scan enable {text!r} is not PORT=CLOCK")
+    return match.group(1), match.group(2)
+
+
+def scan_gaps(model, records, clocks, enable):
+    """Arcs and block paths of the scan ports that are missing at one corner."""
+    def inputs(port, clock):
+        return [(port, clock, check, f"{check}_rising", table, None)
+                for check in ("setup", "hold") for table in ("rise_constraint", "fall_constraint")]
+
+    expected = []
+    for bit, clock in sorted(clocks.items()):
+        expected += inputs(f"scan_in[{bit}]", clock)
+        expected += [(f"scan_out[{bit}]", clock, check, "rising_edge", table, check == "early")
+                     for check in ("late", "early") for table in ("cell_rise", "cell_fall")]
+    if enable:
+        expected += inputs(*enable)
+    gaps = []
+    for port, clock, check, timing_type, table, early in expected:
+        try:
+            model.tables(port, clock, timing_type, table, early)
+        except MissingArc as missing:
+            gaps.append(f"the model has {missing}")
+    found = {(record["port"], record["check"]): record["clock"] for record in records}
+    for port, clock, check in {(port, clock, check) for port, clock, check, *_ in expected}:
+        if found.get((port, check)) != clock:
+            gaps.append(f"the block figures have no {check} path of {port} on {clock}")
+    return sorted(set(gaps))
+
+
+def other_clocks(model, pin, clock):
+    """Clocks other than the given one that the pin's arcs are related to."""
+    if pin not in model.pins:
+        return set()
+    related = {attributes.get("related_pin") for name, _, attributes, _ in model.pins[pin][1] if name == "timing"}
+    return related - {clock, None}
+
+
 def compare(arguments):
     derates = cell_derates(arguments.sdc)
     explained = explained_differences(arguments.explained)
-    rows = []
+    clocks = scan_bits(arguments.scan)
+    enable = scan_enable(arguments.scan_enable) if arguments.scan_enable else None
+    scan_ports = {f"scan_{direction}[{bit}]" for bit in clocks for direction in ("in", "out")}
+    if enable:
+        scan_ports.add(enable[0])
+    rows, missing, uncompared = [], [], set()
     for corner in ("ss", "ff"):
         model = TimingModel(getattr(arguments, f"{corner}_model"))
-        for kind, record in read_figures(getattr(arguments, f"{corner}_block")):
-            if kind != "path":
+        records = [record for kind, record in read_figures(getattr(arguments, f"{corner}_block")) if kind == "path"]
+        for record in records:
+            try:
+                raw, read = model_figure(model, record, derates)
+            except MissingArc as gap:
+                # The scan ports' gaps are listed below, arc by arc
+                if record["port"] not in scan_ports:
+                    missing.append(f"model check: {corner.upper()} {record['interface']} {record['check']} "
+                                   f"({record['port']}): the model has {gap}")
                 continue
-            raw, read = model_figure(model, record, derates)
             block = float(record["figure"])
             rows.append([record["interface"], record["check"], corner.upper(), record["port"], record["edge"],
                          f"{raw:.1f}", f"{read:.1f}", f"{block:.1f}", f"{read - block:+.1f}"])
+        missing += [f"model check: {corner.upper()}: {gap}" for gap in scan_gaps(model, records, clocks, enable)]
+        if enable:
+            uncompared |= other_clocks(model, *enable)
     if not rows:
         raise ValueError("no block paths to compare")
     head = ["Interface", "Check", "Corner", "Port", "Edge", "Arc", "Model", "Block", "Difference"]
     widths = [max(len(str(row[index])) for row in rows + [head]) for index in range(len(head))]
     lines = [
-        "Timing models against the block's own worst path of each interface (ps)",
+        f"{'Shift timing' if arguments.mode == 'shift' else 'Timing'} models against the block's own worst path "
+        "of each interface (ps)",
         "Arc: the model's table at the block's slews at the clock pin and the port, and at the block's load",
         "on an output, to which the cluster's timer adds the model's pin capacitance.",
         f"Model: the arc as the cluster's timer reads it, clock-to-output with the cell derates "
@@ -255,21 +336,33 @@ def compare(arguments):
         else:
             failed.append(row)
     lines.append("")
+    # The scan enable's arcs on another clock have no block figure, because the
+    # constraints bound that path only as a crossing between the clocks.
+    for clock in sorted(uncompared):
+        lines.append(f"model check: the {enable[0]} arcs on {clock} are not compared, "
+                     f"since the block times {enable[0]} against {enable[1]} only")
     for row in accepted:
         low, high = explained[tuple(row[:4])]
         lines.append(f"model check: {row[0]} {row[1]} at {row[2]} ({row[3]}): {row[-1]} ps, "
                      f"explained for {low:g} to {high:g} ps")
     for row in failed:
         lines.append(f"model check: {row[0]} {row[1]} at {row[2]} ({row[3]}): {row[-1]} ps, not explained")
+    lines += missing
     if failed:
         lines.append(f"model check: {len(failed)} of {len(rows)} figures differ by more than {LIMIT_PS:g} ps unexplained")
-    else:
+    if missing:
+        lines.append(f"model check: {len(missing)} expected arcs or block paths missing")
+    if not failed and not missing:
         lines.append(f"model check: all {len(rows)} figures within {LIMIT_PS:g} ps or explained")
+        if clocks:
+            lines.append(f"model check: every scan arc of the {len(clocks)} chains present in both models")
+        if enable:
+            lines.append(f"model check: the setup and hold arcs of {enable[0]} on {enable[1]} present in both models")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     with open(arguments.out, "w") as stream:
         stream.write(text)
-    return 1 if failed else 0
+    return 1 if failed or missing else 0
 
 
 def clocks(arguments):
@@ -317,6 +410,11 @@ def main():
             command.add_argument("--ff-model", required=True)
             command.add_argument("--sdc", nargs="+", required=True)
             command.add_argument("--explained", required=True, help="document with the table of explained differences")
+            command.add_argument("--mode", choices=("functional", "shift"), default="functional")
+            command.add_argument("--scan", nargs="*", default=[], metavar="CLOCK=FIRST-LAST",
+                                 help="clock of each range of scan bits, whose arcs the models must all carry")
+            command.add_argument("--scan-enable", metavar="PORT=CLOCK",
+                                 help="scan enable port, whose setup and hold on the clock the models must carry")
     arguments = parser.parse_args()
     return compare(arguments) if arguments.command == "model" else clocks(arguments)
 
