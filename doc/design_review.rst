@@ -726,6 +726,98 @@ position compare and scan shift are counted in cycles. There is no RTL change in
        design description to every run, the workload's included.
      - bench at 0.909 ns (16 of 16), power of run record 15
 
+A review of release 1.5's plan (spare cells for metal-only changes, sections Spare cells
+and Release 1.5 of the specification, and the timing models of scan shift) worked the
+example change, the sizing, the chains, the clock tree, leakage and utilization through
+the plan's own figures and the kit's libraries. It gave rows B1 to B9. It found sound the
+cluster's size (6.64 um of row), the reach's wire delay (about 36 ps at SS over 30 um,
+3.9% of 909 ps), the full-scan argument for a used spare flop, the COMPRESSIONS bound
+(2,164,260,863 below 2^32), the lack of any timing exception for the spares, the antenna
+side (the kit's LEFs carry no antenna rules) and the spares' share of power (about
+2 uW of leakage, about 0.13 mW of clock power). The first plan had a 20 um grid, fill-in
+at 30 um, tie levels by stack and the sticky bit read from a clk flop; rows B1 to B9
+answer that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - With release 1.0's cell area (12,103.6 um2, the figure that set the outline) the
+       spares take the starting utilization to 54.66%, over 54%, and no cluster fits.
+     - serious
+     - The plan now derives the figure from release 1.5's own netlist, 11,604.6 um2 after
+       the scan swap (53.01%), and the spares' 270.0 um2 take it to 53.62%. The floorplan
+       check counts the spares in and fails over 54%.
+     - floorplan check (``make release-1.5-ci-flow``, CI), run record 16
+   * - B2
+     - Holding only bit 0's carry at 0 leaves bit 0 toggling, so from 0xFFFFFFFD the count
+       runs FE, FF, FE, FF and a snapshot can take 0xFFFFFFFE.
+     - serious
+     - The change also moves bit 0's own next-state pin onto the hold net, as the gate
+       list does, and the plan now says so. No gate is added.
+     - cycle simulation of the edited netlist: FD, FE, FF, FF, FF with the pin moved, and
+       the failing sequence without it (run record 16)
+   * - B3
+     - A 31-input AND of two-input spares takes 30 gates, not 23, and the east half's result
+       crosses the level queue block (about 93 um), outside the 30 um reach.
+     - minor
+     - The detector reuses three partial products of the incrementer and three existing
+       inverters, which leaves 22 gates (31 in the scheduler in all), and the long wire
+       goes through a spare buffer. No cell kind is added.
+     - gate list and cycle simulation (run record 16)
+   * - B4
+     - STATUS bit 16 read a clk flop, qualified by ``code_valid``. A core reset alone while
+       done clears the flop at a clk edge during an APB read, which then samples an
+       unsynchronized bit.
+     - serious
+     - A pclk spare flop captures the sticky bit on the synchronized done, as ``cycles_p``
+       captures CYCLES, and bit 16 reads it. Clusters within 30 um of a pclk register
+       carry such a flop (42 in release 1.5).
+     - cycle simulation with a core reset alone while done and STATUS read in every pclk
+       cycle (18 reads, bit 16 stayed 1), run record 16
+   * - B5
+     - The AO22 on the carry chain costs about 95 ps at 20 um and 120 ps at 30 um, not 50 ps.
+     - minor
+     - The plan gives the chain's slack on release 1.5's layout (145.1 ps at SS) and the
+       AO22's cost by distance (about 50 ps from the nearest cluster, 4 um away, 125 ps at
+       the reach), with a fallback that takes the gate off the chain.
+     - period report of release 1.5's layout (run record 16)
+   * - B6
+     - The tie levels by stack are not the lowest leakage at SS: BUFx2, AOI21 and AOI22 leak
+       less with the other level (2,224 against 1,547 pW for the buffer).
+     - minor
+     - Each kind's level now follows the SS library: NOR2, buffer and AO22 inputs high,
+       all others low.
+     - spare report (ties), power of run record 16
+   * - B7
+     - On the 20 um grid the fourth cluster lies exactly 30 um from a register midway along
+       a grid line, so legalization can leave two clusters in reach.
+     - minor
+     - The grid pitch is 18 um and the fill-in works to 27 um, which leaves 3 um of the
+       reach for legalization.
+     - spare report on the final layout: four clusters within 30 um of every register
+       outside the west macro channel (run record 16)
+   * - B8
+     - About 300 row packer registers in the west macro channel have no cluster within
+       30 um, because the channel is kept clear.
+     - minor
+     - Kept: the channel stays free of spares. The plan states that a change there reaches
+       a cluster about 65 um away through a spare buffer, at about 80 ps of wire.
+     - spare report (registers without four clusters, by unit)
+   * - B9
+     - Shift holds ``scan_en`` at 1 and functional mode at 0, so neither model carries its
+       setup or hold, and the switch between shift and capture is untimed at the cluster.
+     - minor
+     - The shift models are written with ``scan_en`` timed, and the check requires and
+       compares its arcs on clk.
+     - model check of the shift views (``make release-1.5-handoff``)
+
 Not reviewed
 ============
 
@@ -733,8 +825,10 @@ No review reached these points, so the specification and the testbench cover the
 without a review finding:
 
 * the 350 ps insertion cap against the clock pin position, the trunk and the clock gates,
-* the static IR drop with the stated macro power,
-* scan: chain balance, the separate pclk chain and the shift simulation,
+* the static IR drop with the stated macro power (release 1.5's review covered only the
+  spares' share of it),
+* scan: chain balance, the separate pclk chain and the shift simulation (release 1.5's
+  review covered only the spare flops' place in the chains),
 * context-entry allocation at CTX_ENTRIES = 6 with a long injected group (the bench passes
   at 6 but misses the rate there; the size chosen is 8 since release 1.2),
 * the scheduler's priorities and their effect on the sustained rate,

@@ -1105,7 +1105,8 @@ memories' gates stand behind ``mtb_clock_gate``, and in release 1.3 synthesis ad
 gates of the other registers (section Power). The
 pclk flops have their own scan chain (chain 15), so no chain crosses a clock. Fifteen clk
 chains of 1,064 or 1,065 flops and the pclk chain of 493 shift in about 10.7 us (release
-1.2, run 19).
+1.2, run 19). In release 1.5 the spare flops join them (section Spare cells), for chains
+of 1,074 or 1,075 and 535 flops.
 
 All crossings are two-flop synchronizers (``mtb_sync``) or data held stable and qualified
 by one. The start and abort requests cross into clk. The acknowledge, busy, done and the
@@ -1205,6 +1206,183 @@ north         APB (83), scan (33), clk and rst_n in the middle (2)  118
 
 Even the west edge leaves about ten M4 tracks per pin.
 
+Spare cells
+-----------
+
+From release 1.5 the block carries spare cells, so that a fix or a small feature can go in
+through the metal layers once the base layers are made. The next change is planned as
+such a metal-only change on release 1.5's base layers. It may only reconnect cells that
+are already placed: it cannot add, move or resize a cell, change a threshold voltage or
+add a clock buffer.
+
+The spares stand in clusters of RVT cells, the threshold voltage of most of the design's
+logic and flops. The kit has no 2:1 multiplexer cell, so a cluster's AO22 makes one with
+one of the cluster's inverters on the select.
+
+=====  =======================  ======  ======
+Kind   Cell                     Count   Inputs
+=====  =======================  ======  ======
+nand2  ``NAND2x1_ASAP7_75t_R``  2       low
+nor2   ``NOR2x1_ASAP7_75t_R``   2       high
+inv    ``INVx1_ASAP7_75t_R``    2       low
+buf    ``BUFx2_ASAP7_75t_R``    1       high
+aoi21  ``AOI21x1_ASAP7_75t_R``  1       low
+oai21  ``OAI21x1_ASAP7_75t_R``  1       low
+aoi22  ``AOI22x1_ASAP7_75t_R``  1       low
+oai22  ``OAI22x1_ASAP7_75t_R``  1       low
+mux    ``AO22x1_ASAP7_75t_R``   1       high
+xor2   ``XOR2x1_ASAP7_75t_R``   1       low
+flop   ``SDFHx1_ASAP7_75t_R``   1       D low
+pflop  ``SDFHx1_ASAP7_75t_R``   0 or 1  D low
+tiehi  ``TIEHIx1_ASAP7_75t_R``  1
+tielo  ``TIELOx1_ASAP7_75t_R``  1
+=====  =======================  ======  ======
+
+A cluster without its pflop is 16 cells, 6.64 um of row or 1.79 um2, laid out as four
+rows of about 1.8 um. Each cluster has its own TIEHI and TIELO, and every spare data input
+is on one of the two, so a change can take either constant from the cluster without a
+new cell. Each kind's inputs are tied to the level at which the SS library (100 C, where
+leakage is highest) gives the cell less leakage: NOR2, buffer and AO22 inputs high, all
+others low. An XOR2 with one input high would leak 3% less, which the tie scheme of one
+level a kind leaves aside. Every spare gate output is left open.
+
+Size of the spare set
+~~~~~~~~~~~~~~~~~~~~~
+
+The spares must absorb a change of up to about 40 gates and 4 flops in any one unit, with
+every cell within reach of the registers that it connects to. A cluster holds 13 gates
+and one flop, so four clusters give 52 gates and 4 flops, with eight each of NAND2, NOR2
+and inverters and four of every other kind. Complex gates with an input tied stand in
+for NAND and NOR where a change needs more of those. The plan therefore asks for four
+clusters within reach of every register.
+
+The reach is 30 um, counted as Manhattan distance because the router runs that way. It
+costs a spare gate about 35 ps at SS: 30 um of the kit's signal wire (0.173 fF and 32 ohm
+a micrometre) adds 5.2 fF, which a ``NAND2x1_ASAP7_75t_R`` drives at about 6.4 ps a
+femtofarad on its rising edge, plus 2.5 ps in the wire itself. That is 4% of the 909 ps
+period, so a change can put a few spares in series on a path with some slack but not on
+the loop's critical paths. The cluster's BUFx2 drives a long wire at about half the cost.
+
+Placement
+~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs after the first placement, before the scan
+chains are stitched. A cluster may stand only where its footprint lies inside the core,
+at least 10 um (the macro channel width) from every macro and outside every placement
+blockage. That keeps the clusters out of the macro halos, the pin keep-outs and the
+channels at the macro edges.
+
+The stage first lays a square grid of 18 um pitch over the core, centred, and keeps the
+points that are free. In the open a register then has its nearest cluster within 18 um and
+four within 27 um (a register midway along a grid line has two at 9 um and two at 27 um).
+That leaves 3 um of the 30 um reach for legalization and pin offsets. Beside the macros
+the grid thins out, so the stage then walks every register and, while fewer than four
+clusters lie within 27 um of it, adds one at the nearest free point within that reach
+that stays at least 5 um from every other cluster. The clusters are placed at their
+points as blocks of four rows, and the repair stage legalizes them with everything else.
+
+The registers between the west edge and the block buffer macros stand in a macro channel
+and have no free point within reach, so they are only counted. They are row packer FIFO
+registers next to the row stream pins, and their nearest cluster is about 65 um away. A
+change there can still use spares through a spare buffer at about 80 ps of wire at SS,
+but only on paths with that much slack.
+
+In release 1.5 this gives 142 clusters, 71 on the grid and 71 beside it, and 2,314 cells
+of 270.0 um2 (run record 16), 0.61% of the core and about 2.1% of the cell area. Release
+1.4's netlist starts at 53.01% of the frozen core after the scan swap (11,604.6 um2 of
+cells and 11,842.3 um2 of macros; the 54.14% above is release 1.0's), and the spares take
+it to 53.62%, against 54%. The floorplan check counts them in.
+
+Gates and tie cells are held by dont_touch from the spare stage on, so repair neither
+sizes nor removes them. A flop is held from the clock-tree stage on, after the tree
+builder has hung its clock pin on a leaf (it stops on a held flop) and the chains have
+been reordered.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The spare flops are clocked. A metal-only change cannot add a clock buffer, and hanging a
+new flop on an existing leaf would load that leaf and move the arrival of every register
+on it, so a change that needs a register must find one already on the tree. Each
+cluster's flop has its clock pin on ``clk`` ahead of every clock gate, and the tree
+builder balances it with the other registers. A cluster within 30 um of a ``pclk``
+register also holds a pflop on ``pclk``, because a change in the APB block or on the pclk
+side of a crossing needs a register there, and 42 clusters do. The 184 flops add 1.1%
+to the 16,462 registers.
+
+The spare flops also sit in the scan chains. The stitch stage takes them like every other
+scan flop, so the 15 ``clk`` chains grow by nine or ten flops each and the ``pclk`` chain
+by 42.
+Their QN carries the chain on, and their D is tied low, so in capture they load 0. A change
+uses D and QN, and QN keeps driving the next scan input, so a used spare is scanned
+without touching a chain, and the block stays full scan after the change. A spare flop
+outside the chains would become an unscanned register once used, unless the change also
+threaded a chain through it. A flop has no reset pin, so a change clears it through its
+D logic, as every register of the design is cleared.
+
+The spares need no timing exception. A spare gate has no timing path, since its inputs
+are constants and its output is open. A spare flop's scan path is timed and repaired in
+both modes like any other chain hop.
+
+Using the spares
+~~~~~~~~~~~~~~~~
+
+A change is synthesized as usual and its new logic is mapped by hand onto spare kinds.
+On the routed database, the pins of the chosen spares are taken off their tie nets and
+connected to the change's nets, every net whose pins changed loses its wires, and only
+those nets are routed again (incremental global routing, then detailed routing). Cells,
+rows, the power grid and the clock tree stay where they are. Each spare flop that a change
+uses keeps its clock leaf, scan chain and scan enable, and a ``[frozen]`` table against
+release 1.5's layout holds every instance. The change's RTL is proved against the changed
+netlist as any release is, with the used spares matched to the new registers.
+
+Example change
+~~~~~~~~~~~~~~
+
+The example that sizes this plan makes the rate counters saturate and set a sticky bit,
+instead of wrapping at 2^32 as the *Caribou-MTB interface* describes. It was worked
+through gate by gate on release 1.4's routed netlist, which has release 1.5's logic, with
+release 1.5's spare clusters, and the edited gate netlist was simulated cycle by cycle on
+both clocks against a model of the change (run record 16). Timing, routing and the
+equivalence proof of the change were not run.
+
+COMPRESSIONS cannot reach 2^32 in any legal batch: 2^24 leaves of at most 128 blocks and
+their parents are 2,164,260,863 compressions. Its saturation could never act, so the
+change leaves it out. CYCLES stops at 2^32 - 1, and STATUS bit 16 records that the
+count went past it, so that CYCLES is then a lower bound.
+
+The counting register is the scheduler's ``window_cycles``. ``last_leaf_cycles`` loads the
+same next-state nets, and ``perf_cycles`` and the pclk copy ``cycles_p`` only copy it, so
+only the window counter must stop. Its enable is a synthesis clock gate that it shares
+with other registers, and its carry into bit 31 exists as a net but cannot stop the
+count, because a detector on it closes a loop through the carry chain. The change
+therefore has its own detector of bits 1 to 31 all ones, which marks 2^32 - 2 one cycle
+early in a spare flop, and an AO22 that holds bit 0's carry and bit 0's own next state
+once the flag is set. Three existing partial products of the incrementer (bits 8 to 11,
+15 to 17 and 21 to 24) and three existing inverters feed the detector, which leaves 22
+two-input gates. A second spare flop is the sticky bit, set when the last leaf's
+snapshot is taken while the count is held and cleared at START. A pclk spare flop
+captures it on the synchronized done, as ``cycles_p`` captures CYCLES, and STATUS bit 16
+reads that flop, so no APB read touches a clk register.
+
+=========  =====  =====  =========================================================
+Unit       Gates  Flops  Cells
+=========  =====  =====  =========================================================
+scheduler  31     2      detector, two buffers, flag, hold of bit 0, sticky
+cdc        3      1      capture of the sticky on the synchronized done (pclk)
+apb_regs   3      0      STATUS bit 16 into ``prdata[16]``
+=========  =====  =====  =========================================================
+
+Each unit stays within 40 gates and 4 flops. The counter bits stand in two groups, one
+west of the level queue macros and one in the digest output strip east of them, and
+the change takes clusters from both, which only the clusters beside the grid reach. The
+detector's east half sends its result about 93 um west through a spare buffer.
+
+The open risk is timing at the root of the carry chain. On release 1.5's layout the
+chain from bit 0 to bit 31 of ``window_cycles`` and ``last_leaf_cycles`` keeps 145.1 ps at
+SS (run record 16). The AO22 adds about 50 ps with the nearest cluster 4 um from bit 0,
+and about 125 ps at the 30 um reach. If it failed, a spare flop holding bit 0 and the
+flag could take the gate off the chain, at one flop and three gates more.
 
 Clock tree
 ==========
@@ -1501,6 +1679,19 @@ It is laid out by release 1.0's flow at release 1.0's outline, pins, macros, pow
 and clock entry, as releases 1.2 and 1.3 are (``flow/release_1_4.mk``). Release 1.3 is
 rebuilt from a copy of the same tree with clk at 1.0 ns (``flow/releases.mk``), and its
 final DEF is run 23's.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 with spare cells for metal-only changes and timing models of
+both modes. The RTL, testbench, cycles, constraints, clk at 909 ps, outline, pins, macros,
+power grid and clock entry are release 1.4's, and so is every flow setting. The flow
+(``flow/release_1_5.mk``) adds the spare stage between the first placement and the
+stitching of the chains (section Spare cells), and the floorplan check counts the spares
+into the starting utilization. The hand-off adds Liberty for scan shift at SS and FF. The
+layout proof between the synthesized and the placed netlist accepts registers that no
+output and no register can see while ``scan_en`` is 0, which are the spare flops. Release
+1.4 is rebuilt from the same tree by ``flow/release_1_4.mk`` without the spare stage.
 
 Verification
 ============
