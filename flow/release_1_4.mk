@@ -83,8 +83,8 @@ release-1.4-early: release-1.4-place
 	signoff run $(REL14_SIGNOFF_CONFIG) -D build14=$(REL14_DIR) -j $(THREADS) --out $(BUILD)/signoff/rel14_early \
 		--early $(REL14_DIR)/layout/5_repair.def
 
-# Picture of a release's final layout, drawn as release 1.1's; the newest one's goes into
-# the README
+# Picture of a release's final layout, drawn as release 1.1's, with spare clusters where
+# there are any; the newest one's goes into the README (layout-picture)
 $(BUILD)/%/layout/layout.png: $(BUILD)/%/layout/final.gds flow/picture_gds.py
 	klayout -zz -r flow/picture_gds.py -rd gds=$< -rd def_file=$(<:.gds=.def) \
 		-rd lef="$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -94,9 +94,6 @@ $(BUILD)/%/layout/layout.png: $(BUILD)/%/layout/final.gds flow/picture_gds.py
 	cat $(@D)/layout_picture.log
 	test -s $@
 
-layout-picture: $(REL15_DIR)/layout/layout.png
-	cp $< doc/images/layout.png
-.PHONY: layout-picture
 
 # Power of the signed-off layout by unit, from the sign-off run's instance table, with the
 # memory figures that sign-off adds from the locked limits

@@ -98,3 +98,8 @@ release-1.5-ci-flow:
 release-1.5-early: release-1.5-place
 	signoff run $(REL15_SIGNOFF_CONFIG) -D build15=$(REL15_DIR) -j $(THREADS) --out $(BUILD)/signoff/rel15_early \
 		--early $(REL15_DIR)/layout/5_repair.def
+
+# Picture of release 1.5's final layout for the README, spare clusters marked
+layout-picture: $(REL15_DIR)/layout/layout.png
+	cp $< doc/images/layout.png
+.PHONY: layout-picture
