@@ -42,6 +42,7 @@ ROWS = [
     "hold buffers",
     "other repair buffers",
     "port and scan-out buffers",
+    "spare cells",
     "fillers and taps",
 ]
 
@@ -54,6 +55,8 @@ LOGIC_NAME = re.compile(r"(_\d+_|remap\d+)$")
 HOLD_NAME = re.compile(r"hold\d+$")
 REPAIR_NAME = re.compile(r"(rebuffer|load_slew|max_cap)\d+$")
 PORT_NAME = re.compile(r"(port_buffer\d+|eco_port_buffer_\d+|scan_out_buffer_\d+)$")
+# Spare cells leave their outputs open, and their flops only carry a chain.
+SPARE_NAME = re.compile(r"spare_\d+_")
 
 # A net with more pins than this carries no unit from one cell to the next, so that
 # select and enable broadcasts do not hand a whole datapath to their decoder. Cells
@@ -171,7 +174,8 @@ def place_instances(table, cells, pins):
             else:
                 loads[net].append((name, pin))
     for name, cell in cells.items():
-        if not PHYSICAL_CELL.match(cell) and not any(is_output for _, _, is_output in pins[name]):
+        if not PHYSICAL_CELL.match(cell) and not SPARE_NAME.match(name) \
+                and not any(is_output for _, _, is_output in pins[name]):
             raise CannotPlace(f"{name} ({cell}) has no known output pin")
 
     tree, clock_nets = trace_clocks(cells, pins, loads)
@@ -186,6 +190,9 @@ def place_instances(table, cells, pins):
                 rows[name] = "fillers and taps"
             else:
                 unplaced.append(f"{name} ({cell}, not in the netlist)")
+            continue
+        if SPARE_NAME.match(name):
+            rows[name] = "spare cells"
             continue
         if name in tree:
             rows[name] = tree[name]
