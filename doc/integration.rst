@@ -7,16 +7,16 @@ signals routed on M2 to M7 and the power grid on M8 and M9. These notes are for 
 the cluster that places it. The ports, registers and protocols are described in the
 *Caribou-MTB interface*, and the design itself in the *Caribou-MTB specification*.
 
-All views are built from the final layout of release 1.4, the 1.1 GHz speed grade, by
-``make release-1.4-handoff`` (``make signoff`` runs it) and land in
-``build/rel14/handoff/``. Release 1.3 is the 1.0 GHz release, and its views come from
-``make release-1.3-handoff`` into ``build/rel13/handoff/``. Releases 1.2, 1.3 and 1.4 are
-laid out anew with release 1.0's outline, pins, macros, power grid and clock entry, so a
-cluster that placed an earlier release takes the new views in the same place. Their
-cells, signal wires and clock trees differ, so the timing models and the clock figures
-below are new. Release 1.2's views come from ``make release-1.2-handoff`` into
+All views are built from the final layout of release 1.5, release 1.4 with spare cells
+for metal-only changes, by ``make release-1.5-handoff`` (``make signoff`` runs it) and land
+in ``build/rel15/handoff/``. Release 1.4, the same 1.1 GHz design without spares, gives its
+views by ``make release-1.4-handoff`` into ``build/rel14/handoff/``, and release 1.3, the
+1.0 GHz release, by ``make release-1.3-handoff`` into ``build/rel13/handoff/``. Releases
+1.2 to 1.5 are laid out anew with release 1.0's outline, pins, macros, power grid and clock
+entry, so a cluster that placed an earlier release takes the new views in the same place.
+Their cells, signal wires and clock trees differ, so the timing models and the clock
+figures below are new. Release 1.2's views come from ``make release-1.2-handoff`` into
 ``build/rel12/handoff/`` and release 1.1's from ``make handoff`` into ``build/handoff/``.
-
 
 Views
 =====
@@ -59,9 +59,9 @@ lies 3.2 um to the left of each ``VDD`` strap. The cluster grid must land on the
 Every layer, M9 included, is an obstruction over the whole block in the abstract, so nothing
 of the cluster may be routed across it.
 
-The static drop inside the block was 0.38% (2.6 mV, run 08) with both rails fed at all
-of their M9 pins, so the cluster's grid can take most of the 3% budget.
-
+The static drop inside the block was 0.36% (2.5 mV) in release 1.5's sign-off (run 35)
+with both rails fed at all of their M9 pins, so the cluster's grid can take most of the
+3% budget.
 
 Pins
 ====
@@ -88,45 +88,50 @@ Ports                              Clock    Outside
 =================================  =======  ============
 row stream inputs, ``row_tready``  clk      450 ps
 digest stream                      clk      400 ps
-``scan_en``, chains 0 to 14        clk      300 ps
+``scan_en``, chains 0 to 14        clk      272.7 ps
 APB                                pclk     4500 ps
 chain 15                           pclk     3000 ps
 =================================  =======  ============
 
-Inputs were driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF.
+Inputs were driven by ``BUFx4_ASAP7_75t_L`` and outputs loaded with 5 fF. The scan ports'
+budget in functional mode is 30% of the period, 272.7 ps at 909 ps (300 ps in the 1.0 GHz
+releases).
 
 
 Clocks
 ======
 
-``clk`` runs at 1.1 GHz (909 ps) in release 1.4 and at 1.0 GHz in the earlier releases,
-and ``pclk`` at 100 MHz. The two are asynchronous to each other. Every crossing between them is synchronized inside the block, so the cluster needs
-no relation between the two clocks.
+``clk`` runs at 1.1 GHz (909 ps) in releases 1.4 and 1.5 and at 1.0 GHz in the earlier
+releases, and ``pclk`` at 100 MHz. The two are asynchronous to each other. Every crossing
+between them is synchronized inside the block, so the cluster needs no relation between
+the two clocks.
 
 The block has its own clock trees. The insertion delay of a register is counted from the
 clock pin, midway between the early and late derates, and the mean is taken over the
-registers as for the port budgets. On release 1.4's layout (run 30) the trees gave the
-figures below. ``make handoff`` writes those of the
-current layout, with the earliest and latest sink by name, to ``caribou_mtb_clocks.txt``.
+registers as for the port budgets. On release 1.5's layout (run 35) the trees gave the
+figures below. ``make handoff`` writes those of the current layout, with the earliest and
+latest sink by name, to ``caribou_mtb_clocks.txt``.
 
 =======  ======  =========  ========  ========  ========
 Clock    Corner  Registers  Mean      Earliest  Latest
 =======  ======  =========  ========  ========  ========
-clk      SS      15,977     250.8 ps  159.9 ps  273.1 ps
-clk      FF      15,977     155.6 ps  100.5 ps  173.3 ps
-pclk     SS      493        204.5 ps  194.2 ps  212.6 ps
-pclk     FF      493        129.9 ps  120.8 ps  138.7 ps
+clk      SS      16,119     248.2 ps  174.5 ps  270.7 ps
+clk      FF      16,119     154.9 ps  105.1 ps  166.8 ps
+pclk     SS      535        216.8 ps  205.8 ps  227.1 ps
+pclk     FF      535        134.5 ps  127.5 ps  141.8 ps
 =======  ======  =========  ========  ========  ========
 
-The mean counts registers only, while the earliest and latest columns count every sink.
-Each memory's clock passes its own clock gate, which opens only in the cycles that access
-the memory. The earliest ``clk`` sink is the first block buffer memory, which is clocked
-ahead of its registers on purpose (159.9 ps at SS, 100.5 ps at FF), as the *Caribou-MTB
+The registers include the spare flops (142 on ``clk``, 42 on ``pclk``). The mean counts
+registers only, while the earliest and latest columns count every sink. Each memory's
+clock passes its own clock gate, which opens only in the cycles that access the memory.
+The earliest ``clk`` sink is the second block buffer memory, which is clocked ahead of
+its registers on purpose (174.5 ps at SS, 105.1 ps at FF), as the *Caribou-MTB
 specification* explains in section Memory clocks. The other memories took their clock
-between 189.8 and 250.5 ps at SS and between 119.3 and 155.6 ps at FF. The latest ``clk``
-register was ``u_scheduler.window_cycles[20]`` at both corners, behind a clock gate.
-Release 1.3's trees (run 23) gave a mean of 250.3 ps at SS and 155.4 ps at FF, release
-1.2's (run 19) 283.3 ps and 168.0 ps, and release 1.1's (run 13) 276.3 ps and 162.0 ps.
+between 181.4 and 261.8 ps at SS. The latest ``clk`` register at SS was
+``u_scheduler.window_cycles[19]``, behind a clock gate. Release 1.4's trees (run 30) gave
+a mean of 250.8 ps at SS and 155.6 ps at FF, release 1.3's (run 23) 250.3 ps and
+155.4 ps, release 1.2's (run 19) 283.3 ps and 168.0 ps, and release 1.1's (run 13)
+276.3 ps and 162.0 ps.
 
 A cluster tree builder should put the block's clock pins early by about the mean, so that
 the block's registers line up with the cluster's own. Each model also carries minimum and
@@ -179,10 +184,11 @@ outside the block.
 ``scan_en`` reaches the SE pin of every scan flop and the test enable of each of the 621
 clock gates, and 10,027 of the 16,470 registers sit behind a gate. With ``scan_en`` free
 the gates pass the clock as in functional mode, and each gate's test enable has a setup
-and hold check against the gate's clock. On release 1.4's layout the worst setup of
-``scan_en`` was at a clock gate, with 65 ps less slack than at the worst scan flop at SS,
-and the worst hold at a flop behind a gate. The model arcs against ``clk`` cover both. ``scan_en`` also
-reaches the SE pins of the 493 ``pclk`` registers, so the shift models carry its setup and
+and hold check against the gate's clock. On release 1.5's layout the worst setup of
+``scan_en`` was at a clock gate's test enable (the context file's entry 0 gate) and the
+worst hold at a synchronizer's first stage. The model arcs against ``clk`` cover both.
+``scan_en`` also reaches the SE pins of the 535 ``pclk`` registers, so the shift models
+carry its setup and
 hold arcs against ``pclk`` as well. The block's constraints bound that path only as a
 crossing from ``clk`` to ``pclk``, so these two arcs come from the model writer alone.
 
@@ -190,7 +196,7 @@ Some timers drop the rising arc of an ASAP7 clock gate whose test enable is held
 case analysis, which leaves every register behind it unclocked (OpenSTA 3.1 on its own
 does this, while the layout tool keeps the arc). With ``scan_en`` free this does not arise,
 but it would silently remove the arcs of chains whose first or last flop is behind a gate,
-which is the case for 11 of the 16 chains in release 1.4. Each shift session therefore
+which was the case for 11 of the 16 chains in release 1.4. Each shift session therefore
 stops if any register clock pin sees no rising clock edge, and the check below fails if a
 scan arc is missing.
 
@@ -216,37 +222,38 @@ gate on ``clk``. It fails when a shift model lacks the rise or fall table of any
 arcs, or the block's own figures lack the path. The arcs of ``scan_en`` on ``pclk`` have
 no block figure, and the check says that they were not compared.
 
-On release 1.4's layout (run 30) every functional figure was within 5 ps of the block's
-but the setup of ``row_tvalid`` at SS, 3.9 ps pessimistic and inside its explained range
-below. The largest optimistic difference was the hold of ``row_tdata[20]`` at SS, 3.1 ps.
-The FF model gave 302.5 ps of late clock-to-output on the digest stream against 302.4 ps
-in the block, and the SS model 547.5 ps against 547.2 ps. On release 1.3's layout (run
-23) every figure was within 2.9 ps. On release 1.2's layout (run 19) every figure was
-within 3.3 ps. On the first candidate's layout (run 18) the setup of ``dig_tready`` at SS
-was 5.2 ps over the block's, pessimistic, and failed the check. Release 1.1's layout (run
-13) was within 2.6 ps everywhere.
-``model_check.txt`` in the hand-off folder holds the whole table.
+On release 1.5's layout (run 35) every functional figure was within 5 ps of the block's
+but the setup of ``row_tvalid`` at SS, 6.7 ps pessimistic and inside its explained range
+below (3.9 ps on release 1.4's layout, run 30). The largest optimistic difference was the
+hold of ``row_tdata[29]`` at SS, 1.7 ps. The FF model gave 304.0 ps of late
+clock-to-output on the digest stream against 303.9 ps in the block, and the SS model
+576.1 ps against 575.7 ps. On release 1.4's layout every figure was within 3.1 ps but the
+same ``row_tvalid`` setup, on release 1.3's layout (run 23) within 2.9 ps, and on release
+1.2's layout (run 19) within 3.3 ps. On the first candidate's layout (run 18) the setup
+of ``dig_tready`` at SS was 5.2 ps over the block's, pessimistic, and failed the check.
+Release 1.1's layout (run 13) was within 2.6 ps everywhere. ``model_check.txt`` in the
+hand-off folder holds the whole table.
 
-The shift models were first written from release 1.4's layout, with ``scan_en`` free,
-and the figures below are from that layout. All 156 shift figures were within 3.9 ps. The
-stream and APB figures were those of the functional check. On the scan ports the largest
-differences were the hold of ``scan_in[13]`` at SS, 2.7 ps optimistic, and its setup,
-2.4 ps pessimistic. Every ``scan_out`` figure was within 1.0 ps, and every ``scan_en``
-figure within 0.3 ps. The SS model gave 231.9 ps of setup on ``scan_en`` against 232.1 ps
-in the block, and 154.9 ps of hold against 154.9 ps.
+On release 1.5's layout all 156 shift figures were within 5 ps or explained. The stream
+and APB figures were those of the functional check. On the scan ports the largest
+differences were the setup of ``scan_in[0]`` at SS, 2.7 ps pessimistic, and the hold of
+``scan_in[13]`` at SS, 2.4 ps optimistic. Every ``scan_out`` figure was within 1.0 ps, and
+every ``scan_en`` figure within 0.1 ps: the SS model gave 237.4 ps of setup on ``scan_en``
+against 237.5 ps in the block, and 174.1 ps of hold against 174.1 ps. On release 1.4's
+layout, where the shift models were first written, all 156 were within 3.9 ps.
 
 ============  ======  ===========  ===========  =========  =========
 Ports         Corner  Setup (ps)   Hold (ps)    Late (ps)  Early (ps)
 ============  ======  ===========  ===========  =========  =========
-chain 0       SS      -89.3        170.8        476.6      401.4
-chain 15      SS      -69.4        130.4        498.2      424.7
-``scan_en``   SS      232.1        154.9
-chain 0       FF      -70.3        119.2        269.3      231.7
-chain 15      FF      -57.2        95.9         294.5      257.1
-``scan_en``   FF      121.8        100.0
+chain 0       SS      -76.0        158.3        440.4      374.4
+chain 15      SS      -32.8        104.5        431.4      379.5
+``scan_en``   SS      237.5        174.1
+chain 0       FF      -63.8        112.4        247.6      213.7
+chain 15      FF      -45.0        88.8         257.2      225.9
+``scan_en``   FF      149.5        109.0
 ============  ======  ===========  ===========  =========  =========
 
-The table gives the block's own figures of two chains and of ``scan_en`` on release 1.4's
+The table gives the block's own figures of two chains and of ``scan_en`` on release 1.5's
 layout, counted from the clock pin. Setup and hold are those of the ``scan_in`` bit or of
 ``scan_en`` on ``clk``, late and early the clock-to-output of the ``scan_out`` bit.
 
@@ -274,13 +281,16 @@ hold margin at the stream inputs should cover a few ps.
 Scan
 ====
 
-There are 16 scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chains 0 to
-14 hold the 15,968 ``clk`` scan flops of releases 1.2 and 1.3, 1,064 or 1,065 each, and chain 15 the 493 ``pclk``
-registers, so chain 15 is shifted on ``pclk`` and the others on ``clk``. No chain crosses
+There are 16 scan chains, each with its own ``scan_in`` and ``scan_out`` bit. In release
+1.5 chains 0 to 14 hold the 15,969 ``clk`` scan flops and the 142 ``clk`` spare flops,
+1,074 or 1,075 each, and chain 15 the 493 ``pclk`` registers and the 42 ``pclk`` spare
+flops, 535 in all (releases 1.2 to 1.4: 1,064 or 1,065, and 493). Chain 15 is shifted on
+``pclk`` and the others on ``clk``. No chain crosses
 between the clocks, so in shift the two need no relation either. Every scan flop passes
 the chain on from its inverted output, so a chain of odd length returns its bits inverted.
-The layout flow writes the order of every chain to ``build/rel14/layout/scan_chains.txt``
-(release 1.3: ``build/rel13/layout/scan_chains.txt``, release 1.2:
+The layout flow writes the order of every chain to ``build/rel15/layout/scan_chains.txt``
+(release 1.4: ``build/rel14/layout/scan_chains.txt``, release 1.3:
+``build/rel13/layout/scan_chains.txt``, release 1.2:
 ``build/rel12/layout/scan_chains.txt``, release 1.1: ``build/layout/scan_chains.txt``).
 
 For shift the cluster must do the following:
@@ -295,7 +305,7 @@ For shift the cluster must do the following:
 * Change ``scan_en`` a whole shift cycle ahead of the next clock edge.
 
 Sign-off holds ``scan_en`` constant in both modes, so a change of it is never timed there.
-The layout was repaired with ``scan_en`` timed as a ``clk`` input with 30% of the period (272.7 ps in release 1.4) outside the
+The layout was repaired with ``scan_en`` timed as a ``clk`` input with 30% of the period (272.7 ps from release 1.4 on) outside the
 block, so a whole shift cycle leaves ample room. The cluster should time shift with the
 shift models, ``caribou_mtb_shift_ss.lib`` and ``caribou_mtb_shift_ff.lib``. They are
 written with ``scan_en`` free, as described under Timing models, so they also carry its
@@ -306,6 +316,38 @@ mode every ``scan_out`` bit follows the last flop of its chain and toggles, so t
 cluster must not read it there.
 
 
+Spare cells
+===========
+
+From release 1.5 the block carries 142 clusters of spare cells for metal-only changes
+(*Caribou-MTB specification*, section Spare cells). Each cluster holds two NAND2, two
+NOR2, two inverters, a BUFx2, an AOI21, an OAI21, an AOI22, an OAI22, an AO22 (a 2:1
+multiplexer with one of the inverters on the select), an XOR2, a scan flop on ``clk``
+and one TIEHI and one TIELO, all RVT. The 42 clusters within 30 um of a ``pclk``
+register also hold a scan flop on ``pclk``. Every register but about 300 row packer
+registers in the west macro channel has four clusters within 30 um.
+
+Instances are named ``spare_<cluster>_<kind>_<n>`` (``spare_17_nand2_1``,
+``spare_17_flop_0``, ``spare_17_pflop_0``), and each cluster's tie cells
+``spare_<cluster>_tiehi`` and ``spare_<cluster>_tielo`` drive the nets
+``spare_<cluster>_high`` and ``spare_<cluster>_low``. ``make spare-report`` lists the
+clusters with their position, the spares by kind, the distance from the registers to the
+nearest spare of each kind, and the ties, from the final DEF. Every spare gate input is
+on its cluster's tie net and every gate output is open. The spare flops are clocked and
+sit in the scan chains: their clock pins hang on the clock tree like any register's, their
+scan input and enable are on the chain and ``scan_en``, D is tied low, and QN drives the
+next scan input. They appear in ``scan_chains.txt`` and are timed in both modes.
+
+A metal-only change takes the chosen spares' inputs off the tie nets, connects them and
+their outputs to the change's nets, and reroutes only the nets whose pins changed. No
+cell moves, and rows, the power grid and the clock tree stay as they are, so the GDS
+changes on the metal and via layers alone. A used spare flop keeps its clock leaf, chain
+and scan enable, and its QN keeps driving the chain while it drives the new logic, so
+the block stays full scan. The flops have no reset pin: a change clears them through
+their D logic. Each cluster's constants come from its own tie cells. The cluster will
+then deliver new timing models and a new abstract, though the abstract's pins and
+obstructions do not change.
+
 Resets
 ======
 
@@ -314,12 +356,12 @@ asynchronous at the pins, and each is synchronized by two flops into its own clo
 clock must run while the reset is held. The minimum lengths and the behaviour at the ports
 during a reset are given in the *Caribou-MTB interface*, section Resets. The wires from both
 reset pins to their first synchronizer stage are bounded to one functional ``clk`` period,
-909 ps in release 1.4 and 1000 ps before.
+909 ps from release 1.4 on and 1000 ps before.
 
 
 Estimates
 =========
 
 The memories have typical views only. Their delays take 10% each way at both corners, and
-the memory timing in both models as well as every power figure that includes the memories
-(40.7 mW of the 82.7 mW at sign-off) are estimates.
+the memory timing in all four models as well as every power figure that includes the memories
+(21.4 mW of the 55.1 mW at release 1.5's sign-off, run 35) are estimates.
