@@ -369,8 +369,66 @@ records beside this file give the cause and the fix for each deciding run.
      - (not read)
      - (not read)
      - `15_release_1_4.rst`
+   * - 34
+     - 7589d5a's flow with a 20 um grid only (release 1.5 trial a), then trials b to d
+     - final database and GDS; sign-off with --only structure, placement, equiv, electrical,
+       slack and clocks: all passed (SIGNOFF PARTIAL)
+     - +27.1 (sign-off, at 909 ps)
+     - 0
+     - +5.3 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 12,781 (sign-off)
+     - `16_release_1_5.rst`
+   * - 35
+     - ca2d03c's flow (release 1.5), figures recorded at f49674d
+     - make signoff (release 1.5) with --record: SIGNOFF PASS (29 passed, goals 24 of 24,
+       period 0.909 ns, power 55.1 mW), own checks, hand-off views of both modes, forced
+       clears, clock-gate checks, spare report and floorplan comparison pass
+     - +34.5 (sign-off, at 909 ps)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,895 (56.3% of the core)
+     - `16_release_1_5.rst`
+   * - 36
+     - ca2d03c, fresh clone
+     - make release-1.4-gds: release 1.4 rebuilt from release 1.5's tree, final DEF equal
+       to run 30's (34a00e51)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - (not read)
+     - `16_release_1_5.rst`
+   * - 37
+     - f49674d (release 1.5), fresh clone beside the lock
+     - make release: SIGNOFF PASS, 30 passed with the release bars, lock among them, goals
+       24 of 24, record 37 of 37; final DEF equal to run 35's (68628bff); own checks,
+       hand-off views of both modes, forced clears, clock-gate checks, spare report and
+       floorplan comparison pass
+     - +34.5 (sign-off, at 909 ps)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,895 (56.3% of the core)
+     - `16_release_1_5.rst`
+   * - 38
+     - f49674d, fresh clone, empty HOME
+     - make ci: 10 of 10 parts passed in 14.5 minutes, release 1.5 in full, beside run 37
+       at low priority
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `16_release_1_5.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
 `13_release_1_2.rst`. Release 1.4's at 909 ps equal release 1.3's, cycle for cycle
-(`15_release_1_4.rst`).
+(`15_release_1_4.rst`), and release 1.5's equal release 1.4's (`16_release_1_5.rst`).
