@@ -1688,10 +1688,13 @@ both modes. The RTL, testbench, cycles, constraints, clk at 909 ps, outline, pin
 power grid and clock entry are release 1.4's, and so is every flow setting. The flow
 (``flow/release_1_5.mk``) adds the spare stage between the first placement and the
 stitching of the chains (section Spare cells), and the floorplan check counts the spares
-into the starting utilization. The hand-off adds Liberty for scan shift at SS and FF. The
-layout proof between the synthesized and the placed netlist accepts registers that no
-output and no register can see while ``scan_en`` is 0, which are the spare flops. Release
-1.4 is rebuilt from the same tree by ``flow/release_1_4.mk`` without the spare stage.
+into the starting utilization. The hand-off adds Liberty for scan shift at SS and FF,
+written with ``scan_en`` timed. The placed netlist is proved against the synthesized one
+without its spare cells, each spare flop's chain link closed over it, because the proof
+pairs registers one to one and nothing but the next scan input sees a spare flop; the
+spare report checks that, and sign-off's equivalence check reads the final netlist with
+its spares. Release 1.4 is rebuilt from the same tree by ``flow/release_1_4.mk`` without
+the spare stage.
 
 Verification
 ============
