@@ -1691,7 +1691,7 @@ stitching of the chains (section Spare cells), and the floorplan check counts th
 into the starting utilization. The hand-off adds Liberty for scan shift at SS and FF,
 written with ``scan_en`` timed. The placed netlist is proved against the synthesized one
 without its spare cells, each spare flop's chain link closed over it, because the proof
-pairs registers one to one and nothing but the next scan input sees a spare flop; the
+pairs registers one to one and nothing but the next scan input sees a spare flop. The
 spare report checks that, and sign-off's equivalence check reads the final netlist with
 its spares. Release 1.4 is rebuilt from the same tree by ``flow/release_1_4.mk`` without
 the spare stage.
