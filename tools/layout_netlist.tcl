@@ -18,8 +18,22 @@ foreach pattern $::env(DROP_PORTS) {
 # stops on a register without a partner, so the spares leave the netlist here, and the
 # chain closes over each spare flop. The spare report checks that no spare drives
 # anything but a chain.
+# With KEEP_SPARES, the spares that a metal-only change uses stay, and its spare flops
+# take the names of the reference's registers that they hold.
+set kept {}
+set renamed {}
+if {[info exists ::env(KEEP_SPARES)] && $::env(KEEP_SPARES) ne ""} {
+    set stream [open $::env(KEEP_SPARES)]
+    lassign [split [read $stream] "\n"] kept renamed
+    close $stream
+}
 if {[info exists ::env(DROP_SPARES)] && $::env(DROP_SPARES) ne ""} {
-    set spares [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]
+    set spares {}
+    foreach name [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_*] {
+        if {$name ni $kept} {
+            lappend spares $name
+        }
+    }
     foreach name $spares {
         set inst [$block findInst $name]
         $inst setDoNotTouch 0
@@ -39,7 +53,15 @@ if {[info exists ::env(DROP_SPARES)] && $::env(DROP_SPARES) ne ""} {
     foreach name $spares {
         odb::dbInst_destroy [$block findInst $name]
     }
-    puts "layout_netlist: [llength $spares] spare cells left out"
+    puts "layout_netlist: [llength $spares] spare cells left out, [llength $kept] kept"
+}
+foreach pair $renamed {
+    lassign [split $pair =] spare register
+    set inst [$block findInst $spare]
+    if {$inst eq "NULL" || ![$inst rename $register]} {
+        error "layout_netlist: $spare can't take the name $register"
+    }
+    puts "layout_netlist: $spare named $register"
 }
 
 # Physical-only cells carry no logic
