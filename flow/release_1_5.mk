@@ -84,9 +84,10 @@ signoff-1.5: release-1.5-signoff-inputs
 	$(REL15_SAME_FLOORPLAN) || touch $(REL15_DIR)/signoff.failed
 	test ! -e $(REL15_DIR)/signoff.failed
 
-# CI: the sign-off command's checks that need no layout, the flow through placement with
-# its checks and both proofs, and the early sign-off on the placed DEF
-REL15_SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+# CI: the lock and design checks, as for the other older releases, the flow through
+# placement with its checks and both proofs, and the early sign-off on the placed DEF,
+# which release 1.6 keeps
+REL15_SIGNOFF_CI_CHECKS ?= lock,design
 .PHONY: rel15-signoff-ci release-1.5-ci-flow release-1.5-early
 rel15-signoff-ci:
 	signoff run $(REL15_SIGNOFF_CONFIG) -D build15=$(REL15_DIR) -j $(THREADS) --out $(BUILD)/signoff/rel15_ci \

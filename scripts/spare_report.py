@@ -235,6 +235,8 @@ def main():
     parser.add_argument("--lef", action="append", default=None,
                         help="LEF files (default: every LEF of the platform)")
     parser.add_argument("--out", help="also write the report to this file")
+    parser.add_argument("--plan", help="plan of a metal-only change (gate and connect lines): its spares "
+                        "count as used, on the nets that it gives them")
     parser.add_argument("--reach", type=float, default=30.0,
                         help="reach of a change from the registers that it connects to, in um (default 30)")
     args = parser.parse_args()
@@ -277,6 +279,22 @@ def report(args, platform_dir, lines):
         out(f"spare_report: FAILED, {args.def_file} has no spare cells (no instance named spare_*)")
         return 1
     offenders = []
+
+    # A change's plan: the spares it uses and the nets of their pins
+    used = {}
+    planned = {}
+    if args.plan:
+        for line in open(args.plan):
+            words = line.split()
+            if words and words[0] == "gate":
+                used[words[2]] = (words[1], words[4])
+            elif words and words[0] == "connect":
+                planned[(words[1], words[2])] = words[4]
+        if not used:
+            raise CannotRun(f"{args.plan} names no gate")
+        for name in used:
+            if name not in spares:
+                offenders.append(f"{name}: in the plan but no spare of the layout")
 
     # Clusters by name
     clusters = {}
@@ -496,6 +514,10 @@ def report(args, platform_dir, lines):
             if special:
                 offenders.append(f"{name} {pin}: on special net {special}, not on a tie cell")
                 continue
+            if (name, pin) in planned:
+                if net != planned[(name, pin)]:
+                    offenders.append(f"{name} {pin}: on net {net}, the plan gives {planned[(name, pin)]}")
+                continue
             if is_flop and pin == CLOCK_PIN:
                 clocks.append((name, net, clock_check(layout, masters, net, direction, offenders, name,
                                                       FLOP_CLOCKS[spare.group(2)])))
@@ -516,7 +538,11 @@ def report(args, platform_dir, lines):
             if net is None:
                 continue
             if is_flop and pin == CHAIN_OUTPUT:
-                chain_check(layout, masters, direction, offenders, name, pin, net)
+                chain_check(layout, masters, direction, offenders, name, pin, net, set(planned))
+                continue
+            if name in used:
+                if net != planned.get((name, pin)):
+                    offenders.append(f"{name} {pin}: drives {net}, the plan gives {planned.get((name, pin))}")
                 continue
             loads = [f"{owner} {other}" for owner, other in layout.nets[net] if (owner, other) != (name, pin)]
             if loads:
@@ -533,6 +559,9 @@ def report(args, platform_dir, lines):
         for flop, net, driver in clocks:
             out(f"{flop:<{flop_width}}{str(net):<{net_width}}{driver}")
 
+    if used:
+        report_used(layout, masters, registers, spares, used, args.reach * units, units, out)
+
     out("")
     if offenders:
         out(f"Offenders ({len(offenders)})")
@@ -540,10 +569,54 @@ def report(args, platform_dir, lines):
             out(f"  {item}")
         out(f"spare_report: FAILED, {len(clusters)} clusters, {len(spares)} cells, {len(offenders)} offenders")
         return 1
+    if used:
+        out(f"spare_report: {len(clusters)} clusters, {len(spares)} cells ({len(spares) - tie_total} spares, "
+            f"{tie_total} ties), {len(used)} used by the plan on its nets, the others with all inputs tied and "
+            f"all outputs unused but the flops' clock and scan pins, which are on the tree and the chains")
+        return 0
     out(f"spare_report: {len(clusters)} clusters, {len(spares)} cells ({len(spares) - tie_total} spares, "
         f"{tie_total} ties), {spare_area:.1f} um2 ({cell_share:.2f}% of cell area), "
         f"all inputs tied and all outputs unused but the flops' clock and scan pins, which are on the tree and the chains")
     return 0
+
+
+# Spares that a change used, by unit and cluster, and the spares left within reach of
+# each unit's registers
+def report_used(layout, masters, registers, spares, used, reach, units, out):
+    out("")
+    out("Spares used by the plan")
+    out(f"{'unit':<12}{'cluster':<9}{'spares':<60}")
+    by_unit = {}
+    for name, (unit, _output) in sorted(used.items()):
+        cluster = SPARE_NAME.match(name).group(1)
+        by_unit.setdefault(unit, {}).setdefault(cluster, []).append(SPARE_NAME.match(name).group(2)
+                                                                     + "_" + SPARE_NAME.match(name).group(3))
+    for unit, clusters in sorted(by_unit.items()):
+        for cluster, names in sorted(clusters.items()):
+            out(f"{unit:<12}{cluster:<9}{' '.join(names)}")
+        gates = sum(1 for n, (u, _o) in used.items() if u == unit and SPARE_NAME.match(n).group(2) not in FLOP_CLOCKS)
+        flops = sum(1 for n, (u, _o) in used.items() if u == unit and SPARE_NAME.match(n).group(2) in FLOP_CLOCKS)
+        out(f"{unit:<12}{'total':<9}{gates} gates, {flops} flops")
+
+    free_gates = [layout.positions[n] for n in spares if SPARE_NAME.match(n) and n not in used
+                  and SPARE_NAME.match(n).group(2) not in FLOP_CLOCKS and n in layout.positions]
+    free_flops = [layout.positions[n] for n in spares if SPARE_NAME.match(n) and n not in used
+                  and SPARE_NAME.match(n).group(2) in FLOP_CLOCKS and n in layout.positions]
+    out("")
+    out(f"Spares left within {reach / units:.0f} um of each register, by unit (Manhattan, between cell origins): "
+        f"{len(free_gates)} gates and {len(free_flops)} flops left in all")
+    out(f"{'unit':<18}{'registers':>10}{'gates min':>11}{'gates mean':>12}{'flops min':>11}{'under 40 gates':>16}")
+    units_of = {}
+    for name, (x, y) in registers:
+        unit = name.split(".")[0] if "." in name else "top"
+        gates = sum(1 for gx, gy in free_gates if abs(gx - x) + abs(gy - y) <= reach)
+        flops = sum(1 for fx, fy in free_flops if abs(fx - x) + abs(fy - y) <= reach)
+        units_of.setdefault(unit, []).append((gates, flops))
+    for unit, figures in sorted(units_of.items()):
+        gates = [g for g, _ in figures]
+        flops = [f for _, f in figures]
+        out(f"{unit:<18}{len(figures):>10}{min(gates):>11}{sum(gates) / len(gates):>12.1f}{min(flops):>11}"
+            f"{sum(1 for g in gates if g < 40):>16}")
 
 
 # Buffers and inverters between a chain's flops, or between scan_en and its loads
@@ -555,7 +628,7 @@ def is_repeater(layout, masters, owner):
         and not master["class"].startswith("CORE TIE") and not is_sequential(layout.masters[owner], master)
 
 
-def chain_check(layout, masters, direction, offenders, flop, pin, net):
+def chain_check(layout, masters, direction, offenders, flop, pin, net, allowed=()):
     if net is None:
         offenders.append(f"{flop} {pin}: unconnected")
         return
@@ -571,7 +644,7 @@ def chain_check(layout, masters, direction, offenders, flop, pin, net):
                 continue
             seen.add(current)
             for owner, other in layout.nets[current]:
-                if (owner, other) == (flop, pin) or direction(owner, other) == "OUTPUT":
+                if (owner, other) == (flop, pin) or direction(owner, other) == "OUTPUT" or (owner, other) in allowed:
                     continue
                 if owner == "PIN":
                     if not other.startswith("scan_out"):
