@@ -180,8 +180,9 @@ cycles-sat-rtl cycles-sat-netlist: private BENCH_INCLUDES = $(CYCLES_SAT_SOURCE)
 cycles-sat-rtl: private BENCH_FILES = $(CYCLES_SAT_BENCH) $(wildcard tb/models/*.v)
 cycles-sat-netlist: private BENCH_FILES = $(CYCLES_SAT_BENCH) tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v
 
+CYCLES_SAT_RTL ?= $(addprefix $(CYCLES_SAT_SOURCE)/,$(SOURCE_FILES))
 cycles-sat-rtl: $(REL16_SOURCE)/applied
-	$(call cycles_sat_simulation,$(CYCLES_SAT_DIR)/rtl,$(addprefix $(CYCLES_SAT_SOURCE)/,$(SOURCE_FILES)),)
+	$(call cycles_sat_simulation,$(CYCLES_SAT_DIR)/rtl,$(CYCLES_SAT_RTL),)
 
 $(CYCLES_SAT_DIR)/netlist/cells.v: $(CYCLES_SAT_NETLIST) scripts/make_cell_models.py
 	mkdir -p $(@D)
@@ -190,8 +191,21 @@ $(CYCLES_SAT_DIR)/netlist/cells.v: $(CYCLES_SAT_NETLIST) scripts/make_cell_model
 cycles-sat-netlist: $(REL16_SOURCE)/applied $(CYCLES_SAT_DIR)/netlist/cells.v
 	$(call cycles_sat_simulation,$(CYCLES_SAT_DIR)/netlist,$(CYCLES_SAT_DIR)/netlist/cells.v $(CYCLES_SAT_NETLIST),$(CYCLES_SAT_NETLIST_OPTIONS))
 
-.PHONY: cycles-sat-rtl cycles-sat-netlist cycles-sat
+.PHONY: cycles-sat-rtl cycles-sat-netlist cycles-sat cycles-sat-1.5
 cycles-sat: cycles-sat-rtl cycles-sat-netlist
+
+# The same runs on release 1.5, the tree's RTL and release 1.5's final netlist with release
+# 1.6's bench, must fail where the count wraps: bit 16 reads 0 after a batch past the top.
+CYCLES_SAT_WRAP := CYCLES_SAT 0, expected 1
+cycles-sat-1.5: $(REL16_SOURCE)/applied
+	for part in rtl netlist; do \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cycles-sat-$$part CYCLES_SAT_RTL="$(SOURCE_FILES)" \
+			CYCLES_SAT_NETLIST=$(REL16_START).v CYCLES_SAT_DIR=$(REL16_DIR)/cycles_sat_1_5 > /dev/null 2>&1; then \
+			echo "cycles-sat-1.5: the $$part run passed on release 1.5"; exit 1; \
+		fi; \
+		grep -h -E '^(past the top|BENCH FAIL)' $(REL16_DIR)/cycles_sat_1_5/$$part/cycles_sat.log; \
+		grep -q '$(CYCLES_SAT_WRAP)' $(REL16_DIR)/cycles_sat_1_5/$$part/cycles_sat.log; \
+	done
 
 REL16_SAME_FLOORPLAN = python3 scripts/same_floorplan.py --start $(REL16_START).def --final $(REL16_FINAL).def
 
@@ -206,7 +220,7 @@ release-1.6-handoff: $(REL16_FINAL).odb $(REL16_FINAL).gds
 
 release-1.6-checks: $(REL16_FINAL).checked
 	$(MAKE) $(REL16_OWN_ARGS) own-checks
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cycles-sat release-1.6-spare-report \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) cycles-sat cycles-sat-1.5 release-1.6-spare-report \
 		$(REL16_ECO)/mask_layers.txt
 	$(REL16_SAME_FLOORPLAN)
 
