@@ -818,6 +818,125 @@ answer that plan.
        compares its arcs on clk.
      - model check of the shift views (``make release-1.5-handoff``)
 
+A review of release 1.6's plan (CYCLES saturating with STATUS bit 16 as a metal-only ECO
+on release 1.5's spares: the RTL change, the plan file, the planner and the ECO stage, and
+the routing of trial 16) checked every new gate function against the patched RTL in every
+register state, traced the cones of the eight existing nets that the plan taps, and
+compared the trial's routing with release 1.5's net by net. It ran no timing, simulation
+or proof. It gave rows C1 to C14, two serious, both about the routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Nets that already climb to M6 and M7 are left out of the M2 to M5 range, and in
+       trial 16 the router joins bit 13's new branch to its M7 wire with a new M6 wire and
+       V5 and V6 vias, so a frozen V5 to M9 fails.
+     - serious
+     - The planner takes such a bit at its far end, where its loads are, and the V6 via and
+       the M7 change are gone. The branch still joins on M6 beside the memories' west edge
+       (one M6 segment, two V5 vias). Holding the net to M5 routes it anew and moved 87
+       other nets (trial 19), so V5 and M6 are listed as changed and V6 to M9 are frozen.
+     - sign-off frozen (V6 to M9), ``make release-1.6-masks`` (run record 17)
+   * - C2
+     - The router moves wires of nets outside the plan, a clock net among them
+       (``clknet_0__018236_``, 0.048 um), so ``nets_rerouted`` exceeds the plan's count;
+       dont_touch does not stop it.
+     - serious
+     - Nets that only gain pins keep their wires, blockages keep new routes out of the
+       memory channels, a cluster gives at most six cells, and two spares beside a clock
+       buffer and a scan wire are left out (``eco/cycles_sat_avoid.txt``). The stage
+       compares every net with release 1.5 and stops on any other change. The dont_touch
+       hold, which did nothing, is gone.
+     - route check of the ECO stage (111 nets changed, all the plan's), sign-off frozen and
+       goal ``nets_rerouted`` (run record 17)
+   * - C3
+     - M5 is vertical, so an M5-only rule for the east to west net cannot hold; the router
+       breaks it and takes M4 along the die's north edge, about 195 um against the plan's
+       93 um, and the detector path is missing from the report.
+     - minor
+     - The rule is gone; the blockages send the net around the north end of the memories
+       on M4 and M5 on purpose, and the specification gives the detour. The stage reports
+       every new register input at SS and FF.
+     - ``final_eco_endpoints.rpt`` of the ECO stage (run record 17)
+   * - C4
+     - The plan quoted setup and hold of older trials, reported functional mode only, cut
+       the report at ten endpoints and appended to an old report.
+     - minor
+     - Figures come from the final database and sign-off; the report is written anew, with
+       each new endpoint at both corners. Shift mode is sign-off's timing check.
+     - sign-off timing in both modes (run 39)
+   * - C5
+     - The hold gate could be NAND2(INV(QN0), flag QN), which takes the flag's inverter off
+       the chain and gains about 60 ps.
+     - note
+     - Not taken: the chain meets 909 ps with the AO22 (run record 17), and the plan keeps
+       the example change's gate.
+     - sign-off timing (run 39)
+   * - C6
+     - STATUS bit 16 keeps the last batch's value after START while DONE, ERROR and
+       ERROR_CODE clear, so a read right after START shows the old batch's saturation.
+     - minor
+     - Kept: the bit qualifies the CYCLES value that a read returns, and CYCLES keeps the
+       last batch's value too. The interface gives this rule and each reset's outcome.
+     - saturation test, case of a batch after a saturated one
+   * - C7
+     - The interface still says CYCLES counts modulo 2^32 and has no bit 16.
+     - minor
+     - The interface gives CYCLES_SAT, its meaning with CYCLES, and its value after START,
+       each reset alone and both; the specification has section Release 1.6.
+     - interface, sections Registers and Requests that meet
+   * - C8
+     - The proof's netlist export drops every spare, the used ones included.
+     - minor
+     - The export for release 1.6 keeps the plan's spares and their ties and names the
+       three spare flops after the registers of the synthesized netlist.
+     - ``make release-1.6-equivalence`` (run record 17)
+   * - C9
+     - A crossing entry with the RTL name of the sticky matches nothing in the final netlist.
+     - minor
+     - The entry names ``spare_83_flop_0``.
+     - sign-off crossings (run 39)
+   * - C10
+     - No bench run reaches saturation, so mutants of the new logic survive and the set
+       lines stay uncovered.
+     - minor
+     - The sign-off bench may not force the count, so the forced saturation test is an own
+       check on the RTL and the netlist. Sign-off's coverage and mutant checks are judged
+       as they fall (run 39).
+     - sign-off coverage and mutants (run 39), ``make cycles-sat``
+   * - C11
+     - The test plan lacked cases: a last leaf exactly at the top, a leaf after the hold, a
+       second batch, each reset alone after a saturated done, both resets, a reset in mid
+       batch and then START.
+     - minor
+     - ``+test=cycles_sat`` covers each of them on the RTL and the ECO's netlist. A netlist
+       run from random or all-ones state was not added.
+     - ``make cycles-sat`` (run record 17)
+   * - C12
+     - The stage clears dont_touch on every net it reconnects and never restores it.
+     - minor
+     - It records each net's dont_touch and restores it after routing.
+     - ``flow/metal_eco.tcl``
+   * - C13
+     - No fault: every tapped net has exactly the assumed function, and every new next
+       state equals the patched RTL in every state.
+     - note
+     - None.
+     - ``make release-1.6-equivalence``, sign-off equiv
+   * - C14
+     - No fault: after power-up the sticky is unknown until START and the flag until the
+       core reset, and no unknown reaches a read.
+     - note
+     - None.
+     - own four-state reset run on the patched RTL
+
 Not reviewed
 ============
 

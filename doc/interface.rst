@@ -159,7 +159,8 @@ Address             Name           Access   Fields
 =================== ============== ======== ===========================================================
 0x000               CTRL           W        bit 0 START, bit 1 ABORT (reads 0)
 0x004               STATUS         R        bit 0 BUSY, bit 1 DONE, bit 2 ERROR, bit 3 CORE_RESET,
-                                            bit 4 LOST, bits 9:8 ERROR_CODE
+                                            bit 4 LOST, bits 9:8 ERROR_CODE, bit 16 CYCLES_SAT
+                                            (release 1.6)
 0x008               NUM_MATRICES   RW       bits 3:0, legal 1 to 8
 0x00C               CYCLES         R        length of the rate window of the last batch, clk cycles
 0x010               COMPRESSIONS   R        compressions issued in that window
@@ -185,6 +186,8 @@ ERROR         ERROR_CODE is not 0
 CORE_RESET    the core is in reset, as seen in pclk
 LOST          a batch was lost because the core entered reset while BUSY was 1
 ERROR_CODE    0 none, 1 tag error, 2 length error, 3 aborted
+CYCLES_SAT    release 1.6: the window of the batch that CYCLES describes went past 2^32 - 1 cycles,
+              so CYCLES reads 0xFFFFFFFF and is a lower bound. Releases up to 1.5 read 0
 ============= ==================================================================================
 
 ROOT_k, CYCLES, COMPRESSIONS and ERROR_CODE are captured together on the pclk edge at which
@@ -193,8 +196,31 @@ so a read while BUSY returns the previous batch's values. ERROR and ERROR_CODE r
 an accepted START until the next capture. A core reset changes none of them. After a
 batch that ended with an error the root and the two counters have no defined value. When
 the four slots of the loop are never busy together in a batch (a very small tree), CYCLES
-and COMPRESSIONS read 0. Both count modulo 2^32, which a window of more than 2^32 cycles
-(tallest height 2^24 with leaves of 25 blocks or more, for example) passes.
+and COMPRESSIONS read 0.
+
+A window can be longer than 2^32 cycles (eight matrices of height 2^24 and 256 columns take
+about 2^34). Up to release 1.5 CYCLES counts modulo 2^32 and gives no sign of the wrap. From
+release 1.6 CYCLES stops at 2^32 - 1, and CYCLES_SAT tells an exact 0xFFFFFFFF from a held
+one:
+
+============== ============ ====================================================================
+CYCLES         CYCLES_SAT   Meaning
+============== ============ ====================================================================
+below FFFFFFFF 0            the exact length of the window
+FFFFFFFF       0            exactly 2^32 - 1 cycles (the last leaf was issued on the cycle
+                            that reached the top)
+FFFFFFFF       1            more than 2^32 - 1 cycles, the count held at the top
+============== ============ ====================================================================
+
+COMPRESSIONS cannot wrap: a legal batch issues at most 2,164,260,863 compressions (2^24
+leaves of 128 blocks and their parents), below 2^32.
+
+CYCLES_SAT is captured with CYCLES and follows it in every case, so the two always describe
+the same batch. It is 0 after ``presetn`` until the next capture, keeps its value through a
+core reset, and, like CYCLES, keeps the previous batch's value from an accepted START until
+that batch's done is captured. It does not clear at START as ERROR does, because it
+qualifies the CYCLES value that a read returns then. The section Requests that meet gives
+each case.
 
 
 APB transfers
@@ -421,7 +447,8 @@ the outcome is marked free, either result is correct, and a testbench must accep
    * - START while BUSY is 1, including the transfer right after an accepted START
      - PSLVERR, the running batch is not disturbed
    * - STATUS read in the transfer right after an accepted START
-     - BUSY = 1, DONE = 0
+     - BUSY = 1, DONE = 0. CYCLES_SAT keeps the previous batch's value, as CYCLES does,
+       until this batch's done is captured
    * - START while CORE_RESET is 1
      - PSLVERR, nothing starts
    * - core reset while a START waits for its acknowledge
@@ -431,12 +458,13 @@ the outcome is marked free, either result is correct, and a testbench must accep
        START ends OKAY, and BUSY then clears with LOST set as in the next row
    * - core reset while BUSY is 1
      - when pclk sees the reset, BUSY clears, LOST is set and DONE reads 0. ROOT_k,
-       CYCLES, COMPRESSIONS and ERROR_CODE keep their last values. ``row_tready`` and
+       CYCLES, COMPRESSIONS, ERROR_CODE and CYCLES_SAT keep their last values, also in the
+       first STATUS read after the reset. ``row_tready`` and
        ``dig_tvalid`` are 0 from the first clk edge of the reset
    * - core reset while the core is idle, DONE = 1
      - DONE reads 0 from the first STATUS read with CORE_RESET = 1, since the core's done
-       is reset. ERROR, ERROR_CODE, ROOT_k, CYCLES and COMPRESSIONS keep their values, and
-       LOST stays 0
+       is reset. ERROR, ERROR_CODE, ROOT_k, CYCLES, COMPRESSIONS and CYCLES_SAT keep their
+       values, and LOST stays 0
    * - core reset after the core raised done but before pclk captured it
      - free: either pclk captures the batch's results (BUSY clears, LOST stays 0, and
        ROOT_k, CYCLES, COMPRESSIONS and ERROR_CODE are the batch's), or it sees the reset
@@ -462,16 +490,19 @@ the outcome is marked free, either result is correct, and a testbench must accep
      - PSLVERR, register unchanged, the running batch uses the sampled descriptors
    * - ``presetn`` alone while a batch runs
      - the batch runs on. After the refill, BUSY reads the core's busy level, and the
-       batch's DONE, ROOT_k and counters are seen after the reset as usual
+       batch's DONE, ROOT_k and counters are seen after the reset as usual. Until then
+       CYCLES, COMPRESSIONS and CYCLES_SAT read 0
    * - ``presetn`` alone while the core is idle with DONE = 1
-     - after the refill DONE reads 1 again, BUSY 0, and ROOT_k, CYCLES, COMPRESSIONS and
-       ERROR_CODE are captured again from the core, which still holds them
+     - after the refill DONE reads 1 again, BUSY 0, and ROOT_k, CYCLES, COMPRESSIONS,
+       ERROR_CODE and CYCLES_SAT are captured again from the core, which still holds them.
+       The capture falls on the refill's last edge, so the first answered STATUS read
+       already returns them
    * - ``presetn`` while a START waits
      - the transfer is lost. Free: the batch starts and runs (BUSY = 1 after the refill) or
        nothing starts (BUSY = 0)
    * - both resets together
      - everything is idle afterwards. STATUS reads CORE_RESET = 1 until the core's release
-       has crossed, then 0, and LOST, DONE and BUSY are 0
+       has crossed, then 0, and LOST, DONE, BUSY and CYCLES_SAT are 0
    * - row beats presented outside a batch or during a core reset
      - not accepted (``row_tready`` = 0), they stay with the source
    * - reading ROOT_k one word at a time while DONE is 1

@@ -1340,7 +1340,7 @@ Example change
 ~~~~~~~~~~~~~~
 
 The example that sizes this plan makes the rate counters saturate and set a sticky bit,
-instead of wrapping at 2^32 as the *Caribou-MTB interface* describes. It was worked
+instead of wrapping at 2^32. Release 1.6 makes this change (section Release 1.6). It was worked
 through gate by gate on release 1.4's routed netlist, which has release 1.5's logic, with
 release 1.5's spare clusters, and the edited gate netlist was simulated cycle by cycle on
 both clocks against a model of the change (run record 16). Timing, routing and the
@@ -1695,6 +1695,125 @@ pairs registers one to one and nothing but the next scan input sees a spare flop
 spare report checks that, and sign-off's equivalence check reads the final netlist with
 its spares. Release 1.4 is rebuilt from the same tree by ``flow/release_1_4.mk`` without
 the spare stage.
+
+Release 1.6
+===========
+
+Release 1.6 makes CYCLES saturate, the change of section Example change, and carries it
+into release 1.5's routed database as a metal-only ECO on the spare cells. The base layers
+are release 1.5's, so a cluster that holds release 1.5's masks orders new metal masks
+only. The tree stays release 1.5 (RTL, testbench, tests, model, constraints and flow), and
+release 1.6's sources are ``eco/cycles_sat.patch`` applied by make to a copy of ``rtl/``,
+``tb/``, ``tests/`` and ``model/`` (``flow/release_1_6.mk``).
+
+Function
+--------
+
+The scheduler's ``cycles_at_max`` is set on the clk edge on which the window counter steps
+from 2^32 - 2 to 2^32 - 1 and cleared by a core reset or START. While it is set, bit 0's
+carry and bit 0's own next state are held, so ``window_cycles`` and ``last_leaf_cycles``
+stay at 2^32 - 1 and the copies behind them follow. ``cycles_saturated`` is set when the
+last leaf's snapshot is taken while the count is held, and is cleared by START only, as
+``perf_cycles`` is, which it describes. The crossing unit loads it into the pclk register
+``cycles_saturated_p`` on the synchronized done, with CYCLES, and the APB reset clears it.
+STATUS bit 16 (CYCLES_SAT) reads that register. The *Caribou-MTB interface* gives the
+register's rules for a host. COMPRESSIONS is unchanged.
+
+The two clk registers have no reset pin, like every spare flop. After power-up the flag is
+unknown until the first core reset and the sticky until the first START, but neither can
+reach a read: the pclk register loads only on a synchronized done, which needs a batch and
+so a START. The own four-state reset run passes on the patched RTL.
+
+Mapping onto the spares
+-----------------------
+
+``scripts/metal_eco_plan.py`` maps the change onto release 1.5's final netlist and DEF and
+writes the plan, ``eco/cycles_sat_plan.txt``: each gate with its spare, unit and nets, the
+spare flop of each new register, and every pin to reconnect. The stage stops when the
+committed plan is not the planner's output. Spare flops store the register's value, as
+synthesis's flops do, so that the equivalence proof pairs them without a polarity
+exception.
+
+=========  =====  =====  ==============================================================
+Unit       Gates  Flops  Cells
+=========  =====  =====  ==============================================================
+scheduler  39     2      22 NOR2, 12 NAND2, 2 AOI21, a buffer, an inverter, the AO22 as
+                         OR2; 11 clusters
+cdc        4      1      NOR2, AOI22 as the enabled load, two inverters; cluster 51
+apb_regs   2      0      AO22 as OR2 and OAI21 into ``prdata[16]``; cluster 60
+=========  =====  =====  ==============================================================
+
+The detector is a tree of NOR and NAND stages over the counter flops' QN outputs of bits 1
+to 31 and the counter's run enable, so ``eco_ones_counting`` is bits 1 to 31 all ones while
+counting, and a NAND2 with bit 0's QN marks 2^32 - 2. It takes the flop outputs and not the
+incrementer's partial products, which the example change used, so that it adds no load
+inside the carry chain, the path that sets the counter's slack. That costs 39 gates against
+the example's 31, within the 40 of section Size of the spare set. The east half (bits 7 to
+12, 15 and 25 to 31, in the strip east of the level queue memories) is reduced there and
+one spare buffer drives its result west. Bits 13 and 14 run to the west already on M7, and
+are taken at their west ends. The flag's D is an AOI21 of its own QN, the detector and the
+clear; the hold is the AO22 as an OR2 of bit 0's QN and the flag, which takes over the three
+pins of the chain root and of bits 0 and 1's next state that bit 0's QN drove. The sticky's
+D is an AOI21 of its own QN, the set term and START. The pclk register's D is an AOI22 that
+loads the sticky, masked by the APB reset, when ``cycles_p`` loads and holds otherwise.
+``prdata[16]``'s D moves to an OAI21 that adds the register to its old next state when
+STATUS is read. Every tapped net was traced in the netlist and has exactly the function the
+plan assumes (review row C13).
+
+The ECO stage
+-------------
+
+``flow/metal_eco.tcl`` starts from release 1.5's final, filled database. It reconnects the
+plan's pins, releasing and restoring the dont_touch of each spare and tie net, and checks
+that no cell was added, removed, moved or resized. A net that lost a pin loses its wires,
+since they still reach that pin. A net that only gained pins keeps its wires and gets new
+branches, because some of them cross the memories on M6 and M7 and would otherwise be
+routed anew through the memory channels. The changed nets are held to M2 to M5, except the
+two that already climb to M7, which the router would otherwise take up and route again.
+Blockages on M2 to M4 over the memories, 0.5 um wider and 8 um further south, steer the
+incremental global route away from the 0.48 um channels between stacked memories and from
+the memories' pin edges, and are removed before detailed routing. The long east to west
+net then goes around the north end of the memories on M4 and M5. ``scripts/eco_route_check.py``
+compares the routed DEF with release 1.5's net by net and stops the stage when any net
+outside the plan changed.
+
+The router moves wires of other nets to make way for new pins unless it has room, and
+dont_touch does not stop it. Trial routes (run record 17) found four causes and the plan
+and stage answer each: a whole net routed anew when its layer range excluded its own wires
+(set by the top layer of its wires in release 1.5), the channel between the memories (the
+blockages), crowded clusters (at most six changed cells a cluster, and 2-input forms of the
+complex gates last), and two spare pins beside a clock buffer and a scan wire, which
+``eco/cycles_sat_avoid.txt`` leaves out with its reasons.
+
+The one wire above M5 is the branch of bit 13's net (``_010820_``). The router joins it on
+M6 beside the memories' west edge, where M2 to M5 are full, with one M6 segment and two V5
+vias. Holding that net to M5 takes its M7 wires up and moved 87 other nets in trial 19, so
+release 1.6 changes M1 to M6 and V1 to V5, and V6 to M9 are frozen. ``scripts/mask_layers.py``
+derives the changed layers from a comparison of the two GDS files, layer by layer.
+
+Sign-off
+--------
+
+``signoff/caribou_mtb_16.toml`` includes the locked limits. Its ``[frozen]`` table starts
+from release 1.5's final DEF and keeps the base layers, the pins, their order, the outline,
+the ports and the layers V6 to M9. Its goals are release 1.5's (clk at 909 ps, power at most
+62.0 mW at 1.1 GHz, the rate goals) with ``nets_rerouted`` at most 111, the plan's count,
+and no cell added, removed, moved or resized. ``files.synth`` is the copy's synthesis with
+release 1.5's script and settings. The new crossing, the sticky into the pclk register, is
+listed as qualified, since the sticky holds still while the core's done is high.
+
+The ECO's netlist is proved against the copy's synthesis register by register
+(``make release-1.6-equivalence``), with the unused spares left out as for release 1.5, the
+used spare flops named after the registers they hold, and clock gates read as enables,
+because synthesis numbers its clock gates anew for the patched RTL. The copy's synthesis is
+proved against the copy's RTL as every release's is.
+
+The sign-off testbench may not reach inside the design and has its twelve runs, so it checks
+only that CYCLES_SAT reads the model's value, 0 in every run. ``make cycles-sat`` runs the
+saturation test, ``+test=cycles_sat`` with ``tests/own/cycles_sat_force.sv`` from the patch,
+which moves the window count near the top in each forced batch and checks CYCLES and STATUS
+through APB alone, on the copy's RTL and on the ECO's netlist. It fails on release 1.5, whose
+count wraps.
 
 Verification
 ============
