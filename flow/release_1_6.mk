@@ -214,8 +214,10 @@ release-1.6-spare-report: $(REL16_FINAL).odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/spare_report.py --def $(REL16_FINAL).def --plan $(REL16_PLAN) \
 		--out $(REL16_FINAL)_spares.txt
 
+# The abstract must be release 1.5's, byte for byte.
 release-1.6-handoff: $(REL16_FINAL).odb $(REL16_FINAL).gds
 	$(MAKE) $(REL16_ARGS) HANDOFF_FINAL=$(REL16_FINAL) handoff
+	$(MAKE) $(REL15_ARGS) $(REL15_DIR)/handoff/$(TOP).lef
 	cmp $(REL16_DIR)/handoff/$(TOP).lef $(REL15_DIR)/handoff/$(TOP).lef
 
 release-1.6-checks: $(REL16_FINAL).checked
