@@ -7,9 +7,11 @@ signals routed on M2 to M7 and the power grid on M8 and M9. These notes are for 
 the cluster that places it. The ports, registers and protocols are described in the
 *Caribou-MTB interface*, and the design itself in the *Caribou-MTB specification*.
 
-All views are built from the final layout of release 1.5, release 1.4 with spare cells
-for metal-only changes, by ``make release-1.5-handoff`` (``make signoff`` runs it) and land
-in ``build/rel15/handoff/``. Release 1.4, the same 1.1 GHz design without spares, gives its
+All views are built from the final layout of release 1.6, release 1.5's layout with a
+metal-only change on its spare cells (section Release 1.6 below), by ``make
+release-1.6-handoff`` (``make signoff`` runs it) and land in ``build/rel16/handoff/``.
+Release 1.5's views, from ``make release-1.5-handoff`` into ``build/rel15/handoff/``, have
+the same abstract and the same base layers. Release 1.4, the same 1.1 GHz design without spares, gives its
 views by ``make release-1.4-handoff`` into ``build/rel14/handoff/``, and release 1.3, the
 1.0 GHz release, by ``make release-1.3-handoff`` into ``build/rel13/handoff/``. Releases
 1.2 to 1.5 are laid out anew with release 1.0's outline, pins, macros, power grid and clock
@@ -49,6 +51,30 @@ procedures. The files under ``constraints/`` are the originals. They find the re
 pin in the layout that is loaded, through the sign-off tool's ``sdc.tcl``, and they also
 contain the scan shift mode.
 
+
+Release 1.6
+===========
+
+Release 1.6 is release 1.5's layout with one metal-only change: CYCLES stops at
+2^32 - 1 instead of wrapping, and STATUS bit 16 (CYCLES_SAT) tells a held count from an
+exact one (*Caribou-MTB interface*, section Registers). Nothing else at the ports changes.
+For a cluster that holds release 1.5's masks:
+
+* The base layers and V6 to M9 are release 1.5's. The masks to order again are M1 to M6
+  and V1 to V5, the layers that ``make release-1.6-masks`` finds different in a comparison
+  of the two GDS files, layer by layer (run record 17). M6 and V5 change by one short
+  wire and two vias beside the level queue memories.
+* The abstract is release 1.5's byte for byte, so the footprint (264.06 x 176.04 um), the
+  pins and the supply straps are unchanged.
+* Power at the workload is 55.1 mW, as release 1.5's, and the static drop 0.36% (2.5 mV),
+  both from release 1.6's sign-off (run 39).
+* The timing models are written anew from release 1.6's layout and checked as below (24
+  functional and 156 shift figures within 5 ps or explained, run 39). The worst setup and
+  hold slack and the clock insertion delays of release 1.6 (run 39) equal release 1.5's
+  (run 35), so the figures of the sections below stand.
+* Release 1.6 uses 48 of the 2,314 spare cells (45 gates and 3 flops in 12 clusters).
+  Every unit but the row packer's west channel still has at least 41 spare gates and four
+  spare flops within 30 um of each register (``make release-1.6-spare-report``).
 
 Supplies
 ========
@@ -339,7 +365,8 @@ scan input and enable are on the chain and ``scan_en``, D is tied low, and QN dr
 next scan input. They appear in ``scan_chains.txt`` and are timed in both modes.
 
 A metal-only change takes the chosen spares' inputs off the tie nets, connects them and
-their outputs to the change's nets, and reroutes only the nets whose pins changed. No
+their outputs to the change's nets, and reroutes only the nets whose pins changed, as
+release 1.6 does. No
 cell moves, and rows, the power grid and the clock tree stay as they are, so the GDS
 changes on the metal and via layers alone. A used spare flop keeps its clock leaf, chain
 and scan enable, and its QN keeps driving the chain while it drives the new logic, so

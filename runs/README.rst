@@ -427,8 +427,23 @@ records beside this file give the cause and the fix for each deciding run.
      - (not run)
      - (not run)
      - `16_release_1_5.rst`
+   * - 39
+     - d2fd5d4's flow (release 1.6, the ECO on release 1.5's layout), figures recorded at
+       0869ffd
+     - ECO stage (111 nets rerouted, no other net changed, final DEF ffd5f515), signoff
+       run of caribou_mtb_16 with --record: SIGNOFF PASS (29 passed, goals 29 of 29,
+       frozen passed); both proofs, own checks, saturation runs, spare report, masks and
+       hand-off views of both modes pass on a second build of the same DEF
+     - +34.5 (sign-off, at 909 ps); +29.7 through the change (ECO stage)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,895 (56.3% of the core)
+     - `17_release_1_6.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
 `13_release_1_2.rst`. Release 1.4's at 909 ps equal release 1.3's, cycle for cycle
-(`15_release_1_4.rst`), and release 1.5's equal release 1.4's (`16_release_1_5.rst`).
+(`15_release_1_4.rst`), release 1.5's equal release 1.4's (`16_release_1_5.rst`), and
+release 1.6's equal release 1.5's (`17_release_1_6.rst`).
