@@ -104,6 +104,14 @@ SHA-256 ffd5f515, equal in ``build/rel16`` and in a second build in ``build/rel1
       M6=1 V1=378 V2=384 V3=126 V4=70 V5=2
     eco_route_check: shapes changed on other nets by layer: none
 
+The plan's ``net`` lines list the 111 nets: 45 new ones, 21 tie nets of the used
+clusters, and 45 existing nets, of which bit 0's QN and ``_048864_`` lose pins and the
+others, the spare flops' QN nets among them, gain them. The route check was seen to fail on the trials (trial 16: ``eco_route_check: 108
+nets changed, 106 of the plan's 106, 2 others``). The spare report with the plan fails on
+release 1.5's layout (100 offenders, the plan's nets missing) and without it on release
+1.6's (146 offenders, the used spares off their ties), and passes with the plan on release
+1.6's.
+
 Masks
 -----
 
@@ -263,7 +271,16 @@ Mutants
 Sign-off's draw on the patched RTL left three survivors (93.3% and 95.0%): 15 and 104 as
 in release 1.5, and 27, the clear of the filler counters (``table_clear || !window_on``
 stuck at 0 in ``filler_update``), which release 1.5's draw did not hold. None of them is
-in the change's logic. No better test was written for 27.
+in the change's logic. A copy of the patched RTL with mutant 27 put in by hand was run
+through the comparison of the scheduling model with the RTL (``scripts/model_vs_rtl.py``
+on the 108 shapes of ``make schedule-check``): 71 batches failed in the testbench (l04,
+7:256 x 5 and 4:256 x 3, hung with 9 digests out), and 16 more gave other CYCLES and
+COMPRESSIONS than the model (l03: 63,761 against 63,521 cycles); the counters start unknown
+in this simulator and are never cleared. So an existing own check, and any of those shape
+runs, catch it. Neither is a run of the
+sign-off bench: its twelve runs are the locked design description's, and a run added to
+the configuration's extra bench would have changed the configuration that runs 39 and 40
+signed off, so that is left to the next release.
 
 Not run
 -------
