@@ -1737,8 +1737,9 @@ exception.
 =========  =====  =====  ==============================================================
 Unit       Gates  Flops  Cells
 =========  =====  =====  ==============================================================
-scheduler  39     2      22 NOR2, 12 NAND2, 2 AOI21, a buffer, an inverter, the AO22 as
-                         OR2; 11 clusters
+scheduler  39     2      22 NOR2 and 12 NAND2 functions (plain cells or complex ones with
+                         an input tied), 2 AOI21, a buffer, an inverter, the AO22 as OR2;
+                         11 clusters
 cdc        4      1      NOR2, AOI22 as the enabled load, two inverters; cluster 51
 apb_regs   2      0      AO22 as OR2 and OAI21 into ``prdata[16]``; cluster 60
 =========  =====  =====  ==============================================================
