@@ -39,3 +39,8 @@ define equiv_eco
 	cp $(3) $(1)/in/netlist.v
 	$(call equiv_run,$(1),tools/eqcheck_eco.yaml.in,scan_en: 0)
 endef
+
+# Starts of the design, all flops at 1 or at a random draw, for the saturation run on a
+# netlist from states other than unknown
+CYCLES_SAT_START_ONES = --two-state=1 --two-state-module $(TOP)
+CYCLES_SAT_START_RANDOM = --two-state=random:3 --two-state-module $(TOP)
