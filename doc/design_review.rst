@@ -916,8 +916,8 @@ or proof. It gave rows C1 to C14, two serious, both about the routing.
        second batch, each reset alone after a saturated done, both resets, a reset in mid
        batch and then START.
      - minor
-     - ``+test=cycles_sat`` covers each of them on the RTL and the ECO's netlist. A netlist
-       run from random or all-ones state was not added.
+     - ``+test=cycles_sat`` covers each of them on the RTL and the ECO's netlist, and the
+       netlist runs also from all-ones and random starts.
      - ``make cycles-sat`` (run record 17)
    * - C12
      - The stage clears dont_touch on every net it reconnects and never restores it.

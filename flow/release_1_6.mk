@@ -191,8 +191,16 @@ $(CYCLES_SAT_DIR)/netlist/cells.v: $(CYCLES_SAT_NETLIST) scripts/make_cell_model
 cycles-sat-netlist: $(REL16_SOURCE)/applied $(CYCLES_SAT_DIR)/netlist/cells.v
 	$(call cycles_sat_simulation,$(CYCLES_SAT_DIR)/netlist,$(CYCLES_SAT_DIR)/netlist/cells.v $(CYCLES_SAT_NETLIST),$(CYCLES_SAT_NETLIST_OPTIONS))
 
-.PHONY: cycles-sat-rtl cycles-sat-netlist cycles-sat cycles-sat-1.5
-cycles-sat: cycles-sat-rtl cycles-sat-netlist
+# The netlist run again from all ones and from a random draw, as sign-off's gate-level runs
+# start
+cycles-sat-starts: private BENCH_INCLUDES = $(CYCLES_SAT_SOURCE)/tb
+cycles-sat-starts: private BENCH_FILES = $(CYCLES_SAT_BENCH) tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.v
+cycles-sat-starts: $(REL16_SOURCE)/applied $(CYCLES_SAT_DIR)/netlist/cells.v
+	$(call cycles_sat_simulation,$(CYCLES_SAT_DIR)/netlist_ones,$(CYCLES_SAT_DIR)/netlist/cells.v $(CYCLES_SAT_NETLIST),$(CYCLES_SAT_NETLIST_OPTIONS) $(CYCLES_SAT_START_ONES))
+	$(call cycles_sat_simulation,$(CYCLES_SAT_DIR)/netlist_random,$(CYCLES_SAT_DIR)/netlist/cells.v $(CYCLES_SAT_NETLIST),$(CYCLES_SAT_NETLIST_OPTIONS) $(CYCLES_SAT_START_RANDOM))
+
+.PHONY: cycles-sat-rtl cycles-sat-netlist cycles-sat cycles-sat-1.5 cycles-sat-starts
+cycles-sat: cycles-sat-rtl cycles-sat-netlist cycles-sat-starts
 
 # The same runs on release 1.5, the tree's RTL and release 1.5's final netlist with release
 # 1.6's bench, must fail where the count wraps: bit 16 reads 0 after a batch past the top.

@@ -158,6 +158,9 @@ The netlist run, excerpt::
     CYCLES SAT PASS
     BENCH PASS
 
+``make cycles-sat`` also runs the netlist from all flops at 1 and from a random draw
+(``cycles-sat-starts``), as sign-off's gate-level runs start; both passed.
+
 ``make cycles-sat-1.5`` runs the same bench on the tree's RTL and on release 1.5's final
 netlist, and passes only when both fail. Both failed at the first batch past the top::
 
@@ -285,6 +288,5 @@ signed off, so that is left to the next release.
 Not run
 -------
 
-* A netlist run of the saturation test from random or all-ones registers.
 * A sign-off of the trials; they were judged on the route check and the stage's timing.
 * A formal proof of the saturation properties beside the equivalence proofs.
