@@ -268,6 +268,17 @@ M4 pink, M5 green, M6 red.
    :width: 1000
    :alt: Region of release 1.6's change with the used spare clusters and the new wires
 
+Run 40, ``make release THREADS=4 SIGNOFF_JOBS=10`` in a fresh clone of 0869ffd standing
+beside the lock, built release 1.5 from the tree (final DEF 68628bff, run 35's), the copy's
+synthesis and the ECO (final DEF ffd5f515, run 39's), and gave SIGNOFF PASS caribou_mtb_16
+with the release bars, 30 passed with the lock among them, goals 29 of 29 and record 37 of
+37, in 53 minutes with the builds. Both proofs, the own checks, the saturation runs and
+their failure on release 1.5, the spare report, the mask comparison, the floorplan
+comparison and the hand-off views of both modes passed there too, and its abstract equals
+release 1.5's. Run 41, ``make ci`` through ``.ci/run`` in a clean clone of 0869ffd with an
+empty HOME, passed all twelve parts in 13.1 minutes beside run 40 at low priority, the ECO
+stage and both of release 1.6's proofs among them.
+
 Mutants
 -------
 

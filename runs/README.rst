@@ -441,6 +441,31 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 12,895 (56.3% of the core)
      - `17_release_1_6.rst`
+   * - 40
+     - 0869ffd (release 1.6), fresh clone beside the lock
+     - make release: release 1.5 built from the tree (final DEF 68628bff), ECO (ffd5f515);
+       SIGNOFF PASS, 30 passed with the release bars, lock among them, goals 29 of 29,
+       record 37 of 37; both proofs, own checks, saturation runs and their failure on
+       release 1.5, spare report, masks, floorplan comparison and hand-off views pass
+     - +34.5 (sign-off, at 909 ps)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,895 (56.3% of the core)
+     - `17_release_1_6.rst`
+   * - 41
+     - 0869ffd, fresh clone, empty HOME
+     - make ci: 12 of 12 parts passed in 13.1 minutes, release 1.6's checks without layout,
+       release 1.5's flow to its final layout, the ECO and both proofs, beside run 40 at
+       low priority
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `17_release_1_6.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
