@@ -277,7 +277,7 @@ their failure on release 1.5, the spare report, the mask comparison, the floorpl
 comparison and the hand-off views of both modes passed there too, and its abstract equals
 release 1.5's. Run 41, ``make ci`` through ``.ci/run`` in a clean clone of 0869ffd with an
 empty HOME, passed all twelve parts in 13.1 minutes beside run 40 at low priority, the ECO
-stage and both of release 1.6's proofs among them.
+stage and both of release 1.6's proofs among them, and run 42 on e659587 in 11.6 minutes.
 
 Mutants
 -------

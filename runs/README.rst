@@ -466,6 +466,16 @@ records beside this file give the cause and the fix for each deciding run.
      - (not run)
      - (not run)
      - `17_release_1_6.rst`
+   * - 42
+     - e659587, fresh clone, empty HOME
+     - make ci: 12 of 12 parts passed in 11.6 minutes, the machine otherwise idle
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `17_release_1_6.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
