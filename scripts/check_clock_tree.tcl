@@ -91,10 +91,9 @@ puts [format "check_clock_tree: %d sinks: %d on the trees, %d memories, %d behin
 # Insertion delay
 # The insertion delay of a sink is the arrival of a clock edge less the time of that
 # edge at the source, for both edges of each clock that reaches it. It is judged at SS
-# against the limit, midway between the derates, or with the late derate where
-# CLOCK_CHECK_LATE is 1. Releases up to 1.2 were signed off on the midpoint. Both
-# figures and those at FF are printed. A sink that sees no clock edge is a fault
-# unless CHECK_UNCLOCKED is 0.
+# against the limit with the late derate, the limits' OCV, unless CLOCK_CHECK_LATE is 0,
+# which judges it midway between the derates. Both figures and those at FF are
+# printed. A sink that sees no clock edge is a fault unless CHECK_UNCLOCKED is 0.
 proc sink_arrivals {pin scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
     set found {}
@@ -121,7 +120,7 @@ proc sink_arrivals {pin scene} {
 }
 
 set judge_unclocked [expr {[env_or CHECK_UNCLOCKED 1] != 0}]
-set judge_late [expr {[env_or CLOCK_CHECK_LATE 0] != 0}]
+set judge_late [expr {[env_or CLOCK_CHECK_LATE 1] != 0}]
 set judged_as [expr {$judge_late ? "with the late derate" : "midway between the derates"}]
 foreach scene {ss ff} {
     set largest_late {0.0 "" ""}
