@@ -102,7 +102,7 @@ include flow/release_1_2.mk
 include flow/release_1_3.mk
 include flow/release_1_4.mk
 include flow/release_1_5.mk
-include flow/release_1_6.mk
+include flow/release_1_7.mk
 
 # Checks of the placed database
 # A later release laid out at release 1.0's frozen outline sets FLOORPLAN_CHECK_FLAGS to
@@ -158,11 +158,10 @@ $(BUILD)/equivalence_place/passed: $(STAMPS)/equivalence_place
 equivalence-place: equivalence-synth $(BUILD)/equivalence_place/passed
 
 # Continuous integration
-# The newest release, 1.6, gets the sign-off command's checks that need no layout on its
-# patched copy. Release 1.5's flow, which release 1.6 keeps, runs through placement with
-# the placed checks and both proofs and the early sign-off of its placed DEF, and then on
-# to its final layout, release 1.6's ECO and the ECO's proofs (flow/release_1_6.mk). The
-# rate bound checks the testbench. The older releases' rebuilt sources are held to their
+# The newest release, 1.7, gets the sign-off command's checks that need no layout on its
+# patched copy, its flow through placement with the spare stage, the placed checks and
+# both proofs, the early sign-off of its placed DEF, and its unit benches
+# (flow/release_1_7.mk). The rate bound checks the testbench. The older releases' rebuilt sources are held to their
 # checksums, and their configurations to the lock and the design check. ci-flow and early
 # do the same for release 1.0.
 ci-flow: check-place equivalence-synth equivalence-place
@@ -199,13 +198,13 @@ rate-bound:
 # The parts run in three lanes side by side, each with a log of its own, which is
 # printed when all have ended. Every part runs even when an earlier one fails, and any
 # failure fails the target.
-CI_LANES ?= "rel16-signoff-ci" "release-1.5-ci-flow release-1.5-early release-1.6-ci-eco" \
+CI_LANES ?= "rel17-signoff-ci" "release-1.7-ci-flow release-1.7-early release-1.7-unit" \
 	"rate-bound release-sources signoff-ci eco-signoff-ci rel12-signoff-ci rel13-signoff-ci rel14-signoff-ci \
 	rel15-signoff-ci"
 CI_LOGS := $(BUILD)/ci
 .PHONY: ci-flow eco-signoff-ci release-sources
 ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json $(REL12_DIR)/design.json $(REL13_DIR)/design.json \
-		$(REL16_DIR)/design.json
+		$(REL17_DIR)/design.json
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	lane=0; for parts in $(CI_LANES); do \
@@ -230,7 +229,8 @@ ci: $(ECO_DIR)/design.json $(REL10_DIR)/design.json $(REL12_DIR)/design.json $(R
 # on that layout, with its own checks, its equivalence proofs and the hand-off views.
 # Releases 1.2 to 1.5 are layouts of their own again, by release 1.0's flow
 # (flow/release_1_2.mk to flow/release_1_5.mk), release 1.5 with the spare stage.
-# Release 1.6 is a metal-only ECO on release 1.5's layout (flow/release_1_6.mk).
+# Release 1.6 was a metal-only ECO on release 1.5's layout. Release 1.7 is a layout of
+# its own again, by release 1.5's flow on a patched copy (flow/release_1_7.mk).
 # Every part runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 # Sign-off's cores can differ from THREADS, which the layout's result depends on
@@ -251,7 +251,7 @@ signoff-1.1: functional-eco-signoff-inputs
 	exit $$status
 
 # The newest release, with the databases it starts from
-signoff: signoff-1.6
+signoff: signoff-1.7
 
 # Release: the same with the release bars, which also hold the figures to those that
 # runs/signoff.csv records. A run of its own writes that file first:
