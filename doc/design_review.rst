@@ -937,6 +937,82 @@ or proof. It gave rows C1 to C14, two serious, both about the routing.
      - None.
      - own four-state reset run on the patched RTL
 
+A review of release 1.7's plan (the three repairs of release 1.6: the row packer's stop on
+an abort, the STATUS word while the core enters reset, and the refill after ``presetn``
+with synchronizers of busy and done that keep no reset, together with the clock-ratio
+limit and the insertion check with the late derate) worked the cases edge by edge on both
+clocks in a small model of the pclk rules, with every outcome of the synchronizers' first
+stages. It read no RTL and ran no simulation. It gave rows D1 to D5, two serious, both on
+the edge where the done and the core's reset meet, and both fixed in the RTL before the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 34 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A batch ended by ABORT (code 3), and pclk sees its done rise and the core's reset on
+       one edge. The read answered there shows BUSY 0 and LOST 0, which says that the
+       capture won, but ERROR and ERROR_CODE still 0 from the registers that the same edge
+       loads. The next read shows code 3.
+     - serious
+     - The synchronized done counts only while the core is not seen in reset, so on that
+       edge the reset wins: no capture, BUSY 0 and LOST 1 in the same read, and the
+       previous values stay.
+     - bench core-reset run (back-to-back STATUS reads through 30 core resets), refill
+       unit bench
+   * - D2
+     - ``presetn`` and ``rst_n`` overlap after a batch with DONE = 1. The unreset done
+       synchronizer still holds 1 when the core's reset clears done, and the refill's first
+       edge captures the old root, counters, code 3 and CYCLES_SAT, where both resets must
+       leave them 0.
+     - serious
+     - The same rule: the capture needs the core seen out of reset, and the copy of the
+       core's reset state reads "in reset" until the refill's last edge, so the capture
+       falls there, on settled copies of both.
+     - bench both-resets run, refill unit bench
+   * - D3
+     - The new text "STATUS shows it within 3 pclk edges" after the root is one edge short:
+       the first answer with DONE = 1 comes on the 4th edge, the 5th when the first stage
+       resolves late.
+     - minor
+     - The interface gives 4 (5 when the synchronizer resolves late), with the 51 clk
+       cycles measured from the root beat to done.
+     - measured in simulation (run record 18)
+   * - D4
+     - The new text that a batch ending during the refill reads BUSY 0 and DONE 1 from the
+       first answered read holds only for a done raised before the refill.
+     - minor
+     - The interface row says so: a done raised before the refill is captured on its last
+       edge, one raised later is seen as at any other time.
+     - refill unit bench
+   * - D5
+     - The plan's refill left open whether the "seen in reset" rule applies while the copy
+       of the core's reset state still holds its reset value, which would clear a DONE set
+       on the refill's first edge and set LOST.
+     - minor
+     - The refill applies no such rule (it only loads BUSY and sets DONE), and with D2's
+       fix the capture falls on the refill's last edge.
+     - bench apb-reset run, refill unit bench
+
+The review also found these right: no row beat is taken after the ABORT transfer completes
+at a ratio of six or more, an abort request cut by ``presetn`` still reaches the core, an
+ABORT and a stream error found late end the batch with one code, the packer's input buffer
+is flushed before the next batch, no refill edge sees busy fall before done, a START cannot
+meet the refill, the six-to-one derivation holds with margin, the core reset's minimum
+length still covers a slow pclk, and the unreset synchronizers settle before the refill
+after power-up. Three points it could not settle from the plan were checked in the RTL: the
+abort request falls on the capture of the batch's done, on an accepted START or when the
+core is seen in reset, each before the next START's request rises; the START handshake
+returns to idle on the edge that sees the acknowledge, so the done of a batch is always
+seen in idle; and the digest output presents no new beat once the batch has left the run
+state, at most 4 clk edges after the ABORT's answering edge.
+
 Not reviewed
 ============
 
@@ -950,5 +1026,4 @@ without a review finding:
   review covered only the spare flops' place in the chains),
 * context-entry allocation at CTX_ENTRIES = 6 with a long injected group (the bench passes
   at 6 but misses the rate there; the size chosen is 8 since release 1.2),
-* the scheduler's priorities and their effect on the sustained rate,
-* the timing of an abort while the DMA holds ``dig_tready`` low.
+* the scheduler's priorities and their effect on the sustained rate.

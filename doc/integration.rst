@@ -127,10 +127,10 @@ releases).
 Clocks
 ======
 
-``clk`` runs at 1.1 GHz (909 ps) in releases 1.4 and 1.5 and at 1.0 GHz in the earlier
-releases, and ``pclk`` at 100 MHz. The two are asynchronous to each other. Every crossing
-between them is synchronized inside the block, so the cluster needs no relation between
-the two clocks.
+``clk`` runs at 1.1 GHz (909 ps) from release 1.4 on and at 1.0 GHz in the earlier
+releases, and ``pclk`` at 100 MHz. The two are asynchronous to each other, and every
+crossing between them is synchronized inside the block. In functional mode the pclk period
+must be at least six clk periods. Within that limit the two clocks need no relation.
 
 The block has its own clock trees. The insertion delay of a register is counted from the
 clock pin, midway between the early and late derates, and the mean is taken over the

@@ -5,7 +5,9 @@ Caribou-MTB interface
 This is what the block shows at its ports and registers, written so that a testbench can be
 built from it alone. The hashing rules, the row order and the test data function are in
 the *Caribou-MTB specification*. The block has two clock domains: the core on ``clk`` (1.0 GHz, or 1.1 GHz in the speed grade of release 1.4) with
-both streams, and the APB side on ``pclk`` (100 MHz, asynchronous to ``clk``).
+both streams, and the APB side on ``pclk`` (100 MHz, asynchronous to ``clk``). In functional
+mode the pclk period must be at least six clk periods. Within that limit the two clocks need
+no relation.
 
 
 Ports
@@ -232,8 +234,9 @@ until ``apb_pready`` = 1. ``apb_prdata`` and ``apb_pslverr`` are valid in the cy
 ``apb_pready`` is 1. Every transfer completes in its first access cycle, with these
 exceptions:
 
-* an accepted START waits until the core acknowledges it, which takes 3 to 6 pclk cycles
-  with both clocks at nominal frequency and never more than 10,
+* an accepted START waits until the core acknowledges it, and inserts 4 wait states
+  (access cycles with ``apb_pready`` = 0), or 5 when a synchronizer resolves late, at any
+  clocks that keep the pclk period at least six clk periods,
 * any transfer in the first 3 pclk cycles after ``presetn`` rises waits (see the section on
   resets).
 
@@ -290,7 +293,7 @@ For example, a row of 40 columns is 5 full beats, and a row of 100 columns is 13
 ``row_tkeep`` = 0x0000FFFF on the last one. Unused words of a last beat are ignored.
 
 ``row_tready`` is 0 outside a batch, while the core is in reset, after every row of the
-batch has been received, and after an error. Within a batch it is 1 whenever the block
+batch has been received, after an error and after an abort. Within a batch it is 1 whenever the block
 buffer can take the data, so the stream runs at one beat per cycle until the buffer is
 full. Every beat is checked against the expected sequence:
 
@@ -303,9 +306,13 @@ the last
 ``row_tkeep`` differs from the rule above                     2 (length)
 ============================================================ ===========
 
-When one beat has both kinds of mismatch, the tag error is reported. After the failing
-beat the block may accept up to 4 more beats, which it discards, and then holds
-``row_tready`` at 0 until the end of the batch. The batch ends with DONE = 1 and the code.
+A beat is checked when the packer takes it from its two-beat input buffer, which can be any
+time after it was accepted while no chunk is free. Until then the batch runs on. When one
+beat has both kinds of mismatch, the tag error is reported. Until the failing beat is
+checked the block may accept 1 more beat, which it discards. From the check on
+``row_tready`` is 0 until the end of the batch. The core raises done with the code 51 clk
+cycles after the check, or 2 clk cycles after a digest already presented has been
+accepted, whichever is later.
 Beats left in the source after an error, an abort or a core reset belong to no batch, and
 the source must restart its stream from the first row before the next START, because the
 block checks the new batch from its first packet.
@@ -325,7 +332,9 @@ the stream and on ``dig_tready``, and a testbench must not assume more than this
 * a parent leaves after both of its children,
 * the root (*T*, 0) is the last digest of the batch, and it is the only beat with
   ``dig_tlast`` = 1,
-* the batch's DONE rises only after the root beat has been accepted.
+* the batch's DONE rises only after the root beat has been accepted. The core raises done
+  51 clk cycles after that, and STATUS reads DONE = 1 at most 4 pclk edges later (5 when
+  the synchronizer's first stage resolves late).
 
 ``dig_tvalid`` is 0 outside a batch and while the core is in reset. The DMA may hold
 ``dig_tready`` low for any time. The block then stops issuing once its queues are full,
@@ -413,7 +422,7 @@ against 31.9 million compressions in the batch, and 20:1, 18:1 has 1.04 times it
 compressions. The *Caribou-MTB specification* (section Rate bound) derives every term and
 gives the measured figures against them.
 
-For example, four matrices of 256 columns with LOG2_HEIGHT 7 give CYCLES = 80,561 and
+At the default CTX_ENTRIES of 8, four matrices of 256 columns with LOG2_HEIGHT 7 give CYCLES = 80,561 and
 COMPRESSIONS = 8,057, one above the bound of 8,056 (*D* = 0). Six matrices of 256 columns and
 one of 128 at LOG2_HEIGHT 8 with one of 256 at 6 have 104-block leaves (*S* = 0) and a held
 group of 64 rows of 16 blocks, so P_s = 20,736, P_g = 32,448 and *D* = 5,903 with the other
@@ -469,20 +478,23 @@ the outcome is marked free, either result is correct, and a testbench must accep
      - free: either pclk captures the batch's results (BUSY clears, LOST stays 0, and
        ROOT_k, CYCLES, COMPRESSIONS and ERROR_CODE are the batch's), or it sees the reset
        first (LOST is set and the previous values stay). When pclk sees both on the same
-       edge, the capture wins. The core keeps its results through its reset, so a capture
+       edge, the reset wins. The core keeps its results through its reset, so a capture
        never reads values cleared by the reset. DONE reads 0 after the reset in both
        cases
    * - START and ABORT in one write
      - PSLVERR, nothing happens
    * - ABORT while BUSY is 1
-     - OKAY at once. The batch ends with ERROR, code 3, and DONE rises within about 100
-       clk cycles plus the time the DMA takes to accept a digest already presented
+     - OKAY at once. No row beat is accepted after the ABORT transfer has completed. The
+       batch ends with ERROR, code 3 (but see the row of an ABORT and a stream error), and
+       DONE rises within about 100 clk cycles plus the time the DMA takes to accept a
+       digest already presented
    * - ABORT while ``dig_tready`` is held low
-     - the beat already presented stays valid and unchanged until it is accepted, then no
-       more digests leave, and DONE rises only after that
+     - the beat presented when the ABORT transfer completes stays valid and unchanged until
+       it is accepted, no new digest beat is presented after it, and DONE rises only after
+       that
    * - ABORT while BUSY is 0
      - OKAY, ignored
-   * - ABORT in the same few cycles as a stream error
+   * - an ABORT and a stream error in one batch, the ABORT before DONE
      - free: the batch ends with code 3 or with the error's code, never both
    * - ABORT after the root beat was accepted, before DONE is seen
      - free: the batch ends with code 0 (the abort is ignored) or with code 3
@@ -490,8 +502,10 @@ the outcome is marked free, either result is correct, and a testbench must accep
      - PSLVERR, register unchanged, the running batch uses the sampled descriptors
    * - ``presetn`` alone while a batch runs
      - the batch runs on. After the refill, BUSY reads the core's busy level, and the
-       batch's DONE, ROOT_k and counters are seen after the reset as usual. Until then
-       CYCLES, COMPRESSIONS and CYCLES_SAT read 0
+       batch's DONE, ROOT_k and counters are seen after the reset as usual. A done that the
+       core raised before the refill is captured on its last edge, so the first answered
+       read shows BUSY = 0 and DONE = 1, and one raised later is seen as at any other
+       time. Until the capture CYCLES, COMPRESSIONS and CYCLES_SAT read 0
    * - ``presetn`` alone while the core is idle with DONE = 1
      - after the refill DONE reads 1 again, BUSY 0, and ROOT_k, CYCLES, COMPRESSIONS,
        ERROR_CODE and CYCLES_SAT are captured again from the core, which still holds them.
@@ -500,7 +514,7 @@ the outcome is marked free, either result is correct, and a testbench must accep
    * - ``presetn`` while a START waits
      - the transfer is lost. Free: the batch starts and runs (BUSY = 1 after the refill) or
        nothing starts (BUSY = 0)
-   * - both resets together
+   * - both resets together (the core's reset takes effect before the refill's first edge)
      - everything is idle afterwards. STATUS reads CORE_RESET = 1 until the core's release
        has crossed, then 0, and LOST, DONE, BUSY and CYCLES_SAT are 0
    * - row beats presented outside a batch or during a core reset

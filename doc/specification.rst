@@ -731,7 +731,10 @@ Batch control
 
 The scheduler samples the descriptors on the synchronized start request, clears its done,
 raises busy and acknowledges. A batch ends when the root has been accepted on the digest
-stream, or at once on a packer error or an abort. On an error or abort the scheduler stops
+stream, or at once on a packer error or an abort. From the clk edge after the synchronized
+abort arrives, and while the scheduler is not running a batch, its ``batch_stop`` holds the
+packer's ``row_tready`` at 0, so a source that restarts its stream before DONE keeps its
+beats for the next batch. On an error or abort the scheduler stops
 issuing, lets the slots in flight finish (at most 40 cycles), lets the digest output
 complete a beat that it has presented, sends nothing more, clears the packer, the block
 buffer and its tables, and raises done with the error code. Done is raised only after the
@@ -1096,6 +1099,14 @@ pclk    pclk   10 ns, asynchronous to clk   10 ns
 Release 1.4 is the 1.1 GHz speed grade: the same design with clk at 909 ps (section
 Release 1.4). Every figure in cycles holds for both grades.
 
+In functional mode the pclk period must be at least six clk periods, and within that limit
+the two clocks need no relation. The core loads the descriptors three clk edges after its
+synchronizer first samples the start request, while ``presetn`` clears the request and the
+descriptors on one pclk edge, so a pclk period of at least four clk periods plus one for
+the sampling phase keeps a START cut by ``presetn`` from loading cleared descriptors (a
+batch of no matrices that would hold BUSY), and six leave one more for margin. At the rated
+clocks the ratio is 10 or 11.
+
 The modes are functional and scan shift. In shift, ``scan_en`` is 1 and both clocks run at
 100 MHz. Every flop is a scan flop, and every reset is synchronous. Each domain's reset
 input passes a two-flop reset synchronizer (``mtb_reset_sync``) that asserts and deasserts
@@ -1110,12 +1121,30 @@ of 1,074 or 1,075 and 535 flops.
 
 All crossings are two-flop synchronizers (``mtb_sync``) or data held stable and qualified
 by one. The start and abort requests cross into clk. The acknowledge, busy, done and the
-core's reset state cross into pclk as levels. The root, CYCLES, COMPRESSIONS and the error
-code are held by the core while its done is high and captured into pclk registers on the
-rising edge of the synchronized done, so no APB read touches a clk flop. The descriptors
-are pclk registers held stable while the start request is high. The pclk copies reset to
-"core in reset and busy, not done", and after its own reset the APB side holds
-``apb_pready`` low for three pclk cycles while they refill.
+core's reset state cross into pclk as levels. The root, CYCLES, COMPRESSIONS, CYCLES_SAT
+and the error code are held by the core while its done is high and captured into pclk
+registers on the rising edge of the synchronized done, so no APB read touches a clk flop.
+The descriptors are pclk registers held stable while the start request is high.
+
+The core drops busy and raises done on one clk edge, and the two cross in separate
+synchronizers whose first stages can resolve either way, so pclk never combines the two
+levels on one edge without an order between them. Busy passes one more pclk flop, so it
+arrives at least as late as done, and no edge sees the core's busy fall without its done.
+The synchronizers of busy and done have no reset and follow the core through ``presetn``.
+The copies of the acknowledge and of the core's reset state reset to "not acknowledged"
+and "core in reset". After its own reset the APB side holds ``apb_pready`` low for three
+pclk cycles while they refill. Each edge of the refill loads BUSY as busy and not done and
+not in reset. The synchronized done counts only while the core is not seen in reset, and
+its edge detector is reset with the APB side, so a done that stayed high through
+``presetn`` is captured on the refill's last edge, the first with a settled copy of the
+core's reset state. A done that the core's reset has cleared in the meantime is not
+captured. An edge that sees the done rise and the core in reset together leaves the batch
+lost. After the refill BUSY clears only on the rise of the done, on a failed START or when
+the core is seen in reset.
+
+CORE_RESET is read straight from its synchronizer, so the STATUS word shows BUSY, DONE and
+LOST as the answering edge writes them once the core is seen in reset: BUSY and DONE read
+0, and LOST reads 1 when BUSY was 1.
 
 Minimum reset lengths
 ---------------------
@@ -1815,6 +1844,26 @@ saturation test, ``+test=cycles_sat`` with ``tests/own/cycles_sat_force.sv`` fro
 which moves the window count near the top in each forced batch and checks CYCLES and STATUS
 through APB alone, on the copy's RTL and on the ECO's netlist. It fails on release 1.5, whose
 count wraps.
+
+Release 1.7
+===========
+
+Release 1.7 is release 1.6's function with three repairs, laid out anew by release 1.5's
+flow, spare stage included, at release 1.5's outline, pins, macros, power grid and clock
+entry, with clk at 909 ps (``flow/release_1_7.mk``). Its sources are ``eco/cycles_sat.patch``
+and then ``eco/release_1_7.patch`` applied by make to a copy of the tree, which stays
+release 1.5. The repairs are those of sections Batch control and Clocks, resets and modes:
+the packer's stop on an abort, the STATUS word while the core enters reset, and the refill
+after ``presetn`` with synchronizers of busy and done that keep no reset. They add a few
+gates and one pclk flop, and nothing changes for the cluster but the function they mend.
+
+The testbench's abort run holds the row stream to the rule after an ABORT with a digest
+held and the next batch's stream presented, and its core-reset run reads STATUS back to
+back through 30 core resets on both pclk parities. The skew between busy and done cannot
+be shown in a simulation of the whole block with equal delays, so ``tests/unit/refill_tb.sv``
+runs the APB side and the crossings with a model of the core and 200 ps of skew either way,
+and sweeps the batch's end across the refill. ``make repairs-1.6`` runs the three on release
+1.6's RTL and passes only when each fails there.
 
 Verification
 ============
