@@ -43,7 +43,7 @@ SCHEDULER_CLEAR_SPREAD := +test=shape +seed=1 +tall_log2=8 +matrices=8 +m0=8 +c0
 SCHEDULER_CLEAR_DIR := $(BUILD)/scheduler_clear
 
 scheduler-clear: private RTL_FILES := $(SOURCE_FILES)
-scheduler-clear: private BENCH_FILES += tests/own/scheduler_clear_monitor.sv tests/own/scheduler_clear_force.sv
+scheduler-clear: private override BENCH_FILES += tests/own/scheduler_clear_monitor.sv tests/own/scheduler_clear_force.sv
 scheduler-clear:
 	mkdir -p $(SCHEDULER_CLEAR_DIR)
 	for clear in core_reset packer_error; do \
@@ -65,7 +65,7 @@ CLOCK_GATE_RUNS := "+test=kat +seed=12" "+test=workload +seed=1"
 CLOCK_GATE_DIR := $(BUILD)/clock_gate
 
 clock-gate-check: private RTL_FILES := $(SOURCE_FILES)
-clock-gate-check: private BENCH_FILES += tests/own/clock_gate_monitor.sv
+clock-gate-check: private override BENCH_FILES += tests/own/clock_gate_monitor.sv
 clock-gate-check:
 	mkdir -p $(CLOCK_GATE_DIR)
 	for run in $(CLOCK_GATE_RUNS); do \
