@@ -189,6 +189,41 @@ caribou_mtb_16,setup_slack_ns,0.034536
 caribou_mtb_16,synth_cells,65884
 caribou_mtb_16,timed_endpoints,70854
 caribou_mtb_16,wire_length_um,929441
+caribou_mtb_17,bench_cycles_per_compression,9.999
+caribou_mtb_17,bench_cycles_per_compression_6_248x7_4_40,9.99865
+caribou_mtb_17,bench_cycles_per_compression_6_250x7_4_255,9.99928
+caribou_mtb_17,bench_cycles_per_compression_6_255x7_4_40,9.99868
+caribou_mtb_17,bench_cycles_per_compression_6_256x7_4_128,9.9987
+caribou_mtb_17,bench_cycles_per_compression_6_256x7_4_200,9.99871
+caribou_mtb_17,bench_cycles_per_compression_6_256x7_4_40,9.99868
+caribou_mtb_17,bench_cycles_per_compression_6_256x7_5_256,9.99877
+caribou_mtb_17,bench_cycles_per_compression_6_256x7_5_3,9.99868
+caribou_mtb_17,bench_cycles_per_compression_6_256x8,9.99884
+caribou_mtb_17,bench_cycles_per_compression_7_256x7_4_100,9.99936
+caribou_mtb_17,bench_cycles_per_compression_7_256x7_4_40,9.99936
+caribou_mtb_17,bench_cycles_per_compression_7_256x7_5_9,9.99936
+caribou_mtb_17,bench_cycles_per_compression_7_256x7_6_64,9.99937
+caribou_mtb_17,bench_cycles_per_compression_7_256x8,9.99944
+caribou_mtb_17,bench_cycles_per_compression_8_256x7_4_40,9.99968
+caribou_mtb_17,bench_cycles_per_compression_8_256x8,9.99972
+caribou_mtb_17,bench_cycles_per_compression_l03,9.99859
+caribou_mtb_17,bench_cycles_per_compression_oneblock,9.976
+caribou_mtb_17,bench_cycles_per_compression_q07,9.9988
+caribou_mtb_17,bench_cycles_per_compression_seed146,10.0208
+caribou_mtb_17,bench_cycles_per_compression_w2,9.99963
+caribou_mtb_17,cell_area_um2,12945.5
+caribou_mtb_17,core_area_um2,44231.6
+caribou_mtb_17,die_area_um2,46485.1
+caribou_mtb_17,excepted_endpoints,1804
+caribou_mtb_17,exceptions,8
+caribou_mtb_17,hold_slack_ns,0.006407
+caribou_mtb_17,max_delays_ns,1.909
+caribou_mtb_17,period_ns,0.909
+caribou_mtb_17,power_mw,55.1609
+caribou_mtb_17,setup_slack_ns,0.00856
+caribou_mtb_17,synth_cells,66452
+caribou_mtb_17,timed_endpoints,70856
+caribou_mtb_17,wire_length_um,941916
 caribou_mtb_eco,bench_cycles_per_compression,9.999
 caribou_mtb_eco,bench_cycles_per_compression_6_248x7_4_40,9.99865
 caribou_mtb_eco,bench_cycles_per_compression_6_250x7_4_255,9.99869
