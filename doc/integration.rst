@@ -7,11 +7,12 @@ signals routed on M2 to M7 and the power grid on M8 and M9. These notes are for 
 the cluster that places it. The ports, registers and protocols are described in the
 *Caribou-MTB interface*, and the design itself in the *Caribou-MTB specification*.
 
-All views are built from the final layout of release 1.6, release 1.5's layout with a
-metal-only change on its spare cells (section Release 1.6 below), by ``make
-release-1.6-handoff`` (``make signoff`` runs it) and land in ``build/rel16/handoff/``.
-Release 1.5's views, from ``make release-1.5-handoff`` into ``build/rel15/handoff/``, have
-the same abstract and the same base layers. Release 1.4, the same 1.1 GHz design without spares, gives its
+All views are built from the final layout of release 1.7, laid out anew with release
+1.5's outline, pins, macros, power grid and clock entry (section Release 1.7 below), by
+``make release-1.7-handoff`` (``make signoff`` runs it) and land in
+``build/rel17/handoff/``. Release 1.6's views, release 1.5's layout with a metal-only
+change, came from ``make release-1.6-handoff`` at commit 8062515, and release 1.5's come
+from ``make release-1.5-handoff`` into ``build/rel15/handoff/``. Release 1.4, the same 1.1 GHz design without spares, gives its
 views by ``make release-1.4-handoff`` into ``build/rel14/handoff/``, and release 1.3, the
 1.0 GHz release, by ``make release-1.3-handoff`` into ``build/rel13/handoff/``. Releases
 1.2 to 1.5 are laid out anew with release 1.0's outline, pins, macros, power grid and clock
@@ -52,6 +53,28 @@ pin in the layout that is loaded, through the sign-off tool's ``sdc.tcl``, and t
 contain the scan shift mode.
 
 
+Release 1.7
+===========
+
+Release 1.7 mends three faults of release 1.6 and changes nothing else at the ports
+(*Caribou-MTB interface*): no row beat is taken after an ABORT transfer has completed, a
+STATUS read that shows CORE_RESET = 1 shows BUSY = 0 and LOST as it will stay, and after
+``presetn`` BUSY and DONE come back consistent whichever order the core's busy and done
+cross in. The interface also states that the pclk period must be at least six clk
+periods, which the rated clocks meet with a ratio of 10 or 11. For a cluster that holds
+release 1.6:
+
+* Release 1.7 is a new layout, so every mask is new. The die (264.06 x 176.04 um), the
+  pins and their order, the ports and the power grid above M7 are release 1.5's, as the
+  sign-off's frozen check shows, so the block drops into the same place.
+* Power at the workload is 55.2 mW and the static drop 0.33% (2.3 mV), from release 1.7's
+  sign-off (run 44).
+* The timing models and the clock figures are written anew from release 1.7's layout.
+  Setup at SS keeps 8.6 ps at 909 ps, on the row stream's ready behind its input budget,
+  and hold 6.4 ps at FF (run 44). The largest insertion delay is 307.2 ps with the late
+  derate at SS.
+* The 2,314 spare cells of release 1.5 are placed again, and none is used.
+
 Release 1.6
 ===========
 
@@ -85,7 +108,7 @@ lies 3.2 um to the left of each ``VDD`` strap. The cluster grid must land on the
 Every layer, M9 included, is an obstruction over the whole block in the abstract, so nothing
 of the cluster may be routed across it.
 
-The static drop inside the block was 0.36% (2.5 mV) in release 1.5's sign-off (run 35)
+The static drop inside the block was 0.33% (2.3 mV) in release 1.7's sign-off (run 44)
 with both rails fed at all of their M9 pins, so the cluster's grid can take most of the
 3% budget.
 
@@ -134,28 +157,28 @@ must be at least six clk periods. Within that limit the two clocks need no relat
 
 The block has its own clock trees. The insertion delay of a register is counted from the
 clock pin, midway between the early and late derates, and the mean is taken over the
-registers as for the port budgets. On release 1.5's layout (run 35) the trees gave the
+registers as for the port budgets. On release 1.7's layout (run 44) the trees gave the
 figures below. ``make handoff`` writes those of the current layout, with the earliest and
 latest sink by name, to ``caribou_mtb_clocks.txt``.
 
 =======  ======  =========  ========  ========  ========
 Clock    Corner  Registers  Mean      Earliest  Latest
 =======  ======  =========  ========  ========  ========
-clk      SS      16,119     248.2 ps  174.5 ps  270.7 ps
-clk      FF      16,119     154.9 ps  105.1 ps  166.8 ps
-pclk     SS      535        216.8 ps  205.8 ps  227.1 ps
-pclk     FF      535        134.5 ps  127.5 ps  141.8 ps
+clk      SS      16,121     250.8 ps  181.2 ps  272.3 ps
+clk      FF      16,121     156.4 ps  109.2 ps  171.7 ps
+pclk     SS      537        214.1 ps  202.8 ps  222.8 ps
+pclk     FF      537        134.1 ps  127.9 ps  140.5 ps
 =======  ======  =========  ========  ========  ========
 
 The registers include the spare flops (142 on ``clk``, 42 on ``pclk``). The mean counts
 registers only, while the earliest and latest columns count every sink. Each memory's
 clock passes its own clock gate, which opens only in the cycles that access the memory.
-The earliest ``clk`` sink is the second block buffer memory, which is clocked ahead of
-its registers on purpose (174.5 ps at SS, 105.1 ps at FF), as the *Caribou-MTB
+The earliest ``clk`` sink is the first block buffer memory, which is clocked ahead of
+its registers on purpose (181.2 ps at SS, 109.2 ps at FF), as the *Caribou-MTB
 specification* explains in section Memory clocks. The other memories took their clock
-between 181.4 and 261.8 ps at SS. The latest ``clk`` register at SS was
-``u_scheduler.window_cycles[19]``, behind a clock gate. Release 1.4's trees (run 30) gave
-a mean of 250.8 ps at SS and 155.6 ps at FF, release 1.3's (run 23) 250.3 ps and
+between 209.0 and 269.8 ps at SS. The latest ``clk`` register at SS was
+``u_compress_loop.ir_m[235]``. Release 1.5's trees (run 35) gave a mean of 248.2 ps at SS
+and 154.9 ps at FF, release 1.4's (run 30) 250.8 ps and 155.6 ps, release 1.3's (run 23) 250.3 ps and
 155.4 ps, release 1.2's (run 19) 283.3 ps and 168.0 ps, and release 1.1's (run 13)
 276.3 ps and 162.0 ps.
 
@@ -248,8 +271,10 @@ gate on ``clk``. It fails when a shift model lacks the rise or fall table of any
 arcs, or the block's own figures lack the path. The arcs of ``scan_en`` on ``pclk`` have
 no block figure, and the check says that they were not compared.
 
-On release 1.5's layout (run 35) every functional figure was within 5 ps of the block's
-but the setup of ``row_tvalid`` at SS, 6.7 ps pessimistic and inside its explained range
+On release 1.7's layout (run 44) every functional figure was within 4.4 ps of the block's
+(the setup of ``apb_paddr[11]`` at SS, pessimistic), and the setup of ``row_tvalid`` at SS
+was 2.6 ps pessimistic. On release 1.5's layout (run 35) every functional figure was within
+5 ps but that setup of ``row_tvalid``, 6.7 ps pessimistic and inside its explained range
 below (3.9 ps on release 1.4's layout, run 30). The largest optimistic difference was the
 hold of ``row_tdata[29]`` at SS, 1.7 ps. The FF model gave 304.0 ps of late
 clock-to-output on the digest stream against 303.9 ps in the block, and the SS model
@@ -260,7 +285,9 @@ of ``dig_tready`` at SS was 5.2 ps over the block's, pessimistic, and failed the
 Release 1.1's layout (run 13) was within 2.6 ps everywhere. ``model_check.txt`` in the
 hand-off folder holds the whole table.
 
-On release 1.5's layout all 156 shift figures were within 5 ps or explained. The stream
+On release 1.7's layout all 156 shift figures were within 5 ps or explained, the scan
+ports within 2.7 ps (the hold of ``scan_in[13]`` at SS, optimistic) and ``scan_en`` within
+0.1 ps. On release 1.5's layout all 156 were within 5 ps or explained as well. The stream
 and APB figures were those of the functional check. On the scan ports the largest
 differences were the setup of ``scan_in[0]`` at SS, 2.7 ps pessimistic, and the hold of
 ``scan_in[13]`` at SS, 2.4 ps optimistic. Every ``scan_out`` figure was within 1.0 ps, and
@@ -391,4 +418,4 @@ Estimates
 
 The memories have typical views only. Their delays take 10% each way at both corners, and
 the memory timing in all four models as well as every power figure that includes the memories
-(21.4 mW of the 55.1 mW at release 1.5's sign-off, run 35) are estimates.
+(21.4 mW of the 55.2 mW at release 1.7's sign-off, run 44) are estimates.

@@ -476,9 +476,33 @@ records beside this file give the cause and the fix for each deciding run.
      - (not run)
      - (not run)
      - `17_release_1_6.rst`
+   * - 43
+     - the first patch of release 1.7, before the review's fix, on the flow of 5068df1
+     - final layout (67,053 cells synthesized, no overflow); sign-off --only
+       lock,design,slack,electrical,sdc,clocks passed
+     - +24.3 (flow), +30.7 (sign-off slack)
+     - 0
+     - +6.7 at FF (flow), +6.5 (sign-off)
+     - 0
+     - 0 (router)
+     - (not read)
+     - `18_release_1_7.rst`
+   * - 44
+     - a03d8fd's patch on 5068df1's flow (release 1.7), figures recorded at 4b75995
+     - final layout (final DEF d2d5ce54), signoff run of caribou_mtb_17 with --record:
+       SIGNOFF PASS (29 passed, goals 24 of 24, frozen passed); both proofs, hand-off views
+       of both modes, and the own checks after the make fault of 2dc2c77 was mended
+     - +8.6 (sign-off, at 909 ps)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,946 (56.4% of the core)
+     - `18_release_1_7.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
 `13_release_1_2.rst`. Release 1.4's at 909 ps equal release 1.3's, cycle for cycle
 (`15_release_1_4.rst`), release 1.5's equal release 1.4's (`16_release_1_5.rst`), and
-release 1.6's equal release 1.5's (`17_release_1_6.rst`).
+release 1.6's equal release 1.5's (`17_release_1_6.rst`), and release 1.7's, recorded
+in run 44, equal release 1.6's (`18_release_1_7.rst`).
