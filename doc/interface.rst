@@ -512,8 +512,8 @@ the outcome is marked free, either result is correct, and a testbench must accep
        The capture falls on the refill's last edge, so the first answered STATUS read
        already returns them
    * - ``presetn`` while a START waits
-     - the transfer is lost. Free: the batch starts and runs (BUSY = 1 after the refill) or
-       nothing starts (BUSY = 0)
+     - the transfer is lost. Free, while the pclk period is at least six clk periods: the
+       batch starts and runs (BUSY = 1 after the refill) or nothing starts (BUSY = 0)
    * - both resets together (the core's reset takes effect before the refill's first edge)
      - everything is idle afterwards. STATUS reads CORE_RESET = 1 until the core's release
        has crossed, then 0, and LOST, DONE, BUSY and CYCLES_SAT are 0
