@@ -155,6 +155,26 @@ are 15, 27 and 105, none in the repaired logic; 105 is release 1.6's 104
 (the constant of ``table_clear`` in ``d2_write``), renumbered because the control draw now
 counts the new stop.
 
+Runs 45 and 46: the release bars and CI
+---------------------------------------
+
+Run 45, ``make release THREADS=4 SIGNOFF_JOBS=10`` in a fresh clone of a738df0 standing
+beside the lock, rebuilt release 1.5 with run 35's final DEF (68628bff) and release 1.7
+with run 44's (d2d5ce54), in 79 minutes with both builds, beside run 46::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       8 of 8 items passed
+    PASS  goals        24 of 24 items passed, 0 s
+    PASS  record       37 of 37 items passed, 0 s
+    SIGNOFF PASS caribou_mtb_17: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both proofs (EQUIVALENT), the own checks, the saturation runs, the unit benches,
+``repairs-1.6`` (the three checks failing on release 1.6), the spare report, the floorplan
+comparison and the hand-off views of both modes with their model checks (24 and 156
+figures within 5 ps or explained) passed there too. Run 46, ``.ci/run`` in a fresh clone of
+a738df0 with an empty HOME at low priority, passed all twelve parts in 20.0 minutes, the
+mutants of the first lane setting the time.
+
 Not done or still open
 ----------------------
 

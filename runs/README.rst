@@ -499,6 +499,31 @@ records beside this file give the cause and the fix for each deciding run.
      - 0 (router), 0 (deck)
      - 12,946 (56.4% of the core)
      - `18_release_1_7.rst`
+   * - 45
+     - a738df0 (release 1.7), fresh clone beside the lock
+     - make release: release 1.5 built from the tree (final DEF 68628bff), release 1.7
+       (d2d5ce54); SIGNOFF PASS, 30 passed with the release bars, lock among them, goals
+       24 of 24, record 37 of 37; both proofs, own checks, saturation runs, unit benches,
+       repairs-1.6, spare report, floorplan comparison and hand-off views pass
+     - +8.6 (sign-off, at 909 ps)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 12,946 (56.4% of the core)
+     - `18_release_1_7.rst`
+   * - 46
+     - a738df0, fresh clone, empty HOME
+     - make ci: 12 of 12 parts passed in 20.0 minutes, release 1.7's checks without layout,
+       its flow through placement with both proofs, the early sign-off and the unit benches,
+       beside run 45 at low priority
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - (not run)
+     - `18_release_1_7.rst`
 
 The sustained-rate figures come from the bench and are recorded in
 `03_sustained_rate.rst` and, for releases 1.1 and 1.2, in `10_rate_fix_eco.rst` and
